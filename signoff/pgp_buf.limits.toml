@@ -1,0 +1,30 @@
+# Positano-GP buffer partition: limits from the specification
+kind = "block"
+kit  = "asap7"
+cells = 46000
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 3.0
+
+[[goal]]
+figure = "macro_area_um2"
+min = 11235
