@@ -195,3 +195,29 @@ Each bank is a ``fakeram_256x128`` behind ``pgp_sram_256x128``. The project's
 simulation model keeps the kit's read behaviour: read data changes after every
 cycle with chip enable high (a write returns the old word), and is unknown
 after a cycle with chip enable low. A write replaces the word.
+
+Late changes
+============
+
+Two changes follow the frozen design as ECOs on the routed database. Revision
+A is the frozen design and revision B carries both changes.
+
+Bank grant with promotion
+-------------------------
+
+The allocator of revision B promotes a lane whose head has lost bank
+arbitration in two consecutive cycles. A promoted lane wins its bank in the
+next cycle ahead of the fixed lane order. When several promoted lanes want the
+same bank, the lane with the most consecutive losses wins, and ties go in lane
+order. A flush read that takes the bank ahead of the lanes (one that has waited
+8 cycles, or one for a cell whose two halves are full) keeps that precedence
+over a promoted lane. Serving promoted lanes in plain lane order is not
+enough: with four lanes on one bank, lanes 0 to 2 take turns being promoted and
+lane 3 never wins.
+
+Input stall status
+------------------
+
+In revision B, STATUS bit 4 (STALL) is set when tin_valid is high and
+tin_ready is low for more than 15 consecutive core cycles. It is cleared by
+writing 1 or by a core reset. In revision A the bit is reserved and reads 0.
