@@ -45,32 +45,32 @@ Top-level ports
 All ports are listed in the table below. Every port except the clocks, the
 resets and the scan ports is synchronous to the clock given.
 
-============== ===== ======== ==========================================================
-Port           Dir   Clock    Function
-============== ===== ======== ==========================================================
-core_clk       in             core clock, 0.888 ns
-cfg_clk        in             register port clock, 4.0 ns, asynchronous to core_clk
-core_rst_n     in             core reset, active low, asynchronous assertion
-cfg_rst_n      in             register port reset, active low, asynchronous assertion
-tin_valid      in    core_clk beat offered
-tin_ready      out   core_clk beat accepted at this edge if tin_valid is high
-tin_data[511]  in    core_clk four tuples, tuple t in bits [128t+127:128t]
-tin_keep[3:0]  in    core_clk tin_keep[t] marks tuple t as present
-lout_valid     out   core_clk line offered
-lout_ready     in    core_clk line accepted at this edge if lout_valid is high
-lout_data[511] out   core_clk four tuples, tuple k in bits [128k+127:128k]
-lout_cell[7:0] out   core_clk cell of every tuple in the line
-lout_keep[3:0] out   core_clk lout_keep[k] marks tuple k as present
-reg_req        in    cfg_clk  request, four-phase handshake
-reg_write      in    cfg_clk  1 for a write, 0 for a read
-reg_addr[15:0] in    cfg_clk  byte address, bits [1:0] ignored
-reg_wdata[31:0] in   cfg_clk  write data
-reg_ack        out   cfg_clk  acknowledge, four-phase handshake
-reg_rdata[31:0] out  cfg_clk  read data, valid while reg_ack is high after a read
-scan_en        in             scan shift enable, 0 in functional operation
-scan_in[15:0]  in             scan chain inputs
-scan_out[15:0] out            scan chain outputs
-============== ===== ======== ==========================================================
+================= ===== ======== ==========================================================
+Port              Dir   Clock    Function
+================= ===== ======== ==========================================================
+core_clk          in             core clock, 0.888 ns
+cfg_clk           in             register port clock, 4.0 ns, asynchronous to core_clk
+core_rst_n        in             core reset, active low, asynchronous assertion
+cfg_rst_n         in             register port reset, active low, asynchronous assertion
+tin_valid         in    core_clk beat offered
+tin_ready         out   core_clk beat accepted at this edge if tin_valid is high
+tin_data[511:0]   in    core_clk four tuples, tuple t in bits [128t+127:128t]
+tin_keep[3:0]     in    core_clk tin_keep[t] marks tuple t as present
+lout_valid        out   core_clk line offered
+lout_ready        in    core_clk line accepted at this edge if lout_valid is high
+lout_data[511:0]  out   core_clk four tuples, tuple k in bits [128k+127:128k]
+lout_cell[7:0]    out   core_clk cell of every tuple in the line
+lout_keep[3:0]    out   core_clk lout_keep[k] marks tuple k as present
+reg_req           in    cfg_clk  request, four-phase handshake
+reg_write         in    cfg_clk  1 for a write, 0 for a read
+reg_addr[15:0]    in    cfg_clk  byte address, bits [1:0] ignored
+reg_wdata[31:0]   in    cfg_clk  write data
+reg_ack           out   cfg_clk  acknowledge, four-phase handshake
+reg_rdata[31:0]   out   cfg_clk  read data, valid while reg_ack is high after a read
+scan_en           in             scan shift enable, 0 in functional operation
+scan_in[15:0]     in             scan chain inputs
+scan_out[15:0]    out            scan chain outputs
+================= ===== ======== ==========================================================
 
 Tuple format
 ============

@@ -37,7 +37,7 @@ top                pgp_cell_join            indices and widths to cell, tuple re
 top                pgp_reg_block            core-domain registers, splitter access, drain control
 top                pgp_ctrl_port            cfg_clk side of the register handshake
 top                pgp_ctrl_core            core side of the register handshake
-top                pgp_line_output          two-entry skid buffer at the lout_ pins
+top                pgp_line_output          two-entry skid buffer at the ``lout_`` pins
 dim                pgp_dim                  partition top
 dim                pgp_splitter_table       SPLITTERS x 24-bit registers, gated writes, read-back
 dim                pgp_search_lane          pipelined six-level search of one lane
@@ -45,7 +45,7 @@ buf                pgp_buf                  partition top
 buf                pgp_lane_fifo            16 x 136-bit lane FIFO with credit return
 buf                pgp_allocator            fill tables, bank grants, flush decisions
 buf                pgp_bank                 SRAM wrapper control, write and read registers, line staging
-buf                pgp_line_picker          one staged line a cycle to the line_ port
+buf                pgp_line_picker          one staged line a cycle to the ``line_`` port
 wrapper            pgp_sram_256x128         fakeram_256x128
 wrapper            pgp_clock_gate           ICGx1 clock gate with test enable
 wrapper            pgp_sync                 two-stage synchronizer
@@ -62,9 +62,9 @@ stage and the same value at its output.
 ================================================ ======
 Stage                                            Cycles
 ================================================ ======
-tuple input register (tin_ to key_in, lane_)     1
+tuple input register (``tin_`` to key_in, ``lane_``)     1
 key_in to res_index, res_key in pgp_dim           9
-transport and cell join (res_ to lane_)          2
+transport and cell join (``res_`` to ``lane_``)          2
 lane register and FIFO write in pgp_buf          2
 credit return (FIFO pop to credit in the top)    3
 credit round trip                                17
@@ -128,7 +128,7 @@ line_cell[7:0]    out   cell of the line
 line_keep[3:0]    out   tuples present in the line
 ctl_drain         in    one-cycle pulse that starts the buffer's part of a drain
 sts_draining      out   high from the cycle after ctl_drain until every cell is empty
-                        and every line has been transferred at line_
+                        and every line has been transferred at ``line_``
 sts_empty         out   no tuple is held in pgp_buf
 sts_lost[31:0]    out   CONFLICTS counter
 ================= ===== ===============================================================
