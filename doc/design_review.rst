@@ -19,49 +19,94 @@ plusargs (``+test=NAME``) in the top-level testbench.
 
 The findings of the first review are listed in the table below.
 
-==== ==================================================== ======== ===================================================== ====================================================
-ID   Failing case                                         Severity Fix                                                   Covered by
-==== ==================================================== ======== ===================================================== ====================================================
-R1   A bank that staged three words lost the fourth when   high     Each bank stages a whole line of 512 bits. The SRAM   bench run lout_toggle (every tuple of every line
-     two banks finished a line together or lout_ready was           model returns unknown data after an idle cycle.       checked, lout_ready random) with the SRAM model
-     low, since read data is valid for one cycle only
-R2   A one-entry line output carries one line every two    high     Two-entry skid buffer at the ``lout_`` pins, line_ready   bench runs workload (throughput figure) and
-     cycles, 2.0 tuples a cycle                                     registered into pgp_buf                               lout_toggle
-R3   Reset-default splitters spread unevenly below 63      medium   Splitters reset to their values in an even 63-tree;   bench run registers (bank spread, refused widths);
-     splitters, and widths (6,2,0,0) at 31 splitters                widths limited to the filled levels, refused writes   model tests of the spread at 31, 40 and 63
-     used four banks                                                flagged                                               splitters
-R4   Partition outlines did not close at their starting    medium   Outlines derived from synthesized area with scan     cell and area table at first synthesis; the
-     utilizations                                                   flop areas                                            floorplan check at each placement
-R5   SRAMs along two edges left five facing a macro        high     One row of four facing pairs along the south edge     floorplan check of macro orientation; pgp_buf
-                                                                    with shared pin channels                              placement congestion
-R6   The lane grant loop crossed pgp_buf twice in a cycle  high     Fill tables of all cells beside the FIFO heads in     placed timing of pgp_buf, grant loop path in the
-                                                                    the allocator; registered commands to the banks       run record
-R7   Synchronous resets left tin_ready and lout_valid      high     Handshake outputs gated by the reset pins; every      bench runs core_reset and both_resets
-     live for several cycles, and partitions left reset             core register at the same reset tree depth; minimum
-     after the top                                                  reset length covers synchronizer, tree and a cycle
-R8   A core reset during the register handshake made the   high     Core half of the handshake cleared only by the port   bench run reset_in_transfer
-     outcome depend on phase                                        reset; requests held during a core reset
-R9   Revision B had no top-level sign-off with its         medium   The top's revision B configuration uses the buffer    sign-off of the top's revision B configuration
-     changed buffer partition                                       partition's ECO views, GDS and patched RTL
-R10  The cell limits are twice the planned counts          medium   None. The limit is a ceiling against gross errors;   cell count table at first synthesis and at each
-                                                                    the planned size is held by the project's own count   layout
-==== ==================================================== ======== ===================================================== ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A bank that staged three words lost the fourth when two banks finished a line together or lout_ready was low, since read data is valid for one cycle only
+     - high
+     - Each bank stages a whole line of 512 bits. The SRAM model returns unknown data after an idle cycle.
+     - bench run lout_toggle (every tuple of every line checked, lout_ready random) with the SRAM model
+   * - R2
+     - A one-entry line output carries one line every two cycles, 2.0 tuples a cycle
+     - high
+     - Two-entry skid buffer at the ``lout_`` pins, line_rea registered into pgp_buf
+     - dy   bench runs workload (throughput figure) and lout_toggle
+   * - R3
+     - Reset-default splitters spread unevenly below 63 splitters, and widths (6,2,0,0) at 31 splitters used four banks
+     - medium
+     - Splitters reset to their values in an even 63-tree; widths limited to the filled levels, refused writes flagged
+     - bench run registers (bank spread, refused widths); model tests of the spread at 31, 40 and 63 splitters
+   * - R4
+     - Partition outlines did not close at their starting utilizations
+     - medium
+     - Outlines derived from synthesized area with scan flop areas
+     - cell and area table at first synthesis; the floorplan check at each placement
+   * - R5
+     - SRAMs along two edges left five facing a macro
+     - high
+     - One row of four facing pairs along the south edge with shared pin channels
+     - floorplan check of macro orientation; pgp_buf placement congestion
+   * - R6
+     - The lane grant loop crossed pgp_buf twice in a cycle
+     - high
+     - Fill tables of all cells beside the FIFO heads in the allocator; registered commands to the banks
+     - placed timing of pgp_buf, grant loop path in the run record
+   * - R7
+     - Synchronous resets left tin_ready and lout_valid live for several cycles, and partitions left reset after the top
+     - high
+     - Handshake outputs gated by the reset pins; every core register at the same reset tree depth; minimum reset length covers synchronizer, tree and a cycle
+     - bench runs core_reset and both_resets
+   * - R8
+     - A core reset during the register handshake made the outcome depend on phase
+     - high
+     - Core half of the handshake cleared only by the port reset; requests held during a core reset
+     - bench run reset_in_transfer
+   * - R9
+     - Revision B had no top-level sign-off with its changed buffer partition
+     - medium
+     - The top's revision B configuration uses the buffer partition's ECO views, GDS and patched RTL
+     - sign-off of the top's revision B configuration
+   * - R10
+     - The cell limits are twice the planned counts
+     - medium
+     - None. The limit is a ceiling against gross errors; the planned size is held by the project's own count
+     - cell count table at first synthesis and at each layout
 
 The findings of the second review are listed in the table below.
 
-==== ==================================================== ======== ===================================================== ====================================================
-ID   Failing case                                         Severity Fix                                                   Covered by
-==== ==================================================== ======== ===================================================== ====================================================
-S1   A drain written while the last beat was still in the  high     The top holds tin_ready low and starts the buffer's   bench run drain, with a beat accepted in the
-     dimension pipelines reported drained before those              drain only when every credit has returned; drained    cycle of the drain write
-     tuples reached the buffer                                      is reported after the last line has left ``lout_``
-S2   A write erased by a core reset was acknowledged       high     The port side withdraws and raises again a request   bench run reset_in_transfer (write to WIDTHS, core
-     after the reset without being carried out again                that meets a core reset, so reg_ack reports an        reset one to several cycles later)
-                                                                    access carried out after the reset
-S3   A short core reset let an old acknowledge answer the  high     Core reset synchronized into cfg_clk with             bench run reset_in_transfer (new read raised
-     next request, and reg_ack opened asynchronously to             asynchronous assertion; reg_ack rises only from a     during a minimum core reset)
-     cfg_clk                                                        cfg_clk register
-S4   With promoted lanes served in lane order, lane 3      medium   Among promoted lanes the one with most consecutive    cycle model option of the late change (four lanes
-     still starved on one bank                                      losses wins, ties in lane order; forced flush reads   on bank 0); the change itself is not built yet
-                                                                    keep precedence
-==== ==================================================== ======== ===================================================== ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A drain written while the last beat was still in the dimension pipelines reported drained before those tuples reached the buffer
+     - high
+     - The top holds tin_ready low and starts the buffer's drain only when every credit has returned; drained is reported after the last line has left ``lout_``
+     - bench run drain, with a beat accepted in the cycle of the drain write
+   * - S2
+     - A write erased by a core reset was acknowledged after the reset without being carried out again
+     - high
+     - The port side withdraws and raises again a request that meets a core reset, so reg_ack reports an access carried out after the reset
+     - bench run reset_in_transfer (write to WIDTHS, core reset one to several cycles later)
+   * - S3
+     - A short core reset let an old acknowledge answer the next request, and reg_ack opened asynchronously to cfg_clk
+     - high
+     - Core reset synchronized into cfg_clk with asynchronous assertion; reg_ack rises only from a cfg_clk register
+     - bench run reset_in_transfer (new read raised during a minimum core reset)
+   * - S4
+     - With promoted lanes served in lane order, lane 3 still starved on one bank
+     - medium
+     - Among promoted lanes the one with most consecutive losses wins, ties in lane order; forced flush reads keep precedence
+     - cycle model option of the late change (four lanes on bank 0); the change itself is not built yet

@@ -59,16 +59,16 @@ The latency of each stage, in core cycles, is given in the table below. A
 cycle count is the number of rising edges between a value at the input of the
 stage and the same value at its output.
 
-================================================ ======
-Stage                                            Cycles
-================================================ ======
-tuple input register (``tin_`` to key_in, ``lane_``)     1
-key_in to res_index, res_key in pgp_dim           9
-transport and cell join (``res_`` to ``lane_``)          2
-lane register and FIFO write in pgp_buf          2
-credit return (FIFO pop to credit in the top)    3
-credit round trip                                17
-================================================ ======
+============================================================ ======
+Stage                                                        Cycles
+============================================================ ======
+tuple input register (``tin_`` to ``key_`` and ``lane_``)    1
+key_in to res_index and res_key in pgp_dim                   9
+transport and cell join (``res_`` to ``lane_``)              2
+lane register and FIFO write in pgp_buf                      2
+credit return (FIFO pop to credit in the top)                3
+credit round trip                                            17
+============================================================ ======
 
 Partition ports
 ===============
