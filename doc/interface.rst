@@ -121,7 +121,9 @@ as larger than every key, so its result bit is 0.
 
 After a core reset the splitter at level l, position i, holds
 (2i + 1) x 2^(23 - l), its value in an even 63-splitter tree. With these values
-the index equals the top six bits of the key.
+and SPLITTERS at 63 the index equals the top six bits of the key. With fewer
+splitters the top five bits of the index equal the top five bits of the key,
+which is all that a field width of at most 5 uses.
 
 Buffering and line output
 =========================
