@@ -131,30 +131,81 @@ module pgp_top
   logic [DIMS*LANES*INDEX_BITS-1:0] res_index;
   logic [DIMS*DIM_CHAINS-1:0]       dim_scan_out;
 
-  for (genvar dim = 0; dim < DIMS; dim++) begin : g_dim
-    logic [LANES*KEY_BITS-1:0] key_in;
+  logic [DIMS-1:0][LANES*KEY_BITS-1:0] key_in;
 
+  for (genvar dim = 0; dim < DIMS; dim++) begin : g_key
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assign key_in[KEY_BITS*lane +: KEY_BITS] = input_tuple[TUPLE_BITS*lane + KEY_BITS*dim +: KEY_BITS];
+      assign key_in[dim][KEY_BITS*lane +: KEY_BITS] = input_tuple[TUPLE_BITS*lane + KEY_BITS*dim +: KEY_BITS];
     end
-
-    pgp_dim u_dim (
-      .core_clk  (core_clk),
-      .rst_n     (dim_rst_n[dim]),
-      .scan_en   (scan_en),
-      .scan_in   (scan_in[DIM_CHAINS*dim +: DIM_CHAINS]),
-      .scan_out  (dim_scan_out[DIM_CHAINS*dim +: DIM_CHAINS]),
-      .key_valid (input_valid),
-      .key_in    (key_in),
-      .res_valid (res_valid[LANES*dim +: LANES]),
-      .res_key   (res_key[LANES*KEY_BITS*dim +: LANES*KEY_BITS]),
-      .res_index (res_index[LANES*INDEX_BITS*dim +: LANES*INDEX_BITS]),
-      .spl_write (spl_write[dim]),
-      .spl_addr  (spl_addr),
-      .spl_wdata (spl_wdata),
-      .spl_rdata (spl_rdata[KEY_BITS*dim +: KEY_BITS])
-    );
   end
+
+  pgp_dim u_dim0 (
+    .core_clk  (core_clk),
+    .rst_n     (dim_rst_n[0]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[DIM_CHAINS*0 +: DIM_CHAINS]),
+    .scan_out  (dim_scan_out[DIM_CHAINS*0 +: DIM_CHAINS]),
+    .key_valid (input_valid),
+    .key_in    (key_in[0]),
+    .res_valid (res_valid[LANES*0 +: LANES]),
+    .res_key   (res_key[LANES*KEY_BITS*0 +: LANES*KEY_BITS]),
+    .res_index (res_index[LANES*INDEX_BITS*0 +: LANES*INDEX_BITS]),
+    .spl_write (spl_write[0]),
+    .spl_addr  (spl_addr),
+    .spl_wdata (spl_wdata),
+    .spl_rdata (spl_rdata[KEY_BITS*0 +: KEY_BITS])
+  );
+
+  pgp_dim u_dim1 (
+    .core_clk  (core_clk),
+    .rst_n     (dim_rst_n[1]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[DIM_CHAINS*1 +: DIM_CHAINS]),
+    .scan_out  (dim_scan_out[DIM_CHAINS*1 +: DIM_CHAINS]),
+    .key_valid (input_valid),
+    .key_in    (key_in[1]),
+    .res_valid (res_valid[LANES*1 +: LANES]),
+    .res_key   (res_key[LANES*KEY_BITS*1 +: LANES*KEY_BITS]),
+    .res_index (res_index[LANES*INDEX_BITS*1 +: LANES*INDEX_BITS]),
+    .spl_write (spl_write[1]),
+    .spl_addr  (spl_addr),
+    .spl_wdata (spl_wdata),
+    .spl_rdata (spl_rdata[KEY_BITS*1 +: KEY_BITS])
+  );
+
+  pgp_dim u_dim2 (
+    .core_clk  (core_clk),
+    .rst_n     (dim_rst_n[2]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[DIM_CHAINS*2 +: DIM_CHAINS]),
+    .scan_out  (dim_scan_out[DIM_CHAINS*2 +: DIM_CHAINS]),
+    .key_valid (input_valid),
+    .key_in    (key_in[2]),
+    .res_valid (res_valid[LANES*2 +: LANES]),
+    .res_key   (res_key[LANES*KEY_BITS*2 +: LANES*KEY_BITS]),
+    .res_index (res_index[LANES*INDEX_BITS*2 +: LANES*INDEX_BITS]),
+    .spl_write (spl_write[2]),
+    .spl_addr  (spl_addr),
+    .spl_wdata (spl_wdata),
+    .spl_rdata (spl_rdata[KEY_BITS*2 +: KEY_BITS])
+  );
+
+  pgp_dim u_dim3 (
+    .core_clk  (core_clk),
+    .rst_n     (dim_rst_n[3]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[DIM_CHAINS*3 +: DIM_CHAINS]),
+    .scan_out  (dim_scan_out[DIM_CHAINS*3 +: DIM_CHAINS]),
+    .key_valid (input_valid),
+    .key_in    (key_in[3]),
+    .res_valid (res_valid[LANES*3 +: LANES]),
+    .res_key   (res_key[LANES*KEY_BITS*3 +: LANES*KEY_BITS]),
+    .res_index (res_index[LANES*INDEX_BITS*3 +: LANES*INDEX_BITS]),
+    .spl_write (spl_write[3]),
+    .spl_addr  (spl_addr),
+    .spl_wdata (spl_wdata),
+    .spl_rdata (spl_rdata[KEY_BITS*3 +: KEY_BITS])
+  );
 
   // ==========================================================================
   // Row-ID delay and cell join

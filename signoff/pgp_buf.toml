@@ -18,6 +18,25 @@ name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # ----------------------------------------------------------------------------
+# port budgets, derived in the design specification
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.29]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3.0
+
+# ----------------------------------------------------------------------------
 # modes
 # ----------------------------------------------------------------------------
 [[mode]]
