@@ -1,0 +1,142 @@
+# ============================================================================
+# Makefile : build, check and sign-off targets of the slice
+# ============================================================================
+
+LEVELS     = pgp_dim pgp_buf pgp_top
+PARTITIONS = pgp_dim pgp_buf
+THREADS   ?= 4
+BUILD      = build
+RTL_LIST   = rtl/files.f
+
+.DEFAULT_GOAL := help
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS     = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIB      = $(KIT_LIB_DIR)/fakeram_256x128.lib
+
+# Cell libraries of one corner (SS, TT or FF) for the thresholds in VTS
+VTS      ?= RVT LVT SLVT
+kit_libs  = $(foreach vt,$(VTS), \
+              $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+              $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+              $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SS_LIBS   = $(call kit_libs,SS)
+TT_LIBS   = $(call kit_libs,TT)
+FF_LIBS   = $(call kit_libs,FF)
+
+# Port budgets in the constraints count from the mean clock arrival, by the
+# sign-off's own helper
+SDC_HELPER_DIR = /opt/signoff
+
+# The kit's usual bars, and the flops that have no scan twin (DFFHQx4,
+# DFFLQx4), so that every register can be swapped for a scan flop in layout
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# ----------------------------------------------------------------------------
+# Stages redone by content
+# ----------------------------------------------------------------------------
+
+# Each stage output depends on a stamp file, build/LEVEL/STAGE.stamp, whose
+# rule runs on every call (FORCE) and lists the hash of each input file and
+# the settings of the stage. scripts/stamp.py rewrites the stamp only when
+# that list changes, so the stage is redone when an input's content changes,
+# and not when a new checkout gives the same files new dates. A stamp rule
+# names every file and setting that its stage reads:
+#
+#   $(BUILD)/%/2_floorplan.stamp: FORCE
+#   	@$(STAMP) $@ $(BUILD)/$*/1_synth.v flow/$*.tcl flow/stages/floorplan.tcl \
+#   	    --set "pnr=$(PNR_VERSION)"
+#   $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp
+#   	...
+#
+# @LIST names a file list and every file in it. The stamp shows which inputs
+# a stage was built from.
+STAMP = $(PY) scripts/stamp.py
+
+FORCE:
+.PHONY: FORCE
+
+# ----------------------------------------------------------------------------
+# Tools and layout stages
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# Stage outputs stay when a later stage fails
+.SECONDARY:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(addprefix synth-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/1_synth.v
+
+.PHONY: synth $(addprefix synth-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Early sign-off
+# ----------------------------------------------------------------------------
+
+# The placed DEF where CI places the level, else the synthesized netlist
+EARLY_pgp_buf = $(BUILD)/pgp_buf/4_place_global.def
+EARLY_pgp_dim = $(BUILD)/pgp_dim/1_synth.v
+EARLY_pgp_top = $(BUILD)/pgp_top/1_synth.v
+
+# Configurations of the levels, signoff/LEVEL.toml
+SIGNOFF_CONFIGS ?= signoff
+
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%:
+	@$(MAKE) --no-print-directory $(EARLY_$*)
+	signoff run $(SIGNOFF_CONFIGS)/$*.toml -j $(THREADS) --early $(EARLY_$*) --out $(BUILD)/$*/signoff_early
+
+.PHONY: early $(addprefix early-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+# Synthesis of every level, the buffer partition through global placement
+# with its checks, equivalence of that netlist, early sign-off of every level
+# and the floorplan check. Steps run in this order, so that the first failure
+# stops the run.
+ci-flow:
+	@$(MAKE) --no-print-directory synth
+	@$(MAKE) --no-print-directory $(BUILD)/pgp_buf/4_place_global.def
+	@$(MAKE) --no-print-directory check-placed-pgp_buf
+	@$(MAKE) --no-print-directory eq-placed-pgp_buf
+	@$(MAKE) --no-print-directory early
+	@$(MAKE) --no-print-directory check-floorplan
+
+.PHONY: ci-flow
+
+# ----------------------------------------------------------------------------
+# Help
+# ----------------------------------------------------------------------------
+
+help:
+	@echo "make synth | synth-LEVEL      mapped netlist at SS, build/LEVEL/1_synth.v"
+	@echo "make floorplan-LEVEL          floorplan, pins and scan flops"
+	@echo "make place-LEVEL              placement and its picture"
+	@echo "make check-placed-LEVEL       constraints, macros and supplies of the global placement"
+	@echo "make check-floorplan          placed levels against the floorplan and scan targets"
+	@echo "make eq-LEVEL                 synthesized netlist against the RTL"
+	@echo "make eq-placed-LEVEL          globally placed netlist against the RTL"
+	@echo "make early | early-LEVEL      early sign-off, by \$$(SIGNOFF_CONFIGS)/LEVEL.toml"
+	@echo "make ci-flow                  what CI runs of the flow"
+	@echo "LEVEL is one of $(LEVELS); THREADS=$(THREADS)"
+
+.PHONY: help
