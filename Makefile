@@ -124,6 +124,27 @@ ci-flow:
 .PHONY: ci-flow
 
 # ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+# The checks that CI runs on every landing: the reference model, the
+# function checks of sign-off on every level, and the flow through global
+# placement of the buffer partition
+FUNCTION_CHECKS_pgp_top = lock,design,bench,mutants
+FUNCTION_CHECKS_pgp_dim = lock,design,bench
+FUNCTION_CHECKS_pgp_buf = lock,design,bench
+
+test: test-model $(addprefix function-,$(LEVELS)) ci-flow
+
+test-model:
+	$(PY) -m pytest -q tests/cases
+
+$(addprefix function-,$(LEVELS)): function-%:
+	signoff run $(SIGNOFF_CONFIGS)/$*.toml -j $(THREADS) --only $(FUNCTION_CHECKS_$*) --out $(BUILD)/$*/signoff_function
+
+.PHONY: test test-model $(addprefix function-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
 # Help
 # ----------------------------------------------------------------------------
 
@@ -137,6 +158,7 @@ help:
 	@echo "make eq-placed-LEVEL          globally placed netlist against the RTL"
 	@echo "make early | early-LEVEL      early sign-off, by \$$(SIGNOFF_CONFIGS)/LEVEL.toml"
 	@echo "make ci-flow                  what CI runs of the flow"
+	@echo "make test                     everything CI runs"
 	@echo "LEVEL is one of $(LEVELS); THREADS=$(THREADS)"
 
 .PHONY: help

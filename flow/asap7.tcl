@@ -1,0 +1,101 @@
+# ============================================================================
+# asap7.tcl : kit settings shared by every level
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+
+# LEF tag and Liberty tag of each flavor, RVT first so that its site is found first
+set vt_flavors {R RVT L LVT SL SLVT}
+
+set cell_lefs {}
+foreach {flavor vt} $vt_flavors {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+
+set sram_master fakeram_256x128
+set sram_lef    $platform_dir/lef/fakeram_256x128.lef
+set sram_lib    $platform_dir/lib/NLDM/fakeram_256x128.lib
+
+# corner name, Liberty tag, temperature
+set corners {
+  slow SS 100C
+  fast FF 25C
+}
+
+proc corner_libs {tag} {
+  global platform_dir vt_flavors
+  set libs {}
+  foreach {flavor vt} $vt_flavors {
+    foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
+      lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
+    }
+    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  return $libs
+}
+
+# ----------------------------------------------------------------------------
+# Rows, tracks and taps
+# ----------------------------------------------------------------------------
+
+set site       asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+
+# layer, x offset, x pitch, y offset, y pitch
+set track_grid {
+  M1 0.009 0.036 0.009 0.036
+  M3 0.009 0.036 0.009 0.036
+  M4 0.009 0.036 0.012 0.048
+  M5 0.012 0.048 0.012 0.048
+  M6 0.012 0.048 0.016 0.064
+  M7 0.016 0.064 0.016 0.064
+  M8 0.116 0.080 0.116 0.080
+  M9 0.116 0.080 0.116 0.080
+}
+
+# least width of the pin layers
+set pin_widths {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
+
+# M2 has seven tracks in each row, on the cells' pin grid, not one even pitch
+set m2_track_offsets {0.045 0.081 0.117 0.153 0.189 0.225 0.270}
+
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25.0
+set tap_reach_limit 30.0
+
+# ----------------------------------------------------------------------------
+# Scan swap
+# ----------------------------------------------------------------------------
+
+# plain flop, scan flop; both give QN only, so the data path keeps its polarity
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+
+# cells that repair may not add; the thin xp cells crowd the pins, and the
+# flops without a scan twin would escape the chains
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+set rc_script $platform_dir/setRC.tcl
+
+# M8 and M9 have no resistance in the kit's estimate, so the top's grid gets these
+set upper_layer_rc {
+  M8 8.4e-3
+  M9 8.9e-3
+}

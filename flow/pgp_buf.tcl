@@ -1,0 +1,65 @@
+# ============================================================================
+# pgp_buf.tcl : layout settings of the buffer partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# standard cells after the scan swap, plus SRAMs, over the core
+set utilization     46.0
+set utilization_max 48.0
+
+# die to core on every side; a multiple of both the row and the M4 pitch
+set core_margin 2.16
+
+# core width and height once frozen; empty while it follows the netlist
+set core_size {}
+
+set sram_count    8
+set channel_width 15.0
+
+# keep-out around every SRAM, x and y
+set macro_halo {2.16 2.16}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# port pattern, edge; the first match wins
+set pin_sides {
+  lane_*     west
+  ctl_*      west
+  sts_*      west
+  core_clk   west
+  rst_n      west
+  scan_*     west
+  line_*     north
+}
+
+# pins keep this far from the corners; edges beside an SRAM get none
+set pin_corner_space 4.0
+
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn_pin_layer M6
+
+# layer, width, spacing, pitch, offset
+set pdn_straps {
+  M5 0.120 0.072 5.400 0.300
+  M6 0.288 0.096 5.400 0.513
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set routing_layers {M2 M6}
+set clock_layers   {M4 M6}
+
+set place_density 0.62

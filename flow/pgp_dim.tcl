@@ -1,0 +1,58 @@
+# ============================================================================
+# pgp_dim.tcl : layout settings of the dimension partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# standard cells after the scan swap over the core, on a square core
+set utilization     50.0
+set utilization_max 52.0
+
+set core_margin 2.16
+
+# core width and height once frozen; empty while it follows the netlist
+set core_size {}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# keys enter west and results leave east; splitter access, clock, reset and
+# scan sit low on the east edge, which faces the top's join band and, at its
+# south end, the register block
+set pin_sides {
+  key_*      west
+  res_*      east
+  spl_*      east
+  core_clk   east
+  rst_n      east
+  scan_*     east
+}
+
+set pin_corner_space 2.0
+
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn_pin_layer M6
+
+# layer, width, spacing, pitch, offset
+set pdn_straps {
+  M5 0.120 0.072 5.400 0.300
+  M6 0.288 0.096 5.400 0.513
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set routing_layers {M2 M6}
+set clock_layers   {M4 M6}
+
+set place_density 0.65

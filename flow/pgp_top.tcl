@@ -1,0 +1,87 @@
+# ============================================================================
+# pgp_top.tcl : layout settings of the slice top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set block_masters {pgp_dim pgp_buf}
+
+set core_margin 2.16
+
+# partition origins sit on a common step of the M4 to M7 pitches, so that
+# their pins and supply pins stay on the top's tracks
+set block_grid 0.192
+
+# regions of the top's own logic, in um
+set input_column  10.0
+set join_band     20.0
+set south_channel 12.0
+set dim_channel   12.0
+set line_band      8.0
+
+# keep-out around every partition, x and y
+set macro_halo {1.08 1.08}
+
+# partitions and the top's cells over the L core, as derived at first
+# placement; the outline itself follows from the partitions
+set utilization     85.0
+set utilization_max 87.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# port pattern, edge; the notch edges face the memory writer
+set pin_sides {
+  tin_*       west
+  lout_data*  notch_south
+  lout_*      notch_west
+  reg_*       south
+  scan_*      south
+  core_clk    south
+  cfg_clk     south
+  core_rst_n  south
+  cfg_rst_n   south
+}
+
+set pin_corner_space 2.0
+
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn_pin_layer M9
+
+# layer, width, spacing, pitch, offset; M8 and M9 carry the grid over the
+# partitions, whose M6 pins join the M7 straps
+set pdn_straps {
+  M5 0.120 0.072  5.400 0.300
+  M6 0.288 0.096  5.400 0.513
+  M7 0.544 0.096 10.800 1.000
+  M8 1.600 1.000 25.000 2.000
+  M9 1.600 1.000 25.000 2.000
+}
+
+# via cut pitch by layer pair; the kit's default arrays break the V6 and V8
+# spacing rules
+set pdn_cut_pitch {
+  M6 M7 0.078
+  M8 M9 0.114
+}
+
+# bumps on M9, modelled as feed points for the drop analysis
+set bump_pitch 50.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set routing_layers {M2 M7}
+set clock_layers   {M4 M7}
+
+set place_density 0.60

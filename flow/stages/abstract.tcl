@@ -1,0 +1,58 @@
+# ============================================================================
+# abstract.tcl : LEF and Liberty views of a partition
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/5_place.odb
+
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+
+# signal routing comes later, so every layer up to the partition's top one is
+# blocked over the whole die for the top, not only the layers in use now
+if {![info exists ::env(CORNER)]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set top_layer [[ord::get_db_tech] findLayer [lindex $routing_layers 1]]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    if {$layer eq $top_layer} {
+      break
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Liberty, one corner a session
+# ----------------------------------------------------------------------------
+
+# set_driving_cell names the slow library and would add its drive to every
+# arc of the view, so the view is made from the SDC without it
+set corner_tag [dict get {slow SS fast FF} $::env(CORNER)]
+foreach lib [corner_libs $corner_tag] {
+  read_liberty $lib
+}
+read_liberty $sram_lib
+
+set source [open $::env(SDC_FUNC)]
+set view_sdc $build_dir/abstract_$::env(CORNER).sdc
+set target [open $view_sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+
+read_sdc $view_sdc
+source $rc_script
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$::env(CORNER) $build_dir/${level}_$::env(CORNER).lib

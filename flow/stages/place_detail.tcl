@@ -1,0 +1,22 @@
+# ============================================================================
+# place_detail.tcl : electrical repair and detailed placement
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/4_place_global.odb
+read_timing
+set_timing_scene
+set_layers
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 5_place
+save_stage 5_place
+write_verilog $build_dir/5_place.v

@@ -1,0 +1,17 @@
+# ============================================================================
+# place_global.tcl : timing-driven global placement
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/3_pdn.odb
+read_timing
+set_timing_scene
+set_layers
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+report_stage 4_place_global
+save_stage 4_place_global
+write_verilog $build_dir/4_place_global.v
