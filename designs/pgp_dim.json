@@ -44,9 +44,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skewed",
+      "+test=stalls",
+      "+test=registers",
+      "+test=drain",
+      "+test=core_reset",
+      "+test=port_reset",
+      "+test=min_resets +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=drain +seed=2"
     ],
     "instance": "dut.u_dim0"
   },
