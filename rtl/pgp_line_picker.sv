@@ -140,8 +140,18 @@ module pgp_line_picker
   // Checks
   // ==========================================================================
 
+  // A random start state breaks these invariants until the reset has
+  // reached this unit, so the checks wait for one reset cycle.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (reset_n_q && rst_n) begin
+    if (!reset_n_q) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (checks_on && reset_n_q && rst_n) begin
       assert ((line_done & staged_q) == '0);
     end
   end
