@@ -26,6 +26,10 @@ module pgp_line_picker
   output logic                               idle
 );
 
+  // The select spans the whole SRAM row, so each 64-bit group of the line
+  // gets its own copy of it to keep the fanout local.
+  localparam int COPIES = LINE_BITS / 64;
+
   logic reset_n_q;
 
   always_ff @(posedge core_clk) begin
@@ -46,6 +50,7 @@ module pgp_line_picker
   logic [BANKS-1:0] next_next;
   logic [BANKS-1:0] pick_q;
   logic [BANKS-1:0] pick_next;
+  logic [COPIES-1:0][BANKS-1:0] pick_copy_q;
   logic [BANKS-1:0] take;
   logic             load;
   logic             offer;
@@ -76,16 +81,18 @@ module pgp_line_picker
 
   always_ff @(posedge core_clk) begin
     if (!reset_n_q) begin
-      staged_q   <= '0;
-      next_q     <= BANKS'(1);
-      pick_q     <= '0;
-      line_taken <= '0;
-      line_valid <= 1'b0;
+      staged_q    <= '0;
+      next_q      <= BANKS'(1);
+      pick_q      <= '0;
+      pick_copy_q <= '0;
+      line_taken  <= '0;
+      line_valid  <= 1'b0;
     end else begin
-      staged_q   <= staged_next;
-      next_q     <= next_next;
-      pick_q     <= pick_next;
-      line_taken <= take;
+      staged_q    <= staged_next;
+      next_q      <= next_next;
+      pick_q      <= pick_next;
+      pick_copy_q <= {COPIES{pick_next}};
+      line_taken  <= take;
       if (load) begin
         line_valid <= offer;
       end
@@ -109,7 +116,9 @@ module pgp_line_picker
     chosen_cell = '0;
     chosen_keep = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      chosen_data = chosen_data | ({LINE_BITS{pick_q[bank]}} & stage_data[bank]);
+      for (int group = 0; group < COPIES; group++) begin
+        chosen_data[64*group +: 64] = chosen_data[64*group +: 64] | ({64{pick_copy_q[group][bank]}} & stage_data[bank][64*group +: 64]);
+      end
       chosen_cell = chosen_cell | ({CELL_BITS{pick_q[bank]}} & stage_cell[bank]);
       chosen_keep = chosen_keep | ({LANES{pick_q[bank]}}     & stage_keep[bank]);
     end
