@@ -32,42 +32,42 @@ The findings of the first review are listed in the table below.
      - A bank that staged three words lost the fourth when two banks finished a line together or lout_ready was low, since read data is valid for one cycle only
      - high
      - Each bank stages a whole line of 512 bits. The SRAM model returns unknown data after an idle cycle.
-     - bench run lout_toggle (every tuple of every line checked, lout_ready random) with the SRAM model
+     - bench run stalls (every tuple of every line checked, lout_ready random) with the SRAM model
    * - R2
      - A one-entry line output carries one line every two cycles, 2.0 tuples a cycle
      - high
-     - Two-entry skid buffer at the ``lout_`` pins, line_rea registered into pgp_buf
-     - dy   bench runs workload (throughput figure) and lout_toggle
+     - Two-entry skid buffer at the ``lout_`` pins, line_ready registered into pgp_buf
+     - bench runs workload (throughput figure) and stalls
    * - R3
      - Reset-default splitters spread unevenly below 63 splitters, and widths (6,2,0,0) at 31 splitters used four banks
      - medium
-     - Splitters reset to their values in an even 63-tree; widths limited to the filled levels, refused writes flagged
-     - bench run registers (bank spread, refused widths); model tests of the spread at 31, 40 and 63 splitters
+     - Splitters reset to their values in an even 63-tree. Widths are limited to the filled levels, and refused writes are flagged
+     - bench run registers (bank spread, refused widths), and model tests of the spread at 31, 40 and 63 splitters
    * - R4
      - Partition outlines did not close at their starting utilizations
      - medium
      - Outlines derived from synthesized area with scan flop areas
-     - cell and area table at first synthesis; the floorplan check at each placement
+     - cell and area table at first synthesis, and the floorplan check at each placement
    * - R5
      - SRAMs along two edges left five facing a macro
      - high
      - One row of four facing pairs along the south edge with shared pin channels
-     - floorplan check of macro orientation; pgp_buf placement congestion
+     - floorplan check of macro orientation, and pgp_buf placement congestion
    * - R6
      - The lane grant loop crossed pgp_buf twice in a cycle
      - high
-     - Fill tables of all cells beside the FIFO heads in the allocator; registered commands to the banks
-     - placed timing of pgp_buf, grant loop path in the run record
+     - Fill tables of all cells beside the FIFO heads in the allocator. Commands to the banks are registered
+     - timing of pgp_buf at synthesis and placement, grant loop path in the run record of its first synthesis
    * - R7
      - Synchronous resets left tin_ready and lout_valid live for several cycles, and partitions left reset after the top
      - high
-     - Handshake outputs gated by the reset pins; every core register at the same reset tree depth; minimum reset length covers synchronizer, tree and a cycle
-     - bench runs core_reset and both_resets
+     - Handshake outputs gated by the reset pins. Every core register at the same reset tree depth. The minimum reset length covers synchronizer, tree and a cycle
+     - bench runs core_reset and min_resets
    * - R8
      - A core reset during the register handshake made the outcome depend on phase
      - high
-     - Core half of the handshake cleared only by the port reset; requests held during a core reset
-     - bench run reset_in_transfer
+     - Core half of the handshake cleared only by the port reset. Requests held during a core reset
+     - bench run reset_sweep
    * - R9
      - Revision B had no top-level sign-off with its changed buffer partition
      - medium
@@ -76,7 +76,7 @@ The findings of the first review are listed in the table below.
    * - R10
      - The cell limits are twice the planned counts
      - medium
-     - None. The limit is a ceiling against gross errors; the planned size is held by the project's own count
+     - None. The limit is a ceiling against gross errors, and the planned size is held by the project's own count
      - cell count table at first synthesis and at each layout
 
 The findings of the second review are listed in the table below.
@@ -93,20 +93,20 @@ The findings of the second review are listed in the table below.
    * - S1
      - A drain written while the last beat was still in the dimension pipelines reported drained before those tuples reached the buffer
      - high
-     - The top holds tin_ready low and starts the buffer's drain only when every credit has returned; drained is reported after the last line has left ``lout_``
+     - The top holds tin_ready low and starts the buffer's drain only when every credit has returned. Drained is reported after the last line has left ``lout_``
      - bench run drain, with a beat accepted in the cycle of the drain write
    * - S2
      - A write erased by a core reset was acknowledged after the reset without being carried out again
      - high
      - The port side withdraws and raises again a request that meets a core reset, so reg_ack reports an access carried out after the reset
-     - bench run reset_in_transfer (write to WIDTHS, core reset one to several cycles later)
+     - bench run reset_sweep (write to WIDTHS, core reset one to four cycles later)
    * - S3
      - A short core reset let an old acknowledge answer the next request, and reg_ack opened asynchronously to cfg_clk
      - high
-     - Core reset synchronized into cfg_clk with asynchronous assertion; reg_ack rises only from a cfg_clk register
-     - bench run reset_in_transfer (new read raised during a minimum core reset)
+     - Core reset synchronized into cfg_clk with asynchronous assertion. reg_ack rises only from a cfg_clk register
+     - bench run reset_sweep (old acknowledge against the next read)
    * - S4
      - With promoted lanes served in lane order, lane 3 still starved on one bank
      - medium
-     - Among promoted lanes the one with most consecutive losses wins, ties in lane order; forced flush reads keep precedence
-     - cycle model option of the late change (four lanes on bank 0); the change itself is not built yet
+     - Among promoted lanes the one with most consecutive losses wins, ties in lane order. Forced flush reads keep precedence
+     - cycle model option of the late change (four lanes on bank 0). The change itself is not built yet

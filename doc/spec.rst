@@ -38,6 +38,7 @@ top                pgp_reg_block            core-domain registers, splitter acce
 top                pgp_ctrl_port            cfg_clk side of the register handshake
 top                pgp_ctrl_core            core side of the register handshake
 top                pgp_line_output          two-entry skid buffer at the ``lout_`` pins
+top                pgp_reset_tree           core reset synchronizer and register tree
 dim                pgp_dim                  partition top
 dim                pgp_splitter_table       SPLITTERS x 24-bit registers, gated writes, read-back
 dim                pgp_search_lane          pipelined six-level search of one lane
@@ -52,8 +53,100 @@ wrapper            pgp_sync                 two-stage synchronizer
 wrapper            pgp_reset_sync           reset synchronizer, asynchronous assertion
 ================== ======================== ===================================================
 
+Sizes
+=====
+
+Cell counts
+-----------
+
+The statement of work estimates about 117,000 placed cells: 21,000 for each
+dimension partition, 23,000 for the buffer partition and 10,000 for the top's
+own logic. The plan's own estimates were 15,000 for ``pgp_dim`` and 35,000
+for ``pgp_buf``. The counts of the first synthesis at the SS corner, of the
+synthesis from which the outlines are derived, and of the first placement are
+compared with these in the table below. Placed counts exclude tap cells and
+include the buffers and resized cells of placement repair.
+
+============= ====== ========= ========= ========= ======== ========= =========
+Level         Copies Planned   Plan's    First     Present  Flops     Placed
+                     (SOW)     own       synthesis          present
+============= ====== ========= ========= ========= ======== ========= =========
+pgp_dim       4      21,000    15,000    9,377     9,392    2,784     9,936
+pgp_buf       1      23,000    35,000    50,564    49,219   18,394    55,452
+pgp_top, own  1      10,000              11,103    11,084   4,399     14,585
+Slice         6      117,000             99,175    97,871   33,929    109,781
+============= ====== ========= ========= ========= ======== ========= =========
+
+The synthesis figures come from the run of 2026-12-22 recorded in the runs
+table (``build/LEVEL/reports/synth_cells.txt``), and the placed figures from
+the first placement of each level on the same day. The top's placed count
+rests on the partitions' views from their placement and is an estimate.
+
+Splitter count
+--------------
+
+SPLITTERS stays at 63. This is its largest allowed value, and the only size
+parameter that the statement of work leaves open. At 63 the slice
+synthesizes to 97,871 cells and places to about 109,800, below the estimate
+of about 117,000, and a smaller SPLITTERS would only move the count further
+from it. Throughput does not depend on SPLITTERS. No logic is added to reach
+the estimate, so the planned sizes are corrected here.
+
+Corrected sizes
+---------------
+
+The corrected sizes of each level are given in the table below, with the
+reason for each difference from the plan.
+
+=========== ============ ============ ====================================================
+Level       Synthesized  Placed       Reason for the difference
+=========== ============ ============ ====================================================
+pgp_dim     9,400        10,000       Each tree level reads its splitters through one
+                                      multiplexer tree shared by the four lanes, so no
+                                      lane holds a copy of the splitters. The splitter
+                                      table (1,512 flops) and the lane pipelines make up
+                                      the 2,784 flops.
+pgp_buf     49,000       55,500       The partition holds 18,394 flops: lane FIFOs
+                                      (8,704), line staging (4,096), fill state of the
+                                      256 cells at 6 bits each (1,536), read-return
+                                      registers (1,024), the line output register (524),
+                                      the bank command and write registers and the lane
+                                      registers. The allocator's fill lookups and grants
+                                      add about 20,000 cells. The plan counted neither
+                                      the read-return registers nor the lookup logic.
+pgp_top     11,100       14,600       The join keeps two register stages of four tuples
+                                      (1,185 flops) beside the row-ID delay (1,189), the
+                                      line output (1,053) and the tuple input (547).
+                                      Placement buffers the long wires between the
+                                      partitions and the top's regions.
+=========== ============ ============ ====================================================
+
+Throughput
+==========
+
+The cycle model of the allocator and line path (``model/pgp_cycle.py``, uniform
+cells, lanes always offered, 200,000 cycles) gives the rates in the table
+below, in tuples per cycle. The required rate is 2.5.
+
+============================================== ====================== ========
+Variant                                        Tuples per cycle       Plan
+============================================== ====================== ========
+As built (seeds 1, 2 and 3)                    2.816, 2.811, 2.810    2.8
+Flush reads ahead of writes                    1.736                  1.6
+Lane FIFOs of 12 entries                       2.489                  2.5
+One-entry line output                          1.994                  2.0
+lout_ready high half of the cycles             1.993
+============================================== ====================== ========
+
+The unit testbench of ``pgp_buf`` measures 2.750 to 2.780 over 20,000 cycles
+(seeds 1 to 10). The top-level testbench's workload run measures 2.77
+(``FIGURE tuples_per_cycle 2.77``) in Verilator and 2.80 in the simulator.
+
 Latency
 =======
+
+Stages
+------
 
 The latency of each stage, in core cycles, is given in the table below. A
 cycle count is the number of rising edges between a value at the input of the
@@ -69,6 +162,61 @@ lane register and FIFO write in pgp_buf                      2
 credit return (FIFO pop to credit in the top)                3
 credit round trip                                            17
 ============================================================ ======
+
+A beat accepted at ``tin_`` reaches the ``lane_`` port 12 cycles later. A
+register access takes 5 core cycles in the core, between the synchronized
+request and the acknowledge.
+
+Search pipeline
+---------------
+
+The search lane registers its state at the edges listed in the table below,
+counted from the edge that samples key_in. Synthesized for speed alone,
+``pgp_dim`` reaches a period of 389 ps, so the stages have room at 888 ps.
+
+==== ===============================================================
+Edge Register contents
+==== ===============================================================
+1    input registers
+2    level 0 compare
+3    level 1 select of 2:1 and compare
+4    level 2 select and compare
+5    level 3 select and compare
+6    level 4 select of 16:1 into a candidate register
+7    level 4 compare
+8    level 5 select of 32:1 into a candidate register
+9    level 5 compare into res_index
+==== ===============================================================
+
+Each splitter is written through its own clock gate (63 ``pgp_clock_gate``
+instances).
+
+Allocator pipeline
+------------------
+
+The allocator closes its grant loop in one cycle. A grant in cycle t uses
+only registers, as the table below shows.
+
+====== ====================================================================
+Cycle  Step
+====== ====================================================================
+t-2    lane register
+t-1    FIFO entry written through its clock gate, head writable flag formed
+t      grant, pop, fill state update and flush decision
+t+1    command registers
+t+2    bank command and write data registers, lane_credit
+t+3    SRAM access
+t+4    read data into the read-return register, then into line staging
+t+5    line output register
+====== ====================================================================
+
+The head writable flag of each lane is registered a cycle ahead, with
+forwarding of the cell just written, so the grant needs no lookup of all 256
+cells. The fill state of each cell is a 3-bit slot pointer, a full flag for
+each half and a redundant writable bit. A flush read goes round robin over
+the 32 rows of its bank, is chosen a cycle ahead, and takes the bank ahead of
+the lanes after 8 lost cycles or when a lane head is stalled on a cell with
+both halves full. The older half of a cell is flushed first.
 
 Partition ports
 ===============
@@ -138,8 +286,64 @@ never overflows. The top starts ctl_drain only after every credit has
 returned. On ctl_drain, pgp_buf first finishes the writes already granted,
 then sends every full half and every partly filled half.
 
+Port budgets
+------------
+
+Every partition port is registered on both sides of the boundary, and the
+888 ps period is shared between the top and the partition. The input and
+output delays of each interface, in functional mode and in scan shift, are
+derived in the document "Positano-GP slice: partition port budgets"
+(sections "Budgets" and "Scan shift").
+
+Clocks and modes
+================
+
+The slice has two clocks, which are asynchronous to each other. They are
+listed in the table below.
+
+========= ======== ============ ========== ====================================================
+Clock     Pin      Functional   Shift      Registers
+========= ======== ============ ========== ====================================================
+core_clk  core_clk 888 ps       5.0 ns     every register of the partitions, and of the top
+                                           outside the port side of the register handshake
+cfg_clk   cfg_clk  4.0 ns       5.0 ns     pgp_ctrl_port and its acknowledge synchronizer
+========= ======== ============ ========== ====================================================
+
+The timing conditions are the same for both clocks and both modes. They are
+given in the table below.
+
+============================ ===================================================
+Condition                    Value
+============================ ===================================================
+Setup corner                 SS, 0.63 V, 100 C
+Hold corners                 SS, and FF
+On-chip variation            5% derate on cells and nets, early and late
+Uncertainty, setup           27 ps
+Uncertainty, hold            8 ps
+============================ ===================================================
+
+The modes are listed in the table below.
+
+====== ======= ================================================================
+Mode   scan_en Conditions
+====== ======= ================================================================
+func   0       core_clk 888 ps, cfg_clk 4.0 ns, port budgets of the
+               specification's limits
+shift  1       both clocks 5.0 ns, both reset pins held high, every port
+               2.0 ns each way
+====== ======= ================================================================
+
+The register handshake crosses between the clocks through ``pgp_sync``. Its
+address, write data and read data are held while the synchronized request
+or acknowledge is raised. Each crossing path is bounded to one core period
+and has no hold check. The paths from the reset pins to the synchronizers and
+to the port gates are bounded the same way.
+
 Resets
 ======
+
+Reset tree
+----------
 
 The top synchronizes core_rst_n with ``pgp_reset_sync`` (two stages,
 asynchronous assertion) and sends it through a registered reset tree. The tree
@@ -149,6 +353,10 @@ own logic, and the third inside each partition and in the top. Every core
 register therefore leaves reset in the same cycle. A partition registers rst_n
 once before use, and may copy that register for fanout, always at the same
 depth.
+
+A core register is reset at the fourth core_clk edge after core_rst_n falls.
+Its first active edge is the sixth after core_rst_n rises, and tin_ready rises
+at the sixth or seventh.
 
 tin_ready and lout_valid are ANDed with the core_rst_n pin, and reg_ack with
 both reset pins, so that they fall at once. These gates are timed as
@@ -160,6 +368,43 @@ through its own ``pgp_reset_sync``. The core half of the handshake,
 by the core reset. The core reset is also synchronized into cfg_clk with
 asynchronous assertion, so that the port side sees every core reset, however
 short.
+
+What each reset clears
+----------------------
+
+The effect of each reset is given in the table below.
+
+=========== ================================== ========================================
+Reset       Clears                             Forced low at once
+=========== ================================== ========================================
+core_rst_n  every core register: splitters,    tin_ready, lout_valid, reg_ack
+            WIDTHS, STATUS, counters, every
+            held tuple and line. The port side
+            withdraws a request in flight.
+cfg_rst_n   pgp_ctrl_port, and pgp_ctrl_core   reg_ack
+            through its core_clk synchronizer
+=========== ================================== ========================================
+
+Minimum lengths
+---------------
+
+A reset must last as long as its synchronizer, plus its register tree, plus
+one cycle, so that every register behind it sees at least one reset edge. The
+need of each reset is derived in the table below.
+
+=========== =========================================== ============== ========
+Reset       Path                                        Cycles         Time
+=========== =========================================== ============== ========
+core_rst_n  synchronizer 2, tree 3, one cycle           6 core         5.3 ns
+cfg_rst_n   port synchronizer 2, one cycle              3 cfg          12.0 ns
+cfg_rst_n   handshake synchronizer 2, one cycle         3 core         2.7 ns
+=========== =========================================== ============== ========
+
+The minimum low time of both reset pins is 16 ns. It is one figure for both
+pins, so that they can be driven alike and tested together. It is four
+cfg_clk cycles, one more than the port side needs, and eighteen core_clk
+cycles, three times what the core needs. The testbench applies both resets
+at exactly this length, alone, together and overlapping.
 
 Register handshake
 ==================
@@ -179,14 +424,47 @@ request again. reg_ack can therefore rise only for an access carried out
 after the last core reset. reg_ack rises only from a cfg_clk register, so the
 host never samples it changing.
 
+The port side's states are IDLE, REQUEST, ACKNOWLEDGE, RELEASE and WITHDRAW.
+The core side's states are IDLE, ACCESS, ACKNOWLEDGE and ABANDON.
+
 Clock gating and scan
 =====================
 
+Clock gating
+------------
+
 Clock gates (``pgp_clock_gate``) gate the splitter registers, the lane FIFO
-entries and the line staging registers. Their test enable is scan_en. Every
-register is a scan flop after synthesis, except the flops of the reset
-synchronizers. Scan chains are stitched in layout. In the RTL the scan inputs
-are read by nothing and the scan outputs are driven 0.
+entries and the line staging registers. Their test enable is scan_en.
+
+Scan chains
+-----------
+
+Synthesis maps every register to a plain flop, and the floorplan stage
+replaces each by its scan flop. The eight flops of the four reset
+synchronizers are the exception, because they have an asynchronous reset and
+no scan twin. Scan chains are stitched after the first placement. In the RTL the scan inputs are read by
+nothing and the scan outputs are driven 0. Chains never mix clock domains,
+and no chain ends on a synchronizer's first stage.
+
+The chains of each level are listed in the table below.
+
+=========== ======== ======== =================================================
+Level       Chains   Flops    Chain lengths
+=========== ======== ======== =================================================
+pgp_dim     2        2,784    1,740 and 1,044
+pgp_buf     8        18,394   2,299 or 2,300
+pgp_top     16       33,921   chain 15 for the 88 cfg_clk flops, 15 core chains
+                              of about 2,250 on average
+=========== ======== ======== =================================================
+
+The top's count holds every scanned flop of the slice, because the top joins
+the partitions' chains into its own. The plan set a target of no top chain
+over about 1,800 flops. This target is not met. Fifteen core chains of 1,800
+hold 27,000 flops, and the slice has about 33,800 core flops, which would take
+19 core chains. The interface fixes 16 scan ports (scan_in[15:0]), and each of
+the eight chains of ``pgp_buf`` already holds about 2,300 flops before the top
+adds any. The longest chain therefore takes about 11.5 us to load at the shift
+period of 5.0 ns, against 9.0 us at the target.
 
 SRAM
 ====
@@ -195,6 +473,41 @@ Each bank is a ``fakeram_256x128`` behind ``pgp_sram_256x128``. The project's
 simulation model keeps the kit's read behaviour: read data changes after every
 cycle with chip enable high (a write returns the old word), and is unknown
 after a cycle with chip enable low. A write replaces the word.
+
+The kit has a typical timing view of the SRAM only. Every timing figure of
+``pgp_buf`` and of the top that depends on an SRAM is therefore an estimate.
+Each SRAM is taken at 3 mW for the static IR drop.
+
+Floorplan
+=========
+
+Every outline is derived from synthesized area at the starting utilization
+and never grows after the RTL is frozen. The derivation is given in the
+document "Positano-GP slice: floorplan". The outlines of the first placement
+are summarized in the table below.
+
+=========== ====================== ====================== =====================
+Level       Core, um               Die, um                Utilization, placed
+=========== ====================== ====================== =====================
+pgp_dim     59.832 x 59.94         64.152 x 64.26         51.35%
+pgp_buf     193.86 x 239.76        198.18 x 244.08        46.97%
+pgp_top     L in a 292.68 x 305.1  297.0 x 309.42         85.30%
+            box
+=========== ====================== ====================== =====================
+
+The dimension partitions are stacked from south to north east of the tuple
+input column, with the join band east of them. ``pgp_buf`` stands in the
+south arm with its eight SRAMs in one row of four facing pairs along its south
+edge (section "Buffer partition" of the floorplan document). The notch at the
+northeast corner measures 198.264 x 52.65 um, about 11% of the bounding box,
+against the statement of work's quarter. It is too small, because
+``pgp_buf`` came out 244 um high at 46% rather than the 200 um first
+estimated. The outline is being corrected by reshaping ``pgp_buf``, and this
+finding stays open until the notch is about a quarter of the box.
+
+Partitions route on M2 to M6 and the top on M2 to M7. M8 and M9 carry the
+top's power grid, fed from bumps on M9 straps at a 50 um pitch (section "Power
+grid" of the floorplan document).
 
 Late changes
 ============
@@ -211,9 +524,22 @@ next cycle ahead of the fixed lane order. When several promoted lanes want the
 same bank, the lane with the most consecutive losses wins, and ties go in lane
 order. A flush read that takes the bank ahead of the lanes (one that has waited
 8 cycles, or one for a cell whose two halves are full) keeps that precedence
-over a promoted lane. Serving promoted lanes in plain lane order is not
-enough: with four lanes on one bank, lanes 0 to 2 take turns being promoted and
-lane 3 never wins.
+over a promoted lane.
+
+The cycle model shows why the rule is needed, with all four lanes sending to
+bank 0. The longest run of lost cycles of each lane is given in the table
+below.
+
+=========================================== ======= ======= ======= =======
+Grant rule                                  Lane 0  Lane 1  Lane 2  Lane 3
+=========================================== ======= ======= ======= =======
+Fixed lane order (revision A)               4       39      84      145
+Promoted lanes served in lane order         6       8       10      60
+Most consecutive losses first               10      11      11      11
+=========================================== ======= ======= ======= =======
+
+Each lane needs a 3-bit loss counter. With a 2-bit counter the rule behaves
+like promoted lanes served in lane order.
 
 Input stall status
 ------------------

@@ -1,0 +1,105 @@
+.. ============================================================================
+.. README.rst : table of the implementation and sign-off runs
+.. ============================================================================
+
+============================
+Positano-GP slice: runs
+============================
+
+.. sectnum::
+
+Implementation runs
+===================
+
+Every run of synthesis and layout so far is listed in the table below, in
+the order in which it was made. Slack is in ps at the SS corner with the
+functional constraints. Synthesis slack is by ideal clocks, before any
+buffering of high-fanout nets, and its layout estimate is given in the
+record. Placement slack is the placement's own estimate, and a trial route is
+a global route of the placement that is not kept. Every slack of ``pgp_buf``
+and ``pgp_top`` is an estimate, because it rests on the typical-only SRAM
+model, and those of ``pgp_top`` rest also on the partitions' placed views.
+"n/a" marks a figure that the stage does not give, and "n.r." one that the
+run did not record.
+
+==== =========== ======= ======================= ======== ========== ====== ======== ==== ========== =======
+Run  Date        Level   Stage                   WNS      TNS        Hold   Overflow DRC  Area, um2  Cells
+==== =========== ======= ======================= ======== ========== ====== ======== ==== ========== =======
+S1   2026-12-22  pgp_buf synthesis, RTL author   -275.7   -268,783.7 n/a    n/a      n/a  18,824.7   52,008
+S2   2026-12-22  pgp_dim synthesis, first        +35.9    0.0        n/a    n/a      n/a  1,585      9,377
+S3   2026-12-22  pgp_buf synthesis, first        -234     n.r.       n/a    n/a      n/a  19,585     50,564
+S4   2026-12-22  pgp_top synthesis, first        -12.5    n.r.       n/a    n/a      n/a  1,755      11,103
+S5   2026-12-22  pgp_dim synthesis, floorplan    +23.8    0.0        n/a    n/a      n/a  1,586.1    9,392
+S6   2026-12-22  pgp_buf synthesis, floorplan    -191.7   -3,337.9   n/a    n/a      n/a  19,791.3   49,219
+S7   2026-12-22  pgp_top synthesis, floorplan    -26.4    -26.4      n/a    n/a      n/a  1,749.4    11,084
+P1   2026-12-22  pgp_dim placement               +80.4    0.0        n/a    n/a      n/a  1,841.5    9,936
+P2   2026-12-22  pgp_dim trial route             +72.1    0.0        n/a    0.1%     n/a  1,841.5    9,936
+P3   2026-12-22  pgp_buf placement, line         -10.6    n.r.       n/a    n/a      n/a  n.r.       n.r.
+                         pins at west end
+P4   2026-12-22  pgp_buf placement               +18.1    0.0        n/a    n/a      n/a  10,596     55,452
+P5   2026-12-22  pgp_buf trial route             -45.3    -144.8     n/a    2.2%     n/a  10,596     55,452
+P6   2026-12-22  pgp_buf placement at 0.45       -53.3    n.r.       n/a    n/a      n/a  n.r.       n.r.
+P7   2026-12-22  pgp_buf trial route at 0.45     -26.7    -60.1      n/a    1.6%     n/a  n.r.       n.r.
+P8   2026-12-22  pgp_top placement               +20.1    0.0        n/a    n/a      n/a  2,405      14,585
+P9   2026-12-22  pgp_top trial route             +75.7    0.0        n/a    0.0%     n/a  2,405      14,585
+R1   2026-12-22  pgp_dim route and final         +32.5    0.0        +12.4  n.r.     0    1,937.9    10,695
+==== =========== ======= ======================= ======== ========== ====== ======== ==== ========== =======
+
+Area is the cell area without taps, with the eight SRAMs (11,235.8 um2) in
+the synthesis rows of ``pgp_buf`` and without them in its placement rows.
+The placement areas of P4 and P8 follow from the recorded utilization over
+the core area. P3 gives the slack of the line_ready path, the only figure
+recorded of that run. Overflow is the share of the die over the routable capacity on the
+trial route. R1 gives setup at SS, hold as the worse of SS (+35.5) and FF
+(+12.4), and the detailed router's own count of violations. It has passed
+no sign-off check of DRC.
+
+Verification and sign-off runs
+==============================
+
+The runs of the testbench, equivalence and sign-off are listed in the table
+below.
+
+==== =========== ======= ========================== =============================================
+Run  Date        Level   Run                        Result
+==== =========== ======= ========================== =============================================
+V1   2026-12-22  pgp_top testbench, random start    failed on RTL assertions before reset
+V2   2026-12-22  pgp_top sign-off bench, first run  12 of 12 runs pass,
+                                                    bench_tuples_per_cycle 2.77
+Q1   2026-12-22  all     equivalence, synthesized   equivalent at every level
+Q2   2026-12-22  pgp_buf equivalence, placed        equivalent
+Q3   2026-12-22  pgp_dim equivalence, one gate      not equivalent, as it must be
+                         changed
+E1   2026-12-22  pgp_dim early sign-off, netlist    PARTIAL: lock, sdc 20/20, constrained 19/19,
+                                                    exceptions 3/3 pass
+E2   2026-12-22  pgp_buf early sign-off, placed     PARTIAL: the same, and placement taps 2/2
+E3   2026-12-22  pgp_top early sign-off, netlist    FAIL: the partitions' typical views are missing
+==== =========== ======= ========================== =============================================
+
+The equivalence runs take 6 s for ``pgp_dim``, 17 s for ``pgp_buf`` (35 s
+placed) and 2 s for the top. No level has yet been through the full sign-off.
+
+Sources and records
+===================
+
+The files from which each run's figures come, and the record of each run
+that decided something, are listed in the table below. ``LEVEL`` is the
+level of the run.
+
+========== ==================================================================== ====================================
+Runs       Figures from                                                         Record
+========== ==================================================================== ====================================
+S1         ``build/scratch/buf/syn/syn1.log``                                   2026-12-22-pgp_buf-synthesis.rst
+S2 to S7   ``build/LEVEL/reports/synth_cells.txt``, ``synth_results.txt``       2026-12-22-synthesis-sizes.rst
+P1, P2     ``build/pgp_dim/reports/5_place.txt``, ``5_congestion.txt``          2026-12-22-placement.rst
+P3         ``build/pgp_buf/reports/5_place_paths.txt``                          2026-12-22-pgp_buf-line-pins.rst
+P4, P5     ``build/pgp_buf/reports/5_place.txt``, ``5_congestion.txt``          2026-12-22-placement.rst
+P6, P7     ``build/pgp_buf/reports/5_place.txt``, ``5_congestion.txt``          2026-12-22-pgp_buf-density.rst
+P8, P9     ``build/pgp_top/reports/5_place.txt``, ``5_congestion.txt``          2026-12-22-placement.rst,
+                                                                                2026-12-22-pgp_top-notch.rst
+R1         ``build/pgp_dim/reports/6_final.txt``, ``5_3_route_drc.rpt``
+V1         simulator logs of the runs min_resets and reset_sweep                2026-12-22-bench-random-start.rst
+V2         ``build/so_top_bench/bench/``
+Q1 to Q3   ``build/LEVEL/logs/eq_synth.log``, ``eq_placed.log``, ``eq_bad.log``
+E1 to E3   ``build/LEVEL/signoff_early/report.json``
+========== ==================================================================== ====================================
