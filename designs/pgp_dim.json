@@ -23,6 +23,7 @@
   "bench": {
     "top": "pgp_tb",
     "files": [
+      "tb/models/fakeram_256x128.sv",
       "rtl/pgp_sync.sv",
       "rtl/pgp_reset_sync.sv",
       "rtl/pgp_sram_256x128.sv",
