@@ -99,9 +99,15 @@ SIGNOFF_CONFIGS ?= signoff
 
 early: $(addprefix early-,$(LEVELS))
 
+# The top's partitions route only later, so its early run reads them as
+# black boxes with their RTL ports
+EARLY_CONFIG_pgp_buf = $(SIGNOFF_CONFIGS)/pgp_buf.toml
+EARLY_CONFIG_pgp_dim = $(SIGNOFF_CONFIGS)/pgp_dim.toml
+EARLY_CONFIG_pgp_top = $(SIGNOFF_CONFIGS)/pgp_top-early.toml
+
 $(addprefix early-,$(LEVELS)): early-%:
 	@$(MAKE) --no-print-directory $(EARLY_$*)
-	signoff run $(SIGNOFF_CONFIGS)/$*.toml -j $(THREADS) --early $(EARLY_$*) --out $(BUILD)/$*/signoff_early
+	signoff run $(EARLY_CONFIG_$*) -j $(THREADS) --early $(EARLY_$*) --out $(BUILD)/$*/signoff_early
 
 .PHONY: early $(addprefix early-,$(LEVELS))
 
