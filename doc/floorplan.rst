@@ -119,27 +119,25 @@ SRAM row
 --------
 
 The eight SRAMs (``fakeram_256x128``, 16.72 x 84 um) stand in one row along
-the south edge of the core. Their pins lie on one 84 um edge, on M4. The
-SRAMs form four pairs, the first of each pair in MY and the second in R0, so
-that the two pin edges of a pair face each other across a channel that holds
-the pair's bank logic. Neighbouring pairs stand back to back, and the row is
-flush with the core's west, south and east edges, so that no row of cells is
-left beside an SRAM that is too short for a tap.
-
-The core width is the row width, rounded up to two sites, and the pin
-channel takes what the rounding adds. The row is given in the table below.
+the south edge of the core, flush with its west end. Their pins lie on one
+84 um edge, on M4. The SRAMs form four pairs, the first of each pair in MY
+and the second in R0, so that the two pin edges of a pair face each other
+across a channel that holds the pair's bank logic. Neighbouring pairs stand
+back to back. The row is flush with the core's west and south edges, so that
+no row of cells is left beside an SRAM that is too short for a tap. East of
+the row the south edge takes logic, from the back of SRAM 7 to the core's
+east edge. The row is given in the table below.
 
 ================================ ============
 Figure                           Value
 ================================ ============
 SRAMs                            8
 SRAM size                        16.72 x 84.0 um
-Planned pin channel              15.0 um
+Pin channel                      15.0 um
 Row width, 8 x 16.72 + 4 x 15    193.76 um
-Core width                       193.86 um
-Pin channel as laid              15.025 um
+Logic east of the row            57.34 um wide, 84 um high
 Halo around each SRAM            2.16 um
-Rows in each channel             10.705 um wide
+Rows in each channel             10.68 um wide
 ================================ ============
 
 SRAM *i* holds bank *i*, from west to east, found by the first number in its
@@ -150,22 +148,51 @@ M6 cross the row.
 Outline
 -------
 
-The core height follows from the starting utilization of 46% over the fixed
-width. The derivation is given in the table below.
+The partition is wider than its SRAM row, so that the top's notch comes to a
+quarter of the top's bounding box. The top's height *H* is set by the four
+dimension partitions stacked in the west column, and the west column's width
+*x*\ :sub:`b` by the input column, a dimension partition and the join band.
+With a core *w* x *h* of fixed area *A* at the starting utilization, the
+partition's die is *w* + 2\ *m* wide and *h* + 2\ *m* high (*m* the core
+margin), and it stands at *y*\ :sub:`b` above the top's south edge with the
+line band *l* over it. The notch is then
 
-================================ ============
+.. math::
+
+   n_w = w + m, \qquad n_h = H - y_b - (h + 2m) - l - m, \qquad h = A / w
+
+and its share of the bounding box is
+
+.. math::
+
+   s(w) = \frac{(w + m)\,(H - y_b - A/w - 3m - l)}{(x_b + w + 2m)\,H}
+
+The width is the root of *s*\ (*w*) = 0.25, found numerically and rounded to
+two sites. The figures are given in the table below.
+
+================================ ==================
 Figure                           Value
-================================ ============
-Cells after synthesis            49,219
-Flops                            18,394
-Cell area after synthesis        8,783.8 um2
-Cell area with scan flops        10,124.7 um2
+================================ ==================
+Cells after synthesis            49,307
+Flops                            18,458
+Cell area after synthesis        8,786.7 um2
+Cell area with scan flops        10,132.3 um2
 SRAM area                        11,235.8 um2
-Core area at 46%                 46,435.9 um2
-Core                             193.86 x 239.76 um
-Die                              198.18 x 244.08 um
-Utilization at the floorplan     45.96%
-================================ ============
+Core area *A* at 46%             46,452 um2
+Top height *H*                   309.42 um
+West column *x*\ :sub:`b`        96.576 um
+South offset *y*\ :sub:`b`       2.304 um
+Line band *l*                    8.0 um
+Core margin *m*                  2.16 um
+Core width *w* for *s* = 0.25    251.1 um
+Core height, *A* / *w*           185.22 um
+Die                              255.42 x 189.54 um
+Utilization at the floorplan     45.94%
+================================ ==================
+
+The share changes slowly with the width: 244 um gives 23.5% and 258 um gives
+26.3%. The core width is kept in the partition's settings (``core_width``),
+and the height follows the netlist until the outline is frozen.
 
 Pins
 ----
@@ -183,7 +210,7 @@ line_data, line_valid, line_ready, line_keep, line_cell      north  526
 ============================================================ ====== ======
 
 The west pins keep clear of the SRAM row, whose M1 to M4 blockage lines the
-lower 88 um of that edge. From south to north they hold the control, clock,
+lower 88 um of that edge, so they take the upper 97 um. From south to north they hold the control, clock,
 reset and scan pins, the credits and valids, the cells, the row IDs and then
 key columns 0 to 3. Within each group bit *b* of lanes 0 to 3 stands side by
 side. This is the order in which the top brings the lanes down its join band,
@@ -235,24 +262,25 @@ given in the table below.
 Figure                             Value
 ================================== ==================
 Dimension partition                64.152 x 64.26 um
-Buffer partition                   198.18 x 244.08 um
-Bounding box width                 297.0 um
+Buffer partition                   255.42 x 189.54 um
+Bounding box width                 354.24 um
 Bounding box height                309.42 um
-Notch, west and south inner edges  x 98.736 um, y 256.77 um
-Notch                              198.264 x 52.65 um
+Notch, west and south inner edges  x 98.736 um, y 202.23 um
+Notch                              255.504 x 107.19 um
+Notch share of the bounding box    25.0%
 Cells after synthesis, own         11,084
 Flops, own                         4,399
 Cell area with scan flops, own     2,069.5 um2
-Partition area                     64,861.4 um2
-Core area of the L                 78,858.1 um2
-Utilization at the floorplan       84.88%
+Partition area                     64,901.9 um2
+Core area of the L                 79,373.1 um2
+Utilization at the floorplan       84.38%
 ================================== ==================
 
-The bounding box is 297 x 309 um against the first estimate of 325 x 325 um.
-The height is set by the four dimension partitions and their channels. The
-notch is 11% of the bounding box rather than a quarter, because the buffer
-partition came out 244 um high at 46% against the 200 um first estimated, so
-the south arm reaches higher.
+The bounding box is 354 x 309 um against the first estimate of 325 x 325 um.
+The height is set by the four dimension partitions and their channels, and
+the width by the buffer partition, whose aspect is chosen for the notch as
+derived above. The floorplan check requires the notch to lie between 22.5%
+and 27.5% of the bounding box.
 
 Partition positions are given in the table below, as the lower left corner
 of each.
@@ -289,6 +317,11 @@ west of ``u_buf``. The east edge and the bounding box's north edge east of
 the notch carry no signal pin. The lines leave on M5 and M7 along the notch's
 south edge, above the line band.
 
+The router takes the notch for an obstruction, so a pin that ends on a notch
+edge breaks the end-of-line spacing to it. The notch pins are therefore
+0.2 um long and stand 0.1 um inside the edge. With the pins on the edge the
+first route left 1,052 such markers, and none with the gap.
+
 Power grid
 ==========
 
@@ -308,13 +341,72 @@ is taken at 3 mW for the IR drop.
 Scan
 ====
 
+Scan flops
+----------
+
 Synthesis maps every register to a plain flop (DFFHQNx1 to x3, or the
 DFFLQN flops), and the floorplan stage replaces each by its scan flop (SDFHx1
 to x3, SDFLx1 to x3) under the same name. Both kinds give QN only, so the
-data path keeps its polarity. Every SE pin is tied to ``scan_en``. The SI
-pins stay open until the chains are stitched after the first placement. The
-reset synchronizers' flops (DFFASRHQNx1) have no scan twin and stay as they
-are.
+data path keeps its polarity. Every SE pin is tied to ``scan_en``. The reset
+synchronizers' flops (DFFASRHQNx1) have no scan twin and stay off the chains.
+
+Each scan flop drives the next one's SI from QN, so a chain inverts once for
+every flop on it. A bit shifted in at ``scan_in[k]`` leaves ``scan_out[k]``
+after *L* clocks, inverted if the chain length *L* is odd. Partition chains
+count into a top chain with their own length, so the rule holds for the top
+chains as a whole.
+
+Stitching
+---------
+
+The chains are stitched by location after the first global placement. The
+order is planned from the placed flops and written to
+``build/LEVEL/scan_chains.json``, which lists every chain with its ports,
+clock, length, whether it inverts, the segments that it passes and its flops
+in shift order, the partitions' flops under their instance names. A
+partition's flops are cut into horizontal strips, one a chain, and each strip
+is walked in a serpentine of sub-bands about 3 um high, an even number of
+them, so that the chain starts and ends on the edge that holds its ports.
+
+The top's chains pass the partitions' chains and its own flops. Chain 15
+holds the ``cfg_clk`` flops alone, and chains 0 to 14 the ``core_clk`` flops,
+so no chain mixes the two clocks. A synchronizer's first stage is followed on
+its chain by the stage that it feeds, so no chain ends on a first stage and
+its output stays inside the pair. Each top chain ends on one of the top's own
+flops, the one nearest its scan output. The partition chains that each top
+chain passes are given in the table below.
+
+============ ================================== ============================
+Top chain    Partition chains                   Clock
+============ ================================== ============================
+0 to 3       chain 0 of ``u_dim0`` to ``u_dim3``  ``core_clk``
+4, 5         chain 1 of ``u_dim0``, ``u_dim1``    ``core_clk``
+6            chain 1 of ``u_dim2``, then ``u_dim3`` ``core_clk``
+7 to 14      chains 0 to 7 of ``u_buf``           ``core_clk``
+15           none                                 ``cfg_clk``
+============ ================================== ============================
+
+The buffer partition's eight chains of 2,307 flops set the least length that
+the longest top chain can have. A dimension partition's flops are split five
+to three between its two chains, so that the short chains of ``u_dim2`` and
+``u_dim3`` fit one top chain together. The top's own flops then fill the
+seven chains that pass the dimension partitions up to one common length, the
+nearest flops first. The lengths are given in the table below.
+
+================================ ========== ========== ==========
+Chains                           pgp_dim    pgp_buf    pgp_top
+================================ ========== ========== ==========
+Chains                           2          8          16
+Scan flops of the level          2,784      18,458     4,391
+Longest chain                    1,740      2,308      2,309
+Shortest chain                   1,044      2,307      78
+================================ ========== ========== ==========
+
+The top chains hold 2,205 or 2,206 flops on chains 0 to 6, 2,308 or 2,309
+on chains 7 to 14 and 78 on chain 15, 33,985 in all. The 15 core chains
+average 2,260 flops, so no order of the chains meets the plan's 1,800 flops a
+chain with 16 scan ports. The longest chain is a buffer partition chain with
+one top flop after it, 2% over that average.
 
 Placement
 =========

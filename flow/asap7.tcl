@@ -22,10 +22,16 @@ set sram_master fakeram_256x128
 set sram_lef    $platform_dir/lef/fakeram_256x128.lef
 set sram_lib    $platform_dir/lib/NLDM/fakeram_256x128.lib
 
-# corner name, Liberty tag, temperature
+# corner name, Liberty tag, temperature; the layout is repaired at the
+# first two, and the partitions' views are written at all three
 set corners {
   slow SS 100C
   fast FF 25C
+}
+set view_corners {
+  slow    SS 100C
+  typical TT 25C
+  fast    FF 25C
 }
 
 proc corner_libs {tag} {
@@ -87,6 +93,29 @@ set scan_twins {
 # cells that repair may not add; the thin xp cells crowd the pins, and the
 # flops without a scan twin would escape the chains
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+
+# the kit's estimate prices clock wires at 51 ohm/um, M5 carries them at 19
+set clock_wire_layer M5
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+# rows are filled after routing, where decap cells can break spacing to wires;
+# each threshold has fillers of its own implant
+set filler_cells {}
+foreach {flavor vt} $vt_flavors {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Parasitics

@@ -48,23 +48,31 @@ def main():
     layer = values["pdn_pin_layer"]
     found = straps(args.def_file, layer)
 
-    # a checkerboard of VDD and VSS bumps, each on the nearest strap of its
-    # net that runs past it
+    # A checkerboard of VDD and VSS bumps. M9 is thin, so a bump feeds the
+    # straps of its net under its whole pad, modelled as points along them.
+    size = float(values["bump_size"])
+    steps = int(size // 4)
     points = {"VDD": [], "VSS": []}
+    bumps = {"VDD": 0, "VSS": 0}
     columns = int(max(x for lines in found.values() for x, _, _ in lines) // pitch) + 1
     rows = int(max(y for lines in found.values() for _, _, y in lines) // pitch) + 1
     for column in range(columns):
         for row in range(rows):
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             x, y = pitch * (column + 0.5), pitch * (row + 0.5)
-            near = [line for line in found.get(net, []) if line[1] <= y <= line[2]]
-            if not near:
-                continue
-            strap = min(near, key=lambda line: abs(line[0] - x))
-            if abs(strap[0] - x) <= pitch / 2:
-                points[net].append((strap[0], y))
+            fed = False
+            for strap_x, low, high in found.get(net, []):
+                if abs(strap_x - x) > size / 2:
+                    continue
+                for step in range(steps + 1):
+                    along = y - size / 2 + step * size / steps
+                    if low <= along <= high:
+                        points[net].append((strap_x, along))
+                        fed = True
+            bumps[net] += fed
 
-    lines = [f"# feed points: bumps on a {pitch:g} um pitch on the {layer} straps"]
+    lines = [f"# feed points: {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps of {size:g} um on a "
+             f"{pitch:g} um pitch, on the {layer} straps under each pad"]
     for net, places in points.items():
         entries = ", ".join(f'["{layer}", {x:.3f}, {y:.3f}]' for x, y in places)
         lines.append(f"sources.{net} = [{entries}]")

@@ -70,12 +70,14 @@ def measure(level, values, netlist, extra_lefs=()):
 
 
 def buffer_outline(values, figures):
-    """SRAM row of facing pairs along the south edge; height from utilization."""
-    sram_w, sram_h = figures["macros"][values["sram_master"]]["size"]
+    """Width from the settings, wider than the SRAM row; height from utilization."""
+    sram_w = figures["macros"][values["sram_master"]]["size"][0]
     count = int(values["sram_count"])
-    pitch = 2 * float(values["site_width"])
-    width = snap_up(count * sram_w + count // 2 * float(values["channel_width"]), pitch)
-    channel = (width - count * sram_w) / (count // 2)
+    channel = float(values["channel_width"])
+    row = count * sram_w + count // 2 * channel
+    width = snap_up(float(values["core_width"]), 2 * float(values["site_width"]))
+    if width < row:
+        raise SystemExit(f"floorplan.py: core width {width} um is under the SRAM row of {row:.3f} um")
     area = (figures["std_area"] + figures["macro_area"]) / (float(values["utilization"]) / 100)
     height = snap_up(area / width, 2 * float(values["row_height"]))
     return width, height, channel
@@ -138,6 +140,7 @@ def top_plan(values, figures):
         "die_polygon": [[round(x, 3), round(y, 3)] for x, y in die],
         "core_polygon": [[round(x, 3), round(y, 3)] for x, y in core],
         "notch": [round(notch_x + margin, 3), round(notch_y + margin, 3), round(width, 3), round(height, 3)],
+        "notch_share": round((width - notch_x - margin) * (height - notch_y - margin) / (width * height), 4),
         "dim_channel": round(dim_pitch - dim_h, 3),
         "macro_slots": slots,
     }
@@ -162,10 +165,6 @@ def plan(level, netlist, out_dir):
         width, height = square_outline(values, figures)
     if frozen:
         width, height = frozen
-        if level == "pgp_buf":
-            sram_w = figures["macros"][values["sram_master"]]["size"][0]
-            count = int(values["sram_count"])
-            channel = (width - count * sram_w) / (count // 2)
 
     core = [margin, margin, round(margin + width, 3), round(margin + height, 3)]
     die = [0.0, 0.0, round(width + 2 * margin, 3), round(height + 2 * margin, 3)]
@@ -224,6 +223,10 @@ def main():
     print(f"{args.level}: core {result['core_width']} x {result['core_height']} um, "
           f"utilization {result['utilization_pct']}%"
           + (f", channel {result['channel_width']} um" if "channel_width" in result else ""))
+    if "notch" in result:
+        notch_x, notch_y, width, height = result["notch"]
+        print(f"{args.level}: bounding box {width} x {height} um, notch {width - notch_x:.3f} x "
+              f"{height - notch_y:.3f} um, {100 * result['notch_share']:.1f}% of the box")
 
 
 if __name__ == "__main__":

@@ -13,6 +13,10 @@ set utilization_max 48.0
 # die to core on every side; a multiple of both the row and the M4 pitch
 set core_margin 2.16
 
+# core width for a notch of a quarter of the top's bounding box; the
+# height follows from utilization
+set core_width 251.1
+
 # core width and height once frozen; empty while it follows the netlist
 set core_size {}
 
@@ -56,6 +60,13 @@ set pdn_straps {
 }
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chain_shares {1 1 1 1 1 1 1 1}
+set scan_stitched     1
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
@@ -63,3 +74,13 @@ set routing_layers {M2 M6}
 set clock_layers   {M4 M6}
 
 set place_density 0.62
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set clock_max_skew 30
+
+# setup slack kept in hand for routing, hold slack at the fast corner; ps
+set setup_margin 10
+set hold_margin   8

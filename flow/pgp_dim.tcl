@@ -8,7 +8,7 @@
 
 # standard cells after the scan swap over the core, on a square core
 set utilization     50.0
-set utilization_max 52.0
+set utilization_max 53.0
 
 set core_margin 2.16
 
@@ -49,6 +49,16 @@ set pdn_straps {
 }
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chain 0 takes five eighths of the flops and chain 1 three eighths, so that
+# the top can join two short chains of neighbouring partitions into one top
+# chain and keep every top chain under the length of a buffer chain
+set scan_chain_shares {5 3}
+set scan_stitched     1
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
@@ -56,3 +66,13 @@ set routing_layers {M2 M6}
 set clock_layers   {M4 M6}
 
 set place_density 0.65
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set clock_max_skew 30
+
+# setup slack kept in hand for routing, hold slack at the fast corner; ps
+set setup_margin 10
+set hold_margin   8

@@ -24,6 +24,9 @@ set line_band      8.0
 # keep-out around every partition, x and y
 set macro_halo {1.08 1.08}
 
+# the notch takes about a quarter of the bounding box, within a tenth
+set notch_share {0.225 0.275}
+
 # partitions and the top's cells over the L core, as derived at first
 # placement; the outline itself follows from the partitions
 set utilization     85.0
@@ -76,6 +79,40 @@ set pdn_cut_pitch {
 
 # bumps on M9, modelled as feed points for the drop analysis
 set bump_pitch 50.0
+set bump_size  16.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# top chain, partition chains that it passes in order (instance, chain);
+# the top's own flops of the chain's clock follow them
+set scan_chain_plan {
+  0  {u_dim0 0}
+  1  {u_dim1 0}
+  2  {u_dim2 0}
+  3  {u_dim3 0}
+  4  {u_dim0 1}
+  5  {u_dim1 1}
+  6  {u_dim2 1 u_dim3 1}
+  7  {u_buf 0}
+  8  {u_buf 1}
+  9  {u_buf 2}
+  10 {u_buf 3}
+  11 {u_buf 4}
+  12 {u_buf 5}
+  13 {u_buf 6}
+  14 {u_buf 7}
+  15 {}
+}
+set scan_default_clock core_clk
+set scan_chain_clocks  {15 cfg_clk}
+
+# first stages of the synchronizers, each followed on its chain by the
+# stage that it feeds
+set scan_sync_first {*first_stage*}
+
+set scan_stitched 1
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -85,3 +122,13 @@ set routing_layers {M2 M7}
 set clock_layers   {M4 M7}
 
 set place_density 0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set clock_max_skew 30
+
+# setup slack kept in hand for routing, hold slack at the fast corner; ps
+set setup_margin 10
+set hold_margin  10

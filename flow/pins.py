@@ -14,6 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import settings  # noqa: E402
 
 NOTCH_PIN_LENGTH = 0.2
+NOTCH_PIN_GAP = 0.1
 
 
 def side_of(port, sides):
@@ -269,13 +270,16 @@ def place(level, netlist, plan_file, out_dir):
                 lines.append(f"place_pin -pin_name {{{bit}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
                              f"-force_to_die_boundary")
                 continue
-            # a pin on an inner edge is not moved to the bounding box: it is
-            # given its size and set just inside the edge
+            # A pin on an inner edge is not moved to the bounding box: it is
+            # given its size and set just inside the edge. The router takes
+            # the notch for an obstruction, so the pin keeps an end-of-line
+            # gap from it.
             width = widths[layer]
+            setback = NOTCH_PIN_LENGTH / 2 + NOTCH_PIN_GAP
             if horizontal:
-                size, y = (width, NOTCH_PIN_LENGTH), y - NOTCH_PIN_LENGTH / 2
+                size, y = (width, NOTCH_PIN_LENGTH), y - setback
             else:
-                size, x = (NOTCH_PIN_LENGTH, width), x - NOTCH_PIN_LENGTH / 2
+                size, x = (NOTCH_PIN_LENGTH, width), x - setback
             lines.append(f"place_pin -pin_name {{{bit}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
                          f"-pin_size {{{size[0]:.3f} {size[1]:.3f}}}")
 

@@ -108,6 +108,25 @@ def lef_sizes(paths):
     return sizes
 
 
+def lef_directions(paths):
+    """Direction of every signal pin of every macro in the given LEF files."""
+    pins = {}
+    for path in paths:
+        master = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+                pins[master] = {}
+            elif master and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif master and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                pins[master][pin] = words[1]
+            elif len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                pin = None
+    return pins
+
+
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*(\(|$)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1", "tri"}
 

@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import json
 import re
 import sys
 import tomllib
@@ -16,6 +17,8 @@ import settings  # noqa: E402
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SCAN_MASTERS = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
+BUFFERS = ("BUF", "HB")
+INVERTERS = ("INV", "CKINV")
 
 
 # ----------------------------------------------------------------------------
@@ -155,7 +158,7 @@ def core_area(design, values):
     return abs(area) - perimeter * margin + corners * margin * margin
 
 
-def check_utilization(design, values, sizes, macros, report):
+def check_utilization(design, values, sizes, macros, report, routed=False):
     std = 0.0
     for component in design["components"].values():
         master = component["master"]
@@ -168,8 +171,10 @@ def check_utilization(design, values, sizes, macros, report):
     utilization = 100 * (std + macro_area) / area
     start = float(values["utilization"])
     highest = float(values.get("utilization_max", start + 2))
-    report.note(f"utilization {utilization:.2f}% (start {start}%, at most {highest}%), "
+    report.note(f"utilization {utilization:.2f}% (start {start}%, at most {highest}% when placed), "
                 f"cells {std:.1f} um2, macros {macro_area:.1f} um2, core {area:.1f} um2")
+    if routed:
+        return
     if utilization > highest:
         report.fault(f"utilization {utilization:.2f}% is over {highest}%")
     if utilization < start - 2.0:
@@ -327,6 +332,14 @@ def check_partitions(design, values, sizes, report):
     ys = sorted({p[1] / dbu for p in design["die"]})
     if len(xs) > 2 and buffer[3] > ys[1]:
         report.fault("partitions: the buffer partition reaches into the notch")
+    points = [(x / dbu, y / dbu) for x, y in design["die"]]
+    box = (xs[-1] - xs[0]) * (ys[-1] - ys[0])
+    outline = abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
+    share = (box - outline) / box if len(points) > 2 else 0.0
+    low, high = settings.numbers(values["notch_share"])
+    if not low <= share <= high:
+        report.fault(f"partitions: the notch is {100 * share:.1f}% of the bounding box, "
+                     f"planned {100 * low:.1f} to {100 * high:.1f}%")
     astray = []
     for name, pin in design["pins"].items():
         match = re.fullmatch(r"tin_data\[(\d+)\]", name)
@@ -340,7 +353,7 @@ def check_partitions(design, values, sizes, report):
     if astray:
         report.fault(f"partitions: {len(astray)} key pins lie beside the wrong dimension, such as {astray[:3]}")
     report.note("partitions: channels " + " ".join(f"{c:.3f}" for c in channels)
-                + f" um, join band {buffer[0] - dims[0][1][2]:.3f} um")
+                + f" um, join band {buffer[0] - dims[0][1][2]:.3f} um, notch {100 * share:.1f}% of the box")
 
 
 def check_scan(design, values, report):
@@ -379,9 +392,9 @@ def check_scan(design, values, report):
                 (inverted if flipped else enabled).add(inst)
             master = design["components"].get(inst, {}).get("master", "")
             if pin == "A" and inst in output_net:
-                if master.startswith(("BUF", "HB")):
+                if master.startswith(BUFFERS):
                     pending.append((output_net[inst], flipped))
-                elif master.startswith("INV"):
+                elif master.startswith(INVERTERS):
                     pending.append((output_net[inst], not flipped))
     if inverted & scan:
         report.fault(f"scan: {len(inverted & scan)} scan flops see scan_en inverted")
@@ -393,6 +406,163 @@ def check_scan(design, values, report):
     if values.get("scan_stitched", "0") == "1" and stitched < len(scan):
         report.fault(f"scan: {len(scan) - stitched} scan inputs are open after stitching")
     report.note(f"scan: {len(scan)} scan flops, {len(plain)} plain, {stitched} on a chain")
+
+
+def clock_domains(design, directions, blocks):
+    """Clock of every sequential cell and partition, by the clock ports' nets
+    through buffers, inverters and clock gates."""
+    loads = {}
+    driver = {}
+    for net_name, net in design["nets"].items():
+        for inst, pin in net["pins"]:
+            master = design["components"].get(inst, {}).get("master")
+            if inst != "PIN" and directions.get(master, {}).get(pin) == "OUTPUT":
+                driver[(inst, pin)] = net_name
+            else:
+                loads.setdefault(net_name, []).append((inst, pin))
+    domains = {}
+    for clock in ("core_clk", "cfg_clk"):
+        pending = [clock] if clock in design["nets"] else []
+        seen = set()
+        while pending:
+            net_name = pending.pop()
+            if net_name in seen:
+                continue
+            seen.add(net_name)
+            for inst, pin in loads.get(net_name, []):
+                if inst == "PIN":
+                    continue
+                master = design["components"][inst]["master"]
+                if master.startswith(("SDF", "DFF", "ASYNC")) or master in blocks:
+                    domains[inst] = clock
+                elif master.startswith("fakeram"):
+                    continue
+                else:
+                    for output, direction in directions.get(master, {}).items():
+                        if direction == "OUTPUT" and (inst, output) in driver:
+                            pending.append(driver[(inst, output)])
+    return domains
+
+
+def check_chains(design, values, level, report):
+    """Each scan input through its chain to the scan output of the same
+    number, every scan flop on one chain, one clock a chain, lengths even."""
+    if values.get("scan_stitched", "0") != "1":
+        return
+    lefs = settings.split_list(values["cell_lefs"]) + [values["sram_lef"]]
+    blocks = settings.split_list(values.get("block_masters", ""))
+    lefs += [str(ROOT / "build" / block / f"{block}.lef") for block in blocks]
+    directions = settings.lef_directions(lefs)
+    domains = clock_domains(design, directions, blocks)
+    inner = {}
+    for block in blocks:
+        record = ROOT / "build" / block / "scan_chains.json"
+        if record.exists():
+            inner[block] = {c["index"]: c["length"] for c in json.loads(record.read_text())["chains"]}
+
+    net_of = {}
+    for net_name, net in design["nets"].items():
+        for inst, pin in net["pins"]:
+            net_of[(inst, pin)] = net_name
+
+    def chain_sinks(net_name):
+        """Scan inputs, partition scan inputs and scan outputs that a net
+        reaches through buffers and inverters."""
+        found = []
+        pending = [net_name]
+        seen = set()
+        while pending:
+            name = pending.pop()
+            if name in seen or name not in design["nets"]:
+                continue
+            seen.add(name)
+            for inst, pin in design["nets"][name]["pins"]:
+                if inst == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("port", pin))
+                    continue
+                master = design["components"][inst]["master"]
+                if pin == "SI" and SCAN_MASTERS.match(master):
+                    found.append(("flop", inst))
+                elif master in blocks and pin.startswith("scan_in"):
+                    found.append(("pin", inst, pin))
+                elif master.startswith(BUFFERS + INVERTERS) and pin == "A" and (inst, "Y") in net_of:
+                    pending.append(net_of[(inst, "Y")])
+        return found
+
+    sync_first = settings.split_list(values.get("scan_sync_first", ""))
+    scan = {name for name, c in design["components"].items() if SCAN_MASTERS.match(c["master"])}
+    visited = set()
+    lengths = {}
+    clocks_of = {}
+    ports = sorted((p for p in design["pins"] if p.startswith("scan_in")),
+                   key=lambda p: int(re.search(r"\[(\d+)\]", p).group(1)))
+    planned = len(settings.numbers(values.get("scan_chain_shares", ""))) \
+        or len(settings.split_pairs(values.get("scan_chain_plan", "")))
+    if len(ports) != planned:
+        report.fault(f"chains: {len(ports)} scan inputs, {planned} chains planned")
+    for port in ports:
+        index = port[port.index("[") + 1:-1]
+        length = 0
+        clocks = set()
+        last = None
+        ending = None
+        step = chain_sinks(port)
+        while True:
+            if len(step) != 1:
+                report.fault(f"chains: chain {index} forks or stops after {length} flops "
+                             f"({len(step)} scan inputs follow)")
+                break
+            sink = step[0]
+            if sink[0] == "port":
+                ending = sink[1]
+                break
+            if sink[0] == "pin":
+                instance, pin = sink[1], sink[2]
+                master = design["components"][instance]["master"]
+                chain = int(re.search(r"\[(\d+)\]", pin).group(1))
+                length += inner.get(master, {}).get(chain, 0)
+                clocks.add(domains.get(instance))
+                last = None
+                step = chain_sinks(net_of.get((instance, f"scan_out[{chain}]"), ""))
+                continue
+            flop = sink[1]
+            if flop in visited:
+                report.fault(f"chains: chain {index} comes back to {flop}")
+                break
+            visited.add(flop)
+            length += 1
+            clocks.add(domains.get(flop))
+            last = flop
+            step = chain_sinks(net_of.get((flop, "QN"), ""))
+        if ending != f"scan_out[{index}]":
+            report.fault(f"chains: {port} ends at {ending or 'no scan output'}")
+        if len(clocks) > 1:
+            report.fault(f"chains: chain {index} mixes {sorted(str(c) for c in clocks)}")
+        if last and any(fnmatch.fnmatchcase(last, p) for p in sync_first):
+            report.fault(f"chains: chain {index} ends on the synchronizer stage {last}")
+        lengths[index] = length
+        clocks_of[index] = next(iter(clocks)) if len(clocks) == 1 else None
+    missing = scan - visited
+    if missing:
+        report.fault(f"chains: {len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
+
+    # a chain is held to the mean of its clock's chains, or to the longest
+    # partition chain where that is longer
+    shares = settings.numbers(values.get("scan_chain_shares", ""))
+    longest_inner = max((n for chains in inner.values() for n in chains.values()), default=0)
+    for clock in {c for c in clocks_of.values() if c}:
+        members = [i for i, c in clocks_of.items() if c == clock]
+        total = sum(lengths[i] for i in members)
+        for i in members:
+            if shares:
+                wanted = total * shares[int(i)] / sum(shares)
+            else:
+                wanted = max(total / len(members), longest_inner)
+            if lengths[i] > wanted * 1.01 + 2:
+                report.fault(f"chains: chain {i} holds {lengths[i]} flops, over {wanted:.0f}")
+    report.note("chains: " + " ".join(f"{i}:{n}" for i, n in sorted(lengths.items(), key=lambda x: int(x[0])))
+                + f", {len(visited)} of the level's own flops on them")
 
 
 def check_layers(design, values, level, report):
@@ -421,6 +591,8 @@ def main():
     parser.add_argument("level")
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--settings", type=Path, help="settings file in place of flow/LEVEL.tcl")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed layout, whose clock tree and repairs add to the placed utilization")
     args = parser.parse_args()
 
     extra = [args.settings] if args.settings else []
@@ -433,12 +605,13 @@ def main():
     design = read_def(args.def_file)
 
     report = Report()
-    check_utilization(design, values, sizes, macros, report)
+    check_utilization(design, values, sizes, macros, report, args.routed)
     check_keepouts(design, values, sizes, macros, report)
     check_pins(design, values, report, args.level)
     check_srams(design, values, sizes, report)
     check_partitions(design, values, sizes, report)
     check_scan(design, values, report)
+    check_chains(design, values, args.level, report)
     check_layers(design, values, args.level, report)
 
     for note in report.notes:

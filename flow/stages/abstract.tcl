@@ -1,17 +1,17 @@
 # ============================================================================
-# abstract.tcl : LEF and Liberty views of a partition
+# abstract.tcl : LEF and Liberty views of a routed partition
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
 
-read_db $build_dir/5_place.odb
+read_db $build_dir/6_final.odb
 
 # ----------------------------------------------------------------------------
 # LEF
 # ----------------------------------------------------------------------------
 
-# signal routing comes later, so every layer up to the partition's top one is
-# blocked over the whole die for the top, not only the layers in use now
+# every layer up to the partition's top one is blocked over the whole die,
+# so the top crosses a partition only above it
 if {![info exists ::env(CORNER)]} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -33,16 +33,22 @@ if {![info exists ::env(CORNER)]} {
 # Liberty, one corner a session
 # ----------------------------------------------------------------------------
 
-# set_driving_cell names the slow library and would add its drive to every
-# arc of the view, so the view is made from the SDC without it
-set corner_tag [dict get {slow SS fast FF} $::env(CORNER)]
+# With several corners loaded, every view would get the slow corner's clock
+# to output. set_driving_cell names the slow library and would add its drive
+# to every arc of the view, so the view is made from the SDC without it.
+set corner $::env(CORNER)
+foreach {name tag temperature} $view_corners {
+  if {$name eq $corner} {
+    set corner_tag $tag
+  }
+}
 foreach lib [corner_libs $corner_tag] {
   read_liberty $lib
 }
 read_liberty $sram_lib
 
 set source [open $::env(SDC_FUNC)]
-set view_sdc $build_dir/abstract_$::env(CORNER).sdc
+set view_sdc $build_dir/abstract_$corner.sdc
 set target [open $view_sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* [string trim $line]]} {
@@ -52,7 +58,6 @@ foreach line [split [read $source] \n] {
 close $source
 close $target
 
-read_sdc $view_sdc
-source $rc_script
-estimate_parasitics -placement
-write_timing_model -library_name ${level}_$::env(CORNER) $build_dir/${level}_$::env(CORNER).lib
+set ::env(SDC_FUNC) $view_sdc
+set_clocked_scene [list read_spef $build_dir/6_final.spef]
+write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib

@@ -14,8 +14,13 @@ foreach lef [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) :
 }
 read_def $::env(PICTURE_DEF)
 
-# the grid hides the cells at this scale, so its wires are dropped here;
-# the picture is not written back
+# the grid and the fillers hide the cells at this scale, so they are
+# dropped here; the picture is not written back
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    odb::dbInst_destroy $inst
+  }
+}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach wire [$net getSWires] {
@@ -29,7 +34,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# about a thousand pixels across, whatever the level
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[ord::dbu_to_microns [$die dx]] / 1000.0}]
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / double($::env(PICTURE_WIDTH))}]
 save_image -resolution $resolution $::env(PICTURE_PNG)

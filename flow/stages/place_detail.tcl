@@ -9,6 +9,9 @@ read_timing
 set_timing_scene
 set_layers
 
+# every port that switches gets a buffer of its own, placed at the pin
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 

@@ -11,6 +11,12 @@ set_layers
 
 global_placement -timing_driven -density $place_density
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source $flow_dir/stages/scan_stitch.tcl
+
 estimate_parasitics -placement
 report_stage 4_place_global
 save_stage 4_place_global

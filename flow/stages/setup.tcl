@@ -45,11 +45,53 @@ proc read_timing {} {
   }
 }
 
+# slow for setup and fast for hold, from the clock tree on
+proc read_timing_corners {} {
+  global sram_lib block_masters corners
+  define_corners {*}[lmap {name tag temperature} $corners {set name}]
+  foreach {name tag temperature} $corners {
+    foreach lib [corner_libs $tag] {
+      read_liberty -corner $name $lib
+    }
+    read_liberty -corner $name $sram_lib
+    foreach block $block_masters {
+      read_liberty -corner $name $::env(BUILD_ROOT)/$block/${block}_$name.lib
+    }
+  }
+}
+
 proc set_timing_scene {} {
   global rc_script dont_use
   set_dont_use $dont_use
   read_sdc $::env(SDC_FUNC)
+  source_rc
+}
+
+# M8 and M9 carry only the top's grid, but the drop analysis needs their resistance
+proc source_rc {} {
+  global rc_script upper_layer_rc
   source $rc_script
+  foreach {layer resistance} $upper_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+}
+
+# The port budgets count from the mean clock arrival once the tree stands,
+# so the constraints are read with that flag, after the parasitics that the
+# arrival depends on. The scan enable is left free, so that the shift paths
+# into the scan inputs get hold repair too. Sign-off holds the enable
+# constant in both modes, so paths from the enable itself are not timed.
+proc set_clocked_scene {parasitics} {
+  global dont_use clock_wire_layer
+  set ::clock_tree_built 1
+  set_dont_use $dont_use
+  source_rc
+  set_wire_rc -clock -layer $clock_wire_layer
+  {*}$parasitics
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 
 proc set_layers {} {
@@ -76,6 +118,16 @@ proc um {value} {
   return [ord::dbu_to_microns $value]
 }
 
+proc center {box} {
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
 # outline, core area and macro slots as derived for this netlist
 if {[file exists $build_dir/floorplan.tcl]} {
   source $build_dir/floorplan.tcl
@@ -97,6 +149,8 @@ proc report_stage {stage {timed 1}} {
       set macros [expr {$macros + $area}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       set taps [expr {$taps + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      continue
     } else {
       set std [expr {$std + $area}]
       incr cells
@@ -119,9 +173,19 @@ proc report_stage {stage {timed 1}} {
   lappend lines [format "%-22s %12.1f" macro_area_um2 $macros]
   lappend lines [format "%-22s %12.1f" core_area_um2 $core_area_um2]
   lappend lines [format "%-22s %12.2f" utilization_pct [expr {100.0 * ($std + $macros) / $core_area_um2}]]
-  if {$timed} {
+  set scenes [sta::scenes]
+  if {$timed && [llength $scenes] == 1} {
     lappend lines [format "%-22s %12s" wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]]
     lappend lines [format "%-22s %12s" tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]]
+  } elseif {$timed} {
+    foreach scene $scenes {
+      foreach {check side} {setup max hold min} {
+        set worst [sta::worst_slack_scene $scene $side]
+        set total [sta::total_negative_slack_scene_cmd $scene $side]
+        lappend lines [format "%-22s %12.1f" wns_${check}_[$scene name]_ps [expr {$worst * 1e12}]]
+        lappend lines [format "%-22s %12.1f" tns_${check}_[$scene name]_ps [expr {$total * 1e12}]]
+      }
+    }
   }
   set file [open $report_dir/$stage.txt w]
   puts $file [join $lines \n]
@@ -131,6 +195,10 @@ proc report_stage {stage {timed 1}} {
   if {$timed} {
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
       -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_paths.txt
+    if {[llength $scenes] > 1} {
+      report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_hold_paths.txt
+    }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_limits.txt
   }
 }

@@ -22,7 +22,7 @@ COMPONENTS 13 ;
     - u_allocator.head_q$_SDFF_PP0_ SDFHx1_ASAP7_75t_R + PLACED ( 100980 200340 ) FS ;
     - _000100_ AND2x2_ASAP7_75t_R + PLACED ( 20034 87210 ) N ;
 END COMPONENTS
-PINS 4 ;
+PINS 6 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER M5 ( -60 -90000 ) ( 60 90000 )
@@ -39,10 +39,21 @@ PINS 4 ;
       + PORT
         + LAYER M4 ( -70 -12 ) ( 70 12 )
         + PLACED ( 70 90012 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -70 -12 ) ( 70 12 )
+        + PLACED ( 70 95004 ) N ;
+    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M6 ( -70 -16 ) ( 70 16 )
+        + PLACED ( 70 95516 ) N ;
 END PINS
-NETS 2 ;
+NETS 5 ;
     - scan_en ( PIN scan_en ) ( u_allocator.head_q$_SDFF_PP0_ SE ) + USE SIGNAL ;
     - line_valid ( PIN line_valid ) ( u_picker.line_valid$_DFF_P_ QN )
       + ROUTED M7 ( 70 150012 ) ( 100008 * ) + USE SIGNAL ;
+    - scan_in[0] ( PIN scan_in[0] ) ( u_allocator.grant_q\[0\]$_SDFF_PP0_ SI ) + USE SIGNAL ;
+    - scan_link_1 ( u_allocator.grant_q\[0\]$_SDFF_PP0_ QN ) ( u_allocator.head_q$_SDFF_PP0_ SI ) + USE SIGNAL ;
+    - scan_out[1] ( PIN scan_out[1] ) ( u_allocator.head_q$_SDFF_PP0_ QN ) + USE SIGNAL ;
 END NETS
 END DESIGN

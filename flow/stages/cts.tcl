@@ -1,0 +1,108 @@
+# ============================================================================
+# cts.tcl : clock trees, SRAM clocks on the register tree, repair
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/5_place.odb
+read_timing_corners
+set_timing_scene
+set_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clocks off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the registers, so their clock pins are taken off until the
+# register tree stands.
+set sram_clocks {}
+foreach sram [sram_instances] {
+  set pin [$sram findITerm clk]
+  $pin disconnect
+  lappend sram_clocks $pin
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# ----------------------------------------------------------------------------
+# SRAM clocks on the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM gets a buffer of the nearest leaf's kind from that leaf's input
+# net, so it is clocked with the registers beside it.
+proc leaf_buffers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] isSequential]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+set leaves [leaf_buffers]
+set added 0
+foreach pin $sram_clocks {
+  lassign [center [$pin getBBox]] pin_x pin_y
+  set nearest ""
+  set best 1e30
+  foreach leaf $leaves {
+    lassign [center [$leaf getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_[incr added]]
+  set net [odb::dbNet_create $block sram_clock_[set added]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [ord::microns_to_dbu [expr {$pin_x - 2.0}]] [ord::microns_to_dbu $pin_y]
+  $buffer setPlacementStatus PLACED
+  puts "clock: [[$pin getInst] getName] on a copy of [$nearest getName], [format %.1f $best] um away"
+}
+connect_supplies
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source $flow_dir/stages/scan_reorder.tcl
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set_clocked_scene {estimate_parasitics -placement}
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 5_1_cts
+save_stage 5_1_cts

@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+# ============================================================================
+# stream_gds.py : final DEF to GDS with the cells' layouts
+# ============================================================================
+
+import argparse
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import settings  # noqa: E402
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS.")
+    parser.add_argument("level")
+    parser.add_argument("def_file", type=Path)
+    parser.add_argument("--out", type=Path, required=True)
+    args = parser.parse_args()
+
+    values = settings.read(args.level)
+    platform = Path(values["platform_dir"])
+    build = settings.ROOT / "build"
+    blocks = settings.split_list(values.get("block_masters", ""))
+
+    # the platform's technology gives the layer map of the DEF's layers
+    technology = db.Technology()
+    technology.load(str(platform / "KLayout" / "asap7.lyt"))
+    options = technology.load_layout_options
+    lefs = [values["tech_lef"], *settings.split_list(values["cell_lefs"]), values["sram_lef"]]
+    lefs += [str(build / block / f"{block}.lef") for block in blocks]
+    options.lefdef_config.lef_files = lefs
+    options.lefdef_config.read_lef_with_def = False
+
+    layout = db.Layout()
+    layout.read(str(args.def_file), options)
+    top = layout.top_cell()
+
+    # cells and partitions take their drawn layouts in place of their LEF
+    # abstracts; the SRAMs have none and stay as their pins
+    cell_gds = sorted(str(path) for path in (platform / "gds").glob("asap7sc7p5t_28_*_220121a.gds")
+                      if "SRAM" not in path.name)
+    cell_gds += [str(build / block / "6_final.gds") for block in blocks]
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for path in cell_gds:
+        layout.read(path, merge)
+
+    used = {top.cell_index()} | set(top.called_cells())
+    for cell in list(layout.each_cell()):
+        if cell.cell_index() not in used:
+            layout.delete_cell(cell.cell_index())
+
+    empty = sorted(layout.cell(index).name for index in used
+                   if layout.cell(index).is_empty() and index != top.cell_index())
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    layout.write(str(args.out))
+    print(f"stream_gds.py: {args.out}, top cell {top.name}, {len(used) - 1} cells below it"
+          + (f", empty: {' '.join(empty)}" if empty else ""))
+
+
+if __name__ == "__main__":
+    main()
