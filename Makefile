@@ -136,7 +136,7 @@ ci-flow:
 # The checks that CI runs on every landing: the reference model, the
 # function checks of sign-off on every level, and the flow through global
 # placement of the buffer partition
-FUNCTION_CHECKS_pgp_top = lock,design,bench,mutants
+FUNCTION_CHECKS_pgp_top = lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_pgp_dim = lock,design,bench
 FUNCTION_CHECKS_pgp_buf = lock,design,bench
 
@@ -149,6 +149,27 @@ $(addprefix function-,$(LEVELS)): function-%:
 	signoff run $(SIGNOFF_CONFIGS)/$*.toml -j $(THREADS) --only $(FUNCTION_CHECKS_$*) --out $(BUILD)/$*/signoff_function
 
 .PHONY: test test-model $(addprefix function-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from its sources to GDS, then the sign-off command on the
+# partitions and the top, one whole run at a time, and the project's own
+# checks. A failed level does not stop the others, and the target fails at
+# the end if any did.
+SIGNOFF_LEVELS = pgp_dim pgp_buf pgp_top
+
+signoff:
+	@$(MAKE) --no-print-directory final
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    signoff run $(SIGNOFF_CONFIGS)/$$level.toml -j $(THREADS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+.PHONY: signoff
 
 # ----------------------------------------------------------------------------
 # Help
@@ -168,3 +189,9 @@ help:
 	@echo "LEVEL is one of $(LEVELS); THREADS=$(THREADS)"
 
 .PHONY: help
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+include checks.mk

@@ -1,0 +1,74 @@
+# ============================================================================
+# checks.mk : the project's own checks beside sign-off
+# ============================================================================
+
+# Reports go to build/LEVEL/reports/check_*.txt. Every check exits non-zero
+# on a fault, a missing input, a line it cannot read or a stopped run, and
+# each is shown to fail on its case under tests/cases/ by check-cases.
+
+include tools/checks.mk
+
+BAD_SCAN_INPUTS  = --netlist tests/cases/bad_scan_chain/pgp_dim.v \
+                   --chains tests/cases/bad_scan_chain/scan_chains.json
+BAD_XRESET_FILES = tests/cases/bad_xreset/files.f
+BAD_FLAT_SPEF    = tests/cases/bad_flat_timing/pgp_dim_cut.spef
+BAD_TARGETS      = tests/cases/bad_targets
+
+# ----------------------------------------------------------------------------
+# Scan chains in the netlist
+# ----------------------------------------------------------------------------
+
+$(addprefix check-scan-chains-,$(LEVELS)): check-scan-chains-%:
+	@$(PY) scripts/check_scan_shift.py structure $*
+
+check-scan-chains-case:
+	@mkdir -p $(BUILD)/scratch/checks/bad_scan_chain
+	@if $(PY) scripts/check_scan_shift.py structure pgp_dim $(BAD_SCAN_INPUTS) \
+	        --report $(BUILD)/scratch/checks/bad_scan_chain/check_scan_chains.txt \
+	        > $(BUILD)/bad_scan_chains.log 2>&1; then \
+	    cat $(BUILD)/bad_scan_chains.log; echo "check-scan-chains: the bad chain case passed"; exit 1; \
+	fi
+	@tail -n 6 $(BUILD)/bad_scan_chains.log
+	@echo "check-scan-chains: the bad chain case failed, as it must"
+
+.PHONY: $(addprefix check-scan-chains-,$(LEVELS)) check-scan-chains-case
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+check-targets:
+	@$(PY) scripts/check_targets.py
+
+check-targets-case:
+	@mkdir -p $(BUILD)/scratch/checks
+	@if $(PY) scripts/check_targets.py --build $(BAD_TARGETS) --package $(BAD_TARGETS)/pgp_pkg.sv \
+	        --report $(BUILD)/scratch/checks/bad_targets.txt > $(BUILD)/bad_targets.log 2>&1; then \
+	    cat $(BUILD)/bad_targets.log; echo "check-targets: the bad targets case passed"; exit 1; \
+	fi
+	@grep -c -e "FAIL" -e "over" $(BUILD)/bad_targets.log > /dev/null
+	@tail -n 4 $(BUILD)/bad_targets.log
+	@echo "check-targets: the bad targets case failed, as it must"
+
+.PHONY: check-targets check-targets-case
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+
+# A failed check does not stop the others, and the target fails at the end
+CHECKS = $(addprefix check-scan-chains-,$(LEVELS)) \
+         $(addprefix check-scan-shift-,$(LEVELS)) \
+         check-xreset-rtl check-xreset-netlist \
+         check-flat-timing-func check-flat-timing-shift \
+         check-targets
+
+CHECK_CASES = check-scan-chains-case check-scan-shift-case check-xreset-case \
+              check-flat-timing-case check-targets-case
+
+checks:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(CHECKS)
+
+check-cases: $(CHECK_CASES)
+
+.PHONY: checks check-cases

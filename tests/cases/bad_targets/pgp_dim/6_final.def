@@ -1,0 +1,14 @@
+# ============================================================================
+# 6_final.def : dimension layout whose core grew
+# ============================================================================
+
+VERSION 5.8 ;
+DESIGN pgp_dim ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 2160 ) ;
+ROW ROW_0 asap7sc7p5t 0 0 FS DO 370 BY 1 STEP 54 0 ;
+COMPONENTS 2 ;
+    - key_q_0 SDFHx1_ASAP7_75t_R + PLACED ( 0 0 ) FS ;
+    - key_q_1 SDFHx1_ASAP7_75t_R + PLACED ( 2000 0 ) FS ;
+END COMPONENTS
+END DESIGN
