@@ -1,0 +1,86 @@
+# ============================================================================
+# checks.mk : simulator and timer rules of the project's own checks
+# ============================================================================
+
+# Time limits in seconds; a run that is stopped fails its check
+CHECK_SIM_SECONDS    = 600
+CHECK_TIMING_SECONDS = 900
+
+CHECK_WORK = $(BUILD)/scratch/checks
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# Netlists run from X, without timing, so that only the chains decide
+SCAN_SIM = timeout $(CHECK_SIM_SECONDS) $(SIM_RUN) -f files.f --top pgp_scan_tb -nospecify
+
+$(addprefix check-scan-shift-,$(LEVELS)): check-scan-shift-%:
+	@$(PY) scripts/check_scan_shift.py prepare $* --work $(CHECK_WORK)/scan_$*
+	@cd $(CHECK_WORK)/scan_$* && $(SCAN_SIM) > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
+	@$(PY) scripts/check_scan_shift.py judge $* --work $(CHECK_WORK)/scan_$*
+
+check-scan-shift-case:
+	@mkdir -p $(CHECK_WORK)/bad_scan_chain
+	@if { $(PY) scripts/check_scan_shift.py prepare pgp_dim $(BAD_SCAN_INPUTS) --work $(CHECK_WORK)/bad_scan_chain \
+	      && ( cd $(CHECK_WORK)/bad_scan_chain && $(SCAN_SIM) > sim.log 2>&1 ) \
+	      && $(PY) scripts/check_scan_shift.py judge pgp_dim $(BAD_SCAN_INPUTS) --work $(CHECK_WORK)/bad_scan_chain \
+	           --report $(CHECK_WORK)/bad_scan_chain/check_scan_shift.txt; } > $(BUILD)/bad_scan_shift.log 2>&1; then \
+	    cat $(BUILD)/bad_scan_shift.log; echo "check-scan-shift: the bad chain case passed"; exit 1; \
+	fi
+	@tail -n 7 $(BUILD)/bad_scan_shift.log
+	@echo "check-scan-shift: the bad chain case failed, as it must"
+
+.PHONY: $(addprefix check-scan-shift-,$(LEVELS)) check-scan-shift-case
+
+# ----------------------------------------------------------------------------
+# Reset X check
+# ----------------------------------------------------------------------------
+
+XRESET_SIM_rtl     = timeout $(CHECK_SIM_SECONDS) $(SIM_RUN) -f files.f --top pgp_xreset_tb
+XRESET_SIM_netlist = timeout $(CHECK_SIM_SECONDS) $(SIM_RUN) -f files.f --top pgp_xreset_tb -nospecify
+
+check-xreset-rtl check-xreset-netlist: check-xreset-%:
+	@$(PY) scripts/check_xreset.py prepare $* --work $(CHECK_WORK)/xreset_$*
+	@cd $(CHECK_WORK)/xreset_$* && $(XRESET_SIM_$*) > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
+	@$(PY) scripts/check_xreset.py judge $* --work $(CHECK_WORK)/xreset_$*
+
+check-xreset-case:
+	@mkdir -p $(CHECK_WORK)/bad_xreset
+	@if { $(PY) scripts/check_xreset.py prepare rtl --rtl $(BAD_XRESET_FILES) --work $(CHECK_WORK)/bad_xreset \
+	      && ( cd $(CHECK_WORK)/bad_xreset && $(XRESET_SIM_rtl) > sim.log 2>&1 ) \
+	      && $(PY) scripts/check_xreset.py judge rtl --work $(CHECK_WORK)/bad_xreset \
+	           --report $(CHECK_WORK)/bad_xreset/check_xreset.txt; } > $(BUILD)/bad_xreset.log 2>&1; then \
+	    cat $(BUILD)/bad_xreset.log; echo "check-xreset: the bad reset case passed"; exit 1; \
+	fi
+	@head -n 12 $(BUILD)/bad_xreset.log | tail -n 8
+	@echo "check-xreset: the bad reset case failed, as it must"
+
+.PHONY: check-xreset-rtl check-xreset-netlist check-xreset-case
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# The router's own timer reads the hierarchy in seconds, where the open
+# timer takes minutes; scripts/flat_timing.tcl runs in either.
+FLAT_TIMING_RUN = timeout $(CHECK_TIMING_SECONDS) $(PNR_RUN) scripts/flat_timing.tcl
+
+check-flat-timing-func check-flat-timing-shift: check-flat-timing-%:
+	@mkdir -p $(BUILD)/pgp_top/logs
+	@FLAT_MODE=$* FLAT_REPORT=$(BUILD)/pgp_top/reports/check_flat_timing_$*.txt \
+	    $(FLAT_TIMING_RUN) > $(BUILD)/pgp_top/logs/check_flat_timing_$*.log 2>&1 \
+	    || { grep -i "error" $(BUILD)/pgp_top/logs/check_flat_timing_$*.log | tail -5; \
+	         cat $(BUILD)/pgp_top/reports/check_flat_timing_$*.txt 2>/dev/null; exit 1; }
+	@cat $(BUILD)/pgp_top/reports/check_flat_timing_$*.txt
+
+check-flat-timing-case:
+	@mkdir -p $(CHECK_WORK)
+	@if FLAT_MODE=func FLAT_SPEF_u_dim3=$(BAD_FLAT_SPEF) FLAT_REPORT=$(CHECK_WORK)/bad_flat_timing.txt \
+	        $(FLAT_TIMING_RUN) > $(BUILD)/bad_flat_timing.log 2>&1; then \
+	    cat $(CHECK_WORK)/bad_flat_timing.txt; echo "check-flat-timing: the bad parasitics case passed"; exit 1; \
+	fi
+	@head -n 5 $(CHECK_WORK)/bad_flat_timing.txt
+	@echo "check-flat-timing: the bad parasitics case failed, as it must"
+
+.PHONY: check-flat-timing-func check-flat-timing-shift check-flat-timing-case
