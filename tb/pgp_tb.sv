@@ -35,13 +35,18 @@ module pgp_tb;
   localparam real         CFG_OFFSET       = 1.37;
   localparam real         RESET_MIN        = 16.0;
   localparam real         POWER_UP_RESET   = 40.0;
-  localparam int          READY_RECOVERY   = 8;
+  localparam int          READY_EDGE_FIRST = 6;
+  localparam int          READY_EDGE_LAST  = 7;
+  localparam real         EDGE_MARGIN      = 0.02;
   localparam real         THROUGHPUT_FLOOR = 2.5;
   localparam int          ACK_TIMEOUT      = 300;
   localparam int          DRAIN_POLLS      = 300;
   localparam int          ERRORS_SHOWN     = 40;
   localparam int          ERRORS_FATAL     = 400;
   localparam real         WATCHDOG_NS      = 250000.0;
+  localparam int          FLUSH_AGE        = 8;
+  localparam int          LINE_TIMEOUT     = 600;
+  localparam int          STALL_SETTLE     = 40;
 
   // ==========================================================================
   // Key patterns
@@ -50,6 +55,7 @@ module pgp_tb;
   localparam int          KEYS_HOT       = 1;
   localparam int          KEYS_BANK      = 2;
   localparam int          KEYS_LANE_CELL = 3;
+  localparam int          KEYS_PLANNED   = 4;
 
   localparam int          KEEP_ALL       = 0;
   localparam int          KEEP_RANDOM    = 1;
@@ -162,6 +168,7 @@ module pgp_tb;
   bit           drain_pending;
   longint       tuples_since_reset;
   longint       lines_since_reset;
+  longint       lane_tuples [4];
 
   function automatic void reset_model();
     for (int d = 0; d < DIMS; d++) begin
@@ -177,6 +184,7 @@ module pgp_tb;
     drain_pending         = 1'b0;
     tuples_since_reset    = 0;
     lines_since_reset     = 0;
+    lane_tuples           = '{0, 0, 0, 0};
   endfunction
 
   function automatic bit splitter_stored(int n);
@@ -281,6 +289,8 @@ module pgp_tb;
   longint       tuples_accepted = 0;
   longint       lines_taken     = 0;
   int           bank_lines [8];
+  longint       cell_accept_cycle [256];
+  longint       cell_line_cycle [256];
   bit           drain_window    = 1'b0;
 
   function automatic void clear_scoreboard();
@@ -302,6 +312,8 @@ module pgp_tb;
     order_queue[{entry.cell_number, entry.lane}].push_back(row);
     tuples_accepted++;
     tuples_since_reset++;
+    lane_tuples[lane]++;
+    cell_accept_cycle[entry.cell_number] = core_cycle;
   endfunction
 
   function automatic void remove_tuple(int position, logic [7:0] line_cell, logic [127:0] tuple);
@@ -354,6 +366,7 @@ module pgp_tb;
   logic [511:0] sample_lout_data;
   logic [7:0]   sample_lout_cell;
   logic [3:0]   sample_lout_keep;
+  realtime      core_edge_time = 0.0;
 
   // Samples are taken in the generator just before the rising edge, so
   // monitors see the values the design sees, and reset pins that fall
@@ -374,6 +387,7 @@ module pgp_tb;
       sample_lout_cell  = lout_cell;
       sample_lout_keep  = lout_keep;
       core_cycle++;
+      core_edge_time = $realtime;
       core_clk = 1'b1;
       #(core_period / 2.0);
       core_clk = 1'b0;
@@ -412,6 +426,7 @@ module pgp_tb;
   // ==========================================================================
   int           core_reset_count  = 0;
   longint       release_cycle     = 0;
+  bit           release_clear     = 1'b0;
   bit           ready_wait        = 1'b0;
   longint       last_ready_low    = 0;
   bit           credit_armed      = 1'b0;
@@ -440,6 +455,7 @@ module pgp_tb;
   int           beat_gap         = 0;
   longint       last_offer_cycle = 0;
   bit           probe_ready      = 1'b0;
+  logic [35:0]  plan [$];
 
   bit           beat_pending     = 1'b0;
   logic [511:0] beat_data;
@@ -470,10 +486,21 @@ module pgp_tb;
     return keys;
   endfunction
 
+  // planned beat: keep in bits [35:32], cell of lane t in bits [8t+7:8t]
+  function automatic void plan_beat(logic [3:0] keep, logic [7:0] cell0, logic [7:0] cell1,
+                                    logic [7:0] cell2, logic [7:0] cell3);
+    plan.push_back({keep, cell3, cell2, cell1, cell0});
+  endfunction
+
   function automatic void build_beat();
+    logic [35:0] planned = '0;
+    if (key_mode == KEYS_PLANNED)
+      planned = plan.pop_front();
     for (int t = 0; t < LANES; t++) begin
       logic [95:0] keys;
       case (key_mode)
+        KEYS_PLANNED:
+          keys = keys_for_cell(planned[8 * t +: 8]);
         KEYS_HOT:
           keys = (random_below(100) < hot_percent && hot_cells.size() > 0)
                ? keys_for_cell(hot_cells[random_below(hot_cells.size())]) : random_keys();
@@ -492,10 +519,14 @@ module pgp_tb;
       KEEP_FIXED:  beat_keep = keep_value;
       default:     beat_keep = 4'hF;
     endcase
+    if (key_mode == KEYS_PLANNED)
+      beat_keep = planned[35:32];
   endfunction
 
   function automatic bit offer_allowed();
     if (!traffic_on || beats_left == 0 || core_cycle < offer_from_cycle)
+      return 1'b0;
+    if (key_mode == KEYS_PLANNED && plan.size() == 0)
       return 1'b0;
     if (beat_gap > 0 && core_cycle - last_offer_cycle < beat_gap)
       return 1'b0;
@@ -561,14 +592,20 @@ module pgp_tb;
       return;
     end
 
-    // ready after reset
+    // Ready after reset. The sample before edge n + 1 shows a rise at edge
+    // n. A release within EDGE_MARGIN of a core edge may count either edge
+    // as its first, so it gets no early bound and one more edge late.
     if (sample_tin_ready !== 1'b1)
       last_ready_low = core_cycle;
     if (ready_wait) begin
-      if (sample_tin_ready === 1'b1)
+      if (sample_tin_ready === 1'b1) begin
         ready_wait = 1'b0;
-      else if (core_cycle - release_cycle > READY_RECOVERY + 1) begin
-        fail($sformatf("tin_ready still low %0d core cycles after core reset", core_cycle - release_cycle));
+        if (release_clear && core_cycle - release_cycle <= READY_EDGE_FIRST)
+          fail($sformatf("tin_ready rose at core edge %0d after core_rst_n rose, before edge %0d",
+                         core_cycle - release_cycle - 1, READY_EDGE_FIRST));
+      end
+      else if (core_cycle - release_cycle > READY_EDGE_LAST + int'(!release_clear)) begin
+        fail($sformatf("tin_ready still low %0d core edges after core_rst_n rose", core_cycle - release_cycle));
         ready_wait = 1'b0;
       end
     end
@@ -627,6 +664,7 @@ module pgp_tb;
       return;
     lines_taken++;
     lines_since_reset++;
+    cell_line_cycle[sample_lout_cell] = core_cycle;
     bank_lines[sample_lout_cell[2:0]]++;
     if (keep != 4'hF) begin
       if (!(keep == 4'h1 || keep == 4'h3 || keep == 4'h7))
@@ -669,6 +707,8 @@ module pgp_tb;
 
   always @(posedge core_rst_n) begin
     release_cycle   = core_cycle;
+    release_clear   = $realtime - core_edge_time > EDGE_MARGIN &&
+                      core_edge_time + core_period - $realtime > EDGE_MARGIN;
     ready_wait      = checks_on;
     credit_check_on = credit_armed;
     credit_beats    = 0;
@@ -865,6 +905,29 @@ module pgp_tb;
       fail("beat not accepted after traffic stopped");
   endtask
 
+  // planned beats back to back, until every one is taken
+  task automatic send_plan();
+    key_mode      = KEYS_PLANNED;
+    valid_percent = 100;
+    beats_left    = -1;
+    beat_gap      = 0;
+    traffic_on    = 1'b1;
+    while (plan.size() > 0 || beat_pending)
+      @(posedge core_clk);
+    traffic_on = 1'b0;
+  endtask
+
+  task automatic wait_line(logic [7:0] target, longint after, output longint cycle);
+    int waited = 0;
+    while (cell_line_cycle[target] <= after && waited < LINE_TIMEOUT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycle = cell_line_cycle[target];
+    if (cycle <= after)
+      fail($sformatf("no line of cell %0d within %0d cycles", target, LINE_TIMEOUT));
+  endtask
+
   // Tuples accepted up to the cycle of the drain request must leave before
   // DRAINING falls. Later ones may have arrived after a short drain ended.
   task automatic drain_and_check(string what);
@@ -979,11 +1042,62 @@ module pgp_tb;
   endtask
 
   // ==========================================================================
+  // Flush read ageing
+  // ==========================================================================
+
+  // Four lane 0 tuples fill one half of a cell, first with the bank idle and
+  // then ahead of a full credit's worth of beats from every lane to other
+  // cells of the bank. That backlog claims the bank for the whole flush, so
+  // each of the four reads loses FLUSH_AGE cycles before it takes the bank.
+  task automatic flush_ageing(int bank);
+    logic [7:0] target = 8'(bank + BANKS * ((5 * bank + 3) % ROWS));
+    logic [7:0] others [$];
+    logic [7:0] beat_cells [4];
+    int         next = 0;
+    longint     line;
+    longint     alone;
+    longint     claimed;
+    for (int row = 0; row < ROWS; row++)
+      if (8'(bank + BANKS * row) != target)
+        others.push_back(8'(bank + BANKS * row));
+
+    // bank idle
+    for (int beat = 0; beat < 4; beat++)
+      plan_beat(4'h1, target, target, target, target);
+    send_plan();
+    wait_line(target, cell_accept_cycle[target], line);
+    alone = line - cell_accept_cycle[target];
+
+    // At most two tuples reach each other cell, so no other line forms.
+    for (int beat = 0; beat < LANE_CREDITS; beat++) begin
+      for (int t = 0; t < LANES; t++) begin
+        beat_cells[t] = others[next % others.size()];
+        next++;
+      end
+      if (beat < 4)
+        beat_cells[0] = target;
+      plan_beat(4'hF, beat_cells[0], beat_cells[1], beat_cells[2], beat_cells[3]);
+    end
+    send_plan();
+    wait_line(target, cell_accept_cycle[target], line);
+    claimed = line - cell_accept_cycle[target];
+    $display("flush ageing in bank %0d: line %0d cycles after its last tuple with the bank idle, %0d behind the backlog",
+             bank, alone, claimed);
+    if (claimed - alone != 4 * FLUSH_AGE)
+      fail($sformatf("bank %0d: line of cell %0d left %0d cycles after its last tuple behind a backlog, %0d with the bank idle; expected %0d more",
+                     bank, target, claimed, alone, 4 * FLUSH_AGE));
+    drain_and_check($sformatf("drain after flush ageing in bank %0d", bank));
+  endtask
+
+  // ==========================================================================
   // Test: skewed keys
   // ==========================================================================
   task automatic test_skewed();
     logic [31:0] count_first;
     logic [31:0] count_second;
+
+    for (int bank = 0; bank < BANKS; bank++)
+      flush_ageing(bank);
 
     // one lane alone never waits for a bank
     reg_read_word(ADDR_CONFLICTS, count_first);
@@ -1037,9 +1151,81 @@ module pgp_tb;
   endtask
 
   // ==========================================================================
+  // Lane FIFOs at depth
+  // ==========================================================================
+
+  // With lout_ready low, twelve lines of banks 4 to 7 hold the output, so the
+  // first line of each lane's own cell in banks 0 to 3 stays in its bank.
+  // The cell then fills both halves and the lane head waits on it while the
+  // FIFO fills behind it. Each round first sets the lane counts so that
+  // over LANE_CREDITS rounds the waiting head takes every FIFO position.
+  task automatic fill_lanes(int round);
+    int          rows [3] = '{31, 0, 9};
+    int          extra [4];
+    int          most = 0;
+    longint      first;
+    longint      counted [4];
+    logic [3:0]  keep;
+    logic [7:0]  cells [4];
+    ready_percent = 0;
+    ready_burst   = 1;
+    ready_run     = 0;
+
+    // output held by other banks
+    for (int beat = 0; beat < 12; beat++) begin
+      for (int t = 0; t < LANES; t++)
+        cells[t] = 8'(4 + t + BANKS * rows[beat / 4]);
+      plan_beat(4'hF, cells[0], cells[1], cells[2], cells[3]);
+    end
+
+    // lane counts
+    for (int t = 0; t < LANES; t++) begin
+      extra[t] = int'(((longint'(round) - lane_tuples[t] - 12) % LANE_CREDITS + LANE_CREDITS) % LANE_CREDITS);
+      most     = extra[t] > most ? extra[t] : most;
+    end
+    for (int beat = 0; beat < most; beat++) begin
+      for (int t = 0; t < LANES; t++) begin
+        keep[t]  = beat < extra[t];
+        cells[t] = 8'(4 + t + BANKS * (12 + beat));
+      end
+      plan_beat(keep, cells[0], cells[1], cells[2], cells[3]);
+    end
+    send_plan();
+    wait_core(30);
+
+    // lanes stalled on their own cells
+    counted = lane_tuples;
+    for (int beat = 0; beat < 3 * LANE_CREDITS; beat++)
+      plan_beat(4'hF, 8'(BANKS * 7), 8'(1 + BANKS * 7), 8'(2 + BANKS * 7), 8'(3 + BANKS * 7));
+    first         = beats_accepted;
+    key_mode      = KEYS_PLANNED;
+    valid_percent = 100;
+    beats_left    = -1;
+    traffic_on    = 1'b1;
+    while (beats_accepted == first)
+      @(posedge core_clk);
+    while (core_cycle - last_accept_cycle < STALL_SETTLE)
+      @(posedge core_clk);
+    if (plan.size() == 0)
+      fail($sformatf("lane depth round %0d: every planned beat was taken, no lane stalled", round));
+    if (round == 0)
+      $display("lane depth: %0d, %0d, %0d and %0d tuples taken before the lanes stalled",
+               lane_tuples[0] - counted[0], lane_tuples[1] - counted[1],
+               lane_tuples[2] - counted[2], lane_tuples[3] - counted[3]);
+
+    // release
+    traffic_on = 1'b0;
+    plan.delete();
+    stop_traffic();
+    drain_and_check($sformatf("drain after lane depth round %0d", round));
+  endtask
+
+  // ==========================================================================
   // Test: output stalls
   // ==========================================================================
   task automatic test_stalls();
+    for (int round = 0; round < LANE_CREDITS; round++)
+      fill_lanes(round);
     probe_ready = 1'b1;
     set_traffic(KEYS_UNIFORM, KEEP_RANDOM, 70, 50, 1);
     wait_core(1200);
@@ -1059,7 +1245,7 @@ module pgp_tb;
     logic [31:0] status;
     logic [15:0] refused [$];
     logic [15:0] unlisted [$];
-    int          dims_sample [$];
+    logic [15:0] layouts [$];
 
     // reset values
     check_fixed(ADDR_ID, "ID");
@@ -1124,19 +1310,19 @@ module pgp_tb;
     check_fixed(ADDR_SPLITTER, "splitter after unlisted writes");
     read_status(status, 1'b1, "STATUS after unlisted writes");
 
-    // splitters, every entry of dimension 0 and each level of the others
-    for (int n = 0; n < 64; n++)
-      reg_write_word(splitter_address(0, n), random_word());
-    for (int n = 0; n < 64; n++)
-      check_fixed(splitter_address(0, n), $sformatf("splitter 0, %0d", n));
-    dims_sample = '{0, 1, 2, 5, 6, 13, 14, 29, 30, 31, 47, 62, 63};
-    for (int d = 1; d < DIMS; d++) begin
+    // Every splitter gets its own value, with the dimension and index in the
+    // low bits, and is read back only after all writes, so a write that
+    // lands in the wrong entry shows.
+    for (int d = 0; d < DIMS; d++)
       check_fixed(splitter_address(d, 3 * d), $sformatf("splitter %0d reset value", d));
-      foreach (dims_sample[i])
-        reg_write_word(splitter_address(d, dims_sample[i]), random_word());
-      foreach (dims_sample[i])
-        check_fixed(splitter_address(d, dims_sample[i]), $sformatf("splitter %0d, %0d", d, dims_sample[i]));
-    end
+    for (int d = 0; d < DIMS; d++)
+      for (int n = 0; n < 64; n++) begin
+        logic [31:0] value = random_word();
+        reg_write_word(splitter_address(d, n), {value[31:8], 2'(d), 6'(n)});
+      end
+    for (int d = 0; d < DIMS; d++)
+      for (int n = 0; n < 64; n++)
+        check_fixed(splitter_address(d, n), $sformatf("splitter %0d, %0d", d, n));
 
     // traffic with programmed splitters and narrow fields
     program_widths(16'h0602);
@@ -1146,6 +1332,18 @@ module pgp_tb;
     wait_core(30);
     drain_and_check("drain after widths 0602");
     check_counters("counters after traffic");
+
+    // fields whose offsets have bit 1 clear, and wide upper fields
+    layouts = '{16'h3401, 16'h3014, 16'h6200, 16'h4400};
+    foreach (layouts[i]) begin
+      program_widths(layouts[i]);
+      set_traffic(KEYS_UNIFORM, KEEP_ALL, 100, 100, 1);
+      wait_core(200);
+      stop_traffic();
+      wait_core(30);
+      drain_and_check($sformatf("drain after widths %h", layouts[i]));
+    end
+
     program_widths(16'h1115);
     for (int d = 0; d < DIMS; d++)
       for (int n = 0; n < 8; n++)
