@@ -35,3 +35,27 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl_core.acknowledge", "u_ctrl_port.request"]
+reason = "four-phase handshake levels of the register port, each held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "reset pins, asserted asynchronously into the reset synchronizers of both clocks"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl_port.request_write", "u_ctrl_port.request_address", "u_ctrl_port.request_wdata"]
+reason = "request fields held while the request is raised, taken by the core side when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl_core.acknowledge_rdata"]
+reason = "read data held while the acknowledge is raised, taken by the port side when the synchronized acknowledge is seen"
