@@ -1,5 +1,5 @@
 .. ============================================================================
-.. floorplan.rst : outlines, channels and margins of every level
+.. floorplan.rst : outlines, scan chains, clock trees and routing of each level
 .. ============================================================================
 
 =====================================
@@ -328,15 +328,25 @@ Power grid
 Each partition has M1 and M2 rails on every row, M5 straps (0.12 um every
 5.4 um) and M6 straps (0.288 um every 5.4 um), and its M6 straps are its
 supply pins. The SRAMs' M4 supply bars are joined by the M5 straps that cross
-them.
+them. In ``pgp_buf`` the M5 straps start 2.268 um from the core edge, so that
+every strap keeps 1.7 um off the pin edges of the SRAMs. With the straps
+0.3 um from the edge, one of them ran along the pin edge of SRAM 2, and its
+vias to the SRAM's supply bars came 37 nm from the wires on the SRAM's pins,
+under the 40 nm of the M4.S.2 rule.
 
 The top has the same rails and M5 and M6 straps over its own cells, and
 carries its grid over the partitions on M7 (0.544 um every 10.8 um), M8 and
 M9 (1.6 um every 25 um). Its M7 straps meet each partition's M6 pins. The
 vias from M6 to M7 have a cut pitch of 0.078 um, and those from M8 to M9
 0.114 um, because the kit's default via arrays break the V6 and V8 spacing
-rules. The feed points are bumps on M9 straps at a pitch of 50 um. Each SRAM
-is taken at 3 mW for the IR drop.
+rules. M8 and M9 have no resistance in the kit's estimate, so the layout
+gives them 8.4 and 8.9 ohm/um, the values of the extraction rules.
+
+The top is fed by bumps of 16 um on a 50 um pitch, VDD and VSS in a
+checkerboard. M9 is thin, so a bump feeds the straps of its net under its
+whole pad. ``flow/bumps.py`` models each bump as five feed points along each
+such strap, 4 um apart, and writes them to ``build/pgp_top/power_sources.toml``
+for the drop analysis. Each SRAM is taken at 3 mW for the IR drop.
 
 Scan
 ====
@@ -376,15 +386,15 @@ its output stays inside the pair. Each top chain ends on one of the top's own
 flops, the one nearest its scan output. The partition chains that each top
 chain passes are given in the table below.
 
-============ ================================== ============================
-Top chain    Partition chains                   Clock
-============ ================================== ============================
-0 to 3       chain 0 of ``u_dim0`` to ``u_dim3``  ``core_clk``
-4, 5         chain 1 of ``u_dim0``, ``u_dim1``    ``core_clk``
-6            chain 1 of ``u_dim2``, then ``u_dim3`` ``core_clk``
-7 to 14      chains 0 to 7 of ``u_buf``           ``core_clk``
-15           none                                 ``cfg_clk``
-============ ================================== ============================
+========== ========================================== ==============
+Top chain  Partition chains                           Clock
+========== ========================================== ==============
+0 to 3     chain 0 of ``u_dim0`` to ``u_dim3``        ``core_clk``
+4, 5       chain 1 of ``u_dim0`` and of ``u_dim1``    ``core_clk``
+6          chain 1 of ``u_dim2``, then of ``u_dim3``  ``core_clk``
+7 to 14    chains 0 to 7 of ``u_buf``                 ``core_clk``
+15         none                                       ``cfg_clk``
+========== ========================================== ==============
 
 The buffer partition's eight chains of 2,307 flops set the least length that
 the longest top chain can have. A dimension partition's flops are split five
@@ -413,48 +423,185 @@ Placement
 
 Global placement is timing driven, at the period of 0.888 ns with the
 functional constraints and the derates of 5% that they set, at the SS corner.
-The placement then gets electrical repair and detailed placement. The
-placement densities are 0.65 in ``pgp_dim``, 0.62 in ``pgp_buf`` and 0.60 in
-the top.
+The scan chains are stitched after it. Every port that switches then gets a
+buffer of its own at its pin, and the placement gets electrical repair and
+detailed placement. The placement densities are 0.65 in ``pgp_dim``, 0.62 in
+``pgp_buf`` and 0.60 in the top.
 
-The results of the last placement of each level are given in the table below.
-Slack is the placement estimate with ideal clocks. Congestion is from a trial
-global route of the placement, which is not kept. Figures of the top rest on
-the partitions' views from their placement, and every figure that involves
-the SRAMs rests on their typical-only model, so all are estimates.
+The buffer partition was first laid out as narrow as its SRAM row. Its
+present outline, derived under Buffer partition, also placed and routed
+better, as the table below shows. Both columns are placements with ideal
+clocks and a trial global route that is not kept, and the RTL of the line
+picker changed between the two.
 
-=============================== ========== ========== ==========
-Figure                          pgp_dim    pgp_buf    pgp_top
-=============================== ========== ========== ==========
-Cells placed, taps excluded     9,936      55,452     14,585
-Utilization after placement     51.35%     46.97%     85.30%
-WNS at SS, ps                   80.4       18.1       20.1
-TNS at SS, ps                   0.0        0.0        0.0
-WNS on the trial route, ps      72.1       -45.3      75.7
-TNS on the trial route, ps      0.0        -144.8     0.0
-Routing use, trial route        17.4%      18.0%      4.5%
-Die over routable capacity      0.1%       2.2%       0.0%
-=============================== ========== ========== ==========
+=============================== ================= =================
+Figure                          198.18 x 244.08   255.42 x 189.54
+=============================== ================= =================
+WNS at SS, placement, ps        18.1              -19.9
+WNS at SS, trial route, ps      -45.3             -24.7
+TNS at SS, trial route, ps      -144.8            -58.6
+Routing use, trial route        18.0%             17.7%
+Overflow, trial route           2.2% of the die   none
+=============================== ================= =================
 
-The hot spots of ``pgp_buf`` lie at the foot of the SRAM pin channels, where
-the pins of two SRAMs meet the bank logic. Its worst paths on the trial route
-run from the line picker's select register through the 8:1 line multiplexer,
-whose inputs are the staging registers beside all eight SRAMs, 194 um apart.
+The worst placement paths of ``pgp_buf`` run from ``line_ready`` through the
+line picker's choice to its select registers, 15 levels of logic behind an
+input budget of 375 ps. Repair after the clock tree closes them.
 
-A lower placement density of 0.45 in ``pgp_buf`` spread its cells over the
-empty north part of the core. It is not taken for now. It helped the trial
-route but cost more on the placement estimate, as the table below shows, so
-the choice waits for timing repair, which the placement does not run.
+Clock trees
+===========
 
-=============================== ========== ==========
-Figure                          0.62       0.45
-=============================== ========== ==========
-WNS at SS, placement, ps        18.1       -53.3
-WNS at SS, trial route, ps      -45.3      -26.7
-TNS at SS, trial route, ps      -144.8     -60.1
-Routing use, trial route        18.0%      19.9%
-Die over routable capacity      2.2%       1.6%
-=============================== ========== ==========
+Trees
+-----
+
+Each level builds its trees after detailed placement, from LVT buffers
+(BUFx4, BUFx8 and BUFx12, with a BUFx12 at the root), with the skew bounded
+to 30 ps. Clock wires are estimated at the resistance of M5, 19 ohm/um,
+because the kit's estimate of 51 ohm/um for clock wires would make the tree
+builder buffer far more than the routed wires need. The partitions' clock
+layers are M4 to M6, the top's M4 to M7.
+
+The SRAMs' clock pins are taken off the clock net before the tree is built,
+because the tree builder would put them on a tree of their own and clock them
+well ahead of the registers. Once the register tree stands, each SRAM gets a
+buffer of the same cell as its nearest leaf buffer, driven from that leaf's
+input net, so it is clocked with the registers beside it.
+
+The top balances its tree against the partitions' insertion delay, which
+their Liberty views give as the clock tree path of their clock pin. The
+partition pins are therefore clocked early, and the top's own registers late,
+so that all registers of ``core_clk`` meet within the skew bound.
+
+Scan order after the tree
+-------------------------
+
+Once the tree stands, every run of a level's own flops on a chain is
+regrouped by clock leaf, in the order in which the run first meets each
+leaf, and stitched again. A shift path between two flops of one leaf sees no
+skew, so it needs no hold buffer. The first and last flop of each run keep
+their places next to the partition pins and the scan ports.
+
+Repair
+------
+
+The constraints are read again after the tree with the tree flag set, so
+that the port budgets count from the mean clock arrival at the registers.
+The scan enable is left free in the layout, so that the shift paths get hold
+repair, and paths from the enable itself are not timed, because sign-off
+holds it constant in both modes. Setup is repaired at SS with 10 ps in hand,
+and hold at FF with 8 ps in the partitions and 10 ps in the top. Hold inside
+a partition can read 4 to 6 ps worse in flat timing than in the partition
+alone, which the partitions' margin covers. The SRAMs' inputs need about 50 ps of
+hold, which the repair gives them with buffers.
+
+Routing
+=======
+
+Global routing must end without overflow, or the stage stops. Timing is
+repaired again on the global routes, setup and hold, and the changed nets are
+routed again before detailed routing. The partitions route on M2 to M6, and
+the top on M2 to M7, where M7 crosses the partitions from north to south.
+ASAP7 has no antenna rules, so the antenna check after detailed routing finds
+nothing to repair. The rows are then filled with filler cells of each
+threshold's implant. Decap cells are not used, because placed after routing
+they can break spacing to the wires.
+
+The final database is ``build/LEVEL/6_final.odb``, with its DEF, netlist and
+SPEF beside it. Its timing is read with parasitics extracted by the kit's
+rules, at SS and FF.
+
+Views and GDS
+=============
+
+Each partition's LEF blocks every layer up to M6 over the whole die, so the
+top crosses a partition only on M7 and reaches its pins and M6 supply pins
+from above. Its Liberty views are written at SS, TT and FF, each in a session
+with that corner alone, from the final database with its extracted
+parasitics and propagated clocks, and from the constraints without their
+driving cell, which would otherwise add its delay to every arc. The scan
+enable is free there too, so the views carry the arcs of the scan inputs and
+outputs, and the enable itself gets no arc, as in the layout. The views are
+listed in the table below.
+
+======================================== ==========================================
+File                                     Content
+======================================== ==========================================
+``build/LEVEL/LEVEL.lef``                abstract, pins on M4 to M6, supply pins on M6
+``build/LEVEL/LEVEL_slow.lib``           SS, 0.63 V, 100 C
+``build/LEVEL/LEVEL_typical.lib``        TT, 0.7 V, 25 C
+``build/LEVEL/LEVEL_fast.lib``           FF, 0.77 V, 0 C
+``build/LEVEL/6_final.gds``              layout, with the cells' GDS
+``build/LEVEL/scan_chains.json``         chain order, as described under Scan
+``build/LEVEL/reports/clock_CORNER.txt`` insertion delay and skew at the registers
+======================================== ==========================================
+
+The GDS is streamed from the final DEF with the platform's layer map and the
+kit's cell layouts, and the top's GDS takes the partitions' GDS as they are.
+The SRAMs have no layout in the kit and stay empty cells. Pins lie on
+datatype 251 in the cells and in the streamed DEF alike, so no pin shape
+needs copying between datatypes.
+
+Results
+=======
+
+The results of the last run of each level, from a clean build of the three
+levels in turn, are given in the table below. Timing is that of the final
+database with extracted parasitics, as the flow reads it. Every figure that
+involves the SRAMs rests on their typical-only model, and the top's figures
+rest on the partitions' views, so both are estimates.
+
+================================== ========== ========== ==========
+Figure                             pgp_dim    pgp_buf    pgp_top
+================================== ========== ========== ==========
+Cells, taps and fill excluded      10,694     61,380     19,116
+Utilization                        53.97%     48.46%     85.23%
+SLVT share of the cells            0.0%       2.3%       3.3%
+Clock buffers                      262        1,289      157
+Hold buffers                       242        4,039      3,120
+Setup WNS at SS, ps                36.3       23.2       36.3
+Setup TNS at SS, ps                0.0        0.0        0.0
+Hold WNS at FF, ps                 14.9       12.2       12.9
+Hold TNS at FF, ps                 0.0        0.0        0.0
+Global route use                   20.4%      20.3%      5.1%
+Global route overflow              none       none       none
+Router markers after routing       0          0          0
+Insertion delay at SS, mean, ps    212.8      387.2      516.5
+Skew at SS, ps                     18.1       46.2       80.0
+Insertion delay at FF, mean, ps    123.5      221.8      303.7
+Skew at FF, ps                     9.9        28.3       46.5
+Layout run time, floorplan to end  22 s       57 s       26 s
+Peak memory of a stage             0.8 GB     2.1 GB     1.1 GB
+================================== ========== ========== ==========
+
+The top's insertion delay and skew count the partitions' registers, as the
+arrival at each partition's clock pin plus the partition's own arrivals. At
+SS the top's tree reaches ``u_buf`` at 144 ps and the dimension partitions
+at 284 to 293 ps, and its own registers from 477 ps on. The registers of
+``u_buf`` then lie at 511 to 557 ps and those of the dimension partitions at
+489 to 517 ps. The top's tree sees each partition as one sink with one
+insertion delay, so the 46 ps spread inside ``u_buf`` adds to the top's own
+skew, and the flat skew of 80 ps is mostly that spread and the 30 ps by which
+``u_buf``'s registers lie later than the top's. Timing at the top reads the
+partitions' views, whose arcs carry each pin's own inner latency, so the
+spread is timed there. ``cfg_clk`` reaches its 82 registers at 107 ps with a
+skew of 1.8 ps.
+
+Regrouping the chains by clock leaf after the tree, with the hold margin of
+8 ps in the partitions, cut the hold buffers of ``pgp_buf`` from 15,626 to
+4,039 and its cells from 75,173 to 61,380, as the table below shows. The
+chain order as stitched at placement ran across many leaves, and most shift
+paths then carried the skew between two leaves.
+
+================================== ================= =================
+Figure, ``pgp_buf``                placement order   by clock leaf
+================================== ================= =================
+Hold margin at FF                  15 ps             8 ps
+Hold buffers                       15,626            4,039
+Cells                              75,173            61,380
+Utilization                        50.76%            48.46%
+Setup WNS at SS, ps                30.8              23.2
+Hold WNS at FF, ps                 10.8              12.2
+================================== ================= =================
 
 Floorplan check
 ===============
@@ -477,8 +624,20 @@ Partitions         dimension partitions out of order or orientation, a channel o
                    pin beside the wrong dimension partition
 Scan               a plain flop that has a scan twin, a scan flop whose SE is not driven
                    by scan_en through buffers, open SI pins once the chains are stitched
+Chains             a scan input that does not reach the scan output of its number, a
+                   fork or loop, a scan flop on no chain, a chain count other than
+                   planned, a chain with two clocks or ending on a synchronizer's
+                   first stage, a chain that inverts otherwise than its record says,
+                   a chain longer than its share or than the mean of its clock's
+                   chains (or the longest partition chain) by over 1%
+Notch              a notch of the top outside 22.5% to 27.5% of the bounding box
 Layers             settings or wires above the specification's top layer
 ================== ====================================================================
 
-The case in ``tests/cases/bad_floorplan`` breaks every one of these for the
-buffer partition, and ``make check-floorplan`` requires it to fail.
+``make check-floorplan`` runs the check on each level's placement and, with
+``--routed``, on its final layout, where utilization is only reported
+because the clock tree and the repairs add to it. The case in
+``tests/cases/bad_floorplan`` breaks every one of these but the notch for the
+buffer partition, and ``make check-floorplan`` requires it to fail. The notch
+check was seen to fail on the top's placement with a planned range of 30% to
+40%.

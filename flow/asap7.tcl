@@ -26,12 +26,12 @@ set sram_lib    $platform_dir/lib/NLDM/fakeram_256x128.lib
 # first two, and the partitions' views are written at all three
 set corners {
   slow SS 100C
-  fast FF 25C
+  fast FF 0C
 }
 set view_corners {
   slow    SS 100C
   typical TT 25C
-  fast    FF 25C
+  fast    FF 0C
 }
 
 proc corner_libs {tag} {

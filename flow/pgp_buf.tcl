@@ -53,9 +53,11 @@ set pin_layers_vertical   {M5}
 
 set pdn_pin_layer M6
 
-# layer, width, spacing, pitch, offset
+# layer, width, spacing, pitch, offset; the M5 straps keep 1.7 um off every
+# SRAM pin edge, because a strap there put its via to the SRAM's supply bar
+# 37 nm from the wire on the pin (M4.S.2 wants 40 nm)
 set pdn_straps {
-  M5 0.120 0.072 5.400 0.300
+  M5 0.120 0.072 5.400 2.268
   M6 0.288 0.096 5.400 0.513
 }
 

@@ -317,6 +317,7 @@ def main():
     values = settings.read(args.level)
     if args.reorder:
         record = json.loads((args.out / "scan_chains.json").read_text())
+        stitched = set((args.out / "scan_links.tsv").read_text().splitlines())
         flops = read_leaves(args.cells, record)
         parts = [(chain, part) for chain in record["chains"] for part in chain["segments"] if "instance" in part]
         masters = {part["instance"]: part["master"] for _, part in parts}
@@ -324,6 +325,12 @@ def main():
         pins = {(part["instance"], f"scan_in[{part['chain']}]"): {"clock": chain["clock"]} for chain, part in parts}
         chains = reorder(values, record, flops)
         record = write_records(args.level, chains, flops, pins, args.out, inner, masters)
+        # only links that changed are made again, so that the port buffers
+        # and the repairs on the others stay
+        links = (args.out / "scan_links.tsv").read_text().splitlines()
+        changed = [link for link in links if link not in stitched]
+        (args.out / "scan_relinks.tsv").write_text("".join(f"{link}\n" for link in changed))
+        print(f"{args.level}: {len(changed)} of {len(links)} scan links changed by clock leaf")
     elif "scan_chain_plan" in values:
         flops, pins, ports = read_cells(args.cells)
         chains, inner, masters = plan_top(values, flops, pins, ports)

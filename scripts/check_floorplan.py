@@ -467,27 +467,28 @@ def check_chains(design, values, level, report):
 
     def chain_sinks(net_name):
         """Scan inputs, partition scan inputs and scan outputs that a net
-        reaches through buffers and inverters."""
+        reaches through buffers and inverters, each with the inverters on
+        the way."""
         found = []
-        pending = [net_name]
+        pending = [(net_name, 0)]
         seen = set()
         while pending:
-            name = pending.pop()
+            name, inverted = pending.pop()
             if name in seen or name not in design["nets"]:
                 continue
             seen.add(name)
             for inst, pin in design["nets"][name]["pins"]:
                 if inst == "PIN":
                     if pin.startswith("scan_out"):
-                        found.append(("port", pin))
+                        found.append((("port", pin), inverted))
                     continue
                 master = design["components"][inst]["master"]
                 if pin == "SI" and SCAN_MASTERS.match(master):
-                    found.append(("flop", inst))
+                    found.append((("flop", inst), inverted))
                 elif master in blocks and pin.startswith("scan_in"):
-                    found.append(("pin", inst, pin))
+                    found.append((("pin", inst, pin), inverted))
                 elif master.startswith(BUFFERS + INVERTERS) and pin == "A" and (inst, "Y") in net_of:
-                    pending.append(net_of[(inst, "Y")])
+                    pending.append((net_of[(inst, "Y")], inverted + master.startswith(INVERTERS)))
         return found
 
     sync_first = settings.split_list(values.get("scan_sync_first", ""))
@@ -501,9 +502,14 @@ def check_chains(design, values, level, report):
         or len(settings.split_pairs(values.get("scan_chain_plan", "")))
     if len(ports) != planned:
         report.fault(f"chains: {len(ports)} scan inputs, {planned} chains planned")
+    record = ROOT / "build" / level / "scan_chains.json"
+    planned_inversion = {}
+    if record.exists():
+        planned_inversion = {str(c["index"]): c["inverting"] for c in json.loads(record.read_text())["chains"]}
     for port in ports:
         index = port[port.index("[") + 1:-1]
         length = 0
+        inversions = 0
         clocks = set()
         last = None
         ending = None
@@ -513,7 +519,8 @@ def check_chains(design, values, level, report):
                 report.fault(f"chains: chain {index} forks or stops after {length} flops "
                              f"({len(step)} scan inputs follow)")
                 break
-            sink = step[0]
+            sink, inverted = step[0]
+            inversions += inverted
             if sink[0] == "port":
                 ending = sink[1]
                 break
@@ -522,6 +529,7 @@ def check_chains(design, values, level, report):
                 master = design["components"][instance]["master"]
                 chain = int(re.search(r"\[(\d+)\]", pin).group(1))
                 length += inner.get(master, {}).get(chain, 0)
+                inversions += inner.get(master, {}).get(chain, 0)
                 clocks.add(domains.get(instance))
                 last = None
                 step = chain_sinks(net_of.get((instance, f"scan_out[{chain}]"), ""))
@@ -532,11 +540,14 @@ def check_chains(design, values, level, report):
                 break
             visited.add(flop)
             length += 1
+            inversions += 1
             clocks.add(domains.get(flop))
             last = flop
             step = chain_sinks(net_of.get((flop, "QN"), ""))
         if ending != f"scan_out[{index}]":
             report.fault(f"chains: {port} ends at {ending or 'no scan output'}")
+        elif index in planned_inversion and (inversions % 2 == 1) != planned_inversion[index]:
+            report.fault(f"chains: chain {index} inverts {inversions} times, against its chain record")
         if len(clocks) > 1:
             report.fault(f"chains: chain {index} mixes {sorted(str(c) for c in clocks)}")
         if last and any(fnmatch.fnmatchcase(last, p) for p in sync_first):

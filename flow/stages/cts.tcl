@@ -36,29 +36,49 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 # ----------------------------------------------------------------------------
 
 # Each SRAM gets a buffer of the nearest leaf's kind from that leaf's input
-# net, so it is clocked with the registers beside it.
-proc leaf_buffers {} {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential]} {
-      continue
+# net, so it is clocked with the registers beside it. A leaf is a clock
+# buffer that drives register clock pins.
+# A leaf behind a clock gate would gate the SRAM's clock with it, so only
+# leaves whose input traces back to the root through buffers and inverters
+# are taken.
+proc ungated {inst} {
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
     }
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach load [[$output getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] isSequential]} {
-        lappend leaves $inst
-        break
+    set driver ""
+    foreach term [[$input getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
       }
     }
+    if {$driver eq ""} {
+      return 1
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
   }
-  return $leaves
 }
 
-set leaves [leaf_buffers]
+set leaves {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {[[$inst getMaster] isSequential] || $output eq "NULL" || [$output getNet] eq "NULL"
+      || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] isSequential]
+        && [ungated $inst]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+
 set added 0
 foreach pin $sram_clocks {
   lassign [center [$pin getBBox]] pin_x pin_y
@@ -72,13 +92,14 @@ foreach pin $sram_clocks {
       set nearest $leaf
     }
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_[incr added]]
-  set net [odb::dbNet_create $block sram_clock_[set added]]
+  incr added
+  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$added]
+  set net [odb::dbNet_create $block sram_clock_$added]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation [ord::microns_to_dbu [expr {$pin_x - 2.0}]] [ord::microns_to_dbu $pin_y]
+  $buffer setLocation [ord::microns_to_dbu $pin_x] [ord::microns_to_dbu $pin_y]
   $buffer setPlacementStatus PLACED
   puts "clock: [[$pin getInst] getName] on a copy of [$nearest getName], [format %.1f $best] um away"
 }

@@ -68,6 +68,9 @@ proc apply_scan_links {file prefix} {
   set created 0
   set links [open $file]
   foreach line [split [string trim [read $links]] \n] {
+    if {$line eq ""} {
+      continue
+    }
     set fields [split $line \t]
     set split [expr {[lindex $fields 0] eq "pin" ? 3 : 2}]
     set source [link_term $instances [lrange $fields 0 [expr {$split - 1}]] QN]

@@ -16,4 +16,4 @@ close $leaves
 exec python3 $flow_dir/scan_chains.py $level $leaves_file --reorder --out $build_dir >@ stdout
 
 source $flow_dir/stages/scan_links.tcl
-apply_scan_links $build_dir/scan_links.tsv scan_order
+apply_scan_links $build_dir/scan_relinks.tsv scan_order
