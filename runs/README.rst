@@ -43,6 +43,9 @@ P7   2026-12-22  pgp_buf trial route at 0.45     -26.7    -60.1      n/a    1.6%
 P8   2026-12-22  pgp_top placement               +20.1    0.0        n/a    n/a      n/a  2,405      14,585
 P9   2026-12-22  pgp_top trial route             +75.7    0.0        n/a    0.0%     n/a  2,405      14,585
 R1   2026-12-22  pgp_dim route and final         +32.5    0.0        +12.4  n.r.     0    1,937.9    10,695
+R2   2026-12-23  pgp_dim route and final         +25.4    0.0        +14.9  n.r.     n.r. 1,935.5    10,684
+R3   2026-12-23  pgp_buf route and final         +34.7    0.0        +9.4   n.r.     n.r. 12,222.8   61,652
+R4   2026-12-23  pgp_top route and final         +29.7    0.0        +2.2   n.r.     8    2,854.9    20,535
 ==== =========== ======= ======================= ======== ========== ====== ======== ==== ========== =======
 
 Area is the cell area without taps, with the eight SRAMs (11,235.8 um2) in
@@ -52,7 +55,10 @@ the core area. P3 gives the slack of the line_ready path, the only figure
 recorded of that run. Overflow is the share of the die over the routable capacity on the
 trial route. R1 gives setup at SS, hold as the worse of SS (+35.5) and FF
 (+12.4), and the detailed router's own count of violations. It has passed
-no sign-off check of DRC.
+no sign-off check of DRC. R2 to R4 are the final reports of the builds of
+2026-12-23 at about 03:00 (hold is the FF figure); the DRC count of R4 is
+sign-off's on the routed top of 01:31, and the record of R3 gives the SRAM
+clock fault found on that build.
 
 Verification and sign-off runs
 ==============================
