@@ -3,9 +3,9 @@
 .. ============================================================================
 
 =============================================
-Run record: pgp_buf SRAM clocks on gated leaves
+===============================================
 =============================================
-
+===============================================
 Run
 ===
 
