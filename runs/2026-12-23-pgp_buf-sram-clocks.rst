@@ -2,10 +2,10 @@
 .. 2026-12-23-pgp_buf-sram-clocks.rst : SRAM clocks behind clock gates
 .. ============================================================================
 
-=============================================
-===============================================
-=============================================
-===============================================
+================================================
+Run record: pgp_buf SRAM clocks on gated leaves
+================================================
+
 Run
 ===
 
