@@ -117,14 +117,16 @@ $(addprefix early-,$(LEVELS)): early-%:
 
 # Synthesis of every level, the buffer partition through global placement
 # with its checks, equivalence of that netlist, early sign-off of every level
-# and the floorplan check. Steps run in this order, so that the first failure
-# stops the run.
+# and the floorplan check. Keep-outs are judged on the legal placement, since
+# global placement still lets cells overlap the SRAM halos. Steps run in
+# this order, so that the first failure stops the run.
 ci-flow:
 	@$(MAKE) --no-print-directory synth
 	@$(MAKE) --no-print-directory $(BUILD)/pgp_buf/4_place_global.def
 	@$(MAKE) --no-print-directory check-placed-pgp_buf
 	@$(MAKE) --no-print-directory eq-placed-pgp_buf
 	@$(MAKE) --no-print-directory early
+	@$(MAKE) --no-print-directory $(BUILD)/pgp_buf/5_place.def
 	@$(MAKE) --no-print-directory check-floorplan
 
 .PHONY: ci-flow
