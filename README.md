@@ -72,8 +72,8 @@ SRAM's typical-only view and are estimates.
 | Starting utilization | 50% / 46% | 49.89% / 45.94% at the floorplan | met |
 | Channels between partitions | <= 12 um | 11.964 um | met |
 | Notch | about a quarter of the box | 24.99% | met |
-| SLVT share | <= 28% at each level | 0.0% / 1.7% / 3.1% | met |
-| Placed cells | about 117,000 | 135,730 logic cells after routing (4 x 10,694 + 72,749 + 20,205); 97,871 at synthesis | over; sizes corrected in the specification |
+| SLVT share | <= 28% at each level | 0.1% / 3.8% / 3.1% | met |
+| Placed cells | about 117,000 | 124,923 logic cells after routing (4 x 10,684 + 61,652 + 20,535); 97,871 at synthesis | over; sizes corrected in the specification |
 | Scan chains | 16 at the top, about 1,800 flops | 16; 2,205 to 2,309 core_clk flops, 78 cfg_clk | missed |
 | Static IR drop | <= 3% per rail | not run | open |
 | Sign-off | SIGNOFF PASS at every level | no whole run yet | open |
