@@ -382,9 +382,12 @@ The top's chains pass the partitions' chains and its own flops. Chain 15
 holds the ``cfg_clk`` flops alone, and chains 0 to 14 the ``core_clk`` flops,
 so no chain mixes the two clocks. A synchronizer's first stage is followed on
 its chain by the stage that it feeds, so no chain ends on a first stage and
-its output stays inside the pair. Each top chain ends on one of the top's own
-flops, the one nearest its scan output. The partition chains that each top
-chain passes are given in the table below.
+its output stays inside the pair. Each top chain starts on the top's own flop
+nearest its scan input and ends on the one nearest its scan output, so that
+neither port's budget is spent on the way into or out of a partition. With a
+scan input wired straight to ``u_buf``, that path missed setup in functional
+mode by 13.4 ps. The partition chains that each top chain passes are given in
+the table below.
 
 ========== ========================================== ==============
 Top chain  Partition chains                           Clock
@@ -408,15 +411,15 @@ Chains                           pgp_dim    pgp_buf    pgp_top
 ================================ ========== ========== ==========
 Chains                           2          8          16
 Scan flops of the level          2,784      18,458     4,391
-Longest chain                    1,740      2,308      2,309
+Longest chain                    1,740      2,308      2,310
 Shortest chain                   1,044      2,307      78
 ================================ ========== ========== ==========
 
-The top chains hold 2,205 or 2,206 flops on chains 0 to 6, 2,308 or 2,309
+The top chains hold 2,203 to 2,205 flops on chains 0 to 6, 2,309 or 2,310
 on chains 7 to 14 and 78 on chain 15, 33,985 in all. The 15 core chains
 average 2,260 flops, so no order of the chains meets the plan's 1,800 flops a
 chain with 16 scan ports. The longest chain is a buffer partition chain with
-one top flop after it, 2% over that average.
+a top flop on either side, 2% over that average.
 
 Placement
 =========
@@ -477,7 +480,10 @@ Scan order after the tree
 
 Once the tree stands, every run of a level's own flops on a chain is
 regrouped by clock leaf, in the order in which the run first meets each
-leaf, and stitched again. A shift path between two flops of one leaf sees no
+leaf, and the links that change are stitched again. The regrouping starts
+from the order as stitched at placement, which is kept as
+``build/LEVEL/scan_chains_placed.json``, so that a new run of the stage
+starts from the database's own order. A shift path between two flops of one leaf sees no
 skew, so it needs no hold buffer. The first and last flop of each run keep
 their places next to the partition pins and the scan ports.
 
@@ -553,54 +559,57 @@ rest on the partitions' views, so both are estimates.
 ================================== ========== ========== ==========
 Figure                             pgp_dim    pgp_buf    pgp_top
 ================================== ========== ========== ==========
-Cells, taps and fill excluded      10,694     61,380     19,116
-Utilization                        53.97%     48.46%     85.23%
-SLVT share of the cells            0.0%       2.3%       3.3%
-Clock buffers                      262        1,289      157
-Hold buffers                       242        4,039      3,120
-Setup WNS at SS, ps                36.3       23.2       36.3
+Cells, taps and fill excluded      10,684     61,382     18,779
+Utilization                        54.05%     48.47%     85.26%
+SLVT share of the cells            0.1%       2.3%       2.3%
+Clock buffers                      262        1,289      247
+Hold buffers                       239        4,032      2,567
+Setup WNS at SS, ps                25.4       30.5       87.7
 Setup TNS at SS, ps                0.0        0.0        0.0
-Hold WNS at FF, ps                 14.9       12.2       12.9
+Hold WNS at FF, ps                 14.9       8.4        10.7
 Hold TNS at FF, ps                 0.0        0.0        0.0
-Global route use                   20.4%      20.3%      5.1%
+Global route use                   20.4%      20.3%      5.2%
 Global route overflow              none       none       none
 Router markers after routing       0          0          0
-Insertion delay at SS, mean, ps    212.8      387.2      516.5
-Skew at SS, ps                     18.1       46.2       80.0
-Insertion delay at FF, mean, ps    123.5      221.8      303.7
-Skew at FF, ps                     9.9        28.3       46.5
-Layout run time, floorplan to end  22 s       57 s       26 s
-Peak memory of a stage             0.8 GB     2.1 GB     1.1 GB
+Insertion delay at SS, mean, ps    213.1      389.1      511.6
+Skew at SS, ps                     15.8       43.2       91.2
+Insertion delay at FF, mean, ps    123.6      222.9      301.6
+Skew at FF, ps                     9.9        26.6       54.0
+Layout run time, floorplan to end  25 s       69 s       28 s
+Peak memory of a stage             0.8 GB     2.1 GB     1.2 GB
 ================================== ========== ========== ==========
 
 The top's insertion delay and skew count the partitions' registers, as the
 arrival at each partition's clock pin plus the partition's own arrivals. At
 SS the top's tree reaches ``u_buf`` at 144 ps and the dimension partitions
-at 284 to 293 ps, and its own registers from 477 ps on. The registers of
-``u_buf`` then lie at 511 to 557 ps and those of the dimension partitions at
-489 to 517 ps. The top's tree sees each partition as one sink with one
-insertion delay, so the 46 ps spread inside ``u_buf`` adds to the top's own
-skew, and the flat skew of 80 ps is mostly that spread and the 30 ps by which
-``u_buf``'s registers lie later than the top's. Timing at the top reads the
-partitions' views, whose arcs carry each pin's own inner latency, so the
-spread is timed there. ``cfg_clk`` reaches its 82 registers at 107 ps with a
-skew of 1.8 ps.
+at 272 to 281 ps, and its own registers from 465 ps on. The registers of
+``u_buf`` then lie at 513 to 556 ps and those of the dimension partitions at
+478 to 503 ps. The top's tree sees each partition as one sink with one
+insertion delay, so the 43 ps spread inside ``u_buf``, and the 30 ps by
+which its earliest registers lie behind the dimension partitions', make
+most of the flat skew. Timing at the top reads the partitions' views, whose
+arcs carry each pin's own inner latency, so the spread is timed there.
+``cfg_clk`` reaches its 82 registers at 108 ps with a skew of 1.2 ps.
 
 Regrouping the chains by clock leaf after the tree, with the hold margin of
 8 ps in the partitions, cut the hold buffers of ``pgp_buf`` from 15,626 to
-4,039 and its cells from 75,173 to 61,380, as the table below shows. The
+4,032 and its cells from 75,173 to 61,382, as the table below shows. The
 chain order as stitched at placement ran across many leaves, and most shift
-paths then carried the skew between two leaves.
+paths then carried the skew between two leaves. The smaller margin alone
+gave about 10,100 hold buffers in a trial of the clock tree and global route
+stages. Only the links that the regrouping changes are made again, so that
+the buffers of the scan output ports stay. The first column's netlist had
+64 flops fewer, from an earlier line picker.
 
 ================================== ================= =================
 Figure, ``pgp_buf``                placement order   by clock leaf
 ================================== ================= =================
 Hold margin at FF                  15 ps             8 ps
-Hold buffers                       15,626            4,039
-Cells                              75,173            61,380
-Utilization                        50.76%            48.46%
-Setup WNS at SS, ps                30.8              23.2
-Hold WNS at FF, ps                 10.8              12.2
+Hold buffers                       15,626            4,032
+Cells                              75,173            61,382
+Utilization                        50.76%            48.47%
+Setup WNS at SS, ps                30.8              30.5
+Hold WNS at FF, ps                 10.8              8.4
 ================================== ================= =================
 
 Floorplan check
@@ -627,7 +636,8 @@ Scan               a plain flop that has a scan twin, a scan flop whose SE is no
 Chains             a scan input that does not reach the scan output of its number, a
                    fork or loop, a scan flop on no chain, a chain count other than
                    planned, a chain with two clocks or ending on a synchronizer's
-                   first stage, a chain that inverts otherwise than its record says,
+                   first stage, a chain that inverts otherwise than its record says
+                   or leaves its record's order (the placed record for a placement),
                    a chain longer than its share or than the mean of its clock's
                    chains (or the longest partition chain) by over 1%
 Notch              a notch of the top outside 22.5% to 27.5% of the bounding box
@@ -640,4 +650,5 @@ because the clock tree and the repairs add to it. The case in
 ``tests/cases/bad_floorplan`` breaks every one of these but the notch for the
 buffer partition, and ``make check-floorplan`` requires it to fail. The notch
 check was seen to fail on the top's placement with a planned range of 30% to
-40%.
+40%, and the order check on final layouts whose stage had been run again
+from a chain record that an earlier run had already regrouped.

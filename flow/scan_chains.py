@@ -120,17 +120,17 @@ def plan_partition(values, flops, ports):
 # ----------------------------------------------------------------------------
 
 def fill_levels(fixed, count):
-    """Room for the top's flops on each chain: every chain ends on one of
-    them, and the shortest chains are filled up to one common length, which
-    chains longer than that never reach."""
+    """Room for the top's flops on each chain: every chain starts and ends
+    on one of them, and the shortest chains are filled up to one common
+    length, which chains longer than that never reach."""
     chains = sorted(fixed, key=fixed.get)
-    count -= len(chains)
+    count -= 2 * len(chains)
     level = 0.0
     for used in range(len(chains), 0, -1):
         level = (count + sum(fixed[chain] for chain in chains[:used])) / used
         if level >= fixed[chains[used - 1]]:
             break
-    return {chain: 1 + max(0, math.ceil(level) - fixed[chain]) for chain in chains}
+    return {chain: 2 + max(0, math.ceil(level) - fixed[chain]) for chain in chains}
 
 
 def partition_chains(master):
@@ -171,7 +171,7 @@ def plan_top(values, flops, pins, ports):
         room = fill_levels({chain: fixed[chain] for chain in members}, len(names))
         anchors = {}
         for chain in members:
-            points = [ports[f"scan_out[{chain}]"]]
+            points = [ports[f"scan_in[{chain}]"], ports[f"scan_out[{chain}]"]]
             for instance, index in segments[chain]:
                 for pin in (f"scan_in[{index}]", f"scan_out[{index}]"):
                     points.append((pins[(instance, pin)]["x"], pins[(instance, pin)]["y"]))
@@ -192,11 +192,17 @@ def plan_top(values, flops, pins, ports):
         if len(owner) != len(units):
             raise SystemExit(f"scan_chains.py: {len(units) - len(owner)} flops on {clock} found no chain")
 
-        # the own flops are toured back from the scan output, so that the
-        # chain leaves the level from the flop nearest its port
+        # A chain enters the level on the own flop nearest its scan input,
+        # so that the port's budget is not spent on the way into a
+        # partition. The other own flops are toured back from the scan
+        # output, so that the chain leaves from the flop nearest its port.
         for chain in members:
             own = [units[number] for number, chain_of in owner.items() if chain_of == chain]
-            elements = [("segment", instance, index) for instance, index in segments[chain]]
+            in_x, in_y = ports[f"scan_in[{chain}]"]
+            head = min(own, key=lambda unit: abs(flops[unit[0]]["x"] - in_x) + abs(flops[unit[0]]["y"] - in_y))
+            own.remove(head)
+            elements = [("flop", name) for name in head]
+            elements += [("segment", instance, index) for instance, index in segments[chain]]
             tour = nearest_tour([unit[::-1] for unit in own], flops, ports[f"scan_out[{chain}]"])
             elements += [("flop", name) for unit in reversed(tour) for name in reversed(unit)]
             chains[chain] = elements
@@ -316,8 +322,10 @@ def main():
 
     values = settings.read(args.level)
     if args.reorder:
-        record = json.loads((args.out / "scan_chains.json").read_text())
-        stitched = set((args.out / "scan_links.tsv").read_text().splitlines())
+        # the order as stitched at placement, whatever an earlier run of the
+        # clock tree stage left in the chain records
+        record = json.loads((args.out / "scan_chains_placed.json").read_text())
+        stitched = set((args.out / "scan_links_placed.tsv").read_text().splitlines())
         flops = read_leaves(args.cells, record)
         parts = [(chain, part) for chain in record["chains"] for part in chain["segments"] if "instance" in part]
         masters = {part["instance"]: part["master"] for _, part in parts}
@@ -331,14 +339,17 @@ def main():
         changed = [link for link in links if link not in stitched]
         (args.out / "scan_relinks.tsv").write_text("".join(f"{link}\n" for link in changed))
         print(f"{args.level}: {len(changed)} of {len(links)} scan links changed by clock leaf")
-    elif "scan_chain_plan" in values:
-        flops, pins, ports = read_cells(args.cells)
-        chains, inner, masters = plan_top(values, flops, pins, ports)
-        record = write_records(args.level, chains, flops, pins, args.out, inner, masters)
     else:
         flops, pins, ports = read_cells(args.cells)
-        chains = plan_partition(values, flops, ports)
-        record = write_records(args.level, chains, flops, pins, args.out)
+        if "scan_chain_plan" in values:
+            chains, inner, masters = plan_top(values, flops, pins, ports)
+            record = write_records(args.level, chains, flops, pins, args.out, inner, masters)
+        else:
+            chains = plan_partition(values, flops, ports)
+            record = write_records(args.level, chains, flops, pins, args.out)
+        for name, placed in (("scan_chains.json", "scan_chains_placed.json"),
+                             ("scan_links.tsv", "scan_links_placed.tsv")):
+            (args.out / placed).write_text((args.out / name).read_text())
     for chain in record["chains"]:
         parts = " + ".join(str(part.get("top_flops", part.get("length"))) for part in chain["segments"])
         print(f"{args.level}: chain {chain['index']:2d} {chain['clock']:9s} {chain['length']:6d} flops ({parts})")

@@ -444,7 +444,7 @@ def clock_domains(design, directions, blocks):
     return domains
 
 
-def check_chains(design, values, level, report):
+def check_chains(design, values, level, report, routed=False):
     """Each scan input through its chain to the scan output of the same
     number, every scan flop on one chain, one clock a chain, lengths even."""
     if values.get("scan_stitched", "0") != "1":
@@ -502,14 +502,20 @@ def check_chains(design, values, level, report):
         or len(settings.split_pairs(values.get("scan_chain_plan", "")))
     if len(ports) != planned:
         report.fault(f"chains: {len(ports)} scan inputs, {planned} chains planned")
-    record = ROOT / "build" / level / "scan_chains.json"
+    # the chains are regrouped after the clock tree, so a placement is held
+    # to the order as stitched
+    record = ROOT / "build" / level / ("scan_chains.json" if routed else "scan_chains_placed.json")
     planned_inversion = {}
+    planned_order = {}
     if record.exists():
-        planned_inversion = {str(c["index"]): c["inverting"] for c in json.loads(record.read_text())["chains"]}
+        for chain in json.loads(record.read_text())["chains"]:
+            planned_inversion[str(chain["index"])] = chain["inverting"]
+            planned_order[str(chain["index"])] = [name for name in chain["flops"] if "/" not in name]
     for port in ports:
         index = port[port.index("[") + 1:-1]
         length = 0
         inversions = 0
+        order = []
         clocks = set()
         last = None
         ending = None
@@ -539,6 +545,7 @@ def check_chains(design, values, level, report):
                 report.fault(f"chains: chain {index} comes back to {flop}")
                 break
             visited.add(flop)
+            order.append(flop)
             length += 1
             inversions += 1
             clocks.add(domains.get(flop))
@@ -548,6 +555,9 @@ def check_chains(design, values, level, report):
             report.fault(f"chains: {port} ends at {ending or 'no scan output'}")
         elif index in planned_inversion and (inversions % 2 == 1) != planned_inversion[index]:
             report.fault(f"chains: chain {index} inverts {inversions} times, against its chain record")
+        if index in planned_order and order != planned_order[index] and sorted(order) == sorted(planned_order[index]):
+            first = next(n for n, (a, b) in enumerate(zip(order, planned_order[index])) if a != b)
+            report.fault(f"chains: chain {index} leaves its chain record's order at flop {first} ({order[first]})")
         if len(clocks) > 1:
             report.fault(f"chains: chain {index} mixes {sorted(str(c) for c in clocks)}")
         if last and any(fnmatch.fnmatchcase(last, p) for p in sync_first):
@@ -622,7 +632,7 @@ def main():
     check_srams(design, values, sizes, report)
     check_partitions(design, values, sizes, report)
     check_scan(design, values, report)
-    check_chains(design, values, args.level, report)
+    check_chains(design, values, args.level, report, args.routed)
     check_layers(design, values, args.level, report)
 
     for note in report.notes:

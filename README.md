@@ -46,7 +46,8 @@ Open, with the figures in `signoff/pending`:
 - `pgp_buf` final netlist: five of the eight SRAM clocks were hung on leaves
   behind clock gates, so gate simulation loses tuples and equivalence sees
   the SRAM clock pins differ. The clock-tree stage takes only ungated leaves
-  since commit 9fd0dda; `pgp_buf` and the top have not been rebuilt with it.
+  since commit 9fd0dda; a rebuild with it puts all eight SRAMs on ungated
+  leaves, but its final netlist has not been through sign-off yet.
 - `pgp_top` DRC: 8 M4 spacing markers in the routed top.
 - Scan chains of 2,205 to 2,309 flops against the plan's about 1,800, which
   16 scan ports cannot meet at 33,900 flops.
