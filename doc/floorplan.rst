@@ -579,6 +579,11 @@ Layout run time, floorplan to end  25 s       69 s       28 s
 Peak memory of a stage             0.8 GB     2.1 GB     1.2 GB
 ================================== ========== ========== ==========
 
+Sign-off's own extraction and timing of the same layouts, with its layout,
+timing and deck checks, passed at every level. It read a setup slack of
+31.5, 38.0 and 89.0 ps and a hold slack of 14.6, 7.7 and 11.5 ps for
+``pgp_dim``, ``pgp_buf`` and the top.
+
 The top's insertion delay and skew count the partitions' registers, as the
 arrival at each partition's clock pin plus the partition's own arrivals. At
 SS the top's tree reaches ``u_buf`` at 144 ps and the dimension partitions

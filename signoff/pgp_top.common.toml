@@ -32,9 +32,9 @@ sdc  = ["constraints/pgp_top_shift.sdc"]
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_out*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after placement"
+reason = "scan flops are swapped in and stitched after placement, and the top rewires the partitions' scan inputs"
 
 # ----------------------------------------------------------------------------
 # clock-domain crossings

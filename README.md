@@ -48,7 +48,8 @@ Open, with the figures in `signoff/pending`:
   the SRAM clock pins differ. The clock-tree stage takes only ungated leaves
   since commit 9fd0dda; a rebuild with it puts all eight SRAMs on ungated
   leaves, but its final netlist has not been through sign-off yet.
-- `pgp_top` DRC: 8 M4 spacing markers in the routed top.
+- `pgp_top` DRC: the 8 M4 spacing markers of the 01:31 build are gone in
+  the latest build (DRC group passes), which has not had a whole run.
 - Scan chains of 2,205 to 2,309 flops against the plan's about 1,800, which
   16 scan ports cannot meet at 33,900 flops.
 - Clock skew at the top (55.2 ps) against the tree bound of 30 ps.
