@@ -83,4 +83,13 @@ check-flat-timing-case:
 	@head -n 5 $(CHECK_WORK)/bad_flat_timing.txt
 	@echo "check-flat-timing: the bad parasitics case failed, as it must"
 
-.PHONY: check-flat-timing-func check-flat-timing-shift check-flat-timing-case
+check-flat-timing-reset-case:
+	@mkdir -p $(CHECK_WORK)
+	@if FLAT_MODE=func FLAT_RESET_BOUND_PS=$(BAD_RESET_BOUND_PS) FLAT_REPORT=$(CHECK_WORK)/bad_reset_gate.txt \
+	        $(FLAT_TIMING_RUN) > $(BUILD)/bad_reset_gate.log 2>&1; then \
+	    cat $(CHECK_WORK)/bad_reset_gate.txt; echo "check-flat-timing: the short reset bound case passed"; exit 1; \
+	fi
+	@tail -n 5 $(CHECK_WORK)/bad_reset_gate.txt
+	@echo "check-flat-timing: the short reset bound case failed, as it must"
+
+.PHONY: check-flat-timing-func check-flat-timing-shift check-flat-timing-case check-flat-timing-reset-case
