@@ -12,6 +12,7 @@ BAD_SCAN_INPUTS  = --netlist tests/cases/bad_scan_chain/pgp_dim.v \
                    --chains tests/cases/bad_scan_chain/scan_chains.json
 BAD_XRESET_FILES = tests/cases/bad_xreset/files.f
 BAD_FLAT_SPEF    = tests/cases/bad_flat_timing/pgp_dim_cut.spef
+BAD_RESET_BOUND_PS = 200
 BAD_TARGETS      = tests/cases/bad_targets
 
 # ----------------------------------------------------------------------------
@@ -64,7 +65,7 @@ CHECKS = $(addprefix check-scan-chains-,$(LEVELS)) \
          check-targets
 
 CHECK_CASES = check-scan-chains-case check-scan-shift-case check-xreset-case \
-              check-flat-timing-case check-targets-case
+              check-flat-timing-case check-flat-timing-reset-case check-targets-case
 
 checks:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(CHECKS)

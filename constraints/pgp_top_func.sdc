@@ -94,6 +94,10 @@ set_max_delay 888 -ignore_clock_latency -from $resets -to [all_registers -async_
 set_max_delay 888 -ignore_clock_latency -from $resets -to [get_ports {tin_ready lout_valid}]
 set_false_path -hold -from $resets
 
+# Both resets also force reg_ack low. Its 1.8 ns output budget leaves no room
+# under a one-period bound at the port, so that gate is bounded at the port's
+# driver by the flat timing check, where the bound may cut other paths.
+
 # ----------------------------------------------------------------------------
 # Crossings between core_clk and cfg_clk
 # ----------------------------------------------------------------------------

@@ -30,8 +30,10 @@ is written into the level's settings (``core_size``) and the derivation only
 reports the utilization that it gives.
 
 The figures in this document come from the netlists whose cell counts are
-given in the tables. They are derived again at every synthesis until the RTL
-is frozen.
+given in the tables, which are those of the frozen RTL. The cores of
+``pgp_dim`` (59.832 x 59.94 um) and ``pgp_buf`` (251.1 x 185.22 um) are
+written into their settings, and the floorplan check fails a layout whose
+core differs from them. The top's outline follows from the two partitions.
 
 Common rules
 ============
@@ -191,8 +193,8 @@ Utilization at the floorplan     45.94%
 ================================ ==================
 
 The share changes slowly with the width: 244 um gives 23.5% and 258 um gives
-26.3%. The core width is kept in the partition's settings (``core_width``),
-and the height follows the netlist until the outline is frozen.
+26.3%. Both sides are now frozen in the partition's settings
+(``core_size``).
 
 Pins
 ----

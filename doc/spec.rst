@@ -481,29 +481,28 @@ Each SRAM is taken at 3 mW for the static IR drop.
 Floorplan
 =========
 
-Every outline is derived from synthesized area at the starting utilization
-and never grows after the RTL is frozen. The derivation is given in the
-document "Positano-GP slice: floorplan". The outlines of the first placement
-are summarized in the table below.
+Every outline is derived from synthesized area at the starting utilization,
+and is frozen with the RTL (section "Status" of the README gives the commit).
+The derivation is given in the document "Positano-GP slice: floorplan". The
+frozen outlines are summarized in the table below. Utilization counts every
+flop as its scan flop and the SRAMs with the cells, and leaves out taps.
 
-=========== ====================== ====================== =====================
-Level       Core, um               Die, um                Utilization, placed
-=========== ====================== ====================== =====================
-pgp_dim     59.832 x 59.94         64.152 x 64.26         51.35%
-pgp_buf     193.86 x 239.76        198.18 x 244.08        46.97%
-pgp_top     L in a 292.68 x 305.1  297.0 x 309.42         85.30%
-            box
-=========== ====================== ====================== =====================
+=========== ======================== ====================== ============ ===============
+Level       Core, um                 Die, um                Start        At the
+                                                                         floorplan
+=========== ======================== ====================== ============ ===============
+pgp_dim     59.832 x 59.94           64.152 x 64.26         50%          49.89%
+pgp_buf     251.1 x 185.22           255.42 x 189.54        46%          45.94%
+pgp_top     L in a 349.92 x 305.1    L in a 354.24 x 309.42 follows the  84.38%
+            box                      box                    partitions
+=========== ======================== ====================== ============ ===============
 
 The dimension partitions are stacked from south to north east of the tuple
-input column, with the join band east of them. ``pgp_buf`` stands in the
-south arm with its eight SRAMs in one row of four facing pairs along its south
-edge (section "Buffer partition" of the floorplan document). The notch at the
-northeast corner measures 198.264 x 52.65 um, about 11% of the bounding box,
-against the statement of work's quarter. It is too small, because
-``pgp_buf`` came out 244 um high at 46% rather than the 200 um first
-estimated. The outline is being corrected by reshaping ``pgp_buf``, and this
-finding stays open until the notch is about a quarter of the box.
+input column, with the join band east of them and channels of 11.964 um
+between them. ``pgp_buf`` stands in the south arm with its eight SRAMs in one
+row of four facing pairs along its south edge (section "Buffer partition" of
+the floorplan document). Its width is chosen so that the notch at the
+northeast corner, 255.504 x 107.19 um, takes 25.0% of the top's bounding box.
 
 Partitions route on M2 to M6 and the top on M2 to M7. M8 and M9 carry the
 top's power grid, fed from bumps on M9 straps at a 50 um pitch (section "Power

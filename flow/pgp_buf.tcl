@@ -17,8 +17,8 @@ set core_margin 2.16
 # height follows from utilization
 set core_width 251.1
 
-# core width and height once frozen; empty while it follows the netlist
-set core_size {}
+# core width and height, frozen with the RTL
+set core_size {251.1 185.22}
 
 set sram_count    8
 set channel_width 15.0

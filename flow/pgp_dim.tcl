@@ -12,8 +12,8 @@ set utilization_max 53.0
 
 set core_margin 2.16
 
-# core width and height once frozen; empty while it follows the netlist
-set core_size {}
+# core width and height, frozen with the RTL
+set core_size {59.832 59.94}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -182,6 +182,17 @@ def check_utilization(design, values, sizes, macros, report, routed=False):
                      "so the outline is larger than the settings derive")
 
 
+def check_outline(design, values, report):
+    frozen = settings.numbers(values.get("core_size", ""))
+    if not frozen:
+        return
+    x0, y0, x1, y1 = core_box(design, values)
+    width, height = round(x1 - x0, 3), round(y1 - y0, 3)
+    report.note(f"core {width} x {height} um, frozen at {frozen[0]} x {frozen[1]} um")
+    if abs(width - frozen[0]) > 0.001 or abs(height - frozen[1]) > 0.001:
+        report.fault(f"core {width} x {height} um differs from the frozen {frozen[0]} x {frozen[1]} um")
+
+
 def check_keepouts(design, values, sizes, macros, report):
     dbu = design["dbu"]
     halo = settings.numbers(values.get("macro_halo", "0 0"))
@@ -627,6 +638,7 @@ def main():
 
     report = Report()
     check_utilization(design, values, sizes, macros, report, args.routed)
+    check_outline(design, values, report)
     check_keepouts(design, values, sizes, macros, report)
     check_pins(design, values, report, args.level)
     check_srams(design, values, sizes, report)

@@ -161,6 +161,37 @@ foreach {corner tag} $corners {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Reset gate of reg_ack
+# ----------------------------------------------------------------------------
+
+# Both resets force reg_ack low through a gate. The constraints cannot bound
+# that path at the port, whose 1.8 ns output budget exceeds one core period,
+# so it is bounded here to one core period at the port's driver. This comes
+# last, because the bound cuts every other path through that driver.
+if {$mode eq "func"} {
+  set bound_ps [expr {[info exists ::env(FLAT_RESET_BOUND_PS)] ? $::env(FLAT_RESET_BOUND_PS) : 888}]
+  set driver [get_pins -quiet -of_objects [get_nets reg_ack] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    fail "no single driver of reg_ack"
+  }
+  set_max_delay $bound_ps -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] -to $driver
+  lappend lines ""
+  lappend lines [format "%-7s %-26s %12s %12s" corner "reset to reg_ack driver" slack_ps bound_ps]
+  foreach {corner tag} $corners {
+    set path [lindex [find_timing_paths -to $driver -path_delay max -corner $corner -group_path_count 1] 0]
+    if {$path eq ""} {
+      fail "no reset path to [get_full_name $driver] at $corner"
+    }
+    set slack [get_property $path slack]
+    lappend lines [format "%-7s %-26s %12.1f %12s" $corner [get_full_name [get_property $path startpoint]] $slack $bound_ps]
+    if {$slack < 0} {
+      set failed 1
+    }
+  }
+}
+
 lappend lines ""
 lappend lines "check_flat_timing: $mode [expr {$failed ? {FAIL} : {PASS}}]"
 

@@ -4,3 +4,6 @@
 
 # routes above the partition's M6 limit
 set routing_layers {M2 M7}
+
+# frozen at another core than the outline
+set core_size {251.1 190.08}
