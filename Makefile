@@ -159,19 +159,29 @@ $(addprefix function-,$(LEVELS)): function-%:
 # Every level from its sources to GDS, then the sign-off command on the
 # partitions and the top, one whole run at a time, and the project's own
 # checks. A failed level does not stop the others, and the target fails at
-# the end if any did.
+# the end if any did. SIGNOFF_FLAGS=--record writes the figures of the runs
+# to runs/signoff.csv.
 SIGNOFF_LEVELS = pgp_dim pgp_buf pgp_top
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@$(MAKE) --no-print-directory final
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	    signoff run $(SIGNOFF_CONFIGS)/$$level.toml -j $(THREADS) || status=1; \
+	    signoff run $(SIGNOFF_CONFIGS)/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	    $(PY) scripts/signoff_excerpt.py $(BUILD)/signoff/$$level/report.json runs/signoff/$$level.txt || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-.PHONY: signoff
+# Key lines of the last whole run of each level, for runs/signoff/
+excerpts:
+	@for level in $(SIGNOFF_LEVELS); do \
+	    $(PY) scripts/signoff_excerpt.py $(BUILD)/signoff/$$level/report.json runs/signoff/$$level.txt || exit 1; \
+	done
+
+.PHONY: signoff excerpts
 
 # ----------------------------------------------------------------------------
 # Help
@@ -186,6 +196,12 @@ help:
 	@echo "make eq-LEVEL                 synthesized netlist against the RTL"
 	@echo "make eq-placed-LEVEL          globally placed netlist against the RTL"
 	@echo "make early | early-LEVEL      early sign-off, by \$$(SIGNOFF_CONFIGS)/LEVEL.toml"
+	@echo "make cts-LEVEL | route-LEVEL  clock tree and repair, routing"
+	@echo "make final-LEVEL | final      fill, GDS, netlist, SPEF and the partitions' views"
+	@echo "make views-LEVEL              LEF and Liberty at each corner of a partition"
+	@echo "make checks | check-cases     own checks beside sign-off, and their bad cases"
+	@echo "make signoff                  every level to GDS, whole sign-off runs, own checks"
+	@echo "make excerpts                 runs/signoff/LEVEL.txt from the last whole runs"
 	@echo "make ci-flow                  what CI runs of the flow"
 	@echo "make test                     everything CI runs"
 	@echo "LEVEL is one of $(LEVELS); THREADS=$(THREADS)"

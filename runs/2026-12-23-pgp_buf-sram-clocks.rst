@@ -41,13 +41,18 @@ Fix
 ===
 
 The stage now takes only leaves whose input traces back to the root through
-buffers and inverters (commit 9fd0dda). ``pgp_buf`` and the top have not yet
-been rebuilt with it, so the three failures stay in the pending list.
+buffers and inverters (commit 9fd0dda). The rebuilt clock tree of 03:30 has
+all eight SRAMs on ungated leaves. On its final netlist the three groups were
+run again (``--only gatesim,equiv,rtl``, 04:29) and passed, and the whole
+sign-off run of 05:25 passed them too, so the rows were removed from the
+pending list.
+
+The figures before and after the fix are given in the table below.
 
 ============================ ========== ===========
 Figure                       Before     After
 ============================ ========== ===========
-SRAMs on gated leaves        5 of 8     not rebuilt
-gatesim runs passing, final  0 of 12    not rebuilt
-macro inputs differing       5          not rebuilt
+SRAMs on gated leaves        5 of 8     0 of 8
+gatesim items passing        fails      24 of 24
+macro inputs differing       5          0
 ============================ ========== ===========

@@ -37,6 +37,15 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement, and the top rewires the partitions' scan inputs"
 
 # ----------------------------------------------------------------------------
+# ports that the register map leaves unread
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are word aligned, so address bits [1:0] are ignored, and no register holds write data bits [31:24]"
+
+# ----------------------------------------------------------------------------
 # clock-domain crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
