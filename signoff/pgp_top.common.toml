@@ -31,10 +31,10 @@ sdc  = ["constraints/pgp_top_shift.sdc"]
 # scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_dim*/scan_in*" = 0, "u_buf/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after placement, and the top rewires the partitions' scan inputs"
+reason = "scan flops are swapped in and stitched after placement, and the top feeds each partition's scan inputs from its own chain flops, which the partitions ignore while scan_en is 0"
 
 # ----------------------------------------------------------------------------
 # ports that the register map leaves unread
