@@ -55,8 +55,11 @@ def main():
 
     empty = sorted(layout.cell(index).name for index in used
                    if layout.cell(index).is_empty() and index != top.cell_index())
+    # without dates, so that an unchanged layout streams to the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
     args.out.parent.mkdir(parents=True, exist_ok=True)
-    layout.write(str(args.out))
+    layout.write(str(args.out), save)
     print(f"stream_gds.py: {args.out}, top cell {top.name}, {len(used) - 1} cells below it"
           + (f", empty: {' '.join(empty)}" if empty else ""))
 
