@@ -337,8 +337,13 @@ vias to the SRAM's supply bars came 37 nm from the wires on the SRAM's pins,
 under the 40 nm of the M4.S.2 rule.
 
 The top has the same rails and M5 and M6 straps over its own cells, and
-carries its grid over the partitions on M7 (0.544 um every 10.8 um), M8 and
-M9 (1.6 um every 25 um). Its M7 straps meet each partition's M6 pins. The
+carries its grid over the partitions on M7 (0.544 um every 5.4 um), M8 and
+M9 (2 um every 10 um). Its M7 straps meet each partition's M6 pins. The top
+metals are thin (0.4 ohm a square), so each strap is as wide as its layer
+allows and the straps are dense. A first grid with M7 every 10.8 um and M8
+and M9 of 1.6 um every 25 um dropped 5.7% at the top against the top's share
+of 2%, most of it along the M6 pins of ``pgp_buf`` between M7 straps and in
+the M8 and M9 straps next to each bump (run record "Top IR drop"). The
 vias from M6 to M7 have a cut pitch of 0.078 um, and those from M8 to M9
 0.114 um, because the kit's default via arrays break the V6 and V8 spacing
 rules. M8 and M9 have no resistance in the kit's estimate, so the layout
@@ -346,7 +351,8 @@ gives them 8.4 and 8.9 ohm/um, the values of the extraction rules.
 
 The top is fed by bumps of 16 um on a 50 um pitch, VDD and VSS in a
 checkerboard. M9 is thin, so a bump feeds the straps of its net under its
-whole pad. ``flow/bumps.py`` models each bump as five feed points along each
+whole pad, and the M9 straps are offset so that two straps of each net lie
+under every pad. ``flow/bumps.py`` models each bump as five feed points along each
 such strap, 4 um apart, and writes them to ``build/pgp_top/power_sources.toml``
 for the drop analysis. Each SRAM is taken at 3 mW for the IR drop.
 

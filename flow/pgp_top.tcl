@@ -61,13 +61,15 @@ set pin_layers_vertical   {M5 M7}
 set pdn_pin_layer M9
 
 # layer, width, spacing, pitch, offset; M8 and M9 carry the grid over the
-# partitions, whose M6 pins join the M7 straps
+# partitions, whose M6 pins join the M7 straps. M7 to M9 are thin, so the
+# straps are as wide as the layers allow (M7 0.544 um, M8 and M9 2 um) and
+# dense. The M9 offset puts two straps of its net under every bump pad.
 set pdn_straps {
   M5 0.120 0.072  5.400 0.300
   M6 0.288 0.096  5.400 0.513
-  M7 0.544 0.096 10.800 1.000
-  M8 1.600 1.000 25.000 2.000
-  M9 1.600 1.000 25.000 2.000
+  M7 0.544 0.096  5.400 1.000
+  M8 2.000 1.000 10.000 2.000
+  M9 2.000 1.000 10.000 6.340
 }
 
 # via cut pitch by layer pair; the kit's default arrays break the V6 and V8

@@ -23,5 +23,5 @@ lib  = { slow = "build/pgp_buf/pgp_buf_slow.lib", typical = "build/pgp_buf/pgp_b
 # power feed points, written by flow/bumps.py (make build/pgp_top/power_sources.toml)
 # ----------------------------------------------------------------------------
 [power]
-sources.VDD = [["M9", 31.760, 17.000], ["M9", 31.760, 21.000], ["M9", 31.760, 25.000], ["M9", 31.760, 29.000], ["M9", 31.760, 33.000], ["M9", 31.760, 117.000], ["M9", 31.760, 121.000], ["M9", 31.760, 125.000], ["M9", 31.760, 129.000], ["M9", 31.760, 133.000], ["M9", 31.760, 217.000], ["M9", 31.760, 221.000], ["M9", 31.760, 225.000], ["M9", 31.760, 229.000], ["M9", 31.760, 233.000], ["M9", 81.760, 67.000], ["M9", 81.760, 71.000], ["M9", 81.760, 75.000], ["M9", 81.760, 79.000], ["M9", 81.760, 83.000], ["M9", 81.760, 167.000], ["M9", 81.760, 171.000], ["M9", 81.760, 175.000], ["M9", 81.760, 179.000], ["M9", 81.760, 183.000], ["M9", 81.760, 267.000], ["M9", 81.760, 271.000], ["M9", 81.760, 275.000], ["M9", 81.760, 279.000], ["M9", 81.760, 283.000], ["M9", 131.760, 17.000], ["M9", 131.760, 21.000], ["M9", 131.760, 25.000], ["M9", 131.760, 29.000], ["M9", 131.760, 33.000], ["M9", 131.760, 117.000], ["M9", 131.760, 121.000], ["M9", 131.760, 125.000], ["M9", 131.760, 129.000], ["M9", 131.760, 133.000], ["M9", 181.760, 67.000], ["M9", 181.760, 71.000], ["M9", 181.760, 75.000], ["M9", 181.760, 79.000], ["M9", 181.760, 83.000], ["M9", 181.760, 167.000], ["M9", 181.760, 171.000], ["M9", 181.760, 175.000], ["M9", 181.760, 179.000], ["M9", 181.760, 183.000], ["M9", 231.760, 17.000], ["M9", 231.760, 21.000], ["M9", 231.760, 25.000], ["M9", 231.760, 29.000], ["M9", 231.760, 33.000], ["M9", 231.760, 117.000], ["M9", 231.760, 121.000], ["M9", 231.760, 125.000], ["M9", 231.760, 129.000], ["M9", 231.760, 133.000], ["M9", 281.760, 67.000], ["M9", 281.760, 71.000], ["M9", 281.760, 75.000], ["M9", 281.760, 79.000], ["M9", 281.760, 83.000], ["M9", 281.760, 167.000], ["M9", 281.760, 171.000], ["M9", 281.760, 175.000], ["M9", 281.760, 179.000], ["M9", 281.760, 183.000], ["M9", 331.760, 17.000], ["M9", 331.760, 21.000], ["M9", 331.760, 25.000], ["M9", 331.760, 29.000], ["M9", 331.760, 33.000], ["M9", 331.760, 117.000], ["M9", 331.760, 121.000], ["M9", 331.760, 125.000], ["M9", 331.760, 129.000], ["M9", 331.760, 133.000]]
-sources.VSS = [["M9", 29.160, 67.000], ["M9", 29.160, 71.000], ["M9", 29.160, 75.000], ["M9", 29.160, 79.000], ["M9", 29.160, 83.000], ["M9", 29.160, 167.000], ["M9", 29.160, 171.000], ["M9", 29.160, 175.000], ["M9", 29.160, 179.000], ["M9", 29.160, 183.000], ["M9", 29.160, 267.000], ["M9", 29.160, 271.000], ["M9", 29.160, 275.000], ["M9", 29.160, 279.000], ["M9", 29.160, 283.000], ["M9", 79.160, 17.000], ["M9", 79.160, 21.000], ["M9", 79.160, 25.000], ["M9", 79.160, 29.000], ["M9", 79.160, 33.000], ["M9", 79.160, 117.000], ["M9", 79.160, 121.000], ["M9", 79.160, 125.000], ["M9", 79.160, 129.000], ["M9", 79.160, 133.000], ["M9", 79.160, 217.000], ["M9", 79.160, 221.000], ["M9", 79.160, 225.000], ["M9", 79.160, 229.000], ["M9", 79.160, 233.000], ["M9", 129.160, 67.000], ["M9", 129.160, 71.000], ["M9", 129.160, 75.000], ["M9", 129.160, 79.000], ["M9", 129.160, 83.000], ["M9", 129.160, 167.000], ["M9", 129.160, 171.000], ["M9", 129.160, 175.000], ["M9", 129.160, 179.000], ["M9", 129.160, 183.000], ["M9", 179.160, 17.000], ["M9", 179.160, 21.000], ["M9", 179.160, 25.000], ["M9", 179.160, 29.000], ["M9", 179.160, 33.000], ["M9", 179.160, 117.000], ["M9", 179.160, 121.000], ["M9", 179.160, 125.000], ["M9", 179.160, 129.000], ["M9", 179.160, 133.000], ["M9", 229.160, 67.000], ["M9", 229.160, 71.000], ["M9", 229.160, 75.000], ["M9", 229.160, 79.000], ["M9", 229.160, 83.000], ["M9", 229.160, 167.000], ["M9", 229.160, 171.000], ["M9", 229.160, 175.000], ["M9", 229.160, 179.000], ["M9", 229.160, 183.000], ["M9", 279.160, 17.000], ["M9", 279.160, 21.000], ["M9", 279.160, 25.000], ["M9", 279.160, 29.000], ["M9", 279.160, 33.000], ["M9", 279.160, 117.000], ["M9", 279.160, 121.000], ["M9", 279.160, 125.000], ["M9", 279.160, 129.000], ["M9", 279.160, 133.000], ["M9", 329.160, 67.000], ["M9", 329.160, 71.000], ["M9", 329.160, 75.000], ["M9", 329.160, 79.000], ["M9", 329.160, 83.000], ["M9", 329.160, 167.000], ["M9", 329.160, 171.000], ["M9", 329.160, 175.000], ["M9", 329.160, 179.000], ["M9", 329.160, 183.000]]
+sources.VDD = [["M9", 31.500, 17.000], ["M9", 31.500, 21.000], ["M9", 31.500, 25.000], ["M9", 31.500, 29.000], ["M9", 31.500, 33.000], ["M9", 21.500, 17.000], ["M9", 21.500, 21.000], ["M9", 21.500, 25.000], ["M9", 21.500, 29.000], ["M9", 21.500, 33.000], ["M9", 31.500, 117.000], ["M9", 31.500, 121.000], ["M9", 31.500, 125.000], ["M9", 31.500, 129.000], ["M9", 31.500, 133.000], ["M9", 21.500, 117.000], ["M9", 21.500, 121.000], ["M9", 21.500, 125.000], ["M9", 21.500, 129.000], ["M9", 21.500, 133.000], ["M9", 31.500, 217.000], ["M9", 31.500, 221.000], ["M9", 31.500, 225.000], ["M9", 31.500, 229.000], ["M9", 31.500, 233.000], ["M9", 21.500, 217.000], ["M9", 21.500, 221.000], ["M9", 21.500, 225.000], ["M9", 21.500, 229.000], ["M9", 21.500, 233.000], ["M9", 81.500, 67.000], ["M9", 81.500, 71.000], ["M9", 81.500, 75.000], ["M9", 81.500, 79.000], ["M9", 81.500, 83.000], ["M9", 71.500, 67.000], ["M9", 71.500, 71.000], ["M9", 71.500, 75.000], ["M9", 71.500, 79.000], ["M9", 71.500, 83.000], ["M9", 81.500, 167.000], ["M9", 81.500, 171.000], ["M9", 81.500, 175.000], ["M9", 81.500, 179.000], ["M9", 81.500, 183.000], ["M9", 71.500, 167.000], ["M9", 71.500, 171.000], ["M9", 71.500, 175.000], ["M9", 71.500, 179.000], ["M9", 71.500, 183.000], ["M9", 81.500, 267.000], ["M9", 81.500, 271.000], ["M9", 81.500, 275.000], ["M9", 81.500, 279.000], ["M9", 81.500, 283.000], ["M9", 71.500, 267.000], ["M9", 71.500, 271.000], ["M9", 71.500, 275.000], ["M9", 71.500, 279.000], ["M9", 71.500, 283.000], ["M9", 131.500, 17.000], ["M9", 131.500, 21.000], ["M9", 131.500, 25.000], ["M9", 131.500, 29.000], ["M9", 131.500, 33.000], ["M9", 121.500, 17.000], ["M9", 121.500, 21.000], ["M9", 121.500, 25.000], ["M9", 121.500, 29.000], ["M9", 121.500, 33.000], ["M9", 131.500, 117.000], ["M9", 131.500, 121.000], ["M9", 131.500, 125.000], ["M9", 131.500, 129.000], ["M9", 131.500, 133.000], ["M9", 121.500, 117.000], ["M9", 121.500, 121.000], ["M9", 121.500, 125.000], ["M9", 121.500, 129.000], ["M9", 121.500, 133.000], ["M9", 181.500, 67.000], ["M9", 181.500, 71.000], ["M9", 181.500, 75.000], ["M9", 181.500, 79.000], ["M9", 181.500, 83.000], ["M9", 171.500, 67.000], ["M9", 171.500, 71.000], ["M9", 171.500, 75.000], ["M9", 171.500, 79.000], ["M9", 171.500, 83.000], ["M9", 181.500, 167.000], ["M9", 181.500, 171.000], ["M9", 181.500, 175.000], ["M9", 181.500, 179.000], ["M9", 181.500, 183.000], ["M9", 171.500, 167.000], ["M9", 171.500, 171.000], ["M9", 171.500, 175.000], ["M9", 171.500, 179.000], ["M9", 171.500, 183.000], ["M9", 231.500, 17.000], ["M9", 231.500, 21.000], ["M9", 231.500, 25.000], ["M9", 231.500, 29.000], ["M9", 231.500, 33.000], ["M9", 221.500, 17.000], ["M9", 221.500, 21.000], ["M9", 221.500, 25.000], ["M9", 221.500, 29.000], ["M9", 221.500, 33.000], ["M9", 231.500, 117.000], ["M9", 231.500, 121.000], ["M9", 231.500, 125.000], ["M9", 231.500, 129.000], ["M9", 231.500, 133.000], ["M9", 221.500, 117.000], ["M9", 221.500, 121.000], ["M9", 221.500, 125.000], ["M9", 221.500, 129.000], ["M9", 221.500, 133.000], ["M9", 281.500, 67.000], ["M9", 281.500, 71.000], ["M9", 281.500, 75.000], ["M9", 281.500, 79.000], ["M9", 281.500, 83.000], ["M9", 271.500, 67.000], ["M9", 271.500, 71.000], ["M9", 271.500, 75.000], ["M9", 271.500, 79.000], ["M9", 271.500, 83.000], ["M9", 281.500, 167.000], ["M9", 281.500, 171.000], ["M9", 281.500, 175.000], ["M9", 281.500, 179.000], ["M9", 281.500, 183.000], ["M9", 271.500, 167.000], ["M9", 271.500, 171.000], ["M9", 271.500, 175.000], ["M9", 271.500, 179.000], ["M9", 271.500, 183.000], ["M9", 331.500, 17.000], ["M9", 331.500, 21.000], ["M9", 331.500, 25.000], ["M9", 331.500, 29.000], ["M9", 331.500, 33.000], ["M9", 321.500, 17.000], ["M9", 321.500, 21.000], ["M9", 321.500, 25.000], ["M9", 321.500, 29.000], ["M9", 321.500, 33.000], ["M9", 331.500, 117.000], ["M9", 331.500, 121.000], ["M9", 331.500, 125.000], ["M9", 331.500, 129.000], ["M9", 331.500, 133.000], ["M9", 321.500, 117.000], ["M9", 321.500, 121.000], ["M9", 321.500, 125.000], ["M9", 321.500, 129.000], ["M9", 321.500, 133.000]]
+sources.VSS = [["M9", 28.500, 67.000], ["M9", 28.500, 71.000], ["M9", 28.500, 75.000], ["M9", 28.500, 79.000], ["M9", 28.500, 83.000], ["M9", 18.500, 67.000], ["M9", 18.500, 71.000], ["M9", 18.500, 75.000], ["M9", 18.500, 79.000], ["M9", 18.500, 83.000], ["M9", 28.500, 167.000], ["M9", 28.500, 171.000], ["M9", 28.500, 175.000], ["M9", 28.500, 179.000], ["M9", 28.500, 183.000], ["M9", 18.500, 167.000], ["M9", 18.500, 171.000], ["M9", 18.500, 175.000], ["M9", 18.500, 179.000], ["M9", 18.500, 183.000], ["M9", 28.500, 267.000], ["M9", 28.500, 271.000], ["M9", 28.500, 275.000], ["M9", 28.500, 279.000], ["M9", 28.500, 283.000], ["M9", 18.500, 267.000], ["M9", 18.500, 271.000], ["M9", 18.500, 275.000], ["M9", 18.500, 279.000], ["M9", 18.500, 283.000], ["M9", 78.500, 17.000], ["M9", 78.500, 21.000], ["M9", 78.500, 25.000], ["M9", 78.500, 29.000], ["M9", 78.500, 33.000], ["M9", 68.500, 17.000], ["M9", 68.500, 21.000], ["M9", 68.500, 25.000], ["M9", 68.500, 29.000], ["M9", 68.500, 33.000], ["M9", 78.500, 117.000], ["M9", 78.500, 121.000], ["M9", 78.500, 125.000], ["M9", 78.500, 129.000], ["M9", 78.500, 133.000], ["M9", 68.500, 117.000], ["M9", 68.500, 121.000], ["M9", 68.500, 125.000], ["M9", 68.500, 129.000], ["M9", 68.500, 133.000], ["M9", 78.500, 217.000], ["M9", 78.500, 221.000], ["M9", 78.500, 225.000], ["M9", 78.500, 229.000], ["M9", 78.500, 233.000], ["M9", 68.500, 217.000], ["M9", 68.500, 221.000], ["M9", 68.500, 225.000], ["M9", 68.500, 229.000], ["M9", 68.500, 233.000], ["M9", 128.500, 67.000], ["M9", 128.500, 71.000], ["M9", 128.500, 75.000], ["M9", 128.500, 79.000], ["M9", 128.500, 83.000], ["M9", 118.500, 67.000], ["M9", 118.500, 71.000], ["M9", 118.500, 75.000], ["M9", 118.500, 79.000], ["M9", 118.500, 83.000], ["M9", 128.500, 167.000], ["M9", 128.500, 171.000], ["M9", 128.500, 175.000], ["M9", 128.500, 179.000], ["M9", 128.500, 183.000], ["M9", 118.500, 167.000], ["M9", 118.500, 171.000], ["M9", 118.500, 175.000], ["M9", 118.500, 179.000], ["M9", 118.500, 183.000], ["M9", 178.500, 17.000], ["M9", 178.500, 21.000], ["M9", 178.500, 25.000], ["M9", 178.500, 29.000], ["M9", 178.500, 33.000], ["M9", 168.500, 17.000], ["M9", 168.500, 21.000], ["M9", 168.500, 25.000], ["M9", 168.500, 29.000], ["M9", 168.500, 33.000], ["M9", 178.500, 117.000], ["M9", 178.500, 121.000], ["M9", 178.500, 125.000], ["M9", 178.500, 129.000], ["M9", 178.500, 133.000], ["M9", 168.500, 117.000], ["M9", 168.500, 121.000], ["M9", 168.500, 125.000], ["M9", 168.500, 129.000], ["M9", 168.500, 133.000], ["M9", 228.500, 67.000], ["M9", 228.500, 71.000], ["M9", 228.500, 75.000], ["M9", 228.500, 79.000], ["M9", 228.500, 83.000], ["M9", 218.500, 67.000], ["M9", 218.500, 71.000], ["M9", 218.500, 75.000], ["M9", 218.500, 79.000], ["M9", 218.500, 83.000], ["M9", 228.500, 167.000], ["M9", 228.500, 171.000], ["M9", 228.500, 175.000], ["M9", 228.500, 179.000], ["M9", 228.500, 183.000], ["M9", 218.500, 167.000], ["M9", 218.500, 171.000], ["M9", 218.500, 175.000], ["M9", 218.500, 179.000], ["M9", 218.500, 183.000], ["M9", 278.500, 17.000], ["M9", 278.500, 21.000], ["M9", 278.500, 25.000], ["M9", 278.500, 29.000], ["M9", 278.500, 33.000], ["M9", 268.500, 17.000], ["M9", 268.500, 21.000], ["M9", 268.500, 25.000], ["M9", 268.500, 29.000], ["M9", 268.500, 33.000], ["M9", 278.500, 117.000], ["M9", 278.500, 121.000], ["M9", 278.500, 125.000], ["M9", 278.500, 129.000], ["M9", 278.500, 133.000], ["M9", 268.500, 117.000], ["M9", 268.500, 121.000], ["M9", 268.500, 125.000], ["M9", 268.500, 129.000], ["M9", 268.500, 133.000], ["M9", 328.500, 67.000], ["M9", 328.500, 71.000], ["M9", 328.500, 75.000], ["M9", 328.500, 79.000], ["M9", 328.500, 83.000], ["M9", 318.500, 67.000], ["M9", 318.500, 71.000], ["M9", 318.500, 75.000], ["M9", 318.500, 79.000], ["M9", 318.500, 83.000], ["M9", 328.500, 167.000], ["M9", 328.500, 171.000], ["M9", 328.500, 175.000], ["M9", 328.500, 179.000], ["M9", 328.500, 183.000], ["M9", 318.500, 167.000], ["M9", 318.500, 171.000], ["M9", 318.500, 175.000], ["M9", 318.500, 179.000], ["M9", 318.500, 183.000]]
