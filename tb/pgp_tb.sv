@@ -56,6 +56,7 @@ module pgp_tb;
   localparam int          KEYS_BANK      = 2;
   localparam int          KEYS_LANE_CELL = 3;
   localparam int          KEYS_PLANNED   = 4;
+  localparam int          KEYS_LISTED    = 5;
 
   localparam int          KEEP_ALL       = 0;
   localparam int          KEEP_RANDOM    = 1;
@@ -170,11 +171,17 @@ module pgp_tb;
   longint       lines_since_reset;
   longint       lane_tuples [4];
 
+  // value of a stored splitter after reset, in an even 63-splitter tree
+  function automatic logic [23:0] default_splitter(int n);
+    int level    = $clog2(n + 2) - 1;
+    int position = n + 1 - (1 << level);
+    return 24'((2 * position + 1) << (23 - level));
+  endfunction
+
   function automatic void reset_model();
     for (int d = 0; d < DIMS; d++) begin
-      for (int l = 0; l < LEVELS; l++)
-        for (int i = 0; i < (1 << l); i++)
-          model_splitter[d][(1 << l) - 1 + i] = 24'((2 * i + 1) << (23 - l));
+      for (int n = 0; n < 63; n++)
+        model_splitter[d][n] = default_splitter(n);
       model_splitter[d][63] = '0;
       model_width[d]        = 2;
     end
@@ -456,6 +463,7 @@ module pgp_tb;
   longint       last_offer_cycle = 0;
   bit           probe_ready      = 1'b0;
   logic [35:0]  plan [$];
+  logic [95:0]  listed_keys [4][$];
 
   bit           beat_pending     = 1'b0;
   logic [511:0] beat_data;
@@ -492,8 +500,16 @@ module pgp_tb;
     plan.push_back({keep, cell3, cell2, cell1, cell0});
   endfunction
 
+  function automatic bit lists_empty();
+    for (int t = 0; t < LANES; t++)
+      if (listed_keys[t].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic void build_beat();
     logic [35:0] planned = '0;
+    logic [3:0]  listed  = '0;
     if (key_mode == KEYS_PLANNED)
       planned = plan.pop_front();
     for (int t = 0; t < LANES; t++) begin
@@ -501,6 +517,10 @@ module pgp_tb;
       case (key_mode)
         KEYS_PLANNED:
           keys = keys_for_cell(planned[8 * t +: 8]);
+        KEYS_LISTED: begin
+          listed[t] = listed_keys[t].size() > 0;
+          keys      = listed[t] ? listed_keys[t].pop_front() : random_keys();
+        end
         KEYS_HOT:
           keys = (random_below(100) < hot_percent && hot_cells.size() > 0)
                ? keys_for_cell(hot_cells[random_below(hot_cells.size())]) : random_keys();
@@ -521,12 +541,16 @@ module pgp_tb;
     endcase
     if (key_mode == KEYS_PLANNED)
       beat_keep = planned[35:32];
+    if (key_mode == KEYS_LISTED)
+      beat_keep = listed;
   endfunction
 
   function automatic bit offer_allowed();
     if (!traffic_on || beats_left == 0 || core_cycle < offer_from_cycle)
       return 1'b0;
     if (key_mode == KEYS_PLANNED && plan.size() == 0)
+      return 1'b0;
+    if (key_mode == KEYS_LISTED && lists_empty())
       return 1'b0;
     if (beat_gap > 0 && core_cycle - last_offer_cycle < beat_gap)
       return 1'b0;
@@ -917,6 +941,18 @@ module pgp_tb;
     traffic_on = 1'b0;
   endtask
 
+  // listed keys back to back, until every lane's list is taken
+  task automatic send_listed();
+    key_mode      = KEYS_LISTED;
+    valid_percent = 100;
+    beats_left    = -1;
+    beat_gap      = 0;
+    traffic_on    = 1'b1;
+    while (!lists_empty() || beat_pending)
+      @(posedge core_clk);
+    traffic_on = 1'b0;
+  endtask
+
   task automatic wait_line(logic [7:0] target, longint after, output longint cycle);
     int waited = 0;
     while (cell_line_cycle[target] <= after && waited < LINE_TIMEOUT) begin
@@ -1011,6 +1047,50 @@ module pgp_tb;
     end while (!widths_allowed(value));
     return value;
   endfunction
+
+  // ==========================================================================
+  // Keys at the splitters
+  // ==========================================================================
+  logic [23:0]  boundary_keys [4][$];
+
+  // A key equal to a splitter must go right and the key below it left.
+  // Every stored splitter gets both, and a few keys above it that differ
+  // from it in one low bit.
+  function automatic void list_boundary_keys(int d);
+    int offsets [6] = '{-1, 0, 1, 4, 1024, 8192};
+    boundary_keys[d].delete();
+    for (int n = 0; n < 63; n++)
+      if (splitter_stored(n))
+        foreach (offsets[i])
+          boundary_keys[d].push_back(model_splitter[d][n] + 24'(offsets[i]));
+  endfunction
+
+  // Each dimension in turn gets the widest field, so that every index bit
+  // reaches the cell. Every lane takes every key of that dimension in its
+  // own random order, which spreads the lanes over the banks, and the other
+  // coordinates come from their own dimensions' lists.
+  task automatic splitter_sweep(string what);
+    int order [$];
+    for (int d = 0; d < DIMS; d++)
+      list_boundary_keys(d);
+    for (int d = 0; d < DIMS; d++) begin
+      program_widths(16'(MAX_WIDTH << (4 * d)) | 16'((CELL_BITS - MAX_WIDTH) << (4 * ((d + 1) % DIMS))));
+      for (int t = 0; t < LANES; t++) begin
+        order.delete();
+        for (int k = 0; k < boundary_keys[d].size(); k++)
+          order.insert(random_below(k + 1), k);
+        foreach (order[k]) begin
+          logic [95:0] keys;
+          for (int e = 0; e < DIMS; e++)
+            keys[24 * e +: 24] = boundary_keys[e][(order[k] + 31 * e) % boundary_keys[e].size()];
+          listed_keys[t].push_back(keys);
+        end
+      end
+      send_listed();
+      wait_core(30);
+      drain_and_check($sformatf("%s, dimension %0d widest", what, d));
+    end
+  endtask
 
   // ==========================================================================
   // Test: workload
@@ -1221,11 +1301,59 @@ module pgp_tb;
   endtask
 
   // ==========================================================================
+  // Cells with both halves full
+  // ==========================================================================
+
+  // Every cell takes sixteen tuples with lout_ready low, four cells of four
+  // banks in each of 64 rounds. Twelve lines of the other four banks hold
+  // the output first, so each cell keeps its first line in its bank, fills
+  // both halves again, and its thirteenth tuple waits at the lane head.
+  task automatic full_cells();
+    logic [7:0] cells [4];
+    int         waited;
+    for (int round = 0; round < BANKS * ROWS / LANES; round++) begin
+      int other = (LANES * round + LANES) % BANKS;
+      ready_percent = 0;
+      ready_burst   = 1;
+      ready_run     = 0;
+
+      // output held by the other banks
+      for (int beat = 0; beat < 12; beat++) begin
+        for (int t = 0; t < LANES; t++)
+          cells[t] = 8'(other + t + BANKS * ((round + 8 * (beat / 4) + 3) % ROWS));
+        plan_beat(4'hF, cells[0], cells[1], cells[2], cells[3]);
+      end
+      send_plan();
+      wait_core(20);
+
+      // four lines for each cell
+      for (int t = 0; t < LANES; t++)
+        cells[t] = 8'(LANES * round + t);
+      for (int beat = 0; beat < 16; beat++)
+        plan_beat(4'hF, cells[0], cells[1], cells[2], cells[3]);
+      send_plan();
+      wait_core(STALL_SETTLE);
+
+      // release
+      ready_percent = 100;
+      waited        = 0;
+      while (held.size() > 0 && waited < LINE_TIMEOUT) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (held.size() > 0)
+        fail($sformatf("full cells %0d to %0d: %0d tuples still held %0d cycles after lout_ready rose",
+                       cells[0], cells[3], held.size(), LINE_TIMEOUT));
+    end
+  endtask
+
+  // ==========================================================================
   // Test: output stalls
   // ==========================================================================
   task automatic test_stalls();
     for (int round = 0; round < LANE_CREDITS; round++)
       fill_lanes(round);
+    full_cells();
     probe_ready = 1'b1;
     set_traffic(KEYS_UNIFORM, KEEP_RANDOM, 70, 50, 1);
     wait_core(1200);
@@ -1310,19 +1438,27 @@ module pgp_tb;
     check_fixed(ADDR_SPLITTER, "splitter after unlisted writes");
     read_status(status, 1'b1, "STATUS after unlisted writes");
 
-    // Every splitter gets its own value, with the dimension and index in the
-    // low bits, and is read back only after all writes, so a write that
-    // lands in the wrong entry shows.
+    // keys at the reset-default splitters
     for (int d = 0; d < DIMS; d++)
       check_fixed(splitter_address(d, 3 * d), $sformatf("splitter %0d reset value", d));
+    splitter_sweep("reset-default splitters");
+
+    // Every splitter gets its own value, with the dimension and index in the
+    // low bits, and is read back only after all writes, so a write that
+    // lands in the wrong entry shows. The top six bits are one less than
+    // those of the reset value and bits 17 to 8 are set, which keeps the
+    // tree sorted and differs from the reset value in bits 18 to 8.
     for (int d = 0; d < DIMS; d++)
       for (int n = 0; n < 64; n++) begin
-        logic [31:0] value = random_word();
-        reg_write_word(splitter_address(d, n), {value[31:8], 2'(d), 6'(n)});
+        logic [31:0] value       = random_word();
+        logic [23:0] reset_value = default_splitter(n);
+        reg_write_word(splitter_address(d, n), {value[31:24], reset_value[23:18] - 6'd1, 10'h3FF,
+                                                2'(d), 6'(n)});
       end
     for (int d = 0; d < DIMS; d++)
       for (int n = 0; n < 64; n++)
         check_fixed(splitter_address(d, n), $sformatf("splitter %0d, %0d", d, n));
+    splitter_sweep("sorted splitters");
 
     // traffic with programmed splitters and narrow fields
     program_widths(16'h0602);
@@ -1344,6 +1480,7 @@ module pgp_tb;
       drain_and_check($sformatf("drain after widths %h", layouts[i]));
     end
 
+    // unsorted top of the tree
     program_widths(16'h1115);
     for (int d = 0; d < DIMS; d++)
       for (int n = 0; n < 8; n++)
@@ -1814,6 +1951,10 @@ module pgp_tb;
       if (random_below(2) == 0)
         drain_and_check($sformatf("random drain %0d", segment));
     end
+    stop_traffic();
+    wait_core(30);
+    drain_and_check("drain before the sweep");
+    splitter_sweep("random splitters");
     final_check();
   endtask
 
