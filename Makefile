@@ -175,10 +175,20 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-# Key lines of the last whole run of each level, for runs/signoff/
+# Key lines of the last whole run of each level, for runs/signoff/, and
+# copies of the own checks' reports, for runs/checks/
+OWN_REPORTS = pgp_top/reports/check_targets.txt pgp_top/reports/check_flat_timing_func.txt \
+              pgp_top/reports/check_flat_timing_shift.txt pgp_top/reports/check_xreset_rtl.txt \
+              pgp_top/reports/check_xreset_netlist.txt \
+              $(foreach level,$(LEVELS),$(level)/reports/check_scan_chains.txt $(level)/reports/check_scan_shift.txt)
+
 excerpts:
 	@for level in $(SIGNOFF_LEVELS); do \
 	    $(PY) scripts/signoff_excerpt.py $(BUILD)/signoff/$$level/report.json runs/signoff/$$level.txt || exit 1; \
+	done
+	@mkdir -p runs/checks
+	@for report in $(OWN_REPORTS); do \
+	    cp $(BUILD)/$$report runs/checks/$$(echo $$report | sed 's|/reports/|-|') || exit 1; \
 	done
 
 .PHONY: signoff excerpts

@@ -175,10 +175,10 @@ Power
 =====
 
 The block has one supply, VDD, and its ground, VSS. The top's grid runs on
-M8 and M9, with straps 1.6 um wide every 25 um on each, over M7 straps that
-meet the partitions' M6 supply pins. The chip connects to the M9 straps
-through bumps on a 50 um pitch, VDD and VSS in a checkerboard, each on the
-nearest strap of its net. ``make final-pgp_top`` writes these feed points to
+M8 and M9, with straps 2 um wide every 10 um on each, over M7 straps (0.544 um
+every 5.4 um) that meet the partitions' M6 supply pins. The chip connects to
+the M9 straps through bumps of 16 um on a 50 um pitch, VDD and VSS in a
+checkerboard, and two M9 straps of its net lie under each bump. ``make final-pgp_top`` writes these feed points to
 ``build/pgp_top/power_sources.toml``.
 
 The static IR drop limit of 3% for each rail is shared as 2% in the top,
@@ -197,10 +197,9 @@ behavioural model in the testbench keeps the kit's read behaviour.
 State
 =====
 
-The block is not signed off. No level has yet given a passing sign-off run.
-The dimension partition has been routed to GDS, and the buffer partition and
-the top have been placed, with timing from the placement and a trial global
-route. Early sign-off of the top fails because the partitions' typical
-Liberty views were not yet written. The ECOs of revision B are not yet
-built. Every figure of the runs so far is in the runs table, and the project
-README carries the current state.
+The block is not signed off until the top level gives SIGNOFF PASS. Both
+partitions have passed a whole sign-off run on their final layouts, and their
+LEF, Liberty (slow, typical and fast, each written in a session of its own),
+GDS, netlist and SPEF are built by ``make final``. The ECOs of revision B are
+not yet built. Every run is in the runs table, and the project README
+carries the current state and the figures.

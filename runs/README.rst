@@ -46,6 +46,12 @@ R1   2026-12-22  pgp_dim route and final         +32.5    0.0        +12.4  n.r.
 R2   2026-12-23  pgp_dim route and final         +25.4    0.0        +14.9  n.r.     n.r. 1,935.5    10,684
 R3   2026-12-23  pgp_buf route and final         +34.7    0.0        +9.4   n.r.     n.r. 12,222.8   61,652
 R4   2026-12-23  pgp_top route and final         +29.7    0.0        +2.2   n.r.     8    2,854.9    20,535
+R5   2026-12-23  pgp_dim route and final,        +25.4    0.0        +14.9  n.r.     0    1,938.3    10,684
+                         frozen outline
+R6   2026-12-23  pgp_buf route and final,        +30.5    0.0        +8.4   n.r.     0    11,306.0   61,382
+                         frozen outline
+R7   2026-12-23  pgp_top route and final,        +78.0    0.0        +11.5  n.r.     0    2,751.0    18,753
+                         strong grid
 ==== =========== ======= ======================= ======== ========== ====== ======== ==== ========== =======
 
 Area is the cell area without taps, with the eight SRAMs (11,235.8 um2) in
@@ -58,7 +64,11 @@ trial route. R1 gives setup at SS, hold as the worse of SS (+35.5) and FF
 no sign-off check of DRC. R2 to R4 are the final reports of the builds of
 2026-12-23 at about 03:00 (hold is the FF figure); the DRC count of R4 is
 sign-off's on the routed top of 01:31, and the record of R3 gives the SRAM
-clock fault found on that build.
+clock fault found on that build. R5 to R7 are the builds that the whole
+sign-off runs judged. R5 and R6 were rebuilt at 04:45 after the outlines were
+frozen in the settings, and gave the same layouts as the builds of 03:25
+byte for byte. R7 is the top with the grid of the record "Top IR drop"
+(06:28). Their DRC count is the router's, and sign-off's DRC passed on each.
 
 Verification and sign-off runs
 ==============================
@@ -80,10 +90,36 @@ E1   2026-12-22  pgp_dim early sign-off, netlist    PARTIAL: lock, sdc 20/20, co
                                                     exceptions 3/3 pass
 E2   2026-12-22  pgp_buf early sign-off, placed     PARTIAL: the same, and placement taps 2/2
 E3   2026-12-22  pgp_top early sign-off, netlist    FAIL: the partitions' typical views are missing
+G1   2026-12-23  pgp_buf gatesim, equiv, rtl on R6  PASS: 24 of 24 gatesim items, the SRAM clock pins
+                                                    now equal
+W1   2026-12-23  pgp_dim whole sign-off on R2       FAIL: mutants 25 of 30 (85% needed), every other
+                                                    group passes
+W2   2026-12-23  pgp_buf whole sign-off on R6       PASS
+W3   2026-12-23  pgp_top whole sign-off on R4's     FAIL: structure (10 unread register-port bits not
+                         layout                     listed), equiv and rtl (16 partition scan inputs
+                                                    fed from top chain flops), ir (5.65% and 5.74%),
+                                                    levels (pgp_dim had no passing run); 24 groups
+                                                    pass, DRC included
+G2   2026-12-23  pgp_top structure, equiv           PASS with the unread bits listed and the
+                                                    partitions' scan inputs held at 0
+G3   2026-12-23  pgp_top power, ir on R7, second    PASS: 1.58% VDD, 1.32% VSS at 105.1 mW
+                         checkout
+G4   2026-12-23  pgp_top drc on R7, second checkout PASS
+W4   2026-12-23  pgp_dim whole sign-off on R5       PASS, mutants 28 of 30
+W5   2026-12-23  pgp_buf whole sign-off on R6       PASS
+W6   2026-12-23  pgp_top whole sign-off on R7       PASS: setup +87.5 ps, hold +11.2 ps, IR 1.58%,
+                                                    levels 2 of 2
 ==== =========== ======= ========================== =============================================
 
 The equivalence runs take 6 s for ``pgp_dim``, 17 s for ``pgp_buf`` (35 s
-placed) and 2 s for the top. No level has yet been through the full sign-off.
+placed) and 2 s for the top. A whole sign-off run took 10 minutes for
+``pgp_dim``, 36 minutes for ``pgp_buf`` and 29 minutes for the top, at 8
+cores, and DRC took about 22 minutes of the top's run. W2 judged the GDS of
+R6 as streamed with dates, and W5 the same layout streamed without them. The
+figures of W4 to W6 are in ``runs/signoff.csv``, and the key lines of their
+reports in ``runs/signoff/LEVEL.txt``. The reports of the project's own
+checks on the same builds are copied to ``runs/checks/``. Both folders are
+written by ``make excerpts``.
 
 Sources and records
 ===================
@@ -108,4 +144,11 @@ V1         simulator logs of the runs min_resets and reset_sweep                
 V2         ``build/so_top_bench/bench/``
 Q1 to Q3   ``build/LEVEL/logs/eq_synth.log``, ``eq_placed.log``, ``eq_bad.log``
 E1 to E3   ``build/LEVEL/signoff_early/report.json``
+R5 to R7   ``build/LEVEL/reports/6_final.txt``                                  2026-12-23-pgp_top-ir-drop.rst (R7)
+G1         ``build/signoff-only/pgp_buf-ger/``                                  2026-12-23-pgp_buf-sram-clocks.rst
+W1, W4     ``build/signoff/pgp_dim/report.json``                                2026-12-23-pgp_dim-mutants.rst
+W2, W5     ``build/signoff/pgp_buf/report.json``
+W3, W6     ``build/signoff/pgp_top/report.json``                                2026-12-23-pgp_top-ir-drop.rst (W3)
+G2 to G4   ``build/signoff-only/top-structure/``, ``top-equiv/``, and the
+           second checkout's ``build/so-ir/``, ``build/so-drc/``
 ========== ==================================================================== ====================================

@@ -18,67 +18,77 @@ dimension partition `pgp_dim` and one buffer partition `pgp_buf` with its eight
 
 ## Status
 
-The design is **not signed off**. No whole `signoff` run has been made at
-any level yet; the checks were run in groups (listed below), and every miss
-stands in `signoff/pending`. Figures come from the builds of 2026-12-23
-between 01:30 and 03:05 UTC, made from the RTL of commit f609dba and the flow of commit
-9fd0dda without its clock-tree change, unless a row says otherwise.
+Every level gives **SIGNOFF PASS** in a whole `signoff` run: `pgp_dim`
+(run W4), `pgp_buf` (W5) and the top `pgp_top` (W6), all of 2026-12-23, on the
+layouts that commit 20974b9 builds and the RTL of commit d7364c4. The design
+is **not yet signed off in full**, because one of the project's own checks
+fails: clock skew at the registers exceeds the trees' own bound (below). The
+scan chains also miss the plan's length. Figures below come from those runs
+and from the project's own checks on the same builds, unless a row says
+otherwise. The key lines of each level's last whole run are in
+`runs/signoff/`, and every open item stands in `signoff/pending`.
 
-Closed so far:
+**RTL freeze.** The RTL is frozen at commit d7364c4, the last commit that
+changed `rtl/`. The outlines derived from its synthesis are frozen with it
+(`pgp_dim` core 59.832 x 59.94 um, `pgp_buf` core 251.1 x 185.22 um, the top
+an L in a 354.24 x 309.42 um box), and the floorplan check fails a layout
+whose core differs. A later RTL change needs a reason from a report, a
+review or a failing test. The two late changes are to be made as ECOs on the
+routed database.
 
-- Specification, interface, design review with both reviews' cases, reference
-  and cycle model, RTL of every unit at full size (SPLITTERS = 63), and a
-  top-level testbench of twelve runs written from the specification.
-- Sign-off groups that pass: lock, design, bench and coverage at every level,
-  mutants at the top (29 of 30, and 18 of 20 in control logic), early
-  sign-off of every level, crossings, structure and size of every level,
-  gatesim, equiv and rtl of `pgp_dim`, and the layout, decks and timing
-  groups (placement, macros, grid, routing, drc, lvs, corners, parasitics,
-  slack, clocks, electrical, constrained) of `pgp_dim` and `pgp_buf`.
-- Every level placed, routed and streamed to GDS on its designed floorplan,
-  with scan chains stitched. The project's own checks of scan shift, X after
-  reset and flat timing pass; its chain-structure check fails at the top
-  (the top's chain file lists the partition flops in an older order) and its
-  target check fails on clock skew.
+Closed:
+
+- Specification, interface, design review, reference and cycle model, RTL
+  of every unit at full size (SPLITTERS = 63) and a top-level testbench of
+  twelve runs written from the specification.
+- Every level placed, clock-tree built, routed, filled and streamed to GDS,
+  with scan chains stitched by location and the partitions merged at the
+  top. A clean checkout rebuilds the same DEF and netlists byte for byte, and
+  GDS is streamed without dates.
+- Whole sign-off runs: SIGNOFF PASS at every level. Mutants reach
+  28 of 30 (19 of 20 in control logic) at `pgp_dim`, 29 of 30 (20 of 20) at
+  `pgp_buf` and 29 of 30 (18 of 20) at the top. Coverage is 99.4% of lines
+  and 99.2% of branches at the top and runs in CI.
+- Own checks that pass (`make checks`, `make check-floorplan`): scan shift
+  through every chain at each level, X after reset in RTL and netlist, flat
+  timing across the hierarchy at SS and FF in both modes, the reset gate of
+  `reg_ack`, SLVT share, utilization, channels, notch, latency, and the
+  floorplan and scan structure. The target check passes everything but clock
+  skew. Each check is seen to fail on its case in `tests/cases/`.
 
 Open, with the figures in `signoff/pending`:
 
-- `pgp_buf` final netlist: five of the eight SRAM clocks were hung on leaves
-  behind clock gates, so gate simulation loses tuples and equivalence sees
-  the SRAM clock pins differ. The clock-tree stage takes only ungated leaves
-  since commit 9fd0dda; a rebuild with it puts all eight SRAMs on ungated
-  leaves, but its final netlist has not been through sign-off yet.
-- `pgp_top` DRC: the 8 M4 spacing markers of the 01:31 build are gone in
-  the latest build (DRC group passes), which has not had a whole run.
 - Scan chains of 2,205 to 2,309 flops against the plan's about 1,800, which
-  16 scan ports cannot meet at 33,900 flops.
-- Clock skew at the top (55.2 ps) against the tree bound of 30 ps.
-- Power, IR drop, levels, goals and record have not been run; the ECO
-  revisions are not started. RTL freeze has not been declared.
+  16 scan ports cannot meet with 33,911 scan flops.
+- Clock skew at the registers 84.9 ps at SS over the whole hierarchy and
+  43.2 ps inside `pgp_buf`, against the clock trees' own bound of 30 ps.
+- The ECO revisions are not started.
 
 ## Targets and results
 
 The table below holds the targets of the statement of work against the
-figures measured so far. Slack figures are at SS 0.63 V 100 C and FF with 5% derates and the
-uncertainties of the specification, from each level's final report
-(`build/LEVEL/reports/6_final.txt`); SRAM-dependent figures rest on the
-SRAM's typical-only view and are estimates.
+measured figures. Slack is sign-off's, with extracted parasitics, 5% OCV and
+the uncertainties of the specification, at SS 0.63 V 100 C for setup and at
+SS and FF for hold. Every figure that depends on an SRAM rests on its
+typical-only view and is an estimate.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock 1.125 GHz, setup at SS | WNS >= 0 | pgp_dim +25.4 ps, pgp_buf +34.7 ps, top +29.7 ps (routed); flat across the hierarchy +28.5 ps | met, not signed off |
-| Hold at SS and FF | WNS >= 0 | FF: pgp_dim +14.9 ps, pgp_buf +9.4 ps, top +2.2 ps | met, not signed off |
-| Configuration clock 250 MHz, scan shift 200 MHz | constrained, met | in the constraints of both modes; flat shift-mode setup +656 ps | met, not signed off |
-| Throughput on uniform keys | >= 2.5 tuples a cycle | 2.77 (bench workload run, sign-off bench check); 2.81 (cycle model) | met |
+| Core clock 1.125 GHz, setup at SS | WNS >= 0 | pgp_dim +31.5 ps, pgp_buf +38.0 ps, top +87.5 ps; flat across the hierarchy +25.4 ps | met |
+| Hold at SS and FF | WNS >= 0 | pgp_dim +14.6 ps, pgp_buf +7.7 ps, top +11.2 ps; flat +8.4 ps at FF | met |
+| Configuration clock 250 MHz, scan shift 200 MHz | constrained, met | both clocks in the functional mode, all clocks at 5 ns in shift mode; flat shift-mode setup +656 ps | met |
+| Throughput on uniform keys | >= 2.5 tuples a cycle | 2.77 (sign-off bench figure, every level); 2.81 (cycle model) | met |
 | Key in to index out | <= 9 cycles | 9 (DIM_LATENCY, counted in the final netlist) | met |
-| Starting utilization | 50% / 46% | 49.89% / 45.94% at the floorplan | met |
+| Starting utilization | 50% / 46% | 49.89% / 45.94% at the floorplan; 54.05% / 48.47% routed | met |
 | Channels between partitions | <= 12 um | 11.964 um | met |
 | Notch | about a quarter of the box | 24.99% | met |
-| SLVT share | <= 28% at each level | 0.1% / 3.8% / 3.1% | met |
-| Placed cells | about 117,000 | 124,923 logic cells after routing (4 x 10,684 + 61,652 + 20,535); 97,871 at synthesis | over; sizes corrected in the specification |
+| SLVT share | <= 28% at each level | pgp_dim 0.1%, pgp_buf 2.3%, top 2.7% | met |
+| Static IR drop | <= 3% per rail (2% top, 1% each partition) | pgp_dim 0.30%, pgp_buf 0.77%, top 1.58% (VDD) and 1.32% (VSS) | met |
+| Placed cells | about 117,000 | 122,871 logic cells after routing (4 x 10,684 + 61,382 + 18,753); 97,871 at synthesis | sizes corrected in the specification |
 | Scan chains | 16 at the top, about 1,800 flops | 16; 2,205 to 2,309 core_clk flops, 78 cfg_clk | missed |
-| Static IR drop | <= 3% per rail | not run | open |
-| Sign-off | SIGNOFF PASS at every level | no whole run yet | open |
+| Clock skew at the registers | own bound 30 ps | 84.9 ps at SS over the whole hierarchy, 43.2 ps inside pgp_buf, 15.8 ps inside pgp_dim | missed |
+| Power | no target | pgp_dim 4.07 mW, pgp_buf 77.1 mW, top 105.1 mW with the partitions (sign-off workload at TT) | reported |
+| Sign-off | SIGNOFF PASS at every level | pgp_dim PASS, pgp_buf PASS, top PASS | met |
 | Two ECO revisions | signed off | not started | open |
 
 ## Building and testing
@@ -95,6 +105,8 @@ every level. Only its verdict `SIGNOFF PASS` counts as signed off.
 | `make synth` | synthesized netlists, `build/LEVEL/1_synth.v` |
 | `make place-LEVEL` | floorplan, power grid, scan, placement |
 | `make final-LEVEL` | clock tree, routing, fill, GDS and views of a level |
-| `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own checks |
+| `make checks` | the project's own checks on the built levels (`make check-cases` for their bad cases) |
+| `make signoff` | every level from a clean checkout to GDS, then a whole sign-off run of each level, the own checks and the floorplan check (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make excerpts` | `runs/signoff/LEVEL.txt`, the key lines of each level's last whole run |
 
 `build/` is a work folder and is never committed.
