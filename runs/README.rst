@@ -116,7 +116,8 @@ placed) and 2 s for the top. A whole sign-off run took 10 minutes for
 ``pgp_dim``, 36 minutes for ``pgp_buf`` and 29 minutes for the top, at 8
 cores, and DRC took about 22 minutes of the top's run. W2 judged the GDS of
 R6 as streamed with dates, and W5 the same layout streamed without them. The
-figures of W4 to W6 are in ``runs/signoff.csv``, and the key lines of their
+figures of W4 to W6 are in ``runs/signoff.csv``, which the sign-off command
+writes when run with ``--record``, and the key lines of their
 reports in ``runs/signoff/LEVEL.txt``. The reports of the project's own
 checks on the same builds are copied to ``runs/checks/``. Both folders are
 written by ``make excerpts``.
