@@ -212,6 +212,7 @@ help:
 	@echo "make checks | check-cases     own checks beside sign-off, and their bad cases"
 	@echo "make signoff                  every level to GDS, whole sign-off runs, own checks"
 	@echo "make excerpts                 runs/signoff/LEVEL.txt from the last whole runs"
+	@echo "make eco-rtl                  revision B RTL, the frozen RTL with eco/revb/ patches applied"
 	@echo "make ci-flow                  what CI runs of the flow"
 	@echo "make test                     everything CI runs"
 	@echo "LEVEL is one of $(LEVELS); THREADS=$(THREADS)"
@@ -223,3 +224,4 @@ help:
 # ----------------------------------------------------------------------------
 
 include checks.mk
+include eco/eco.mk

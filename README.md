@@ -62,7 +62,11 @@ Open, with the figures in `signoff/pending`:
   16 scan ports cannot meet with 33,911 scan flops.
 - Clock skew at the registers 84.9 ps at SS over the whole hierarchy and
   43.2 ps inside `pgp_buf`, against the clock trees' own bound of 30 ps.
-- The ECO revisions are not started.
+- The ECO revisions: the RTL patches of revision B and its testbench runs
+  are written (`eco/`, `make eco-rtl`), but not yet proven equivalent, placed
+  on the routed databases or signed off. Two of the fourteen revision-B runs
+  fail on a flush-ageing expectation that still assumes the fixed lane order
+  (`eco/README.rst`, "Revision B testbench").
 
 ## Targets and results
 
@@ -89,7 +93,7 @@ typical-only view and is an estimate.
 | Clock skew at the registers | own bound 30 ps | 84.9 ps at SS over the whole hierarchy, 43.2 ps inside pgp_buf, 15.8 ps inside pgp_dim | missed |
 | Power | no target | pgp_dim 4.07 mW, pgp_buf 77.1 mW, top 105.1 mW with the partitions (sign-off workload at TT) | reported |
 | Sign-off | SIGNOFF PASS at every level | pgp_dim PASS, pgp_buf PASS, top PASS | met |
-| Two ECO revisions | signed off | not started | open |
+| Two ECO revisions | signed off | RTL patches and bench runs written; layout ECO not started | open |
 
 ## Building and testing
 
