@@ -109,6 +109,8 @@ W4   2026-12-23  pgp_dim whole sign-off on R5       PASS, mutants 28 of 30
 W5   2026-12-23  pgp_buf whole sign-off on R6       PASS
 W6   2026-12-23  pgp_top whole sign-off on R7       PASS: setup +87.5 ps, hold +11.2 ps, IR 1.58%,
                                                     levels 2 of 2
+V3   2026-12-23  pgp_top revision-B testbench on    12 of 14 runs pass; skewed and promotion fail on
+                         the patched RTL            the flush-ageing delay (38 cycles, 32 expected)
 ==== =========== ======= ========================== =============================================
 
 The equivalence runs take 6 s for ``pgp_dim``, 17 s for ``pgp_buf`` (35 s
@@ -150,6 +152,7 @@ G1         ``build/signoff-only/pgp_buf-ger/``                                  
 W1, W4     ``build/signoff/pgp_dim/report.json``                                2026-12-23-pgp_dim-mutants.rst
 W2, W5     ``build/signoff/pgp_buf/report.json``
 W3, W6     ``build/signoff/pgp_top/report.json``                                2026-12-23-pgp_top-ir-drop.rst (W3)
+V3         ``build/scratch/eco_tb/``, ``build/scratch/eco_rtl/``                  ``eco/README.rst``
 G2 to G4   ``build/signoff-only/top-structure/``, ``top-equiv/``, and the
            second checkout's ``build/so-ir/``, ``build/so-drc/``
 ========== ==================================================================== ====================================
