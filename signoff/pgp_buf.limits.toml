@@ -28,3 +28,8 @@ macro_mw.fakeram_256x128 = 3.0
 [[goal]]
 figure = "macro_area_um2"
 min = 11235
+
+# Outline at RTL freeze, from the starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 48412.31

@@ -21,3 +21,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze, from the starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4122.41

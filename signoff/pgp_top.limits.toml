@@ -74,3 +74,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_tuples_per_cycle"
 min = 2.5
+
+# Outline at RTL freeze, from the starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 109609.0
