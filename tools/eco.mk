@@ -1,0 +1,97 @@
+# ============================================================================
+# eco.mk : synthesis, equivalence and scan checks of revision B
+# ============================================================================
+
+# ECO_OUT, ECO_LEVEL_name and ECO_REVB_LIST come from the layout's ECO rules.
+# Each ECO folder is ECO_OUT/NAME, with NAME one of ECO_NAMES.
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+$(ECO_OUT)/%/1_synth.stamp: FORCE | $(ECO_REVB_LIST)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ @$(ECO_REVB_LIST) constraints/$(ECO_LEVEL_$*)_func.sdc tools/synth.tcl \
+	    --set "synth=$(SYNTH_VERSION)" \
+	    --set "libs=$(notdir $(SYNTH_LIBS))" \
+	    --set "dont_use=$(DONT_USE_CELLS)" \
+	    --set "boxes=$(SYNTH_BOXES_$(ECO_LEVEL_$*))"
+
+$(ECO_OUT)/%/1_synth.v: $(ECO_OUT)/%/1_synth.stamp
+	@mkdir -p $(ECO_OUT)/$*/logs $(ECO_OUT)/$*/reports
+	@echo "synthesis: $* from the revision B RTL ($(THREADS) threads)"
+	@$(SYNTH_RUN) top $(ECO_LEVEL_$*) files $(ECO_REVB_LIST) \
+	    sdc constraints/$(ECO_LEVEL_$*)_func.sdc sdc_dir $(SDC_HELPER_DIR) \
+	    out $(ECO_OUT)/$* threads $(THREADS) \
+	    boxes "$(SYNTH_BOXES_$(ECO_LEVEL_$*))" libs "$(SYNTH_LIBS)" \
+	    lefs "$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" rc $(PLATFORM_DIR)/setRC.tcl \
+	    dont_use "$(DONT_USE_CELLS)" \
+	    > $(ECO_OUT)/$*/logs/1_synth.log 2>&1 \
+	    || { tail -20 $(ECO_OUT)/$*/logs/1_synth.log; exit 1; }
+	@cat $(ECO_OUT)/$*/reports/synth_cells.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO netlist
+# ----------------------------------------------------------------------------
+
+# The routed ECO netlist against the patched RTL, with the scan outputs
+# taken off both and the stages of the revision B synthesis as hints
+ECO_EQ_JOB ?= eco
+ECO_EQ_DIR  = $(realpath $(ECO_OUT))/$(ECO_NAME)/eq_$(ECO_EQ_JOB)
+
+eco-eq-run:
+	@rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
+	@$(SYNTH) ref --top $(LEVEL) $(addprefix --lib ,$(SYNTH_LIBS)) \
+	    $(addprefix --blackbox ,$(SYNTH_BOXES_$(LEVEL))) \
+	    --remove-port scan_out --findings $(ECO_EQ_DIR)/in/ref.findings \
+	    -o $(ECO_EQ_DIR)/in/ref.v -f $(ECO_REVB_LIST) \
+	    > $(ECO_EQ_DIR)/ref.log 2>&1 || { tail -20 $(ECO_EQ_DIR)/ref.log; exit 1; }
+	@$(PY) eq/prepare_netlist.py $(NETLIST) $(ECO_EQ_DIR)/in/net.v --drop scan_out
+	$(if $(SYNTH_BOXES_$(LEVEL)),@$(PY) eco/layout/scan_inputs.py $(ECO_EQ_DIR)/in/net.v \
+	    --reference $(ECO_EQ_DIR)/in/ref.v --blocks $(SYNTH_BOXES_$(LEVEL)))
+	@cp -r $(ECO_OUT)/$(ECO_NAME)/synth_stages $(ECO_EQ_DIR)/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(LEVEL)'"; \
+	   echo "verilog_design2_top: '$(LEVEL)'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SYNTH_LIBS),'$(lib)')))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$(subst $(space),$(comma) ,$(EQ_CLOCKS_$(LEVEL)))]"; \
+	   echo "constants: {scan_en: 0}"; \
+	   $(if $(word 2,$(EQ_CLOCKS_$(LEVEL))),echo "control_rule: off";) \
+	   echo "hints: ['in/stages']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: $(EQ_WALL_S)"; \
+	   echo "report_json: report.json"; \
+	 } > $(ECO_EQ_DIR)/job.yaml
+	@echo "equivalence: $(ECO_NAME) netlist against the revision B RTL"
+	@cd $(ECO_EQ_DIR) && start=$$(date +%s); $(EQUIV) --config job.yaml > eq.log 2>&1; \
+	    status=$$?; tail -4 eq.log; cp eq.log ../logs/eq_$(ECO_EQ_JOB).log; \
+	    echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+.PHONY: eco-eq-run
+
+# ----------------------------------------------------------------------------
+# Scan chains of the ECO netlist
+# ----------------------------------------------------------------------------
+
+# Structure and shift of the chains as recorded in the ECO folder; the top
+# takes its partitions' netlists from ECO_ROOT_name
+ECO_SCAN_WORK = $(ECO_OUT)/$(ECO_NAME)/scan_check
+ECO_SCAN_ARGS = $(ECO_LEVEL) --build $(ECO_ROOT) --netlist $(ECO_OUT)/$(ECO_NAME)/6_final.v \
+                --chains $(ECO_OUT)/$(ECO_NAME)/scan_chains.json
+
+eco-scan-run:
+	@mkdir -p $(ECO_SCAN_WORK)
+	@$(PY) scripts/check_scan_shift.py structure $(ECO_SCAN_ARGS) \
+	    --report $(ECO_OUT)/$(ECO_NAME)/reports/check_scan_chains.txt | tail -1
+	@$(PY) scripts/check_scan_shift.py prepare $(ECO_SCAN_ARGS) --work $(ECO_SCAN_WORK) \
+	    --report $(ECO_OUT)/$(ECO_NAME)/reports/check_scan_bench.txt
+	@cd $(ECO_SCAN_WORK) && $(SCAN_SIM) > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
+	@$(PY) scripts/check_scan_shift.py judge $(ECO_SCAN_ARGS) --work $(ECO_SCAN_WORK) \
+	    --report $(ECO_OUT)/$(ECO_NAME)/reports/check_scan_shift.txt
+
+.PHONY: eco-scan-run
