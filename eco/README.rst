@@ -109,7 +109,7 @@ Testbench
 =========
 
 The top-level testbench is written for revision A. Two of its checks hold
-only there and must follow revision B before it can pass:
+only there, and the revision B testbench makes them follow the changes:
 
 - STATUS bits [31:4] are checked to read 0. In revision B bit 4 is STALL,
   which is set whenever a source keeps tin_valid high through a drain or a
@@ -120,6 +120,12 @@ only there and must follow revision B before it can pass:
   lost twice, so the fourth lane 0 tuple is written 6 cycles later and the
   line leaves 38 cycles later. The four reads still take the bank after 8
   cycles each.
+
+The revision B testbench takes the second figure from its replay of the
+grant rule on the accepted beats, and checks it exactly. The cycle model
+(``promote`` option, loss limit 7) gives the same 6 and 38 cycles for this
+pattern, and the patched RTL leaves the line 64 cycles after its last tuple
+against 26 with the bank idle, in each of the eight banks.
 
 CONFLICTS keeps its meaning, and its exact count in the sequence of spaced
 beats of four lanes to one bank (6 a beat) is the same in both revisions.
@@ -148,21 +154,35 @@ Revision B testbench
 The tests of revision B are a patch as well. ``eco/revb/tb.patch`` applies
 to a copy of ``tb/`` (``patch -p1 --fuzz=0`` from the repository root) and
 adds the plusarg ``+revision=B``, under which STATUS bit 4 is checked as
-STALL instead of as a reserved bit, and two runs: ``stall`` (runs of exactly
-15 and 16 held cycles, stickiness, clearing by a write of 1 and by a core
-reset, a run split by one idle cycle) and ``promotion`` (planned patterns of
-four lanes to one bank, with the order of the tuples in each line and the
-rise of CONFLICTS checked against the grant rule). ``eco/revb/runs.txt``
-lists the fourteen runs of revision B. The frozen bench in ``tb/`` is not
-changed.
+STALL instead of as a reserved bit. It adds two sequences, ``stall`` (runs of
+exactly 15 and 16 held cycles, stickiness, clearing by a write of 1 and by a
+core reset, a run split by one idle cycle) and ``promotion`` (six planned
+patterns of lanes on one bank, with the order of the tuples in each line and
+the rise of CONFLICTS checked against the grant rule, then the flush read
+ageing sequence in bank 3). Sign-off takes twelve runs at most, so both run
+inside existing runs, ``stall`` after ``registers`` and ``promotion`` after
+``skewed``, and ``eco/revb/runs.txt`` lists the twelve runs of revision A
+with ``+revision=B``. The target ``eco-tb`` of ``eco/eco.mk`` copies ``tb/``
+to ``build/eco/revb/tb/`` and applies the patch there with the rule of
+``eco-rtl``. The frozen bench in ``tb/`` is not changed.
 
-The runs were made in Verilator on copies of both revisions. With the RTL of
-revision A the new checks fail, as they must. With the RTL of revision B, 12
-of the 14 runs pass. The runs ``skewed`` and ``promotion`` fail on the flush
-read ageing sequence, which still expects the line 32 cycles later behind
-the backlog where revision B gives 38, for the reason given in the section
-above. That check must take the delay of the fourth lane 0 write from the
-grant rule, and until it does the two runs stay listed as failing. Neither
-the equivalence of the patched RTL nor the ECO on the routed database has
-been made yet.
+Two directed cases cover the promotion rule. In the sixth pattern all four
+lanes send 24 beats to bank 1, three tuples to each cell, so no half fills
+and no flush read takes a cycle. Every cell leaves in the replayed order, and
+the longest run of lost cycles of lane 3 in that order (4) is checked against
+the 11 of "Positano-GP slice: design specification", section "Late changes".
+In the flush read ageing sequence each read is forced after 8 cycles while
+four lanes take the bank in turn, two of them promoted, and the other cells
+of the backlog are checked against the replayed order, so the promoted lane
+with the most losses must win right after each read.
 
+The runs were made in Verilator on the patched RTL
+(``build/scratch/eco_bench/runs_new``). All twelve runs pass, and together
+take about 6 s, like those of revision A. The sign-off check of the design
+and bench levels passed with the patched RTL for the buffer partition
+(``designs/pgp_buf-eco1.json``, 15 of 15 bench items, in
+``build/scratch/eco_bench/so_buf``) and for the top
+(``designs/pgp_top-revb.json``, 16 of 16 bench items, in
+``build/scratch/eco_bench/so_top``), both at 2.74 tuples a cycle. Mutants and
+coverage of the patched RTL, the equivalence of the patched RTL and the ECO
+on the routed database have not been run yet.

@@ -34,3 +34,35 @@ $(ECO_REVB_LIST): $(RTL_LIST) $(ECO_RTL_SOURCES) $(ECO_REVB_PATCHES) eco/eco.mk
 eco-rtl: $(ECO_REVB_LIST)
 
 .PHONY: eco-rtl
+
+# ----------------------------------------------------------------------------
+# Revision B testbench
+# ----------------------------------------------------------------------------
+
+ECO_REVB_TB         = $(ECO_REVB_DIR)/tb
+ECO_REVB_TB_STAMP   = $(ECO_REVB_TB)/.applied
+ECO_REVB_TB_PATCHES := $(sort $(shell grep -l '^+++ b/tb/' eco/revb/*.patch 2>/dev/null))
+ECO_TB_SOURCES      = $(shell find tb -type f 2>/dev/null)
+
+# The copy is made afresh with the same no-fuzz rule as the RTL copy, and
+# the stamp is written only once every patch has applied.
+$(ECO_REVB_TB_STAMP): $(ECO_TB_SOURCES) $(ECO_REVB_TB_PATCHES) eco/eco.mk
+	@rm -rf $(ECO_REVB_TB) $(ECO_REVB_DIR)/tb-patch
+	@mkdir -p $(ECO_REVB_DIR)/tb-patch
+	@cp -r tb $(ECO_REVB_DIR)/tb-patch/tb
+	@for patch_file in $(ECO_REVB_TB_PATCHES); do \
+	    echo "eco: $$patch_file"; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - \
+	        -d $(ECO_REVB_DIR)/tb-patch -i $(CURDIR)/$$patch_file > $(ECO_REVB_DIR)/tb-patch.log 2>&1 \
+	        || { cat $(ECO_REVB_DIR)/tb-patch.log; rm -rf $(ECO_REVB_DIR)/tb-patch; \
+	             echo "eco: $$patch_file does not apply"; exit 1; }; \
+	done
+	@mv $(ECO_REVB_DIR)/tb-patch/tb $(ECO_REVB_TB)
+	@rmdir $(ECO_REVB_DIR)/tb-patch
+	@touch $(ECO_REVB_TB_STAMP)
+	@echo "eco: revision B testbench in $(ECO_REVB_TB)"
+
+eco-tb: $(ECO_REVB_TB_STAMP)
+
+.PHONY: eco-tb
+include eco/layout.mk

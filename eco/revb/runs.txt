@@ -10,5 +10,3 @@
 +test=random +seed=1 +revision=B
 +test=random +seed=2 +revision=B
 +test=drain +seed=2 +revision=B
-+test=stall +revision=B
-+test=promotion +revision=B

@@ -12,16 +12,17 @@
  
    // ==========================================================================
    // Timing and limits
-@@ -47,6 +48,8 @@
+@@ -47,6 +48,9 @@
    localparam int          FLUSH_AGE        = 8;
    localparam int          LINE_TIMEOUT     = 600;
    localparam int          STALL_SETTLE     = 40;
 +  localparam int          STALL_LIMIT      = 15;
 +  localparam int          STALL_MARGIN     = 4;
++  localparam int          LOSS_RUN_LIMIT   = 11;
  
    // ==========================================================================
    // Key patterns
-@@ -62,6 +65,10 @@
+@@ -62,6 +66,10 @@
    localparam int          KEEP_RANDOM    = 1;
    localparam int          KEEP_FIXED     = 2;
  
@@ -32,7 +33,7 @@
    // ==========================================================================
    // Design under test
    // ==========================================================================
-@@ -117,12 +124,19 @@
+@@ -117,12 +125,19 @@
    // Run state
    // ==========================================================================
    string        test_name   = "workload";
@@ -52,7 +53,7 @@
    logic [63:0]  random_state = 64'h9E37_79B9_7F4A_7C15;
  
    function automatic logic [31:0] random_word();
-@@ -171,6 +185,15 @@
+@@ -171,6 +186,15 @@
    longint       lines_since_reset;
    longint       lane_tuples [4];
  
@@ -68,7 +69,7 @@
    // value of a stored splitter after reset, in an even 63-splitter tree
    function automatic logic [23:0] default_splitter(int n);
      int level    = $clog2(n + 2) - 1;
-@@ -192,6 +215,11 @@
+@@ -192,6 +216,11 @@
      tuples_since_reset    = 0;
      lines_since_reset     = 0;
      lane_tuples           = '{0, 0, 0, 0};
@@ -80,7 +81,7 @@
    endfunction
  
    function automatic bit splitter_stored(int n);
-@@ -255,6 +283,13 @@
+@@ -255,6 +284,13 @@
          model_drain_done = 1'b0;
        if (data[BIT_WIDTH_ERROR])
          model_width_error = 1'b0;
@@ -94,7 +95,7 @@
      end
      else if (is_splitter_address(word)) begin
        if (splitter_stored(int'(word[7:2])))
-@@ -299,6 +334,15 @@
+@@ -299,6 +335,18 @@
    longint       cell_accept_cycle [256];
    longint       cell_line_cycle [256];
    bit           drain_window    = 1'b0;
@@ -107,10 +108,13 @@
 +  bit           order_watch     = 1'b0;
 +  arrival_t     arrivals [4][$];
 +  int unsigned  cell_rows [256][$];
++  int unsigned  model_rows [256][$];
++  longint       model_written [256];
++  int           model_longest [4];
  
    function automatic void clear_scoreboard();
      held.delete();
-@@ -321,6 +365,8 @@
+@@ -321,6 +369,8 @@
      tuples_since_reset++;
      lane_tuples[lane]++;
      cell_accept_cycle[entry.cell_number] = core_cycle;
@@ -119,7 +123,7 @@
    endfunction
  
    function automatic void remove_tuple(int position, logic [7:0] line_cell, logic [127:0] tuple);
-@@ -462,6 +508,7 @@
+@@ -462,6 +512,7 @@
    int           beat_gap         = 0;
    longint       last_offer_cycle = 0;
    bit           probe_ready      = 1'b0;
@@ -127,7 +131,7 @@
    logic [35:0]  plan [$];
    logic [95:0]  listed_keys [4][$];
  
-@@ -572,7 +619,7 @@
+@@ -572,7 +623,7 @@
        beat_pending     = 1'b1;
        last_offer_cycle = core_cycle;
      end
@@ -136,7 +140,7 @@
      if (beat_pending) begin
        tin_data = beat_data;
        tin_keep = beat_keep;
-@@ -668,6 +715,38 @@
+@@ -668,6 +719,38 @@
        fail("tin_ready or lout_valid unknown after reset");
    endfunction
  
@@ -175,7 +179,7 @@
    function automatic void take_beat();
      if (!(sample_tin_valid && sample_tin_ready === 1'b1 && sample_core_rst_n))
        return;
-@@ -697,12 +776,16 @@
+@@ -697,12 +780,16 @@
          fail($sformatf("partial line of cell %0d (lout_keep %b) outside a drain", sample_lout_cell, keep));
      end
      for (int k = 0; k < LANES; k++)
@@ -193,7 +197,7 @@
        check_core_edge();
        take_beat();
        take_line();
-@@ -762,10 +845,6 @@
+@@ -762,10 +849,6 @@
    // ==========================================================================
    // Register host
    // ==========================================================================
@@ -204,7 +208,7 @@
  
    task automatic wait_cfg_edge(int resets, output bit aborted);
      @(posedge cfg_clk or negedge cfg_rst_n);
-@@ -861,8 +940,34 @@
+@@ -861,8 +944,34 @@
      expect_read(address, expected, what, at_once);
    endtask
  
@@ -240,7 +244,106 @@
        fail($sformatf("%s: STATUS reserved bits set (0x%h)", what, value));
      if (value[BIT_WIDTH_ERROR] !== model_width_error)
        fail($sformatf("%s: STATUS.WIDTH_ERROR %b, expected %b", what, value[BIT_WIDTH_ERROR], model_width_error));
-@@ -1959,16 +2064,315 @@
+@@ -1122,6 +1231,36 @@
+   endtask
+ 
+   // ==========================================================================
++  // Observed write order
++  // ==========================================================================
++  function automatic void start_watch();
++    for (int t = 0; t < LANES; t++)
++      arrivals[t].delete();
++    for (int c = 0; c < 256; c++)
++      cell_rows[c].delete();
++    order_watch = 1'b1;
++  endfunction
++
++  function automatic string lane_list(int unsigned rows [$]);
++    string text = "";
++    foreach (rows[i])
++      text = {text, $sformatf("%0d", rows[i][31:30])};
++    return text;
++  endfunction
++
++  // every cell of the replay against the lines that left
++  function automatic void check_rows(string what, bit show);
++    for (int c = 0; c < 256; c++)
++      if (model_rows[c].size() > 0) begin
++        if (show)
++          $display("%s: cell %0d written by lanes %s", what, c, lane_list(cell_rows[c]));
++        if (cell_rows[c] != model_rows[c])
++          fail($sformatf("%s: cell %0d written by lanes %s, expected %s",
++                         what, c, lane_list(cell_rows[c]), lane_list(model_rows[c])));
++      end
++  endfunction
++
++  // ==========================================================================
+   // Flush read ageing
+   // ==========================================================================
+ 
+@@ -1129,6 +1268,8 @@
+   // then ahead of a full credit's worth of beats from every lane to other
+   // cells of the bank. That backlog claims the bank for the whole flush, so
+   // each of the four reads loses FLUSH_AGE cycles before it takes the bank.
++  // The fourth tuple can also be written later behind the backlog, by the
++  // cycles that the grant replay gives it.
+   task automatic flush_ageing(int bank);
+     logic [7:0] target = 8'(bank + BANKS * ((5 * bank + 3) % ROWS));
+     logic [7:0] others [$];
+@@ -1137,6 +1278,9 @@
+     longint     line;
+     longint     alone;
+     longint     claimed;
++    longint     write_alone;
++    longint     write_claimed;
++    longint     expected;
+     for (int row = 0; row < ROWS; row++)
+       if (8'(bank + BANKS * row) != target)
+         others.push_back(8'(bank + BANKS * row));
+@@ -1144,9 +1288,12 @@
+     // bank idle
+     for (int beat = 0; beat < 4; beat++)
+       plan_beat(4'h1, target, target, target, target);
++    start_watch();
+     send_plan();
+     wait_line(target, cell_accept_cycle[target], line);
+     alone = line - cell_accept_cycle[target];
++    void'(model_grants());
++    write_alone = model_written[target] - cell_accept_cycle[target];
+ 
+     // At most two tuples reach each other cell, so no other line forms.
+     for (int beat = 0; beat < LANE_CREDITS; beat++) begin
+@@ -1158,15 +1305,25 @@
+         beat_cells[0] = target;
+       plan_beat(4'hF, beat_cells[0], beat_cells[1], beat_cells[2], beat_cells[3]);
+     end
++    start_watch();
+     send_plan();
+     wait_line(target, cell_accept_cycle[target], line);
+     claimed = line - cell_accept_cycle[target];
+-    $display("flush ageing in bank %0d: line %0d cycles after its last tuple with the bank idle, %0d behind the backlog",
+-             bank, alone, claimed);
+-    if (claimed - alone != 4 * FLUSH_AGE)
++    void'(model_grants());
++    write_claimed = model_written[target] - cell_accept_cycle[target];
++    expected      = 4 * FLUSH_AGE + write_claimed - write_alone;
++    $display("flush ageing in bank %0d: line %0d cycles after its last tuple with the bank idle, %0d behind the backlog, %0d expected",
++             bank, alone, claimed, alone + expected);
++    if (claimed - alone != expected)
+       fail($sformatf("bank %0d: line of cell %0d left %0d cycles after its last tuple behind a backlog, %0d with the bank idle; expected %0d more",
+-                     bank, target, claimed, alone, 4 * FLUSH_AGE));
++                     bank, target, claimed, alone, expected));
+     drain_and_check($sformatf("drain after flush ageing in bank %0d", bank));
++    order_watch = 1'b0;
++
++    // Each forced read meets four ready lanes in turn, two of them promoted
++    // in revision B. It delays the turn by one cycle and leaves the replayed
++    // order, so a lane other than the next in turn winning after it shows.
++    check_rows($sformatf("flush ageing in bank %0d", bank), 1'b0);
+   endtask
+ 
+   // ==========================================================================
+@@ -1959,16 +2116,320 @@
    endtask
  
    // ==========================================================================
@@ -325,6 +428,7 @@
 +    int lengths [2] = '{STALL_LIMIT, STALL_LIMIT + 1};
 +    int run;
 +    int tries;
++    reg_write_word(ADDR_STATUS, 32'h10);
 +
 +    // runs of exactly the limit and one more
 +    foreach (lengths[i]) begin
@@ -403,19 +507,21 @@
 +  // ==========================================================================
 +  // Bank grant order
 +  // ==========================================================================
-+  int unsigned  model_rows [256][$];
-+
 +  // Every head is taken as ready a fixed time after its beat, so the grants
 +  // are modelled on the acceptance cycles. Heads lose only while ready.
 +  function automatic longint model_grants();
 +    arrival_t queue [4][$];
 +    int       losses [4] = '{0, 0, 0, 0};
++    int       runs [4]   = '{0, 0, 0, 0};
 +    longint   lost = 0;
 +    longint   cycle = -1;
 +    int       left = 0;
-+    for (int c = 0; c < 256; c++)
++    for (int c = 0; c < 256; c++) begin
 +      model_rows[c].delete();
++      model_written[c] = -1;
++    end
 +    for (int t = 0; t < LANES; t++) begin
++      model_longest[t] = 0;
 +      queue[t] = arrivals[t];
 +      left    += queue[t].size();
 +      if (queue[t].size() > 0 && (cycle < 0 || queue[t][0].cycle < cycle))
@@ -439,12 +545,16 @@
 +            continue;
 +          if (t == winner) begin
 +            losses[t] = 0;
++            runs[t]   = 0;
 +            model_rows[queue[t][0].cell_number].push_back(queue[t][0].row);
++            model_written[queue[t][0].cell_number] = cycle;
 +            void'(queue[t].pop_front());
 +            left--;
 +          end
 +          else begin
 +            losses[t] = losses[t] < 7 ? losses[t] + 1 : 7;
++            runs[t]++;
++            model_longest[t] = runs[t] > model_longest[t] ? runs[t] : model_longest[t];
 +            lost++;
 +          end
 +        end
@@ -452,13 +562,6 @@
 +      cycle++;
 +    end
 +    return lost;
-+  endfunction
-+
-+  function automatic string lane_list(int unsigned rows [$]);
-+    string text = "";
-+    foreach (rows[i])
-+      text = {text, $sformatf("%0d", rows[i][31:30])};
-+    return text;
 +  endfunction
 +
 +  // Planned beats go back to back into an idle slice. Each cell takes at
@@ -469,24 +572,14 @@
 +    logic [31:0] count_end;
 +    longint      lost;
 +    reg_read_word(ADDR_CONFLICTS, count_start);
-+    for (int t = 0; t < LANES; t++)
-+      arrivals[t].delete();
-+    for (int c = 0; c < 256; c++)
-+      cell_rows[c].delete();
-+    order_watch = 1'b1;
++    start_watch();
 +    send_plan();
 +    wait_core(60);
 +    drain_and_check($sformatf("drain after grant pattern %s", name));
 +    order_watch = 1'b0;
 +    reg_read_word(ADDR_CONFLICTS, count_end);
 +    lost = model_grants();
-+    for (int c = 0; c < 256; c++)
-+      if (model_rows[c].size() > 0) begin
-+        $display("grant pattern %s: cell %0d written by lanes %s", name, c, lane_list(cell_rows[c]));
-+        if (cell_rows[c] != model_rows[c])
-+          fail($sformatf("grant pattern %s: cell %0d written by lanes %s, expected %s",
-+                         name, c, lane_list(cell_rows[c]), lane_list(model_rows[c])));
-+      end
++    check_rows($sformatf("grant pattern %s", name), 1'b1);
 +    if (count_end - count_start != 32'(lost))
 +      fail($sformatf("grant pattern %s: CONFLICTS rose by %0d, expected %0d", name, count_end - count_start, lost));
 +  endtask
@@ -531,6 +624,21 @@
 +    plan_beat(4'hE, f, c, c, c);
 +    grant_pattern("long run of lane 0");
 +
++    // Four lanes held on bank 1 for 24 beats. Each cell takes three
++    // tuples, so no half fills and no flush read takes a cycle.
++    for (int beat = 0; beat < 24; beat++) begin
++      logic [7:0] cells [4];
++      for (int t = 0; t < LANES; t++)
++        cells[t] = 8'(1 + BANKS * ((LANES * beat + t) / 3));
++      plan_beat(4'hF, cells[0], cells[1], cells[2], cells[3]);
++    end
++    grant_pattern("four lanes on one bank");
++    $display("four lanes on one bank: longest runs of losses %0d %0d %0d %0d",
++             model_longest[0], model_longest[1], model_longest[2], model_longest[3]);
++    if (revision_b && model_longest[3] > LOSS_RUN_LIMIT)
++      fail($sformatf("four lanes on one bank: lane 3 lost %0d cycles in a row, more than %0d",
++                     model_longest[3], LOSS_RUN_LIMIT));
++
 +    // flush reads behind four busy lanes
 +    flush_ageing(3);
 +
@@ -557,7 +665,24 @@
  
      core_rst_n  = 1'b0;
      cfg_rst_n   = 1'b0;
-@@ -2010,6 +2414,8 @@
+@@ -2001,15 +2462,23 @@
+ 
+     case (test_name)
+       "workload":   test_workload();
+-      "skewed":     test_skewed();
++      "skewed": begin
++        test_skewed();
++        test_promotion();
++      end
+       "stalls":     test_stalls();
+-      "registers":  test_registers();
++      "registers": begin
++        test_registers();
++        test_stall();
++      end
+       "drain":      test_drain();
+       "core_reset": test_core_reset();
+       "port_reset": test_port_reset();
        "min_resets": test_min_resets();
        "reset_sweep": test_reset_sweep();
        "random":     test_random();
@@ -568,7 +693,7 @@
      finish_bench();
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -1,12 +1,14 @@
+@@ -1,12 +1,12 @@
 -+test=workload
 -+test=skewed
 -+test=stalls
@@ -593,8 +718,6 @@
 ++test=random +seed=1 +revision=B
 ++test=random +seed=2 +revision=B
 ++test=drain +seed=2 +revision=B
-++test=stall +revision=B
-++test=promotion +revision=B
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -45,7 +45,9 @@
@@ -603,8 +726,8 @@
  
 -Each line of ``tb/runs.txt`` is one run, started from the project root. A run
 +Each line of ``tb/runs.txt`` is one run, started from the project root. The
-+list is that of revision B, and the twelve runs of revision A are its first
-+twelve lines without ``+revision=B``. A run
++list is that of revision B, and the twelve runs of revision A are its lines
++without ``+revision=B``. A run
  passes when its last line is ``BENCH PASS``. Every failed check prints a line
  starting with ``ERROR`` with the time and the core cycle, and the run ends with
  ``BENCH FAIL``. The same file list and plusargs run in the four-state
@@ -624,28 +747,20 @@
  End of run               drain, STATUS.EMPTY and DRAIN_DONE, TUPLES and LINES against the count
  ======================== ==========================================================
  
-@@ -91,7 +95,7 @@
- ====
- 
- The runs of ``tb/runs.txt`` are listed in the table below. Each takes under
--3 s in Verilator, and all twelve about 8 s one after another. The register
-+3 s in Verilator, and all fourteen about 9 s one after another. The register
- run is the longest, because it makes 512 splitter accesses and two splitter
- sweeps.
- 
-@@ -135,6 +139,11 @@
+@@ -135,6 +139,12 @@
  test=random, seed 1 and 2            random widths and splitters, traffic and drains, a splitter
                                       sweep under the unsorted splitters
  test=drain, seed 2                   the drain run with other keys and timing
 +test=stall                           STALL after runs of exactly 15 and 16 cycles, held, cleared
 +                                     by writing 1, not set by split runs, cleared by a core reset,
-+                                     then stalling traffic to one cell
-+test=promotion                       grant order in five planned patterns, flush read ageing in
-+                                     bank 3 behind four busy lanes, traffic to one bank
++                                     then stalling traffic to one cell (also run after registers)
++test=promotion                       grant order in six planned patterns, flush read ageing in
++                                     bank 3 behind four busy lanes, traffic to one bank (also run
++                                     after skewed)
  ==================================== ==============================================================
  
  The outcome of a transfer cut by a core reset follows from whether the host saw
-@@ -214,17 +223,115 @@
+@@ -214,17 +224,144 @@
  ``+verilator+seed+N``. In the four-state simulator the design is given a random
  two-state start instead. The bench initialises all of its own state.
  
@@ -707,7 +822,7 @@
 +
 +The order in which a cell was written can be seen at the ports, because tuple
 +k of a line comes from slot k and the lines of one cell leave in the order in
-+which their halves filled. The promotion run sends five planned patterns of
++which their halves filled. The promotion run sends six planned patterns of
 +back-to-back beats into an idle slice and drains after each. Every head is
 +taken as ready a fixed time after its beat, so the bench replays the grant
 +rule on the cycles in which the beats were accepted. In each cycle and bank,
@@ -736,12 +851,41 @@
 +                            five times, 1110 to 43           75     01230000 00000123
 +=========================== ================================ ====== ======== ==========
 +
++A sixth pattern holds all four lanes on bank 1 for 24 beats, three tuples to
++each of its 32 cells in beat and lane order, so no half fills. Each cell must
++again leave in the replayed order, and in revision B the longest run of lost
++cycles of lane 3 in the replay must not exceed 11, the figure that
++"Positano-GP slice: design specification", section "Late changes", gives for
++the most consecutive losses first. The replay gives 4 for lane 3 and 3 for the
++others. With promoted lanes served in lane order lane 3 would lose until the
++other lanes are empty, and every cell from the ninth beat on would leave in
++another order.
++
 +The patterns check promotion after two losses, a tie between promoted lanes,
 +the lane with most losses ahead of a lower promoted lane (four losses against
 +two in the second pattern), and a lane without losses that keeps its place
 +behind promoted ones. The run also repeats the flush read ageing sequence in
 +bank 3, where each of the four reads of a line must take the bank from four
 +backlogged lanes, promoted ones included, after exactly 8 cycles.
++
++Flush read ageing in revision B
++-------------------------------
++
++Behind the backlog of the flush read ageing sequence the fourth lane 0 tuple
++is no longer written first. The bench replays the grant rule on the accepted
++beats of both passes and adds the difference in the replayed write cycle of
++that tuple to the four waits of 8 cycles. In revision B lanes 1 to 3 are
++promoted after two losses and go ahead of lane 0, so the tuple is written 6
++cycles later and the line must leave exactly 38 cycles later than with the
++bank idle. In revision A the replay gives 0 and the figure stays 32. The
++cycle model with the ``promote`` option and a loss limit of 7 gives the same
++6 and 38 for this pattern.
++
++Every forced read of the sequence meets four ready lanes taking the bank in
++turn, two of them promoted. The read delays the turn by one cycle, and the
++next lane in turn, the promoted one with the most losses, must win right
++after it. The other cells of the backlog, two tuples each, must therefore
++leave in the order of the replay, which leaves the reads out.
 +
  Not covered
  ===========
