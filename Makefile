@@ -225,3 +225,4 @@ help:
 
 include checks.mk
 include eco/eco.mk
+include handoff.mk

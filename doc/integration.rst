@@ -12,58 +12,207 @@ Block
 =====
 
 The slice is delivered as one hard block, ``pgp_top``, with an L-shaped
-outline in a bounding box of 297.0 x 309.42 um. The memory writer sits in the
-notch at the northeast corner, and the slice's line output leaves on the
-notch's two inner edges, facing it. The block contains four copies of the
-dimension partition and one buffer partition, each hardened on its own and
-placed as a macro, with eight SRAMs inside the buffer partition. Signals are
-routed on M2 to M7 inside the block. M8 and M9 carry its power grid, which
-the chip feeds on M9.
-
-The outline given here is that of the first placement. The notch is at
-present about 11% of the bounding box, against about a quarter in the
-statement of work, and the outline is being corrected (section "Floorplan" of
-the design specification). The chip team should take the outline from the
-LEF of the release, not from this document.
+outline in a bounding box of 354.24 x 309.42 um. The notch at the northeast
+corner is 255.504 x 107.19 um, with its inner edges at x = 98.736 um and
+y = 202.23 um, and takes the memory writer. The line output leaves on the
+two inner edges of the notch, facing it. The block contains four copies of
+the dimension partition ``pgp_dim`` and one buffer partition ``pgp_buf``,
+each hardened on its own and placed as a macro, with eight SRAMs inside the
+buffer partition. Signals are routed on M2 to M7 inside the block. M8 and M9
+carry its power grid, which the chip feeds on M9.
 
 Ports and registers are specified in the interface specification, and the
-internal design in the design specification.
+internal design in the design specification. The derivation of the outline
+is in "Positano-GP slice: floorplan", section "Top".
 
 Hand-off views
 ==============
 
-Every view is built by ``make`` from a clean checkout into ``build/LEVEL/``,
-where LEVEL is ``pgp_top`` for the block and ``pgp_dim`` or ``pgp_buf`` for
-a partition. The views are listed in the table below.
+Views
+-----
 
-================= ======================================== ======================
-View              File                                     Target
-================= ======================================== ======================
-GDS               ``build/LEVEL/6_final.gds``              ``make final-LEVEL``
-LEF               ``build/LEVEL/LEVEL.lef``                ``make views-LEVEL``
-Liberty, SS       ``build/LEVEL/LEVEL_slow.lib``           ``make views-LEVEL``
-Liberty, TT       ``build/LEVEL/LEVEL_typical.lib``        ``make views-LEVEL``
-Liberty, FF       ``build/LEVEL/LEVEL_fast.lib``           ``make views-LEVEL``
-Netlist           ``build/LEVEL/6_final.v``                ``make final-LEVEL``
-SPEF              ``build/LEVEL/6_final.spef``             ``make final-LEVEL``
-SDC, functional   ``constraints/LEVEL_func.sdc``           source file
-SDC, scan shift   ``constraints/LEVEL_shift.sdc``          source file
-================= ======================================== ======================
+``make handoff`` writes the views of both revisions from the routed
+databases, revision A to ``build/handoff/revA/`` and revision B to
+``build/handoff/revB/``, with one folder for each level. The target takes
+every layout as it stands in its build folder and rebuilds none, so the
+layouts must be finished first. The views of each level are listed in the
+table below, where LEVEL is ``pgp_top``, ``pgp_dim`` or ``pgp_buf``.
 
-The GDS of the top holds the partitions' own GDS and the kit's cell layouts,
-so it stands alone. The Liberty corners are SS at 0.63 V and 100 C, TT at
-25 C, and FF at 25 C. Each is a timing model of the routed block with its
-extracted parasitics, made from the functional constraints. The netlist holds
-scan flops and the stitched chains.
+=========================== ========================================================
+File                        Content
+=========================== ========================================================
+``LEVEL.gds``               layout, with the cells' and the partitions' GDS
+``LEVEL.lef``               abstract
+``LEVEL_slow.lib``          timing model at SS, 0.63 V, 100 C
+``LEVEL_typical.lib``       timing model at TT, 0.7 V, 25 C
+``LEVEL_fast.lib``          timing model at FF, 0.77 V, 0 C
+``LEVEL.v``                 netlist, with scan flops and the stitched chains
+``LEVEL_slow.spef``         parasitics for the SS corner
+``LEVEL_typical.spef``      parasitics for the TT corner
+``LEVEL_fast.spef``         parasitics for the FF corner
+``LEVEL_func.sdc``          constraints of the functional mode
+``LEVEL_shift.sdc``         constraints of scan shift
+=========================== ========================================================
 
-The SDC files count every port budget from the mean clock arrival at the
-port registers, so the clock tree inside the block is not part of a budget.
+The GDS, netlist and the partitions' LEF and Liberty views are copies of
+the build's own files. The top's LEF and Liberty views are written by
+``make handoff``, each Liberty corner in a session of its own, with the
+partitions' Liberty views of the same corner and revision. The parasitics
+are extracted again from the final database with the kit's rules, one
+corner a session. The kit's rules hold a single process corner, so the
+three SPEF files carry the same resistances and capacitances and differ
+only in their corner.
 
-Clocks and resets
-=================
+The model writer leaves out the path exceptions that name an end, the reset
+and clock-crossing bounds among them. The top's Liberty views therefore give
+core_rst_n and cfg_rst_n setup checks against both clocks, where the
+constraints bound the reset paths to one core period instead.
+
+A LEF outline is a rectangle. The top's LEF therefore gives the bounding
+box, blocks M1 to M7 over the L, and blocks the notch on every layer, M8
+and M9 included. The chip's floorplan must let the memory writer overlap
+the block's bounding box in the notch.
+
+Revisions
+---------
+
+The sources of each revision are listed in the table below. The dimension
+partition is the same in both.
+
+========= ============================ ============================
+Level     Revision A                   Revision B
+========= ============================ ============================
+pgp_top   ``build/pgp_top/``           ``build/eco/pgp_top-revb/``
+pgp_buf   ``build/pgp_buf/``           ``build/eco/pgp_buf-eco1/``
+pgp_dim   ``build/pgp_dim/``           ``build/pgp_dim/``
+========= ============================ ============================
+
+Revision B's layouts are not built yet, so ``make handoff`` stops at the
+first of its inputs that is missing and names it. ``make handoff-revA``
+builds revision A alone.
+
+Constraints
+-----------
+
+The project's constraints count every port budget from the mean clock
+arrival at the block's registers, through a helper of the sign-off
+installation. The hand-off constraints are written by the timer from the
+routed design, its parasitics and the project's constraints, with every
+budget resolved. Each budget names the register whose clock pin lies
+nearest the mean arrival at all three corners as its reference pin, so the
+file stands alone and sources nothing. The reference pins of revision A are
+given in the table below.
+
+========= ======== ==========================================================
+Level     Clock    Reference pin
+========= ======== ==========================================================
+pgp_top   core_clk ``u_rowid_delay.rowid_q[0][127]$_DFF_P_/CLK``
+pgp_top   cfg_clk  ``u_ctrl_port.reg_rdata[2]$_DFFE_PP_/CLK``
+pgp_buf   core_clk ``g_lane[1].u_fifo.g_entry[6].entry_q[70]$_SDFF_PP0_/CLK``
+pgp_dim   core_clk ``u_table.g_splitter[22].splitter[1]$_SDFF_PP0_/CLK``
+========= ======== ==========================================================
+
+``make handoff`` reads each hand-off SDC back with the hand-off netlist and
+SPEF at all three corners, in a session in which any ``source`` command
+stops the run, and compares it with the project's SDC read with the helper.
+The check fails on an unconstrained endpoint, on a count of checked
+endpoints or of timed ports that differs, or on a worst slack that differs
+by more than 0.5 ps. Its reports are ``build/handoff/REV/reports/``. The
+figures of revision A, from ``make handoff`` on the layouts of runs R5 to
+R7, are given in the table below. Each figure was the same under both
+constraints.
+
+========= ===== ========= ============ ========= ========== =========
+Level     Mode  Endpoints Timed ports  Setup SS  Hold FF    Result
+========= ===== ========= ============ ========= ========== =========
+pgp_top   func  10,464    1,153        +77.9 ps  +11.5 ps   pass
+pgp_top   shift 10,456    1,151        +656.1 ps +11.5 ps   pass
+pgp_buf   func  38,688    1,131        +30.5 ps  +8.4 ps    pass
+pgp_buf   shift 38,688    1,131        +2508 ps  +8.4 ps    pass
+pgp_dim   func  5,781     285          +25.4 ps  +14.9 ps   pass
+pgp_dim   shift 5,781     285          +2706 ps  +14.9 ps   pass
+========= ===== ========= ============ ========= ========== =========
+
+Every endpoint is checked. The ports left untimed are those held constant
+(scan_en, and both resets in shift) and the ten register-port inputs that
+the register map does not read (reg_addr[1:0], reg_wdata[31:24]). The top
+leaves the 16 res_valid outputs of its dimension partitions and the carry
+outputs of six adder cells open. These drive nothing and are not counted as
+endpoints. The case ``tests/cases/bad_handoff_sdc`` drops the input delays
+of key_in[5] of ``pgp_dim``, and ``make handoff-sdc-case`` requires the
+check to fail on it.
+
+Pins
+====
+
+The pins of the top lie on the edges given in the table below. The east
+edge and the north edge east of the notch carry no signal pin.
+
+================================================================ ============= ====== ========
+Ports                                                            Edge          Pins   Layers
+================================================================ ============= ====== ========
+tin_valid, tin_ready, tin_keep, tin_data                         west          518    M4, M6
+core_clk, cfg_clk, core_rst_n, cfg_rst_n, ``reg_*``, ``scan_*``  south         120    M5, M7
+lout_valid, lout_ready, lout_keep, lout_cell                     notch, west   14     M4, M6
+lout_data                                                        notch, south  512    M5, M7
+================================================================ ============= ====== ========
+
+The order of every pin along its edge, with its layer and position, is
+given in "pgp_top: pin order", and for the partitions in "pgp_dim: pin
+order" and "pgp_buf: pin order". These tables are written from the routed
+DEF of revision A by ``make pin-tables``. Revision B changes no port.
+
+Key column d of all four tuples of tin_data enters beside the dimension
+partition that searches it, and the row IDs enter beside the southmost one,
+so the source should bring each field to its part of the west edge. The
+south pins lie west of the buffer partition.
+
+Port timing
+===========
+
+Top
+---
+
+Every port is registered inside the block. The input and output delays that
+the chip may use outside the block are given in the table below. They are
+counted from the mean clock arrival at the block's own registers, which is
+the arrival at the reference pin of section "Constraints". Every input is
+taken as driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with
+3 fF, and every minimum delay is 0.
+
+================== ========= ========== ========== ================================
+Ports              Clock     Functional Shift      Reason
+================== ========= ========== ========== ================================
+``tin_*``          core_clk  445 ps     2.0 ns     the source is across the slice
+``lout_*``         core_clk  311 ps     2.0 ns     the memory writer abuts
+``reg_*``          cfg_clk   1.8 ns     2.0 ns
+scan_in[14:0],     core_clk  445 ps     2.0 ns
+scan_out[14:0],
+scan_en
+scan_in[15],       cfg_clk   445 ps     2.0 ns     chain 15 holds the cfg_clk flops
+scan_out[15]
+================== ========= ========== ========== ================================
+
+The reset pins have no budget. In the functional mode they are bounded to
+one core period (888 ps, clock latency ignored) to the block's reset
+synchronizers and to tin_ready and lout_valid, and they have no hold check.
+In scan shift both are held high. The gate by which both resets force
+reg_ack low is bounded to one core period by the project's flat timing
+check, because the 1.8 ns budget of reg_ack leaves no room for that bound at
+the port. The paths between core_clk and cfg_clk are bounded to one core
+period in both modes, with no hold check.
+
+Partitions
+----------
+
+Every partition port is registered on both sides of its boundary. Inputs
+take 375 ps and outputs 290 ps from the mean clock arrival, and every port
+takes 2000 ps in scan shift. The derivation is in "Positano-GP slice:
+partition port budgets". Drive, load and minimum delays are those of the
+top.
 
 Clocks
-------
+======
 
 The clocks at the pins are given in the table below. The two clocks are
 asynchronous to each other and need no phase relation.
@@ -77,11 +226,44 @@ cfg_clk   4.0 ns       5.0 ns     register port
 
 Timing is closed with 27 ps of setup and 8 ps of hold uncertainty on both
 clocks, at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5%
-on-chip variation. Jitter and skew of the chip's clock at the pins must stay
-within that uncertainty.
+on-chip variation on cells and nets. Jitter and skew of the chip's clock at
+the pins must stay within that uncertainty.
+
+The insertion delay and skew at the registers are given in the table below,
+from the clock reports of the current revision-A build (runs R7 for the top,
+R5 and R6 for the partitions). They will change with the work on the clock
+trees, and the figures will be updated after it. The top's core_clk counts
+the registers of every partition, as the arrival at the partition's clock
+pin plus the partition's own arrivals.
+
+========== ======== ======== ========= ========= ========= ========== =========
+Clock      Level    Corner   Registers Min, ps   Mean, ps  Max, ps    Skew, ps
+========== ======== ======== ========= ========= ========= ========== =========
+core_clk   pgp_top  SS       33,911    474.0     515.8     558.9      84.9
+core_clk   pgp_top  FF       33,911    277.0     304.2     327.5      50.5
+cfg_clk    pgp_top  SS       82        108.9     109.5     110.2      1.3
+cfg_clk    pgp_top  FF       82        64.3      65.0      65.9       1.6
+core_clk   pgp_buf  SS       18,458    369.2     389.1     412.4      43.2
+core_clk   pgp_buf  FF       18,458    210.3     222.9     236.9      26.6
+core_clk   pgp_dim  SS       2,784     206.1     213.1     221.9      15.8
+core_clk   pgp_dim  FF       2,784     117.9     123.6     127.8      9.9
+========== ======== ======== ========= ========= ========= ========== =========
+
+The top's tree reaches the partitions' clock pins at the latencies given in
+the table below, from the same reports.
+
+========== ========== ==========
+Instance   SS, ps     FF, ps
+========== ========== ==========
+u_buf      146.5      90.6
+u_dim0     281.8      171.7
+u_dim1     277.2      167.8
+u_dim2     283.3      173.5
+u_dim3     286.6      175.3
+========== ========== ==========
 
 Resets
-------
+======
 
 core_rst_n and cfg_rst_n are active low. Each may be asserted at any time,
 asynchronously, and is released synchronously inside the block. The
@@ -96,60 +278,52 @@ Release                                          any time, synchronized inside
 tin_ready high after core_rst_n rises            within 8 core cycles
 ================================================ =========================
 
+The minimum low time covers what each reset needs to reach every register
+behind it, as the table below shows. It is one figure for both pins, so
+that they can be driven alike. It is four cfg_clk cycles and eighteen
+core_clk cycles.
+
+=========== =========================================== ============== ========
+Reset       Path                                        Cycles         Time
+=========== =========================================== ============== ========
+core_rst_n  synchronizer 2, tree 3, one cycle           6 core         5.3 ns
+cfg_rst_n   port synchronizer 2, one cycle              3 cfg          12.0 ns
+cfg_rst_n   handshake synchronizer 2, one cycle         3 core         2.7 ns
+=========== =========================================== ============== ========
+
 tin_ready and lout_valid fall as soon as core_rst_n falls, and reg_ack as
-soon as either reset falls, without a clock edge. No stream transfer or
-register acknowledge is offered while the logic behind it is in reset. A
-core reset alone leaves the register port working, and a register request
-raised during it is carried out after it ends. A register port reset alone
-leaves the tuple streams and every core register untouched. The derivation
-of the minimum length is in the design specification (section "Resets").
+soon as either reset falls, without a clock edge. A core reset alone leaves
+the register port working, and a register request raised during it is
+carried out after it ends. A register port reset alone leaves the tuple
+streams and every core register untouched.
 
-Ports
-=====
+Registers
+=========
 
-Budgets
--------
+The register port is a four-phase handshake on cfg_clk, specified in the
+interface specification. The registers are listed in the table below with
+the difference of revision B.
 
-Every port is registered inside the block. The input and output delays that
-the chip may use outside the block are given in the table below, counted from
-the mean clock arrival at the block's port registers. Every input is taken as
-driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with 3 fF, and
-every minimum delay is 0.
+======= ========== ====== ===================================== ================================
+Address Name       Access Revision A                            Revision B
+======= ========== ====== ===================================== ================================
+0x0000  ID         RO     0x5047_0100 + SPLITTERS               same
+0x0004  CONTROL    WO     bit 0 DRAIN                           same
+0x0008  WIDTHS     RW     four field widths, reset 0x2222       same
+0x000C  STATUS     RW1C   bits 0 to 3, bits [31:4] read 0       adds bit 4 STALL, bits [31:5]
+                                                                read 0
+0x0010  TUPLES     RO     tuples accepted                       same
+0x0014  LINES      RO     lines sent                            same
+0x0018  CONFLICTS  RO     lane cycles lost to bank arbitration  same count, new grant order
+0x1000  SPLITTER   RW     splitter n of dimension d             same
+======= ========== ====== ===================================== ================================
 
-=============== ========= ================== ==================================
-Interface       Clock     Budget, each way   Reason
-=============== ========= ================== ==================================
-``tin_``        core_clk  445 ps             the source is across the slice
-``lout_``       core_clk  311 ps             the memory writer abuts
-``reg_``        cfg_clk   1.8 ns
-``scan_``       both      2.0 ns             scan shift only
-=============== ========= ================== ==================================
-
-The reset pins are bounded to one core period to the block's reset
-synchronizers and to the gates of tin_ready, lout_valid and reg_ack, and have
-no hold check.
-
-Pin locations
--------------
-
-The pins lie on the edges given in the table below. The east edge and the
-north edge east of the notch carry no signal pin. The exact positions are in
-the LEF, and their derivation is in the document "Positano-GP slice:
-floorplan" (section "Top").
-
-================================================================ ============== ======
-Ports                                                            Edge           Pins
-================================================================ ============== ======
-tin_valid, tin_ready, tin_keep, tin_data                         west           518
-core_clk, cfg_clk, core_rst_n, cfg_rst_n, ``reg_*``, ``scan_*``  south          120
-lout_data                                                        notch, south   512
-lout_valid, lout_ready, lout_keep, lout_cell                     notch, west    14
-================================================================ ============== ======
-
-Key column d of all four tuples of ``tin_data`` enters beside the dimension
-partition that searches it, and the row IDs enter beside the southmost
-one. The source should bring each field to the part of the west edge that the
-LEF gives it. The south pins lie west of the buffer partition.
+In revision B, STALL is set when tin_valid is high and tin_ready is low at
+more than 15 consecutive core_clk edges, and is cleared by writing 1 to bit
+4 or by a core reset. Revision B also changes the bank grant inside the
+buffer partition, so that a lane that has lost its bank twice in a row is
+granted ahead of the lower lanes. Lines of one cell keep their order, and no
+port of the block or of a partition changes.
 
 Scan
 ====
@@ -161,45 +335,86 @@ must be held high. The chains are listed in the table below.
 ========= ========= ====================================================
 Chains    Clock     Flops
 ========= ========= ====================================================
-0 to 14   core_clk  about 2,250 each, about 33,800 in all
-15        cfg_clk   88, the register port
+0 to 14   core_clk  2,205 to 2,309 each
+15        cfg_clk   78, the register port
 ========= ========= ====================================================
 
-Every register is on a chain except the eight flops of the four reset
-synchronizers. The clock gates pass the clock while scan_en is high. The
-longest chain is longer than the 1,800 flops first planned, as the design
-specification explains (section "Clock gating and scan"), so a full load
-takes about 11.5 us at 5.0 ns.
+Every register is on a chain except the flops of the reset synchronizers.
+The clock gates pass the clock while scan_en is high. A full load takes
+about 11.5 us at 5.0 ns.
 
 Power
 =====
 
-The block has one supply, VDD, and its ground, VSS. The top's grid runs on
-M8 and M9, with straps 2 um wide every 10 um on each, over M7 straps (0.544 um
-every 5.4 um) that meet the partitions' M6 supply pins. The chip connects to
-the M9 straps through bumps of 16 um on a 50 um pitch, VDD and VSS in a
-checkerboard, and two M9 straps of its net lie under each bump. ``make final-pgp_top`` writes these feed points to
-``build/pgp_top/power_sources.toml``.
+The block has one supply, VDD, and its ground, VSS, each on M9 only. The
+top's grid runs on M8 and M9, with straps 2 um wide every 10 um on each, over
+M7 straps (0.544 um every 5.4 um) that meet the partitions' M6 supply pins.
+The chip connects to the M9 straps through bumps of 16 um on a 50 um pitch,
+VDD and VSS in a checkerboard, and two M9 straps of its net lie under each
+bump. The bumps that sign-off takes as feed points are listed in the table
+below, each as the centre of its feed points in um. Each bump feeds five
+points on each of its two straps, 160 points for each net in all.
 
-The static IR drop limit of 3% for each rail is shared as 2% in the top,
-from the feed points on M9 to the partition pins, and 1% inside each
-partition. Each SRAM is taken at 3 mW.
+===== =============================================================================
+Net   Bumps, x, y in um
+===== =============================================================================
+VDD   (26.5, 25), (126.5, 25), (226.5, 25), (326.5, 25), (76.5, 75), (176.5, 75),
+      (276.5, 75), (26.5, 125), (126.5, 125), (226.5, 125), (326.5, 125),
+      (76.5, 175), (176.5, 175), (276.5, 175), (26.5, 225), (76.5, 275)
+VSS   (73.5, 25), (173.5, 25), (273.5, 25), (23.5, 75), (123.5, 75), (223.5, 75),
+      (323.5, 75), (73.5, 125), (173.5, 125), (273.5, 125), (23.5, 175),
+      (123.5, 175), (223.5, 175), (323.5, 175), (73.5, 225), (23.5, 275)
+===== =============================================================================
 
-SRAM timing
-===========
+``make final-pgp_top`` writes these points to
+``build/pgp_top/power_sources.toml``, and the top's sign-off configuration
+holds them. The static IR drop limit of 3% for each rail is shared as 2% in
+the top, from the feed points on M9 to the partition pins, and 1% inside
+each partition. The shares and the drops measured by sign-off are given in
+the table below.
 
-The kit provides a typical timing view of the SRAM only. Every timing
-figure of the buffer partition and of the block that depends on an SRAM path
-(the crossbar into the banks and the read data into line staging) is an
-estimate, including those of the SS and FF Liberty views. The SRAM's
-behavioural model in the testbench keeps the kit's read behaviour.
+========= ======= ============================== ========== ====
+Level     Share   Drop, worst net                Power      Run
+========= ======= ============================== ========== ====
+pgp_top   2%      1.58% VDD, 1.32% VSS           105.1 mW   W6
+pgp_buf   1%      0.77%                          77.1 mW    W5
+pgp_dim   1%      0.30%                          4.07 mW    W4
+========= ======= ============================== ========== ====
 
-State
-=====
+Power is that of the sign-off workload at TT. The top's figure includes its
+partitions, and each SRAM is taken at 3 mW.
 
-The block is not signed off until the top level gives SIGNOFF PASS. Both
-partitions have passed a whole sign-off run on their final layouts, and their
-LEF, Liberty (slow, typical and fast, each written in a session of its own),
-GDS, netlist and SPEF are built by ``make final``. The ECOs of revision B are
-not yet built. Every run is in the runs table, and the project README
-carries the current state and the figures.
+SRAM views
+==========
+
+The buffer partition holds eight ``fakeram_256x128`` SRAMs. The kit gives
+them a LEF and a typical Liberty view only, and no layout, so they stay
+empty cells in the GDS. The same typical view is read at every corner, with
+a derate of 10% on its cell delays, early and late, against 5% elsewhere.
+Every timing figure that depends on an SRAM path is therefore an estimate:
+the crossbar into the banks, the read data into line staging, the SS and
+FF Liberty views of ``pgp_buf`` and of the top, and the slack of both levels.
+The SRAM's behavioural model in the testbench keeps the kit's read
+behaviour.
+
+Open items
+==========
+
+Every level of revision A gives SIGNOFF PASS (runs W4 to W6), but the block
+is not signed off in full, because one of the project's own checks fails.
+The open items are listed in the table below.
+
+================================= ==========================================================
+Item                              State
+================================= ==========================================================
+Clock skew                        84.9 ps at SS over the whole hierarchy and 43.2 ps inside
+                                  ``pgp_buf``, against the trees' own bound of 30 ps
+Scan chain length                 2,205 to 2,309 flops a chain against about 1,800, which
+                                  16 scan ports cannot meet with 33,911 scan flops
+Revision B layout                 ECOs of ``pgp_buf`` and ``pgp_top`` not yet built, so
+                                  revision B has no views
+Revision B equivalence, sign-off  not run
+Revision B testbench              12 of 14 runs pass, two fail on a flush-ageing
+                                  expectation that still assumes the fixed lane order
+SRAM timing                       typical-only model, every figure through it is an estimate
+================================= ==========================================================
