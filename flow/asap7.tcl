@@ -98,8 +98,13 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+# One strong SLVT pair for every level of the tree and one cell at every
+# leaf, so that leaf delays differ only by load. Mixed leaf sizes spread the
+# leaf delay by 24 ps in the buffer partition.
+set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
 
 # the kit's estimate prices clock wires at 51 ohm/um, M5 carries them at 19
 set clock_wire_layer M5

@@ -85,8 +85,8 @@ congestion-%: $(BUILD)/%/5_place.odb
 
 $(BUILD)/%/5_1_cts.stamp: FORCE | $(BUILD)/%/5_place.odb
 	@$(STAMP) $@ $(BUILD)/$*/5_place.odb constraints/$*_func.sdc flow/$*.tcl \
-	    $(STAGE_SCRIPTS) flow/stages/cts.tcl $(SCAN_SCRIPTS) flow/stages/scan_reorder.tcl \
-	    $(BLOCK_VIEWS_$*) --set "pnr=$(PNR_VERSION)"
+	    $(STAGE_SCRIPTS) flow/stages/cts.tcl flow/stages/clock_balance.tcl $(SCAN_SCRIPTS) \
+	    flow/stages/scan_reorder.tcl $(BLOCK_VIEWS_$*) $(BLOCK_CLOCKS_$*) --set "pnr=$(PNR_VERSION)"
 
 $(BUILD)/%/5_1_cts.odb: $(BUILD)/%/5_1_cts.stamp
 	$(call run_stage,$*,5_1_cts,flow/stages/cts.tcl)
@@ -171,6 +171,7 @@ BLOCK_GDS_pgp_top    = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/6_final.g
 BLOCK_CLOCKS_pgp_top = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/reports/clock_slow.txt)
 
 $(BUILD)/pgp_top/2_floorplan.stamp: | $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract.done)
+$(BUILD)/pgp_top/5_1_cts.stamp: | $(BLOCK_CLOCKS_pgp_top)
 $(BUILD)/pgp_top/6_final.gds: $(BLOCK_GDS_pgp_top)
 $(BUILD)/pgp_top/reports/clock_slow.txt: $(BLOCK_CLOCKS_pgp_top)
 

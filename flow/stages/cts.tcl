@@ -26,10 +26,49 @@ foreach sram [sram_instances] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates at their loads
+# ----------------------------------------------------------------------------
+
+# Placement leaves a gate near its enable logic, up to 65 um from its
+# registers, so the gated branch would carry a long wire that the tree
+# cannot balance once routed. Each gate goes to the centre of its loads.
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load getInst] eq $gate} {
+      continue
+    }
+    lassign [center [[$load getInst] getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr loads
+  }
+  if {$loads > 0} {
+    $gate setLocation [ord::microns_to_dbu [expr {$sum_x / $loads}]] [ord::microns_to_dbu [expr {$sum_y / $loads}]]
+  }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_buffer $clock_leaf_buffer -max_skew $clock_max_skew
+
+# ----------------------------------------------------------------------------
+# Partition branches against their own insertion delay
+# ----------------------------------------------------------------------------
+
+if {[llength $block_masters] > 0} {
+  source $flow_dir/stages/clock_balance.tcl
+  balance_clock core_clk {estimate_parasitics -placement}
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clocks on the register tree
