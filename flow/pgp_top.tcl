@@ -129,7 +129,9 @@ set place_density 0.60
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-set clock_max_skew 30
+# The tree is built to 10 ps, because routing adds about 15 ps to the
+# estimate and the level's bound is 30 ps at SS.
+set clock_max_skew 10
 
 # setup slack kept in hand for routing, hold slack at the fast corner; ps
 set setup_margin 10
