@@ -465,23 +465,43 @@ Clock trees
 Trees
 -----
 
-Each level builds its trees after detailed placement, from LVT buffers
-(BUFx4, BUFx8 and BUFx12, with a BUFx12 at the root), with the skew bounded
-to 30 ps. Clock wires are estimated at the resistance of M5, 19 ohm/um,
-because the kit's estimate of 51 ohm/um for clock wires would make the tree
-builder buffer far more than the routed wires need. The partitions' clock
+The clock structure of each level is built in three steps after detailed
+placement. First, every clock gate is moved to the centre of the registers
+that it drives. Placement leaves a gate beside its enable logic, in
+``pgp_buf`` up to 65 um from its 128 to 136 registers, and the long wire
+behind the gate was the part of the tree that routing moved most. Second, the
+tree builder builds the tree from the clock pin with one SLVT pair, BUFx12f
+and BUFx16f (BUFx16f at the root), and a BUFx12f at every leaf, so that leaf
+delays differ only by their load. Mixed leaf sizes had spread the leaf delay
+of ``pgp_buf`` over 21 to 45 ps. The tree is built to 10 ps of skew, because
+routing adds about 15 ps to the builder's estimate and each level's bound is
+30 ps at SS. The tree builder's own wire rule is kept, since a double-width
+rule on every level gave 34 ps inside ``pgp_buf`` against 26 ps. Clock wires
+are estimated at the resistance of M5, 19 ohm/um. The partitions' clock
 layers are M4 to M6, the top's M4 to M7.
 
 The SRAMs' clock pins are taken off the clock net before the tree is built,
 because the tree builder would put them on a tree of their own and clock them
 well ahead of the registers. Once the register tree stands, each SRAM gets a
 buffer of the same cell as its nearest leaf buffer, driven from that leaf's
-input net, so it is clocked with the registers beside it.
+input net, so it is clocked with the registers beside it. Only leaves that
+reach the clock pin through buffers alone are taken.
 
-The top balances its tree against the partitions' insertion delay, which
-their Liberty views give as the clock tree path of their clock pin. The
-partition pins are therefore clocked early, and the top's own registers late,
-so that all registers of ``core_clk`` meet within the skew bound.
+Partition branches at the top
+-----------------------------
+
+The top's tree builder sees each partition as one sink whose delay is the
+clock tree path of its view, a single figure (270 to 293 ps for ``pgp_buf``
+at SS against 276.5 to 302.2 ps at its registers). Third, therefore, the
+top's tree is timed branch by branch from the clock port
+(``flow/stages/clock_balance.tcl``). A branch's range runs from its earliest
+to its latest register, where a partition's registers count as the arrival
+at its clock pin plus the range of its own clock report at SS. Every branch
+whose range is centred more than 4 ps ahead of the latest branch of the same
+net gets BUFx2 (SLVT) delay cells at its root until it is centred with it. A
+cell that would leave the branch further off is taken out again. The step is
+repeated down every branch that holds a partition pin, and timed on the
+placement estimate.
 
 Scan order after the tree
 -------------------------
@@ -503,9 +523,12 @@ that the port budgets count from the mean clock arrival at the registers.
 The scan enable is left free in the layout, so that the shift paths get hold
 repair, and paths from the enable itself are not timed, because sign-off
 holds it constant in both modes. Setup is repaired at SS with 10 ps in hand,
-and hold at FF with 8 ps in the partitions and 10 ps in the top. Hold inside
-a partition can read 4 to 6 ps worse in flat timing than in the partition
-alone, which the partitions' margin covers. The SRAMs' inputs need about 50 ps of
+and hold at FF with 8 ps in the partitions and 10 ps in the top, on top of
+the 8 ps hold uncertainty of the constraints. Hold inside a partition can
+read 4 to 6 ps worse in flat timing than in the partition alone, which the
+partitions' margin covers. After the clock work, sign-off reads a hold slack
+of @HOLD@ ps at ``pgp_dim``, ``pgp_buf`` and the top, beside the
+8 ps of uncertainty that it is measured against. The SRAMs' inputs need about 50 ps of
 hold, which the repair gives them with buffers.
 
 Routing
@@ -558,7 +581,7 @@ needs copying between datatypes.
 Results
 =======
 
-The results of the last run of each level, from a clean build of the three
+The results of the build of commit 6e4ca20, a clean build of the three
 levels in turn, are given in the table below. Timing is that of the final
 database with extracted parasitics, as the flow reads it. Every figure that
 involves the SRAMs rests on their typical-only model, and the top's figures
@@ -567,42 +590,44 @@ rest on the partitions' views, so both are estimates.
 ================================== ========== ========== ==========
 Figure                             pgp_dim    pgp_buf    pgp_top
 ================================== ========== ========== ==========
-Cells, taps and fill excluded      10,684     61,382     18,779
-Utilization                        54.05%     48.47%     85.26%
-SLVT share of the cells            0.1%       2.3%       2.3%
-Clock buffers                      262        1,289      247
-Hold buffers                       239        4,032      2,567
-Setup WNS at SS, ps                25.4       30.5       87.7
+Cells, taps and fill excluded      10,641     61,555     20,255
+Utilization                        54.17%     48.90%     85.41%
+SLVT share of the cells            2.5%       5.3%       3.0%
+Clock buffers                      204        1,557      153
+Hold buffers                       263        4,108      4,139
+Setup WNS at SS, ps                34.0       19.3       75.7
 Setup TNS at SS, ps                0.0        0.0        0.0
-Hold WNS at FF, ps                 14.9       8.4        10.7
+Hold WNS at FF, ps                 12.8       8.4        10.5
 Hold TNS at FF, ps                 0.0        0.0        0.0
-Global route use                   20.4%      20.3%      5.2%
+Global route use                   20.4%      20.3%      5.5%
 Global route overflow              none       none       none
 Router markers after routing       0          0          0
-Insertion delay at SS, mean, ps    213.1      389.1      511.6
-Skew at SS, ps                     15.8       43.2       91.2
-Insertion delay at FF, mean, ps    123.6      222.9      301.6
-Skew at FF, ps                     9.9        26.6       54.0
-Layout run time, floorplan to end  25 s       69 s       28 s
+Insertion delay at SS, mean, ps    175.8      285.7      396.2
+Skew at SS, ps                     11.8       25.7       39.8
+Insertion delay at FF, mean, ps    110.2      187.0      262.3
+Skew at FF, ps                     13.2       27.0       27.2
+Layout run time, floorplan to end  21 s       81 s       32 s
 Peak memory of a stage             0.8 GB     2.1 GB     1.2 GB
 ================================== ========== ========== ==========
 
-Sign-off's own extraction and timing of the same layouts, with its layout,
-timing and deck checks, passed at every level. It read a setup slack of
-31.5, 38.0 and 89.0 ps and a hold slack of 14.6, 7.7 and 11.5 ps for
-``pgp_dim``, ``pgp_buf`` and the top.
-
 The top's insertion delay and skew count the partitions' registers, as the
 arrival at each partition's clock pin plus the partition's own arrivals. At
-SS the top's tree reaches ``u_buf`` at 144 ps and the dimension partitions
-at 272 to 281 ps, and its own registers from 465 ps on. The registers of
-``u_buf`` then lie at 513 to 556 ps and those of the dimension partitions at
-478 to 503 ps. The top's tree sees each partition as one sink with one
-insertion delay, so the 43 ps spread inside ``u_buf``, and the 30 ps by
-which its earliest registers lie behind the dimension partitions', make
-most of the flat skew. Timing at the top reads the partitions' views, whose
-arcs carry each pin's own inner latency, so the spread is timed there.
-``cfg_clk`` reaches its 82 registers at 108 ps with a skew of 1.2 ps.
+SS the top's tree reaches ``u_buf`` at 108 ps and the dimension partitions
+at 222 to 235 ps. The registers of ``u_buf`` then lie at 384.5 to 410.2 ps,
+those of the dimension partitions at 392 to 418 ps, and the top's own from
+377.7 ps on. Both partitions meet the bound of 30 ps inside themselves, but
+the hierarchy does not. ``pgp_buf``'s own spread of 25.7 ps leaves 4 ps for
+the alignment of every other branch, and the branch delays are set on
+placement-estimated arrivals that extraction moves by up to about 10 ps.
+The attempts, with their figures, are in
+``runs/2026-12-23-clock-structure.rst``. ``cfg_clk`` reaches its 82
+registers at 86 ps with a skew of 3.6 ps.
+
+The hold buffers did not fall with the skew. Inside ``pgp_buf`` their count
+follows the hold margin more than the skew, and at the top 2,743 of them
+stand on the ``tin_*`` inputs. The input budgets count from the mean clock
+arrival of the top's view, 245.5 ps at FF, while the top's registers, no
+longer early against the partitions, are clocked at about 263 ps at FF.
 
 Regrouping the chains by clock leaf after the tree, with the hold margin of
 8 ps in the partitions, cut the hold buffers of ``pgp_buf`` from 15,626 to
@@ -624,6 +649,243 @@ Utilization                        50.76%            48.47%
 Setup WNS at SS, ps                30.8              30.5
 Hold WNS at FF, ps                 10.8              8.4
 ================================== ================= =================
+
+The figures of the next two sections come from the layouts signed off in
+runs W4 to W6 (``pgp_dim`` and ``pgp_buf`` built at 04:46 and 04:47,
+``pgp_top`` at 06:26 on 2026-12-23), before the clock work. The placement
+of the build of commit 6e4ca20 is the same. Its cell split, by
+``scripts/cell_growth.py``, is given at the end of the first section.
+
+Cell growth
+===========
+
+Every level grows between synthesis and routing, because placement, the clock
+trees and the repairs add cells. The top grows most, from 11,084 cells at
+synthesis to 18,753 routed, which is 69%. The dimension partition grows 14%
+(9,392 to 10,684) and the buffer partition 24% (49,307 to 61,382). Taps,
+filler and the partitions and SRAMs are not counted. A scan flop replaces its
+plain flop under the same name, so the scan swap adds no cell, and a resized
+cell is not new.
+
+``scripts/cell_growth.py LEVEL`` reads the level's ``1_synth.v`` and
+``6_final.def`` and classifies each instance that synthesis did not make by
+the step that made it, its master and the net that it sits on. The rules are
+given in the table below.
+
+=============================== =================================================================
+Class                           Rule
+=============================== =================================================================
+Clock tree buffers              ``clkbuf_*`` and ``sram_clock_buffer_*``, or a cell on a clock net
+Port buffers                    ``input*`` and ``output*``, one at every port that switches
+Repeaters                       a repair buffer on a net that, with its buffers taken out,
+                                joins a partition or SRAM pin
+Repair buffers, own logic       any other ``rebuffer*``, ``load_slew*`` or ``max_length*`` cell
+Hold buffers                    ``hold*``, split by the first cell ahead of it (an input port, a
+                                partition or SRAM pin, or the level's own logic)
+Scan                            a hold or repair buffer whose loads, through later buffers, are
+                                only SI and SE pins, partition scan pins or scan outputs
+Rebuilt logic                   logic cells of rebuilt cones (``remap*``), against the
+                                synthesized cells that the repair removed
+Tie cells                       ``TIE*`` masters
+=============================== =================================================================
+
+The split of each level is given in the table below.
+
+=================================== ========== ========== ==========
+Class                               pgp_dim    pgp_buf    pgp_top
+=================================== ========== ========== ==========
+Cells at synthesis                  9,392      49,307     11,084
+Repeaters, partition or SRAM wires  0          96         1,371
+Hold buffers, input ports           9          33         2,144
+Hold buffers, partition or SRAM     0          440        239
+Hold buffers, own logic             223        2,432      130
+Clock tree buffers                  262        1,297      247
+Scan, hold on shift paths           7          1,127      57
+Scan, repair on shift paths         0          17         238
+Scan, enable tree                   163        980        602
+Port buffers                        284        1,119      1,104
+Repair buffers, own logic           380        4,777      1,551
+Tie cells                           0          0          4
+Rebuilt logic, added                62         845        20
+Rebuilt logic, removed              -98        -1,088     -38
+Cells routed                        10,684     61,382     18,753
+=================================== ========== ========== ==========
+
+The top's 7,669 added cells therefore come to 1,371 repeaters, 2,513 hold
+buffers off the shift paths, 247 clock buffers and 897 scan cells, with
+1,104 port buffers, 1,551 repair buffers on its own logic and a net of -14
+from rebuilt logic and tie cells. The clock buffers of ``pgp_buf`` count
+its 8 SRAM clock buffers, and its hold buffers add up to the 4,032 of the
+results table.
+
+The stage logs of the top show which step added the cells, as the table
+below gives. The counts are those of each stage's report, and the added and
+removed cells are the differences between the stage databases.
+
+=========================== ======== ======== ================================================
+Stage                       Cells    Change   Added and removed
+=========================== ======== ======== ================================================
+Floorplan and scan swap     11,084   0        4,391 flops swapped in place
+Global placement            14,522   +3,438   3,455 buffers of the timing-driven repair
+                                              (+15.8% area), 17 synthesized cells removed
+Port buffers and repair     15,777   +1,255   529 input and 575 output buffers, 147 repair
+                                              buffers in 58 nets, 4 tie cells
+Clock tree and repair       16,499   +722     247 clock buffers, 1,868 hold buffers, 53 repair
+                                              buffers and 19 rebuilt cells, against 1,445
+                                              earlier buffers (1,418 in the setup repair's
+                                              own count) and 20 synthesized cells removed
+Global route and repair     18,753   +2,254   1,554 repair buffers in 1,551 nets, after 1,586
+                                              nets into or over partitions were found, and
+                                              702 hold buffers
+Detailed route and fill     18,753   0
+=========================== ======== ======== ================================================
+
+Most of the added cells have three causes, and each is seen in its own place
+in the figure below. The cells are drawn at their routed positions.
+
+.. figure:: img/pgp_top_growth.png
+
+   Cells added to ``pgp_top`` after synthesis, by class (``6_final.def`` of
+   the build of 06:26 UTC)
+
+Hold on the tuple inputs
+   2,144 of the top's 2,570 hold buffers stand in the input column between
+   the ``tin_*`` ports and their registers, about four on every input. The
+   input budgets count from the constraints' mean-arrival reference, which
+   the paths of the input column see at 268.6 ps at FF, while their
+   registers are clocked at about 302 ps. With the 8 ps uncertainty, the
+   7.1 ps hold time and the 10 ps margin, the path of ``tin_data[8]`` needs
+   about 45 ps more than its port buffer and wire give, which four hold
+   buffers of 11 ps make up. Clocking the input column from an earlier
+   branch of the tree, or a minimum input delay that reflects the sender,
+   would remove most of them. Neither was tried, and the second needs the
+   interface's agreement.
+
+Repeaters in the join band
+   1,305 of the 1,371 repeaters lie in the 20 um join band between the
+   dimension partitions and ``u_buf``. They drive the result buses
+   (``res_key`` 586, ``res_index`` 200) into the join registers and the
+   splitter buses (``spl_rdata`` 250, ``spl_wdata`` 204, ``spl_addr`` 48)
+   from the register block, whose cells lie about 170 um south of the
+   splitter pins of ``u_dim3``. 810 of them date from the timing-driven
+   repair of global placement, and the repair on global routes added 554.
+
+Repair of the top's own logic and scan
+   The other 1,551 repair buffers lie in the join band (622), in the
+   channels between dimension partitions (409, mostly on the row-ID delay
+   line), in the line band (344) and in the input column and south channel
+   (176). The scan cells are mostly the enable tree (602), which reaches
+   4,391 scan flops and five partitions.
+
+In ``pgp_buf`` the repair of its own logic (4,777) and the hold buffers
+(4,032) lead. 604 of the repair buffers lie on the 512 ``line_data`` outputs,
+between the line picker's registers and the port buffers, as described
+below.
+
+With the new clock trees (build of commit 6e4ca20) the top grows from 11,084
+to 20,255 cells. Clock buffers fall from 247 to 153, while the hold buffers
+on the input ports rise from 2,144 to 2,743 and those on the top's own logic
+from 130 to 853, for the reason given under Results. ``pgp_buf`` grows to
+61,555 with 1,557 clock buffers (1,297 before) and 4,108 hold buffers, and
+``pgp_dim`` to 10,641 with 204 clock buffers and 263 hold buffers.
+
+
+East of the buffer partition
+============================
+
+The partition's core is 251.1 x 185.22 um, and its SRAM row is 193.76 um
+wide and flush with the west edge. SRAM 7 ends at x = 195.92 um, so a strip
+55 um wide runs from its halo to the east edge over the whole core height.
+The east fifth of the die (x from 204.3 um) then holds 440 cells, 44.9 um2
+in 9,062 um2 of core, against about 44% of the area outside the SRAMs in the
+west half. The cell area of each region is given in the table below, with
+every cell assigned to the module of the named registers that it connects
+to.
+
+==================== =========== ============ ============ ============
+Module               Area, um2   West half    Middle       East fifth
+==================== =========== ============ ============ ============
+Lane FIFOs           4,938.5     4,729        210          0
+Banks                3,019.1     1,954        1,065        0
+Allocator            2,689.3     153          2,508        29
+Line picker          425.9       206          203          16
+Unassigned           233.2       172          62           0
+Total                11,306.0    7,213        4,048        45
+Area outside SRAMs               16,232       9,979        9,062
+Local use                        44.4%        40.6%        0.5%
+==================== =========== ============ ============ ============
+
+The density map below shows the same, in 5 um bins.
+
+.. figure:: img/pgp_buf_density.png
+
+   Placement density of ``pgp_buf`` (``5_2_grt.def`` of the build of
+   04:47 UTC, the cells of the final layout)
+
+The modules sit as the table below gives, by the 10th, 50th and 90th
+percentile of their cells' positions. The lane pins lie on the west edge
+from y = 97 to 185.5 um, and the 512 ``line_data`` pins along the whole north
+edge from x = 4.2 to 251.2 um, 0.48 um apart.
+
+================================ ==================== ====================
+Cells                            x, um                y, um
+================================ ==================== ====================
+Lane FIFOs                       6, 50, 119           107, 142, 165
+Banks                            60, 118, 169         19, 89, 108
+Allocator                        132, 161, 193        119, 147, 172
+Line picker, 512 line registers  78, 128, 189         14, 110, 157
+Line picker, control registers   125, 128, 130        106, 114, 127
+Port buffers of line outputs     29, 128, 227         187, 187, 187
+================================ ==================== ====================
+
+.. figure:: img/pgp_buf_modules.png
+
+   Cells of ``pgp_buf`` by module (``6_final.def`` of the build of
+   04:47 UTC)
+
+The placement follows the data flow for the lanes and the banks. The lane
+FIFOs fill the west half against their pins, and the bank logic fills the
+pin channels and a band about 20 um high over the SRAM row. The allocator
+sits north of the banks and east of the lanes, in the middle of the
+partition. The line picker does not lie along the north edge. Its 512 line
+registers sit near the banks' staging words, from whose eight copies they
+select, at a median height of 110 um, and only the port buffers line the
+north edge. A register then drives its pin over a median of 106 um, 127 um
+for the 100 pins over the east fifth, and the repair put 604 buffers on these
+wires, one to five for each bit.
+
+The east fifth is sparse because nothing in the netlist draws cells there.
+
+- The outline is 57 um wider than the SRAM row only so that the top's notch
+  comes to a quarter of its bounding box.
+- SRAM 7 stands in R0 with its pins on its west edge, facing SRAM 6, so its
+  back faces the strip.
+- The lanes enter on the west edge, 200 um away.
+- The strip's only pins are 100 of the ``line_data`` pins, each on a single
+  wire from a line register near the banks.
+
+Its cells are the 100 port buffers of those pins, 113 repair buffers on
+their wires and the east edge of the allocator, below x = 215 um. Routing
+does not gain from the free area either. The global route used 20.3% of the resources with no overflow, and its
+tightest spot (119% of what detailed routing can fill) lies over SRAM 3 at
+(93.5, 16.0) um. The congestion estimate is highest at the north ends
+of the pin channels, just above the SRAM row, and lowest in the east fifth.
+
+No change is needed for timing or routing. Setup is met by 30.5 ps, and its
+worst paths lie inside the allocator (``slot_q`` to ``choice_row_q``), not on
+the line outputs. A keep-out would change nothing, because the strip is
+empty rather than blocked. Packing the ``line_data`` pins towards the middle
+would move the wire into the top's 8 um line band, because the pins stand in
+line with the top's ``lout_data`` pins in the notch.
+
+The one change that follows the plan is a region along the north edge, about
+10 um deep, for the line picker's 512 registers. It is expected to put each
+register under its pin, about 100 of them in the east fifth, to remove most
+of the 604 repair buffers on the line outputs, and to move about 80 um of wire from the
+output paths to the paths from the staging words, which have the whole
+cycle. With the outline frozen and timing met, it is a trial for the next
+rebuild rather than a fix. Until then the strip holds about 9,000 um2 of
+free rows next to the allocator, which the layout ECO can use.
 
 Floorplan check
 ===============

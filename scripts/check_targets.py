@@ -34,7 +34,7 @@ CHANNEL_MAX_UM     = 12.0
 LOGIC_BAND_PCT     = 10.0
 LATENCY_MAX        = 9
 NOTCH_SHARE        = (0.225, 0.275)
-SKEW_SETTING       = re.compile(r"^set\s+clock_max_skew\s+(\S+)", re.M)
+SKEW_BOUND_PS      = 30.0
 
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 STD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -274,10 +274,8 @@ def check_clocks(build, results):
              f"{'level':<8} {'clock':<9} {'corner':<6} {'registers':>9} {'min ps':>8} {'mean ps':>8} "
              f"{'max ps':>8} {'skew ps':>8} {'limit':>6}"]
     for level in LEVELS:
-        settings = need(ROOT / "flow" / f"{level}.tcl").read_text()
-        match = SKEW_SETTING.search(settings)
-        limit = float(match.group(1)) if match else None
         for corner in ("slow", "fast"):
+            limit = SKEW_BOUND_PS if corner == "slow" else None
             path = need(build / level / "reports" / f"clock_{corner}.json")
             try:
                 entries = json.loads(path.read_text())
@@ -298,8 +296,8 @@ def check_clocks(build, results):
                              f"{entry['min_ps']:>8.1f} {entry['mean_ps']:>8.1f} {entry['max_ps']:>8.1f} "
                              f"{entry['skew_ps']:>8.1f} {limit if limit is not None else '-':>6}"
                              f"{'   FAIL' if fault else ''}")
-    lines += ["", "The skew limit is each level's clock_max_skew layout setting where it has one. "
-                  "Insertion delay has no target and is reported only."]
+    lines += ["", f"Each level's skew bound is {SKEW_BOUND_PS:.0f} ps at SS, the top's over the whole "
+                  "hierarchy. Skew at FF and insertion delay have no target and are reported only."]
     return lines
 
 
