@@ -186,3 +186,79 @@ and bench levels passed with the patched RTL for the buffer partition
 ``build/scratch/eco_bench/so_top``), both at 2.74 tuples a cycle. Mutants and
 coverage of the patched RTL, the equivalence of the patched RTL and the ECO
 on the routed database have not been run yet.
+
+Layout ECOs
+===========
+
+Revision B is built into the routed databases of revision A as two layout
+ECOs, so the floorplan, pins, SRAMs, clock trees and the placement of every
+old cell stay as they were. ECO 1 (``pgp_buf-eco1``) adds the promoted bank
+grant to the buffer partition. ECO 2 (``pgp_top-revb``) adds the stall status
+to the top, which reads ``pgp_buf`` from ECO 1 and ``pgp_dim`` from revision
+A. The rules are in ``eco/layout.mk`` and the scripts in ``eco/layout/``.
+
+``make eco`` takes each ECO through the stages below, ECO 1 first.
+
+1. The patched RTL of the level is synthesized with the script of revision A.
+2. ``patch.py`` simulates the routed netlist and the new one over 2,048
+   random states of every register, memory and input. It looks for old nets
+   that must take a new function (cut nets), copies the new logic from the
+   cut nets down to nets that both netlists share, and sweeps the old gates
+   left without loads. The patched netlist must then equal the new one at
+   every endpoint, or the stage stops.
+3. The added flops are hung on the ungated clock leaf of the nearest
+   register of their own module and take its scan enable. They join the
+   shortest chains of that clock at their nearest links, so the chain
+   lengths stay within one of each other.
+4. ``route.tcl`` applies the patch to the routed database, legalizes the new
+   cells with every old cell locked, and routes again only the nets that the
+   patch touched. Repair then runs with the old cells held, so it can only
+   size, swap and buffer the patch.
+5. The flow's final stage writes the netlist, DEF and parasitics, and
+   ``stream_gds.py`` merges the GDS. ``count.py`` compares the DEF with that
+   of revision A.
+
+A cut net is an old net whose value with the added registers at reset
+equals that of a changed new net. Repair of revision A clones drivers and
+splits loads over parallel buffers, so one new net can have several old
+equals that none of the others drives. Each of them is tried as a cut, and
+a cut is kept only where it brings endpoints into agreement without
+breaking others.
+
+Revision A is read from ``ECO_BASE`` (the build folder by default, which
+``make eco`` first brings up to date with ``make final``). Set ``ECO_BASE``
+to the absolute path of the build folder to use revision A exactly as it
+stands. Each ECO writes into ``build/eco/NAME/``, as listed in the table
+below.
+
+===================================== ===============================================
+Path                                  Contents
+===================================== ===============================================
+``1_synth.v``, ``synth_stages/``      netlist of the patched RTL and its stages
+``patch/patch.tcl``                   added cells, connections, removed gates
+``patch/patch.json``                  cut nets, copied cells, clock leaves, scan links
+``patch/patch_check.txt``             patched netlist against the new one
+``5_3_route.odb``, ``6_final.*``      routed and final databases, GDS, SPEF
+``scan_chains.json``                  chain record with the new flops
+``reports/eco_cells.txt``             cells added, removed, moved and resized
+``pgp_buf.lef``, ``pgp_buf_*.lib``    views of the patched partition (ECO 1)
+===================================== ===============================================
+
+``make eco-check`` proves each final netlist equivalent to the patched RTL,
+with scan_en held at 0, and checks the structure and shift of its scan
+chains from the new chain record.
+
+At most 300 cells may be added, moved or resized in each ECO. The counts
+on revision A of commit 6e4ca20 are given in the table below.
+
+===================================== =========== ===========
+Figure                                ECO 1       ECO 2
+===================================== =========== ===========
+cut nets                              10          1
+added flops                           12          8
+copied gates and inverters            139         22
+buffers added by repair               8           15
+cells added                           159         45
+old cells moved or resized            0           0
+old gates removed                     35          3
+===================================== =========== ===========

@@ -52,6 +52,18 @@ R6   2026-12-23  pgp_buf route and final,        +30.5    0.0        +8.4   n.r.
                          frozen outline
 R7   2026-12-23  pgp_top route and final,        +78.0    0.0        +11.5  n.r.     0    2,751.0    18,753
                          strong grid
+C1   2026-12-23  pgp_buf clock tree variants,    +19.3    0.0        +8.4   none     0    11,505.1   61,555
+                         routed in scratch
+C2   2026-12-23  pgp_top clock balance variants, +75.7    0.0        +10.5  none     0    2,887.3    20,255
+                         routed in scratch
+R8   2026-12-23  pgp_dim route and final, new    +34.0    0.0        +12.8  none     0    1,942.8    10,641
+                         clock trees
+R9   2026-12-23  pgp_buf route and final, new    +19.3    0.0        +8.4   none     0    11,505.1   61,555
+                         clock trees
+R10  2026-12-23  pgp_top route and final, new    +75.7    0.0        +10.5  none     0    2,887.3    20,255
+                         clock trees
+X1   2026-12-23  pgp_buf ECO 1 on R9             +11.6    0.0        +8.4   none     0    n.r.       61,679
+X2   2026-12-23  pgp_top ECO 2 on R10            +49.2    0.0        +10.8  none     0    n.r.       20,297
 ==== =========== ======= ======================= ======== ========== ====== ======== ==== ========== =======
 
 Area is the cell area without taps, with the eight SRAMs (11,235.8 um2) in
@@ -68,7 +80,11 @@ clock fault found on that build. R5 to R7 are the builds that the whole
 sign-off runs judged. R5 and R6 were rebuilt at 04:45 after the outlines were
 frozen in the settings, and gave the same layouts as the builds of 03:25
 byte for byte. R7 is the top with the grid of the record "Top IR drop"
-(06:28). Their DRC count is the router's, and sign-off's DRC passed on each.
+(06:28). Their DRC count is the router's, and sign-off's DRC passed on each. C1 and C2 are the variants of the
+record "Clock structure", each routed from the same placement; their row
+gives the chosen variant (e14, and B at the top), the others' skew is in the
+record. R8 to R10 are the builds of commit 6e4ca20, which a clean checkout
+rebuilt byte for byte for the whole sign-off runs W7 to W9.
 
 Verification and sign-off runs
 ==============================
@@ -111,6 +127,17 @@ W6   2026-12-23  pgp_top whole sign-off on R7       PASS: setup +87.5 ps, hold +
                                                     levels 2 of 2
 V3   2026-12-23  pgp_top revision-B testbench on    12 of 14 runs pass; skewed and promotion fail on
                          the patched RTL            the flush-ageing delay (38 cycles, 32 expected)
+V4   2026-12-23  pgp_top revision-B testbench,      12 of 12 runs pass, the flush-ageing delay taken
+                         exact ageing figure        from the grant rule (38 cycles); design and bench
+                                                    groups pass in bench-only configurations
+Q4   2026-12-23  pgp_buf, ECO netlists against the  equivalent; the revision A netlists fail the same
+                 pgp_top patched RTL                jobs, as they must
+G5   2026-12-23  pgp_buf ECO 1 structure, equiv,    PASS of each group: setup +24.0 ps, hold +8.0 ps,
+                         rtl, frozen, placement,    159 cells against the goal of 300
+                         routing, slack, clocks,
+                         goals
+G6   2026-12-23  pgp_top ECO 2, the same groups     PASS of each group: setup +55.2 ps, hold +10.7 ps;
+                         without goals              goals not run (the throughput goal needs the bench)
 ==== =========== ======= ========================== =============================================
 
 The equivalence runs take 6 s for ``pgp_dim``, 17 s for ``pgp_buf`` (35 s
@@ -148,6 +175,11 @@ V2         ``build/so_top_bench/bench/``
 Q1 to Q3   ``build/LEVEL/logs/eq_synth.log``, ``eq_placed.log``, ``eq_bad.log``
 E1 to E3   ``build/LEVEL/signoff_early/report.json``
 R5 to R7   ``build/LEVEL/reports/6_final.txt``                                  2026-12-23-pgp_top-ir-drop.rst (R7)
+C1, C2     ``build/scratch/clock/NAME/LEVEL/reports/clock_slow.txt``            2026-12-23-clock-structure.rst
+X1, Q4, G5 ``build/eco/pgp_buf-eco1/``, ``build/scratch/eco_fix/so_eco1/``        2026-12-23-pgp_buf-eco1.rst
+X2, G6     ``build/eco/pgp_top-revb/``, ``build/scratch/eco_fix/so_revb/``        2026-12-23-pgp_top-revb.rst
+V4         ``build/scratch/eco_bench/so_buf/``, ``so_top/``                     ``eco/README.rst``
+R8 to R10  ``build/LEVEL/reports/6_final.txt``, ``clock_slow.txt``                  2026-12-23-clock-structure.rst
 G1         ``build/signoff-only/pgp_buf-ger/``                                  2026-12-23-pgp_buf-sram-clocks.rst
 W1, W4     ``build/signoff/pgp_dim/report.json``                                2026-12-23-pgp_dim-mutants.rst
 W2, W5     ``build/signoff/pgp_buf/report.json``

@@ -143,6 +143,22 @@ class Patch:
         return min(options, key=lambda option: (option[1], self.old_depth.get(option[0], 0),
                                                len(self.old.loads.get(option[0], [])), option[0]))
 
+    def roots(self, value):
+        """Old nets of a value or its complement that none of the others drives."""
+        options = self.table.get(value.tobytes(), [])
+        members = {net for net, _ in options}
+        found = []
+        for net, inverted in options:
+            driver = self.old.drivers.get(net)
+            if driver and driver[0] in self.old.instances:
+                instance = self.old.instances[driver[0]]
+                cell = nl.kit_cell(self.cells, instance.master)
+                if cell is not None and any(instance.pins.get(pin) in members for pin in cell.inputs):
+                    continue
+            found.append((net, inverted))
+        return sorted(found, key=lambda option: (option[1], self.old_depth.get(option[0], 0),
+                                                 len(self.old.loads.get(option[0], [])), option[0]))
+
     def find_rewires(self, limit):
         """Old nets that take a new function, shallowest first, kept where they help."""
         wrong = mismatches(self.old_sim, self.old_values, self.new_sim, self.new_values)
@@ -161,27 +177,32 @@ class Patch:
         rewires = []
         values = self.old_values
         tried = 0
+        # Repair can clone a driver or split its loads over parallel buffers,
+        # so every root of the old value is tried, not just the shallowest.
         for net in candidates:
             if not wrong or tried >= limit:
                 break
-            old_net, inverted = self.counterpart(self.reset_values[net])
-            if old_net in forced:
-                continue
-            tried += 1
-            target = ~self.new_values[net] if inverted else self.new_values[net]
-            trial = dict(forced)
-            trial[old_net] = target
-            cone = fanout_order(self.old_sim, [old_net])
-            trial_values = evaluate(self.old_sim, values, cone, trial)
-            now_wrong = mismatches(self.old_sim, trial_values, self.new_sim, self.new_values)
-            if len(now_wrong) < len(wrong) and now_wrong <= wrong:
-                forced = trial
-                values = trial_values
-                rewires.append({"old": old_net, "new": net, "inverted": inverted,
-                                "fixed": len(wrong) - len(now_wrong)})
-                print(f"patch: {old_net} takes {net}{' inverted' if inverted else ''}, "
-                      f"{len(wrong)} -> {len(now_wrong)} endpoints differ")
-                wrong = now_wrong
+            for old_net, inverted in self.roots(self.reset_values[net]):
+                if not wrong or tried >= limit:
+                    break
+                if old_net in forced:
+                    continue
+                tried += 1
+                target = ~self.new_values[net] if inverted else self.new_values[net]
+                trial = dict(forced)
+                trial[old_net] = target
+                cone = fanout_order(self.old_sim, [old_net])
+                trial_values = evaluate(self.old_sim, values, cone, trial)
+                now_wrong = mismatches(self.old_sim, trial_values, self.new_sim, self.new_values)
+                if len(now_wrong) < len(wrong) and now_wrong <= wrong:
+                    forced = trial
+                    values = trial_values
+                    rewires.append({"old": old_net, "new": net, "inverted": inverted,
+                                    "fixed": len(wrong) - len(now_wrong)})
+                    print(f"patch: {old_net} takes {net}{' inverted' if inverted else ''}, "
+                          f"{len(wrong)} -> {len(now_wrong)} endpoints differ")
+                    wrong = now_wrong
+        print(f"patch: {tried} trials, {len(rewires)} kept")
         self.rewires = rewires
         self.remaining = wrong
 
