@@ -118,19 +118,19 @@ stops the run, and compares it with the project's SDC read with the helper.
 The check fails on an unconstrained endpoint, on a count of checked
 endpoints or of timed ports that differs, or on a worst slack that differs
 by more than 0.5 ps. Its reports are ``build/handoff/REV/reports/``. The
-figures of revision A, from ``make handoff`` on the layouts of runs R5 to
-R7, are given in the table below. Each figure was the same under both
+figures of revision A, from ``make handoff`` on the layouts of runs R8 to
+R10 (commit 6e4ca20), are given in the table below. Each figure was the same under both
 constraints.
 
 ========= ===== ========= ============ ========= ========== =========
 Level     Mode  Endpoints Timed ports  Setup SS  Hold FF    Result
 ========= ===== ========= ============ ========= ========== =========
-pgp_top   func  10,464    1,153        +77.9 ps  +11.5 ps   pass
-pgp_top   shift 10,456    1,151        +656.1 ps +11.5 ps   pass
-pgp_buf   func  38,688    1,131        +30.5 ps  +8.4 ps    pass
-pgp_buf   shift 38,688    1,131        +2508 ps  +8.4 ps    pass
-pgp_dim   func  5,781     285          +25.4 ps  +14.9 ps   pass
-pgp_dim   shift 5,781     285          +2706 ps  +14.9 ps   pass
+pgp_top   func  10,464    1,153        +75.7 ps  +10.5 ps   pass
+pgp_top   shift 10,456    1,151        +649.2 ps +10.5 ps   pass
+pgp_buf   func  38,688    1,131        +22.8 ps  +8.4 ps    pass
+pgp_buf   shift 38,688    1,131        +2498 ps  +8.4 ps    pass
+pgp_dim   func  5,781     285          +34.0 ps  +12.8 ps   pass
+pgp_dim   shift 5,781     285          +2708 ps  +12.8 ps   pass
 ========= ===== ========= ============ ========= ========== =========
 
 Every endpoint is checked. The ports left untimed are those held constant
@@ -230,23 +230,22 @@ on-chip variation on cells and nets. Jitter and skew of the chip's clock at
 the pins must stay within that uncertainty.
 
 The insertion delay and skew at the registers are given in the table below,
-from the clock reports of the current revision-A build (runs R7 for the top,
-R5 and R6 for the partitions). They will change with the work on the clock
-trees, and the figures will be updated after it. The top's core_clk counts
+from the clock reports of the revision-A build of commit 6e4ca20 (runs R8
+to R10). The top's core_clk counts
 the registers of every partition, as the arrival at the partition's clock
 pin plus the partition's own arrivals.
 
 ========== ======== ======== ========= ========= ========= ========== =========
 Clock      Level    Corner   Registers Min, ps   Mean, ps  Max, ps    Skew, ps
 ========== ======== ======== ========= ========= ========= ========== =========
-core_clk   pgp_top  SS       33,911    474.0     515.8     558.9      84.9
-core_clk   pgp_top  FF       33,911    277.0     304.2     327.5      50.5
-cfg_clk    pgp_top  SS       82        108.9     109.5     110.2      1.3
-cfg_clk    pgp_top  FF       82        64.3      65.0      65.9       1.6
-core_clk   pgp_buf  SS       18,458    369.2     389.1     412.4      43.2
-core_clk   pgp_buf  FF       18,458    210.3     222.9     236.9      26.6
-core_clk   pgp_dim  SS       2,784     206.1     213.1     221.9      15.8
-core_clk   pgp_dim  FF       2,784     117.9     123.6     127.8      9.9
+core_clk   pgp_top  SS       33,911    377.7     396.2     417.5      39.8
+core_clk   pgp_top  FF       33,911    249.8     262.3     277.0      27.2
+cfg_clk    pgp_top  SS       82        84.3      86.3      87.9       3.6
+cfg_clk    pgp_top  FF       82        53.2      55.5      57.2       3.9
+core_clk   pgp_buf  SS       18,458    276.5     285.7     302.2      25.7
+core_clk   pgp_buf  FF       18,458    175.9     187.1     202.9      27.0
+core_clk   pgp_dim  SS       2,784     170.6     175.8     182.4      11.8
+core_clk   pgp_dim  FF       2,784     103.0     110.2     116.3      13.2
 ========== ======== ======== ========= ========= ========= ========== =========
 
 The top's tree reaches the partitions' clock pins at the latencies given in
@@ -255,11 +254,11 @@ the table below, from the same reports.
 ========== ========== ==========
 Instance   SS, ps     FF, ps
 ========== ========== ==========
-u_buf      146.5      90.6
-u_dim0     281.8      171.7
-u_dim1     277.2      167.8
-u_dim2     283.3      173.5
-u_dim3     286.6      175.3
+u_buf      108.0      73.9
+u_dim0     235.1      160.8
+u_dim1     227.0      152.7
+u_dim2     227.4      153.1
+u_dim3     221.7      149.6
 ========== ========== ==========
 
 Resets
@@ -400,21 +399,23 @@ behaviour.
 Open items
 ==========
 
-Every level of revision A gives SIGNOFF PASS (runs W4 to W6), but the block
-is not signed off in full, because one of the project's own checks fails.
-The open items are listed in the table below.
+Revision A is judged by the whole sign-off runs W7, W9 and W10 on the build
+of commit 6e4ca20 (``runs/README.rst``), and the block is not signed off in
+full, because one of the project's own checks fails. The open items are
+listed in the table below.
 
 ================================= ==========================================================
 Item                              State
 ================================= ==========================================================
-Clock skew                        84.9 ps at SS over the whole hierarchy and 43.2 ps inside
-                                  ``pgp_buf``, against the trees' own bound of 30 ps
-Scan chain length                 2,205 to 2,309 flops a chain against about 1,800, which
-                                  16 scan ports cannot meet with 33,911 scan flops
-Revision B layout                 ECOs of ``pgp_buf`` and ``pgp_top`` not yet built, so
-                                  revision B has no views
-Revision B equivalence, sign-off  not run
-Revision B testbench              12 of 14 runs pass, two fail on a flush-ageing
-                                  expectation that still assumes the fixed lane order
+Clock skew                        39.8 ps at SS over the whole hierarchy against 30 ps;
+                                  11.8 ps inside ``pgp_dim`` and 25.7 ps inside ``pgp_buf``
+Scan chain balance                2,203 to 2,310 flops a core_clk chain, 4.7% apart against
+                                  1%; a ninth ``pgp_buf`` chain would be needed
+Hold buffers                      4,139 at the top, mostly on the ``tin_*`` inputs
+Revision B layout                 both ECOs built, equivalent and checked by sign-off groups
+                                  (runs X1, X2, G5, G6); no whole sign-off run, so no
+                                  revision-B views are released
+Revision B testbench              12 of 12 runs pass; mutants and coverage of the patched
+                                  RTL not run
 SRAM timing                       typical-only model, every figure through it is an estimate
 ================================= ==========================================================
