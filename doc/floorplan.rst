@@ -527,7 +527,7 @@ and hold at FF with 8 ps in the partitions and 10 ps in the top, on top of
 the 8 ps hold uncertainty of the constraints. Hold inside a partition can
 read 4 to 6 ps worse in flat timing than in the partition alone, which the
 partitions' margin covers. After the clock work, sign-off reads a hold slack
-of @HOLD@ ps at ``pgp_dim``, ``pgp_buf`` and the top, beside the
+of 12.7, 7.9 and 10.7 ps at ``pgp_dim``, ``pgp_buf`` and the top (runs W7, W10 and W9), beside the
 8 ps of uncertainty that it is measured against. The SRAMs' inputs need about 50 ps of
 hold, which the repair gives them with buffers.
 

@@ -375,9 +375,9 @@ the table below.
 ========= ======= ============================== ========== ====
 Level     Share   Drop, worst net                Power      Run
 ========= ======= ============================== ========== ====
-pgp_top   2%      1.58% VDD, 1.32% VSS           105.1 mW   W6
-pgp_buf   1%      0.77%                          77.1 mW    W5
-pgp_dim   1%      0.30%                          4.07 mW    W4
+pgp_top   2%      1.62%                          108.4 mW   G7
+pgp_buf   1%      0.85%                          79.0 mW    W10
+pgp_dim   1%      0.44%                          4.26 mW    W7
 ========= ======= ============================== ========== ====
 
 Power is that of the sign-off workload at TT. The top's figure includes its

@@ -141,8 +141,15 @@ Hold FF dim / buf / top   +14.9 / +8.4 /    +12.8 / +8.4 /
 SLVT share dim/buf/top    0.1 / 2.3 / 2.7%  2.5 / 5.3 / 3.0%
 ========================= ================= =================
 
-The clock power of the whole sign-off runs is given in the runs table
-(``runs/README.rst``), beside the other figures of those runs.
+The clock power of sign-off's workload at TT rose from 1.03, 4.74 and
+2.68 mW (runs W4 to W6) to 1.23, 6.45 and 3.05 mW (W7, W10 and W9) at
+``pgp_dim``, ``pgp_buf`` and the top. The SLVT buffers leak more, and
+``pgp_buf``'s tree has 1,557 buffers against 1,297. Sign-off's slack of the
+new build is +42.2 / +12.7 ps (setup / hold) at ``pgp_dim``, +23.1 / +7.9 ps
+at ``pgp_buf`` and +75.9 / +10.7 ps at the top, against +31.5 / +14.6,
++38.0 / +7.7 and +87.5 / +11.2 ps before. Flat across the hierarchy, the
+functional mode reads +31.2 ps of setup at SS and +3.4 ps of hold at FF
+(+25.4 and +8.4 ps before).
 
 Both partitions now meet the bound of 30 ps inside themselves at SS. The
 hierarchy does not: 39.8 ps at SS, best of the three attempts. What limits
@@ -169,4 +176,4 @@ Not run
 =======
 
 The variants e1 to e14 and A to C were judged on the flow's figures only.
-Sign-off ran on the chosen build alone (runs table, W7 to W9).
+Sign-off ran on the chosen build alone (runs table, W7 to W10 and G7).

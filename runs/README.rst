@@ -125,6 +125,19 @@ W4   2026-12-23  pgp_dim whole sign-off on R5       PASS, mutants 28 of 30
 W5   2026-12-23  pgp_buf whole sign-off on R6       PASS
 W6   2026-12-23  pgp_top whole sign-off on R7       PASS: setup +87.5 ps, hold +11.2 ps, IR 1.58%,
                                                     levels 2 of 2
+W7   2026-12-23  pgp_dim whole sign-off on R8,      PASS: setup +42.2 ps, hold +12.7 ps, IR 0.44%,
+                         make signoff in a clean    mutants 28 of 30
+                         checkout
+W8   2026-12-23  pgp_buf whole sign-off on R9, the  no verdict: killed by the machine's memory limit
+                         same make signoff          after its placement group, while other sign-off
+                                                    runs shared the machine
+W9   2026-12-23  pgp_top whole sign-off on R10, the FAIL on levels alone (pgp_buf had no passing
+                         same make signoff          run); 27 groups pass, setup +75.9 ps, hold +10.7 ps
+W10  2026-12-23  pgp_buf whole sign-off on R9,      PASS: setup +23.1 ps, hold +7.9 ps, IR 0.85%,
+                         alone                      79.0 mW, mutants 29 of 30 (20 of 20)
+G7   2026-12-23  pgp_top power, ir, levels, goals   power, ir (1.62% at 108.4 mW) and levels (2 of 2)
+                         on R10 after W10           pass; goals error, their bench and size figures
+                                                    come only from a whole run
 V3   2026-12-23  pgp_top revision-B testbench on    12 of 14 runs pass; skewed and promotion fail on
                          the patched RTL            the flush-ageing delay (38 cycles, 32 expected)
 V4   2026-12-23  pgp_top revision-B testbench,      12 of 12 runs pass, the flush-ageing delay taken
@@ -184,6 +197,8 @@ G1         ``build/signoff-only/pgp_buf-ger/``                                  
 W1, W4     ``build/signoff/pgp_dim/report.json``                                2026-12-23-pgp_dim-mutants.rst
 W2, W5     ``build/signoff/pgp_buf/report.json``
 W3, W6     ``build/signoff/pgp_top/report.json``                                2026-12-23-pgp_top-ir-drop.rst (W3)
+W7 to W10  the clean checkout's ``build/signoff/LEVEL/report.json``              2026-12-23-clock-structure.rst
+G7         the clean checkout's ``build/signoff-only/top-rerun/report.json``
 V3         ``build/scratch/eco_tb/``, ``build/scratch/eco_rtl/``                  ``eco/README.rst``
 G2 to G4   ``build/signoff-only/top-structure/``, ``top-equiv/``, and the
            second checkout's ``build/so-ir/``, ``build/so-drc/``

@@ -1,41 +1,41 @@
 name,figure,value
 pgp_buf,bench_tuples_per_cycle,2.77
-pgp_buf,cell_area_um2,11306
+pgp_buf,cell_area_um2,11505.1
 pgp_buf,core_area_um2,46508.7
 pgp_buf,die_area_um2,48412.3
 pgp_buf,excepted_endpoints,0
 pgp_buf,exceptions,2
-pgp_buf,hold_slack_ns,0.007686
+pgp_buf,hold_slack_ns,0.007914
 pgp_buf,period_ns,0.888
-pgp_buf,power_mw,77.1208
-pgp_buf,setup_slack_ns,0.037984
+pgp_buf,power_mw,78.9555
+pgp_buf,setup_slack_ns,0.023078
 pgp_buf,synth_cells,49307
 pgp_buf,timed_endpoints,77376
-pgp_buf,wire_length_um,823294
+pgp_buf,wire_length_um,825016
 pgp_dim,bench_tuples_per_cycle,2.77
-pgp_dim,cell_area_um2,1938.34
+pgp_dim,cell_area_um2,1942.76
 pgp_dim,core_area_um2,3586.33
 pgp_dim,die_area_um2,4122.41
 pgp_dim,excepted_endpoints,0
 pgp_dim,exceptions,2
-pgp_dim,hold_slack_ns,0.01461
+pgp_dim,hold_slack_ns,0.01267
 pgp_dim,period_ns,0.888
-pgp_dim,power_mw,4.07432
-pgp_dim,setup_slack_ns,0.031529
+pgp_dim,power_mw,4.26352
+pgp_dim,setup_slack_ns,0.04216
 pgp_dim,synth_cells,9392
 pgp_dim,timed_endpoints,11562
-pgp_dim,wire_length_um,82687.7
+pgp_dim,wire_length_um,82749.8
 pgp_top,bench_tuples_per_cycle,2.77
-pgp_top,cell_area_um2,2750.98
+pgp_top,cell_area_um2,2887.29
 pgp_top,core_area_um2,106761
 pgp_top,die_area_um2,109609
 pgp_top,excepted_endpoints,312
 pgp_top,exceptions,15
-pgp_top,hold_slack_ns,0.011216
+pgp_top,hold_slack_ns,0.010669
 pgp_top,max_delays_ns,0.888
 pgp_top,period_ns,0.888
-pgp_top,power_mw,105.067
-pgp_top,setup_slack_ns,0.087458
+pgp_top,power_mw,108.363
+pgp_top,setup_slack_ns,0.075881
 pgp_top,synth_cells,11084
 pgp_top,timed_endpoints,20920
-pgp_top,wire_length_um,142945
+pgp_top,wire_length_um,144788
