@@ -21,7 +21,7 @@ PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 FLOP = re.compile(r"^(SDF|DFF)")
 BUFFER = re.compile(r"^(BUFx|HB\dx)")
-INVERTER = re.compile(r"^INVx")
+INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 CLOCK_GATE = re.compile(r"^ICGx")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 

@@ -35,6 +35,8 @@ LOGIC_BAND_PCT     = 10.0
 LATENCY_MAX        = 9
 NOTCH_SHARE        = (0.225, 0.275)
 SKEW_BOUND_PS      = 30.0
+CHAIN_COUNTS       = {"core_clk": 15, "cfg_clk": 1}
+CHAIN_SPREAD_PCT   = 1.0
 
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 STD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -301,6 +303,39 @@ def check_clocks(build, results):
     return lines
 
 
+def check_chain_balance(build, results):
+    path = need(build / "pgp_top" / "scan_chains.json")
+    try:
+        chains = json.loads(path.read_text())["chains"]
+    except (json.JSONDecodeError, KeyError) as error:
+        raise CheckError(f"{path}: {error}")
+    lines = ["Scan chains of the top by clock", "",
+             f"{'clock':<9} {'chains':>6} {'planned':>7} {'min':>6} {'mean':>8} {'max':>6} {'spread %':>9} {'limit %':>8}"]
+    by_clock = collections.defaultdict(list)
+    for chain in chains:
+        if chain.get("length", 0) <= 0:
+            raise CheckError(f"{path}: chain {chain.get('index')} without flops")
+        by_clock[chain["clock"]].append(chain["length"])
+    if set(by_clock) != set(CHAIN_COUNTS):
+        results.append(f"chains on {sorted(by_clock)}, planned on {sorted(CHAIN_COUNTS)}")
+    for clock, planned in sorted(CHAIN_COUNTS.items()):
+        lengths = by_clock.get(clock, [])
+        if len(lengths) != planned:
+            results.append(f"{len(lengths)} {clock} chains, {planned} planned")
+        if not lengths:
+            continue
+        mean = sum(lengths) / len(lengths)
+        spread = 100.0 * (max(lengths) - min(lengths)) / mean
+        fault = spread > CHAIN_SPREAD_PCT
+        if fault:
+            results.append(f"{clock} chains hold {min(lengths)} to {max(lengths)} flops, "
+                           f"{spread:.1f}% apart, over {CHAIN_SPREAD_PCT}%")
+        lines.append(f"{clock:<9} {len(lengths):>6} {planned:>7} {min(lengths):>6} {mean:>8.1f} {max(lengths):>6} "
+                     f"{spread:>9.2f} {CHAIN_SPREAD_PCT:>8.1f}{'   FAIL' if fault else ''}")
+    lines += ["", "The spread is the longest chain less the shortest, over the mean of the clock's chains."]
+    return lines
+
+
 def register_depths(design, sources, targets):
     """Fewest registers on any path from the source ports to each target port bit."""
     name = design.top
@@ -413,6 +448,7 @@ def main():
              ("utilization", lambda: check_utilization(build, sizes, results)),
              ("channels", lambda: check_channels(build, sizes, results)),
              ("clocks", lambda: check_clocks(build, results)),
+             ("chains", lambda: check_chain_balance(build, results)),
              ("latency", lambda: check_latency(build, args.package, results)),
              ("notch", lambda: check_notch(build, results))]
     try:
