@@ -156,11 +156,13 @@ $(addprefix function-,$(LEVELS)): function-%:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from its sources to GDS, then the sign-off command on the
-# partitions and the top, one whole run at a time, and the project's own
-# checks. A failed level does not stop the others, and the target fails at
-# the end if any did. SIGNOFF_FLAGS=--record writes the figures of the runs
-# to runs/signoff.csv.
+# Both revisions. Revision A: every level from its sources to GDS, the
+# sign-off command on the partitions and the top, one whole run at a time,
+# and the project's own checks. Revision B: both ECOs on revision A's
+# routed databases, a whole run of each ECO configuration and the same own
+# checks (eco/signoff.mk). A failed level does not stop the others, and the
+# target fails at the end if any did. SIGNOFF_FLAGS=--record writes the
+# figures of the runs to runs/signoff.csv.
 SIGNOFF_LEVELS = pgp_dim pgp_buf pgp_top
 SIGNOFF_FLAGS ?=
 
@@ -173,6 +175,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory signoff-revb || status=1; \
 	exit $$status
 
 # Key lines of the last whole run of each level, for runs/signoff/, and
@@ -181,6 +184,10 @@ OWN_REPORTS = pgp_top/reports/check_targets.txt pgp_top/reports/check_flat_timin
               pgp_top/reports/check_flat_timing_shift.txt pgp_top/reports/check_xreset_rtl.txt \
               pgp_top/reports/check_xreset_netlist.txt \
               $(foreach level,$(LEVELS),$(level)/reports/check_scan_chains.txt $(level)/reports/check_scan_shift.txt)
+OWN_REPORTS_REVB = $(addprefix pgp_top-revb/reports/,check_targets.txt check_flat_timing_func.txt \
+                     check_flat_timing_shift.txt check_xreset_rtl.txt check_xreset_netlist.txt) \
+                   $(foreach name,pgp_buf-eco1 pgp_top-revb,$(addprefix $(name)/reports/, \
+                     check_scan_chains.txt check_scan_shift.txt eco_cells.txt))
 
 excerpts:
 	@for level in $(SIGNOFF_LEVELS); do \
@@ -189,6 +196,12 @@ excerpts:
 	@mkdir -p runs/checks
 	@for report in $(OWN_REPORTS); do \
 	    cp $(BUILD)/$$report runs/checks/$$(echo $$report | sed 's|/reports/|-|') || exit 1; \
+	done
+	@for config in pgp_buf-eco1 pgp_top-revb; do \
+	    $(PY) scripts/signoff_excerpt.py $(BUILD)/signoff/$$config/report.json runs/signoff/$$config.txt || exit 1; \
+	done
+	@for report in $(OWN_REPORTS_REVB); do \
+	    cp $(BUILD)/eco/$$report runs/checks/$$(echo $$report | sed 's|/reports/|-|') || exit 1; \
 	done
 
 .PHONY: signoff excerpts
@@ -210,9 +223,12 @@ help:
 	@echo "make final-LEVEL | final      fill, GDS, netlist, SPEF and the partitions' views"
 	@echo "make views-LEVEL              LEF and Liberty at each corner of a partition"
 	@echo "make checks | check-cases     own checks beside sign-off, and their bad cases"
-	@echo "make signoff                  every level to GDS, whole sign-off runs, own checks"
-	@echo "make excerpts                 runs/signoff/LEVEL.txt from the last whole runs"
+	@echo "make signoff                  both revisions: layouts, whole sign-off runs, own checks"
+	@echo "make signoff-revb             revision B alone: both ECOs, their sign-off runs and own checks"
+	@echo "make excerpts                 runs/signoff/NAME.txt and runs/checks/ from the last whole runs"
 	@echo "make eco-rtl                  revision B RTL, the frozen RTL with eco/revb/ patches applied"
+	@echo "make eco | eco-checks         revision B layouts by ECO, and the own checks on them"
+	@echo "make handoff                  hand-off views of both revisions"
 	@echo "make ci-flow                  what CI runs of the flow"
 	@echo "make test                     everything CI runs"
 	@echo "LEVEL is one of $(LEVELS); THREADS=$(THREADS)"
@@ -225,4 +241,5 @@ help:
 
 include checks.mk
 include eco/eco.mk
+include eco/signoff.mk
 include handoff.mk

@@ -160,6 +160,22 @@ $(ECO_OUT)/%/reports/eco_cells.txt: $(ECO_OUT)/%/6_final.odb eco/layout/count.py
 	    --budget $(ECO_BUDGET) --report $@
 
 # ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+# Insertion delay and skew at the registers, new flops included, one corner
+# a session; the top reads ECO 1's report through its block folder
+$(ECO_OUT)/%/reports/clock_slow.txt: $(ECO_OUT)/%/6_final.odb flow/stages/clock_report.tcl
+	@for corner in slow fast; do \
+	    $(call eco_env,$*) CORNER=$$corner $(PNR_RUN) flow/stages/clock_report.tcl \
+	        > $(ECO_OUT)/$*/logs/clock_$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_OUT)/$*/logs/clock_$$corner.log; exit 1; }; \
+	done
+	@cat $@ $(ECO_OUT)/$*/reports/clock_fast.txt
+
+$(ECO_OUT)/pgp_top-revb/reports/clock_slow.txt: $(ECO_OUT)/pgp_buf-eco1/reports/clock_slow.txt
+
+# ----------------------------------------------------------------------------
 # Views of the patched partition
 # ----------------------------------------------------------------------------
 
