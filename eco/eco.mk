@@ -66,3 +66,4 @@ eco-tb: $(ECO_REVB_TB_STAMP)
 
 .PHONY: eco-tb
 include eco/layout.mk
+include eco/cases.mk
