@@ -65,7 +65,8 @@ CHECKS = $(addprefix check-scan-chains-,$(LEVELS)) \
          check-targets
 
 CHECK_CASES = check-scan-chains-case check-scan-shift-case check-xreset-case \
-              check-flat-timing-case check-flat-timing-reset-case check-targets-case
+              check-flat-timing-case check-flat-timing-reset-case check-targets-case \
+              handoff-sdc-case
 
 checks:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(CHECKS)
