@@ -87,9 +87,9 @@ pgp_buf   ``build/pgp_buf/``           ``build/eco/pgp_buf-eco1/``
 pgp_dim   ``build/pgp_dim/``           ``build/pgp_dim/``
 ========= ============================ ============================
 
-Revision B's layouts are not built yet, so ``make handoff`` stops at the
-first of its inputs that is missing and names it. ``make handoff-revA``
-builds revision A alone.
+``make handoff`` stops at the first input of a revision that is missing
+and names it, so revision B's views need ``make eco`` first.
+``make handoff-revA`` and ``make handoff-revB`` write one revision alone.
 
 Constraints
 -----------
@@ -129,6 +129,21 @@ pgp_top   func  10,464    1,153        +75.7 ps  +10.5 ps   pass
 pgp_top   shift 10,456    1,151        +649.2 ps +10.5 ps   pass
 pgp_buf   func  38,688    1,131        +22.8 ps  +8.4 ps    pass
 pgp_buf   shift 38,688    1,131        +2498 ps  +8.4 ps    pass
+pgp_dim   func  5,781     285          +34.0 ps  +12.8 ps   pass
+pgp_dim   shift 5,781     285          +2708 ps  +12.8 ps   pass
+========= ===== ========= ============ ========= ========== =========
+
+The figures of revision B, from ``make handoff`` on the ECO layouts of the
+same build, are given in the table below. Each figure was again the same
+under both constraints.
+
+========= ===== ========= ============ ========= ========== =========
+Level     Mode  Endpoints Timed ports  Setup SS  Hold FF    Result
+========= ===== ========= ============ ========= ========== =========
+pgp_top   func  10,480    1,153        +49.2 ps  +10.8 ps   pass
+pgp_top   shift 10,472    1,151        +649.2 ps +10.8 ps   pass
+pgp_buf   func  38,712    1,131        +11.6 ps  +8.4 ps    pass
+pgp_buf   shift 38,712    1,131        +2497 ps  +8.4 ps    pass
 pgp_dim   func  5,781     285          +34.0 ps  +12.8 ps   pass
 pgp_dim   shift 5,781     285          +2708 ps  +12.8 ps   pass
 ========= ===== ========= ============ ========= ========== =========
@@ -399,23 +414,23 @@ behaviour.
 Open items
 ==========
 
-Revision A is judged by the whole sign-off runs W7, W9 and W10 on the build
-of commit 6e4ca20 (``runs/README.rst``), and the block is not signed off in
-full, because one of the project's own checks fails. The open items are
-listed in the table below.
+Release 1.0 is judged by one ``make signoff`` from a clean checkout (runs
+W11 to W15 in ``runs/README.rst``). Revision A gives SIGNOFF PASS at every
+level, and revision B had no verdict yet when this was written. The open items of both are listed in
+the table below.
 
 ================================= ==========================================================
 Item                              State
 ================================= ==========================================================
-Clock skew                        39.8 ps at SS over the whole hierarchy against 30 ps;
-                                  11.8 ps inside ``pgp_dim`` and 25.7 ps inside ``pgp_buf``
-Scan chain balance                2,203 to 2,310 flops a core_clk chain, 4.7% apart against
-                                  1%; a ninth ``pgp_buf`` chain would be needed
+Clock skew                        39.8 ps at SS over the whole hierarchy against 30 ps, in
+                                  both revisions; 11.8 ps inside ``pgp_dim`` and 25.7 ps
+                                  inside ``pgp_buf``
+Scan chain balance                2,203 to 2,310 flops a core_clk chain in revision A (2,205
+                                  to 2,311 in revision B), 4.7% apart against 1%; eight
+                                  ``pgp_buf`` chains can't meet it, and a ninth was taken
+                                  back because ECO 1 could not be made on its netlist
 Hold buffers                      4,139 at the top, mostly on the ``tin_*`` inputs
-Revision B layout                 both ECOs built, equivalent and checked by sign-off groups
-                                  (runs X1, X2, G5, G6); no whole sign-off run, so no
-                                  revision-B views are released
-Revision B testbench              12 of 12 runs pass; mutants and coverage of the patched
-                                  RTL not run
+Revision B testbench              the S4 bound on lane 3's losing run is taken from the
+                                  testbench's own replay of the grant rule
 SRAM timing                       typical-only model, every figure through it is an estimate
 ================================= ==========================================================

@@ -262,3 +262,70 @@ cells added                           159         45
 old cells moved or resized            0           0
 old gates removed                     35          3
 ===================================== =========== ===========
+
+The patch is found by simulation, so two different functions can meet by
+chance on values that the 2,048 states seldom set. The equivalence check
+decides, and ``make eco`` is only taken as built when it passes. On the
+netlist of a ninth ``pgp_buf`` scan chain the search returned patches of 242
+and 298 cells that eqcheck found not equivalent, and a run with 32,768
+states showed 407 endpoints that differ. The routed netlist of ECO 1 in
+use was simulated again against the new one over 32,768 states, with no
+differing endpoint
+(``runs/2026-12-23-scan-chain-nine.rst``).
+
+Checks and sign-off of revision B
+=================================
+
+``make signoff-revb`` (part of ``make signoff``, after revision A) builds
+both ECOs, runs a whole sign-off of ``signoff/pgp_buf-eco1.toml`` and then
+of ``signoff/pgp_top-revb.toml``, and runs the project's own checks on
+revision B (``make eco-checks``, rules in ``eco/signoff.mk``). The checks
+read ``build/eco/levels/``, a build folder of links that holds ``pgp_dim``
+of revision A and the two ECO folders, with the floorplan of revision A,
+which the ECOs keep. Their reports are written to
+``build/eco/pgp_top-revb/reports/`` and, for the scan checks, to each ECO
+folder. The checks are listed in the table below.
+
+======================== =====================================================
+Check                    Revision B input
+======================== =====================================================
+equivalence              each ECO netlist against the patched RTL
+scan chains and shift    each ECO netlist with its new chain record
+reset X (RTL, netlist)   the patched RTL, and the netlists of the three levels
+flat timing              both modes, SS and FF, netlists and parasitics of the
+                         three levels
+targets                  SLVT share, utilization, channels, clock skew and
+                         insertion (clock reports of the ECO layouts), chain
+                         balance, latency, notch
+======================== =====================================================
+
+The floorplan check is not run on revision B, since the ECOs keep the
+floorplan, the pins and the placement of every old cell, which sign-off's
+frozen group checks.
+
+Testbench on faulty RTL
+=======================
+
+``make eco-tb-cases`` runs the revision B testbench on three faulty copies
+of a patched file (``tests/cases/bad_revb/``) and on the correct patched
+RTL, with sign-off's design and bench groups. Each faulty copy must fail a
+named run, and the correct RTL must pass every run. Promoted lanes served in
+lane order and promotion ahead of a forced flush read both fail the exact
+flush-ageing delay of the skewed run, and a STALL bit that clears without a
+write fails the registers run. The bound on lane 3's longest losing run in
+design review case S4 is taken from the testbench's own replay of the grant
+rule, so it can't fail on the design. The S4 pattern catches a fault
+through the order of the cells and the CONFLICTS count instead, and this is
+a known weakness of the testbench.
+
+The one-winner assertion of the patched allocator fired at the second clock
+edge from 6 of 100 random start states (Verilator seeds 9, 16, 41, 44, 62
+and 88 of the runs min_resets and reset_sweep). The allocator's own reset
+register can start low by chance and arm the checks, while lane FIFOs that
+the reset has not yet reached still hold random head cells. The grant logic
+is not at fault, and revision A shows the same double grant from those
+states with no assertion to see it. The checks are now armed by ``rst_n``,
+which every unit of the partition registers at the same edge, and all 100
+seeds pass. The synthesized netlist of revision B is the same byte for byte
+with the new arming. The lane FIFO and line picker of revision A arm their
+checks in the old way, and none of their assertions fired in the 100 seeds.

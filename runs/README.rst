@@ -64,6 +64,19 @@ R10  2026-12-23  pgp_top route and final, new    +75.7    0.0        +10.5  none
                          clock trees
 X1   2026-12-23  pgp_buf ECO 1 on R9             +11.6    0.0        +8.4   none     0    n.r.       61,679
 X2   2026-12-23  pgp_top ECO 2 on R10            +49.2    0.0        +10.8  none     0    n.r.       20,297
+N1   2026-12-23  all     route and final, nine   +34.0    0.0        +12.8  none     0    n.r.       n.r.
+                         pgp_buf chains (dim
+                         row; buf +47.3/+9.8,
+                         top +56.5/+14.7)
+N2   2026-12-23  pgp_buf ECO 1 on N1, four       -43.4    -3,003.9   +5.8   none     0    n.r.       n.r.
+                         patch searches (worst
+                         row given)
+R11  2026-12-23  all     route and final of the  +34.0    0.0        +12.8  none     0    1,942.8    10,641
+                         release, clean checkout
+                         (dim row; buf and top
+                         equal R9 and R10)
+X3   2026-12-23  pgp_buf ECO 1 on R11            +11.6    0.0        +8.4   none     0    n.r.       61,679
+X4   2026-12-23  pgp_top ECO 2 on R11            +49.2    0.0        +10.8  none     0    n.r.       20,297
 ==== =========== ======= ======================= ======== ========== ====== ======== ==== ========== =======
 
 Area is the cell area without taps, with the eight SRAMs (11,235.8 um2) in
@@ -84,7 +97,12 @@ byte for byte. R7 is the top with the grid of the record "Top IR drop"
 record "Clock structure", each routed from the same placement; their row
 gives the chosen variant (e14, and B at the top), the others' skew is in the
 record. R8 to R10 are the builds of commit 6e4ca20, which a clean checkout
-rebuilt byte for byte for the whole sign-off runs W7 to W9.
+rebuilt byte for byte for the whole sign-off runs W7 to W9. N1 and N2 are
+the layouts of commit 9d1adce with a ninth ``pgp_buf`` scan chain and the ECO
+on them, taken back after N2 (record "a ninth pgp_buf scan chain"). R11 is the
+release build of ``make signoff`` in a clean checkout with an empty build
+folder; its DEFs equal those of R8 to R10 byte for byte, and X3 gives the same
+ECO counts and slack in X3 and X4 as X1 and X2.
 
 Verification and sign-off runs
 ==============================
@@ -143,7 +161,7 @@ V3   2026-12-23  pgp_top revision-B testbench on    12 of 14 runs pass; skewed a
 V4   2026-12-23  pgp_top revision-B testbench,      12 of 12 runs pass, the flush-ageing delay taken
                          exact ageing figure        from the grant rule (38 cycles); design and bench
                                                     groups pass in bench-only configurations
-Q4   2026-12-23  pgp_buf, ECO netlists against the  equivalent; the revision A netlists fail the same
+Q4   2026-12-23  pgp_buf ECO netlists against the   equivalent; the revision A netlists fail the same
                  pgp_top patched RTL                jobs, as they must
 G5   2026-12-23  pgp_buf ECO 1 structure, equiv,    PASS of each group: setup +24.0 ps, hold +8.0 ps,
                          rtl, frozen, placement,    159 cells against the goal of 300
@@ -151,6 +169,19 @@ G5   2026-12-23  pgp_buf ECO 1 structure, equiv,    PASS of each group: setup +2
                          goals
 G6   2026-12-23  pgp_top ECO 2, the same groups     PASS of each group: setup +55.2 ps, hold +10.7 ps;
                          without goals              goals not run (the throughput goal needs the bench)
+Q5   2026-12-23  pgp_buf ECO 1 on N1 against the    NOT-EQUIVALENT (242 and 298 cell patches); 407
+                         patched RTL                endpoints differ over 32,768 simulated states
+Q6   2026-12-23  pgp_buf ECO 1 and 2 on R11 against EQUIVALENT; ECO 1 also shows no differing
+                 pgp_top the patched RTL            endpoint over 32,768 simulated states
+V5   2026-12-23  pgp_buf revision-B testbench on    each of three faults fails its named run; the
+                         faulty patched RTL         correct patched RTL passes every run
+W11  2026-12-23  pgp_dim whole sign-off on R11,     PASS: setup +42.2 ps, hold +12.7 ps, IR 0.44%,
+                         release make signoff       4.26 mW, mutants 28 of 30 (19 of 20)
+W12  2026-12-23  pgp_buf whole sign-off on R11,     PASS: setup +23.1 ps, hold +7.9 ps, IR 0.85%,
+                         the same make signoff      79.0 mW, mutants 29 of 30 (20 of 20)
+W13  2026-12-23  pgp_top whole sign-off on R11,     PASS: setup +75.9 ps, hold +10.7 ps, IR 1.62%,
+                         the same make signoff      108.4 mW, levels 2 of 2, mutants 29 of 30
+                                                    (18 of 20)
 ==== =========== ======= ========================== =============================================
 
 The equivalence runs take 6 s for ``pgp_dim``, 17 s for ``pgp_buf`` (35 s
@@ -171,35 +202,39 @@ The files from which each run's figures come, and the record of each run
 that decided something, are listed in the table below. ``LEVEL`` is the
 level of the run.
 
-========== ==================================================================== ====================================
-Runs       Figures from                                                         Record
-========== ==================================================================== ====================================
-S1         ``build/scratch/buf/syn/syn1.log``                                   2026-12-22-pgp_buf-synthesis.rst
-S2 to S7   ``build/LEVEL/reports/synth_cells.txt``, ``synth_results.txt``       2026-12-22-synthesis-sizes.rst
-P1, P2     ``build/pgp_dim/reports/5_place.txt``, ``5_congestion.txt``          2026-12-22-placement.rst
-P3         ``build/pgp_buf/reports/5_place_paths.txt``                          2026-12-22-pgp_buf-line-pins.rst
-P4, P5     ``build/pgp_buf/reports/5_place.txt``, ``5_congestion.txt``          2026-12-22-placement.rst
-P6, P7     ``build/pgp_buf/reports/5_place.txt``, ``5_congestion.txt``          2026-12-22-pgp_buf-density.rst
-P8, P9     ``build/pgp_top/reports/5_place.txt``, ``5_congestion.txt``          2026-12-22-placement.rst,
-                                                                                2026-12-22-pgp_top-notch.rst
+========== ===================================================================== ===================================
+Runs       Figures from                                                          Record
+========== ===================================================================== ===================================
+S1         ``build/scratch/buf/syn/syn1.log``                                    2026-12-22-pgp_buf-synthesis.rst
+S2 to S7   ``build/LEVEL/reports/synth_cells.txt``, ``synth_results.txt``        2026-12-22-synthesis-sizes.rst
+P1, P2     ``build/pgp_dim/reports/5_place.txt``, ``5_congestion.txt``           2026-12-22-placement.rst
+P3         ``build/pgp_buf/reports/5_place_paths.txt``                           2026-12-22-pgp_buf-line-pins.rst
+P4, P5     ``build/pgp_buf/reports/5_place.txt``, ``5_congestion.txt``           2026-12-22-placement.rst
+P6, P7     ``build/pgp_buf/reports/5_place.txt``, ``5_congestion.txt``           2026-12-22-pgp_buf-density.rst
+P8, P9     ``build/pgp_top/reports/5_place.txt``, ``5_congestion.txt``           2026-12-22-placement.rst,
+                                                                                 2026-12-22-pgp_top-notch.rst
 R1         ``build/pgp_dim/reports/6_final.txt``, ``5_3_route_drc.rpt``
-V1         simulator logs of the runs min_resets and reset_sweep                2026-12-22-bench-random-start.rst
+V1         simulator logs of the runs min_resets and reset_sweep                 2026-12-22-bench-random-start.rst
 V2         ``build/so_top_bench/bench/``
 Q1 to Q3   ``build/LEVEL/logs/eq_synth.log``, ``eq_placed.log``, ``eq_bad.log``
 E1 to E3   ``build/LEVEL/signoff_early/report.json``
-R5 to R7   ``build/LEVEL/reports/6_final.txt``                                  2026-12-23-pgp_top-ir-drop.rst (R7)
-C1, C2     ``build/scratch/clock/NAME/LEVEL/reports/clock_slow.txt``            2026-12-23-clock-structure.rst
-X1, Q4, G5 ``build/eco/pgp_buf-eco1/``, ``build/scratch/eco_fix/so_eco1/``        2026-12-23-pgp_buf-eco1.rst
-X2, G6     ``build/eco/pgp_top-revb/``, ``build/scratch/eco_fix/so_revb/``        2026-12-23-pgp_top-revb.rst
-V4         ``build/scratch/eco_bench/so_buf/``, ``so_top/``                     ``eco/README.rst``
-R8 to R10  ``build/LEVEL/reports/6_final.txt``, ``clock_slow.txt``                  2026-12-23-clock-structure.rst
-G1         ``build/signoff-only/pgp_buf-ger/``                                  2026-12-23-pgp_buf-sram-clocks.rst
-W1, W4     ``build/signoff/pgp_dim/report.json``                                2026-12-23-pgp_dim-mutants.rst
+R5 to R7   ``build/LEVEL/reports/6_final.txt``                                   2026-12-23-pgp_top-ir-drop.rst (R7)
+C1, C2     ``build/scratch/clock/NAME/LEVEL/reports/clock_slow.txt``             2026-12-23-clock-structure.rst
+X1, Q4, G5 ``build/eco/pgp_buf-eco1/``, ``build/scratch/eco_fix/so_eco1/``       2026-12-23-pgp_buf-eco1.rst
+X2, G6     ``build/eco/pgp_top-revb/``, ``build/scratch/eco_fix/so_revb/``       2026-12-23-pgp_top-revb.rst
+V4         ``build/scratch/eco_bench/so_buf/``, ``so_top/``                      ``eco/README.rst``
+R8 to R10  ``build/LEVEL/reports/6_final.txt``, ``clock_slow.txt``               2026-12-23-clock-structure.rst
+G1         ``build/signoff-only/pgp_buf-ger/``                                   2026-12-23-pgp_buf-sram-clocks.rst
+W1, W4     ``build/signoff/pgp_dim/report.json``                                 2026-12-23-pgp_dim-mutants.rst
 W2, W5     ``build/signoff/pgp_buf/report.json``
-W3, W6     ``build/signoff/pgp_top/report.json``                                2026-12-23-pgp_top-ir-drop.rst (W3)
+W3, W6     ``build/signoff/pgp_top/report.json``                                 2026-12-23-pgp_top-ir-drop.rst (W3)
 W7 to W10  the clean checkout's ``build/signoff/LEVEL/report.json``              2026-12-23-clock-structure.rst
 G7         the clean checkout's ``build/signoff-only/top-rerun/report.json``
-V3         ``build/scratch/eco_tb/``, ``build/scratch/eco_rtl/``                  ``eco/README.rst``
+V3         ``build/scratch/eco_tb/``, ``build/scratch/eco_rtl/``                 ``eco/README.rst``
+N1, N2, Q5 ``build/LEVEL/reports/6_final.txt`` and ``build/eco/pgp_buf-eco1/``   2026-12-23-scan-chain-nine.rst
+           of commit 9d1adce (overwritten since)
+R11 to W13 the release checkout's ``build/``, ``build/signoff/NAME/report.json`` 2026-12-23-release-1.0.rst
+V5         ``build/scratch/revbcase/``                                           ``tests/cases/bad_revb/README.rst``
 G2 to G4   ``build/signoff-only/top-structure/``, ``top-equiv/``, and the
            second checkout's ``build/so-ir/``, ``build/so-drc/``
-========== ==================================================================== ====================================
+========== ===================================================================== ===================================
