@@ -72,7 +72,23 @@
    assign pop = win;
  
    // Any valid head claims its bank, so flush reads do not wait for the
-@@ -616,7 +657,13 @@
+@@ -604,11 +645,13 @@
+   // ==========================================================================
+ 
+   // A random start state breaks these invariants until the reset has
+-  // reached this unit, so the checks wait for one reset cycle.
++  // reached the buffer. The checks are armed by rst_n, which the lane heads
++  // register at the same edge, because a low reset_n_q from the start state
++  // alone can leave the heads holding random cells.
+   logic checks_on = 1'b0;
+ 
+   always_ff @(posedge core_clk) begin
+-    if (!reset_n_q) begin
++    if (!rst_n) begin
+       checks_on <= 1'b1;
+     end
+   end
+@@ -616,7 +659,13 @@
    always_ff @(posedge core_clk) begin
      if (checks_on && reset_n_q && rst_n) begin
        for (int bank = 0; bank < BANKS; bank++) begin
