@@ -425,9 +425,17 @@ Shortest chain                   1,044      2,307      78
 
 The top chains hold 2,203 to 2,205 flops on chains 0 to 6, 2,309 or 2,310
 on chains 7 to 14 and 78 on chain 15, 33,985 in all. The 15 core chains
-average 2,260 flops, so no order of the chains meets the plan's 1,800 flops a
-chain with 16 scan ports. The longest chain is a buffer partition chain with
-a top flop on either side, 2% over that average.
+average 2,260 flops, and the longest is a buffer partition chain with a top
+flop on either side, 2% over that average. The plan's chains of equal length
+within 1% are therefore not met (4.7% apart), and no order of the top's
+chains can meet them while the buffer partition has eight. The target check
+holds the chains to the plan and fails on them.
+
+A ninth buffer partition chain was tried after RTL freeze, as a change of
+the test structure alone. It brought the 15 chains to 2,253 to 2,261 flops
+(0.35% apart), but the first ECO then found no patch on the new netlist that
+was equivalent within its budget of 300 cells, so the ninth chain was taken
+back ("Run record: a ninth pgp_buf scan chain, and ECO 1 behind it").
 
 Placement
 =========
