@@ -69,11 +69,12 @@ eco-targets:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Revision B from revision A's layouts: both ECOs, one whole sign-off run
-# of each configuration, then the own checks. A failed run does not stop
+# Revision B from revision A's layouts: both ECOs and the revision B
+# testbench, one whole sign-off run of each configuration, then the own
+# checks. A failed run does not stop
 # the others, and the target fails at the end if any did.
 signoff-revb:
-	@$(ECO_MAKE) eco
+	@$(ECO_MAKE) eco eco-tb
 	@status=0; \
 	for config in $(ECO_CONFIGS); do \
 	    signoff run $(SIGNOFF_CONFIGS)/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
