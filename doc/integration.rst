@@ -414,9 +414,10 @@ behaviour.
 Open items
 ==========
 
-Release 1.0 is judged by one ``make signoff`` from a clean checkout (runs
-W11 to W15 in ``runs/README.rst``). Revision A gives SIGNOFF PASS at every
-level, and revision B had no verdict yet when this was written. The open items of both are listed in
+Release 1.0 is judged in one clean checkout (runs W11 to W15 in
+``runs/README.rst``). Revision A gives SIGNOFF PASS at every level, and
+revision B gives SIGNOFF PASS at ``pgp_buf-eco1`` and ``pgp_top-revb``,
+with ``pgp_dim`` of revision A. The open items of both are listed in
 the table below.
 
 ================================= ==========================================================

@@ -9,24 +9,37 @@ Run record: release 1.0
 Run
 ===
 
-Release 1.0 is commit 7e25237. A clean clone of it was laid beside the
-specification's lock, with an empty build folder, and the commands below
-were run in order, with nothing else judged on the machine.
+Release 1.0 was judged in one clean clone, laid beside the
+specification's lock, with an empty build folder. The commands below were
+run in order. No other sign-off run shared the machine, and a dry run of
+CI in another clone ran beside the revision B runs.
 
-==================================================== ==========================
-Command                                              Started
-==================================================== ==========================
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record``    2026-12-23 20:37
-``make handoff THREADS=8``                           after it
-``make check-cases THREADS=4``                       after it
-``make eco-tb-cases THREADS=4``                      after it
-==================================================== ==========================
+====================================================== ======= ================
+Command                                                Commit  Started
+====================================================== ======= ================
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record``      7e25237 2026-12-23 20:37
+``make signoff-revb THREADS=8 SIGNOFF_FLAGS=--record`` 6e61611 2026-12-23 22:16
+``make handoff THREADS=8``                             6e61611 after it
+``make check-cases THREADS=4``                         6e61611 after it
+``make eco-tb-cases THREADS=4``                        6e61611 after it
+====================================================== ======= ================
 
 ``make signoff`` built every level from its sources (synthesis to GDS in
 about 7 minutes), ran the whole sign-off of ``pgp_dim``, ``pgp_buf`` and
 ``pgp_top``, the own checks and the floorplan check, then ``make
-signoff-revb``: both ECOs, the whole sign-off of ``pgp_buf-eco1`` and
-``pgp_top-revb``, and the own checks on revision B.
+signoff-revb``. There the ECOs were built, but the run of ``pgp_buf-eco1``
+stopped with errors in its design, power and ir groups::
+
+    error bench: the design's bench: there is no file build/eco/revb/tb/pgp_tb.sv
+
+``make signoff-revb`` did not build the revision B testbench, which a
+working checkout had from earlier runs. Commit 6e61611 makes it do so, and
+that run was stopped. The same checkout was moved to 6e61611, which changes
+only that rule, the notes and the arming of the allocator's assertions in
+revision B (commit 3ece1ac, which leaves the synthesized netlists the same
+byte for byte). ``make signoff-revb`` then synthesized revision B again with
+the same netlists, kept every layout stage, and ran both whole sign-offs and
+the own checks.
 
 Revision A
 ==========
@@ -56,14 +69,55 @@ placed and routed DEF, and fails on its bad case as it must.
 Revision B
 ==========
 
-The whole runs of revision B were still going when this record was first written.
+The ECO counts and the verdicts and key figures of the whole runs are given
+in the table below. ``pgp_top-revb`` reads ``pgp_buf`` from ECO 1 and
+``pgp_dim`` of revision A, whose run W11 its levels group takes.
+
+============= ============ ====== ========= ======== ====== ======== ===============
+Level         Verdict      Cells  Setup SS  Hold     IR     Power    Mutants (ctrl)
+============= ============ ====== ========= ======== ====== ======== ===============
+pgp_buf-eco1  SIGNOFF PASS 159    +24.0 ps  +8.0 ps  0.85%  78.8 mW  29/30 (20/20)
+pgp_top-revb  SIGNOFF PASS 45     +55.2 ps  +10.7 ps 1.62%  108.2 mW 29/30 (18/20)
+============= ============ ====== ========= ======== ====== ======== ===============
+
+Cells are those added, moved and resized, against the goal of 300, and the
+mutants are drawn from the patched RTL. Coverage of the patched RTL is
+100% of lines and branches at ``pgp_buf-eco1`` and 99.5% and 99.3% at the
+top. Both ECO netlists are equivalent to the patched RTL (eqcheck, exit 0).
+The own checks on revision B pass but ``check_targets``, on the same two
+rows as revision A::
+
+    pgp_top  core_clk  slow  33931  377.8  396.4  417.7  39.9  30.0  FAIL
+    core_clk      15      15   2205   2261.8   2311      4.69      1.0   FAIL
+
+Flat timing across revision B's hierarchy gives +11.6 ps setup at SS and
++6.5 ps hold at FF in the functional mode.
+
+Hand-off and bad cases
+======================
+
+``make handoff`` wrote the views of both revisions, and every stand-alone
+SDC was read back with the same endpoints, timed ports and worst slack as
+the project's own constraints. ``make check-cases`` saw every own check,
+the hand-off check included, fail on its bad case.
+
+``make eco-tb-cases`` passed on the correct patched RTL and on the STALL
+case, whose faulty copy fails the registers run. Its two allocator cases
+stopped on their own guard against stale copies::
+
+    eco-tb-case-lane_order: pgp_allocator.sv differs from the patched file in 8 lines, not 2
+
+Their faulty copies were made before commit 3ece1ac changed the arming of
+the allocator's checks, so each differed from the patched file in that
+change as well as in its fault. The new arming was applied to both copies
+after the release, and both cases then failed the skewed run as they must
+(``make eco-tb-case-lane_order eco-tb-case-flush_precedence`` in the
+working checkout, on the same patched RTL).
 
 Not run
 =======
 
 The sign-off runs were made without ``--release``. The lane FIFO and line
 picker of revision A arm their assertions from their own reset registers,
-as the allocator did before commit 3ece1ac. That commit changes only the
-arming of revision B's allocator checks, after this run, and leaves the
-synthesized netlist of revision B the same byte for byte. Its sign-off
-bench was therefore not run again in this release.
+as the allocator of revision B did before commit 3ece1ac. None of them fired
+from 100 random starts, and they were not changed in the frozen RTL.

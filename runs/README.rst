@@ -182,6 +182,15 @@ W12  2026-12-23  pgp_buf whole sign-off on R11,     PASS: setup +23.1 ps, hold +
 W13  2026-12-23  pgp_top whole sign-off on R11,     PASS: setup +75.9 ps, hold +10.7 ps, IR 1.62%,
                          the same make signoff      108.4 mW, levels 2 of 2, mutants 29 of 30
                                                     (18 of 20)
+W14  2026-12-23  pgp_buf whole sign-off of ECO 1,   PASS: setup +24.0 ps, hold +8.0 ps, IR 0.85%,
+                         X3; make signoff-revb in   78.8 mW, 159 cells, mutants 29 of 30 (20 of 20)
+                         the release checkout       of the patched RTL
+W15  2026-12-23  pgp_top whole sign-off of ECO 2,   PASS: setup +55.2 ps, hold +10.7 ps, IR 1.62%,
+                         X4; the same run           108.2 mW, 45 cells, levels 2 of 2, mutants 29
+                                                    of 30 (18 of 20)
+H1   2026-12-23  all     hand-off views of both     every stand-alone SDC read back with the same
+                         revisions, release         endpoints, timed ports and slack
+                         checkout
 ==== =========== ======= ========================== =============================================
 
 The equivalence runs take 6 s for ``pgp_dim``, 17 s for ``pgp_buf`` (35 s
@@ -202,39 +211,39 @@ The files from which each run's figures come, and the record of each run
 that decided something, are listed in the table below. ``LEVEL`` is the
 level of the run.
 
-========== ===================================================================== ===================================
-Runs       Figures from                                                          Record
-========== ===================================================================== ===================================
-S1         ``build/scratch/buf/syn/syn1.log``                                    2026-12-22-pgp_buf-synthesis.rst
-S2 to S7   ``build/LEVEL/reports/synth_cells.txt``, ``synth_results.txt``        2026-12-22-synthesis-sizes.rst
-P1, P2     ``build/pgp_dim/reports/5_place.txt``, ``5_congestion.txt``           2026-12-22-placement.rst
-P3         ``build/pgp_buf/reports/5_place_paths.txt``                           2026-12-22-pgp_buf-line-pins.rst
-P4, P5     ``build/pgp_buf/reports/5_place.txt``, ``5_congestion.txt``           2026-12-22-placement.rst
-P6, P7     ``build/pgp_buf/reports/5_place.txt``, ``5_congestion.txt``           2026-12-22-pgp_buf-density.rst
-P8, P9     ``build/pgp_top/reports/5_place.txt``, ``5_congestion.txt``           2026-12-22-placement.rst,
-                                                                                 2026-12-22-pgp_top-notch.rst
+========== ============================================================================================== ===================================
+Runs       Figures from                                                                                   Record
+========== ============================================================================================== ===================================
+S1         ``build/scratch/buf/syn/syn1.log``                                                             2026-12-22-pgp_buf-synthesis.rst
+S2 to S7   ``build/LEVEL/reports/synth_cells.txt``, ``synth_results.txt``                                 2026-12-22-synthesis-sizes.rst
+P1, P2     ``build/pgp_dim/reports/5_place.txt``, ``5_congestion.txt``                                    2026-12-22-placement.rst
+P3         ``build/pgp_buf/reports/5_place_paths.txt``                                                    2026-12-22-pgp_buf-line-pins.rst
+P4, P5     ``build/pgp_buf/reports/5_place.txt``, ``5_congestion.txt``                                    2026-12-22-placement.rst
+P6, P7     ``build/pgp_buf/reports/5_place.txt``, ``5_congestion.txt``                                    2026-12-22-pgp_buf-density.rst
+P8, P9     ``build/pgp_top/reports/5_place.txt``, ``5_congestion.txt``                                    2026-12-22-placement.rst,
+                                                                                                          2026-12-22-pgp_top-notch.rst
 R1         ``build/pgp_dim/reports/6_final.txt``, ``5_3_route_drc.rpt``
-V1         simulator logs of the runs min_resets and reset_sweep                 2026-12-22-bench-random-start.rst
+V1         simulator logs of the runs min_resets and reset_sweep                                          2026-12-22-bench-random-start.rst
 V2         ``build/so_top_bench/bench/``
 Q1 to Q3   ``build/LEVEL/logs/eq_synth.log``, ``eq_placed.log``, ``eq_bad.log``
 E1 to E3   ``build/LEVEL/signoff_early/report.json``
-R5 to R7   ``build/LEVEL/reports/6_final.txt``                                   2026-12-23-pgp_top-ir-drop.rst (R7)
-C1, C2     ``build/scratch/clock/NAME/LEVEL/reports/clock_slow.txt``             2026-12-23-clock-structure.rst
-X1, Q4, G5 ``build/eco/pgp_buf-eco1/``, ``build/scratch/eco_fix/so_eco1/``       2026-12-23-pgp_buf-eco1.rst
-X2, G6     ``build/eco/pgp_top-revb/``, ``build/scratch/eco_fix/so_revb/``       2026-12-23-pgp_top-revb.rst
-V4         ``build/scratch/eco_bench/so_buf/``, ``so_top/``                      ``eco/README.rst``
-R8 to R10  ``build/LEVEL/reports/6_final.txt``, ``clock_slow.txt``               2026-12-23-clock-structure.rst
-G1         ``build/signoff-only/pgp_buf-ger/``                                   2026-12-23-pgp_buf-sram-clocks.rst
-W1, W4     ``build/signoff/pgp_dim/report.json``                                 2026-12-23-pgp_dim-mutants.rst
+R5 to R7   ``build/LEVEL/reports/6_final.txt``                                                            2026-12-23-pgp_top-ir-drop.rst (R7)
+C1, C2     ``build/scratch/clock/NAME/LEVEL/reports/clock_slow.txt``                                      2026-12-23-clock-structure.rst
+X1, Q4, G5 ``build/eco/pgp_buf-eco1/``, ``build/scratch/eco_fix/so_eco1/``                                2026-12-23-pgp_buf-eco1.rst
+X2, G6     ``build/eco/pgp_top-revb/``, ``build/scratch/eco_fix/so_revb/``                                2026-12-23-pgp_top-revb.rst
+V4         ``build/scratch/eco_bench/so_buf/``, ``so_top/``                                               ``eco/README.rst``
+R8 to R10  ``build/LEVEL/reports/6_final.txt``, ``clock_slow.txt``                                        2026-12-23-clock-structure.rst
+G1         ``build/signoff-only/pgp_buf-ger/``                                                            2026-12-23-pgp_buf-sram-clocks.rst
+W1, W4     ``build/signoff/pgp_dim/report.json``                                                          2026-12-23-pgp_dim-mutants.rst
 W2, W5     ``build/signoff/pgp_buf/report.json``
-W3, W6     ``build/signoff/pgp_top/report.json``                                 2026-12-23-pgp_top-ir-drop.rst (W3)
-W7 to W10  the clean checkout's ``build/signoff/LEVEL/report.json``              2026-12-23-clock-structure.rst
+W3, W6     ``build/signoff/pgp_top/report.json``                                                          2026-12-23-pgp_top-ir-drop.rst (W3)
+W7 to W10  the clean checkout's ``build/signoff/LEVEL/report.json``                                       2026-12-23-clock-structure.rst
 G7         the clean checkout's ``build/signoff-only/top-rerun/report.json``
-V3         ``build/scratch/eco_tb/``, ``build/scratch/eco_rtl/``                 ``eco/README.rst``
-N1, N2, Q5 ``build/LEVEL/reports/6_final.txt`` and ``build/eco/pgp_buf-eco1/``   2026-12-23-scan-chain-nine.rst
+V3         ``build/scratch/eco_tb/``, ``build/scratch/eco_rtl/``                                          ``eco/README.rst``
+N1, N2, Q5 ``build/LEVEL/reports/6_final.txt`` and ``build/eco/pgp_buf-eco1/``                            2026-12-23-scan-chain-nine.rst
            of commit 9d1adce (overwritten since)
-R11 to W13 the release checkout's ``build/``, ``build/signoff/NAME/report.json`` 2026-12-23-release-1.0.rst
-V5         ``build/scratch/revbcase/``                                           ``tests/cases/bad_revb/README.rst``
+R11 to W15 the release checkout's ``build/``, ``build/signoff/NAME/report.json``, ``build/handoff/`` (H1) 2026-12-23-release-1.0.rst
+V5         ``build/scratch/revbcase/``                                                                    ``tests/cases/bad_revb/README.rst``
 G2 to G4   ``build/signoff-only/top-structure/``, ``top-equiv/``, and the
            second checkout's ``build/so-ir/``, ``build/so-drc/``
-========== ===================================================================== ===================================
+========== ============================================================================================== ===================================

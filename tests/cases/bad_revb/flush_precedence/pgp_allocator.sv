@@ -645,11 +645,13 @@ module pgp_allocator
   // ==========================================================================
 
   // A random start state breaks these invariants until the reset has
-  // reached this unit, so the checks wait for one reset cycle.
+  // reached the buffer. The checks are armed by rst_n, which the lane heads
+  // register at the same edge, because a low reset_n_q from the start state
+  // alone can leave the heads holding random cells.
   logic checks_on = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (!reset_n_q) begin
+    if (!rst_n) begin
       checks_on <= 1'b1;
     end
   end

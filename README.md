@@ -18,11 +18,13 @@ dimension partition `pgp_dim` and one buffer partition `pgp_buf` with its eight
 
 ## Status
 
-**Release 1.0** is the commit named in `runs/2026-12-23-release-1.0.rst`, on
-which one `make signoff` from a clean checkout with an empty build folder
-built both revisions and judged every level (runs W11 to W15 in
-`runs/README.rst`). Figures below come from that run unless a row says
-otherwise. The key lines of each whole run are in `runs/signoff/` and the
+**Release 1.0** was judged in one clean checkout, laid beside the
+specification's lock with an empty build folder: `make signoff` at commit
+7e25237 built both revisions and judged revision A (runs W11 to W13), and
+revision B, whose runs there stopped on a testbench that the target did not
+build, was judged with `make signoff-revb` at commit 6e61611 in the same
+checkout (W14, W15). The record is `runs/2026-12-23-release-1.0.rst`.
+Figures below come from that run unless a row says otherwise. The key lines of each whole run are in `runs/signoff/` and the
 own checks' reports in `runs/checks/`. Every open item stands in
 `signoff/pending`.
 
@@ -30,11 +32,13 @@ own checks' reports in `runs/checks/`. Every open item stands in
 and `pgp_top` (W13). Its layouts are those of commit 6e4ca20, rebuilt byte
 for byte. Every own check passes but the target check, which fails on two
 pending rows: clock skew over the hierarchy (39.8 ps at SS against 30 ps)
-and the balance of the scan chains (4.7% against 1%). Each has had three
-attempts and stays open with its best figure and cause.
+and the balance of the scan chains (4.7% against 1%). The skew has had
+three attempts. The chains can't meet the balance while `pgp_buf` has eight,
+and the one attempt with nine was taken back, so the balance has had one.
+Both stay open with their best figure and cause.
 
 **Revision B** (the two late changes, made as ECOs on revision A's routed
-databases) gives no verdict yet: its whole runs (W14, W15) were still running when this was written. Its own checks pass but the target check,
+databases) gives **SIGNOFF PASS** at `pgp_buf-eco1` (W14) and `pgp_top-revb` (W15), with `pgp_dim` of revision A. Its own checks pass but the target check,
 on the same two rows.
 
 **RTL freeze.** The RTL is frozen at commit d7364c4. The outlines derived
@@ -60,6 +64,10 @@ Closed:
 - Revision A signed off at every level in one run (W11 to W13). Mutants
   reach 28 of 30 (19 of 20 in control logic) at `pgp_dim`, 29 of 30 (20 of
   20) at `pgp_buf` and 29 of 30 (18 of 20) at the top.
+- Revision B signed off at both of its new levels (W14, W15), with mutants
+  drawn from the patched RTL (29 of 30 and 20 of 20 at `pgp_buf-eco1`, 29
+  of 30 and 18 of 20 at `pgp_top-revb`) and coverage of it (100% and 99.5%
+  of lines), the frozen and cell-count goals passing.
 - Own checks that pass on both revisions: scan shift through every chain,
   X after reset in RTL and netlist, flat timing across the hierarchy at SS
   and FF in both modes, the reset gate of `reg_ack`, SLVT share,
@@ -71,6 +79,8 @@ Closed:
   flush-read ageing delay as the grant rule gives it (38 cycles), runs
   design review case S4, and is seen to fail on three faulty copies of the
   patched RTL (`make eco-tb-cases`).
+- A dry run of `.ci/run` in a fresh clone of 6e61611 with an empty HOME
+  passed in 15 minutes.
 - Hand-off views of both revisions (`make handoff`): GDS, LEF, Liberty and
   SPEF at three corners, netlists and stand-alone SDC of both modes, read
   back and compared endpoint by endpoint; pin order tables in `doc/pins/`.
@@ -88,7 +98,6 @@ Open, with the figures in `signoff/pending` where they are targets:
   budget counts from a mean arrival 18 ps ahead of the input registers.
 - The testbench's S4 bound on lane 3's losing run comes from its own replay
   of the grant rule and can't fail on the design (`eco/README.rst`).
-- Revision B's whole sign-off runs (W14, W15) and its own checks in the release run.
 
 ## Targets and results
 
@@ -101,23 +110,23 @@ typical-only view and is an estimate.
 
 | Target | Required | Revision A | Revision B | State |
 |---|---|---|---|---|
-| Core clock 1.125 GHz, setup at SS | WNS >= 0 | pgp_dim +42.2 ps, pgp_buf +23.1 ps, top +75.9 ps; flat +31.2 ps | ECO 1 +11.6 ps, ECO 2 +49.2 ps (flow reports); flat +11.6 ps | met |
-| Hold at SS and FF | WNS >= 0 | pgp_dim +12.7 ps, pgp_buf +7.9 ps, top +10.7 ps; flat +3.4 ps at FF | ECO 1 +8.4 ps, ECO 2 +10.8 ps at FF (flow reports); flat +6.5 ps | met |
+| Core clock 1.125 GHz, setup at SS | WNS >= 0 | pgp_dim +42.2 ps, pgp_buf +23.1 ps, top +75.9 ps; flat +31.2 ps | pgp_buf +24.0 ps, top +55.2 ps; flat +11.6 ps | met |
+| Hold at SS and FF | WNS >= 0 | pgp_dim +12.7 ps, pgp_buf +7.9 ps, top +10.7 ps; flat +3.4 ps at FF | pgp_buf +8.0 ps, top +10.7 ps; flat +6.5 ps at FF | met |
 | Configuration clock 250 MHz, scan shift 200 MHz | constrained, met | both clocks in the functional mode, all clocks at 5 ns in shift mode | the same | met |
-| Throughput on uniform keys | >= 2.5 tuples a cycle | 2.77 (sign-off bench figure); 2.81 (cycle model) | 2.74 (sign-off bench figure, bench groups) | met |
+| Throughput on uniform keys | >= 2.5 tuples a cycle | 2.77 (sign-off bench figure); 2.81 (cycle model) | 2.74 (sign-off bench figure) | met |
 | Key in to index out | <= 9 cycles | 9 (DIM_LATENCY, counted in the final netlist) | 9 | met |
 | Starting utilization | 50% / 46% | 49.89% / 45.94% at the floorplan; 54.71% / 49.28% routed | the floorplan of revision A | met |
 | Outline | frozen at RTL freeze | die 4,122.4 / 48,412.3 / 109,608.9 um2 (goals of the limits) | the same | met |
 | Channels between partitions | <= 12 um | 11.964 um | the same | met |
 | Notch | about a quarter of the box | 24.99% | the same | met |
 | SLVT share | <= 28% at each level | pgp_dim 2.5%, pgp_buf 5.3%, top 3.0%, 3.9% flat | pgp_buf 5.4%, top 3.0%, 4.0% flat | met |
-| Static IR drop | <= 3% per rail (2% top, 1% each partition) | pgp_dim 0.44%, pgp_buf 0.85%, top 1.62% | not judged yet | met |
+| Static IR drop | <= 3% per rail (2% top, 1% each partition) | pgp_dim 0.44%, pgp_buf 0.85%, top 1.62% | pgp_buf 0.85%, top 1.62% | met |
 | Placed cells | about 117,000 | 124,374 logic cells (4 x 10,641 + 61,555 + 20,255) | 124,540 (4 x 10,641 + 61,679 + 20,297) | sizes corrected in the specification |
 | ECO size | <= 300 cells added, moved or resized | n/a | ECO 1 159, ECO 2 45 | met |
 | Scan chains | 15 core_clk chains equal within 1%, one cfg_clk chain | 2,203 to 2,310 core_clk flops (4.7% apart), 78 cfg_clk | 2,205 to 2,311 (4.7% apart), 78 cfg_clk | missed |
 | Clock skew at the registers | 30 ps at SS in every level and over the hierarchy | pgp_dim 11.8 ps, pgp_buf 25.7 ps, hierarchy 39.8 ps | pgp_buf 25.7 ps, hierarchy 39.8 ps | missed over the hierarchy |
-| Power | no target | pgp_dim 4.26 mW, pgp_buf 79.0 mW, top 108.4 mW with the partitions (sign-off workload at TT) | not judged yet | reported |
-| Sign-off | SIGNOFF PASS at every level | PASS at pgp_dim, pgp_buf, pgp_top (W11 to W13) | runs going | revision A met, revision B open |
+| Power | no target | pgp_dim 4.26 mW, pgp_buf 79.0 mW, top 108.4 mW with the partitions (sign-off workload at TT) | pgp_buf 78.8 mW, top 108.2 mW | reported |
+| Sign-off | SIGNOFF PASS at every level | PASS at pgp_dim, pgp_buf, pgp_top (W11 to W13) | PASS at pgp_buf-eco1 and pgp_top-revb (W14, W15), with pgp_dim of W11 | met |
 
 ## Building and testing
 
