@@ -98,6 +98,9 @@ Open, with the figures in `signoff/pending` where they are targets:
   budget counts from a mean arrival 18 ps ahead of the input registers.
 - The testbench's S4 bound on lane 3's losing run comes from its own replay
   of the grant rule and can't fail on the design (`eco/README.rst`).
+- Revision B's release runs were made by `make signoff-revb` after a fix to
+  that target, in the same checkout, not in the one `make signoff` call of
+  revision A. No run was made with the sign-off command's `--release`.
 
 ## Targets and results
 
