@@ -79,7 +79,9 @@ if {[llength $block_masters] > 0} {
 # buffer that drives register clock pins.
 # A leaf behind a clock gate would gate the SRAM's clock with it, so only
 # leaves whose input traces back to the root through buffers and inverters
-# are taken.
+# are taken. A buffer that clocks only clock gates sits near the root, and
+# a copy of it would clock the SRAM far ahead of the registers, so a leaf
+# must clock a register.
 proc ungated {inst} {
   while {1} {
     set input [$inst findITerm A]
@@ -110,8 +112,9 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach load [[$output getNet] getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] isSequential]
-        && [ungated $inst]} {
+    set load_master [[$load getInst] getMaster]
+    if {[[$load getMTerm] getName] eq "CLK" && [$load_master isSequential]
+        && ![string match ICG* [$load_master getName]] && [ungated $inst]} {
       lappend leaves $inst
       break
     }
