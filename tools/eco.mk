@@ -9,26 +9,41 @@
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 
+# Words: ECO name, file list, output folder
+eco_synth_stamp = $(STAMP) $(3)/1_synth.stamp @$(2) constraints/$(ECO_LEVEL_$(1))_func.sdc tools/synth.tcl \
+    --set "synth=$(SYNTH_VERSION)" \
+    --set "libs=$(notdir $(SYNTH_LIBS))" \
+    --set "dont_use=$(DONT_USE_CELLS)" \
+    --set "boxes=$(SYNTH_BOXES_$(ECO_LEVEL_$(1)))"
+
+eco_synth = $(SYNTH_RUN) top $(ECO_LEVEL_$(1)) files $(2) \
+    sdc constraints/$(ECO_LEVEL_$(1))_func.sdc sdc_dir $(SDC_HELPER_DIR) \
+    out $(3) threads $(THREADS) \
+    boxes "$(SYNTH_BOXES_$(ECO_LEVEL_$(1)))" libs "$(SYNTH_LIBS)" \
+    lefs "$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" rc $(PLATFORM_DIR)/setRC.tcl \
+    dont_use "$(DONT_USE_CELLS)" \
+    > $(3)/logs/1_synth.log 2>&1 \
+    || { tail -20 $(3)/logs/1_synth.log; exit 1; }
+
 $(ECO_OUT)/%/1_synth.stamp: FORCE | $(ECO_REVB_LIST)
 	@mkdir -p $(@D)
-	@$(STAMP) $@ @$(ECO_REVB_LIST) constraints/$(ECO_LEVEL_$*)_func.sdc tools/synth.tcl \
-	    --set "synth=$(SYNTH_VERSION)" \
-	    --set "libs=$(notdir $(SYNTH_LIBS))" \
-	    --set "dont_use=$(DONT_USE_CELLS)" \
-	    --set "boxes=$(SYNTH_BOXES_$(ECO_LEVEL_$*))"
+	@$(call eco_synth_stamp,$*,$(ECO_REVB_LIST),$(ECO_OUT)/$*)
 
 $(ECO_OUT)/%/1_synth.v: $(ECO_OUT)/%/1_synth.stamp
 	@mkdir -p $(ECO_OUT)/$*/logs $(ECO_OUT)/$*/reports
 	@echo "synthesis: $* from the revision B RTL ($(THREADS) threads)"
-	@$(SYNTH_RUN) top $(ECO_LEVEL_$*) files $(ECO_REVB_LIST) \
-	    sdc constraints/$(ECO_LEVEL_$*)_func.sdc sdc_dir $(SDC_HELPER_DIR) \
-	    out $(ECO_OUT)/$* threads $(THREADS) \
-	    boxes "$(SYNTH_BOXES_$(ECO_LEVEL_$*))" libs "$(SYNTH_LIBS)" \
-	    lefs "$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" rc $(PLATFORM_DIR)/setRC.tcl \
-	    dont_use "$(DONT_USE_CELLS)" \
-	    > $(ECO_OUT)/$*/logs/1_synth.log 2>&1 \
-	    || { tail -20 $(ECO_OUT)/$*/logs/1_synth.log; exit 1; }
+	@$(call eco_synth,$*,$(ECO_REVB_LIST),$(ECO_OUT)/$*)
 	@cat $(ECO_OUT)/$*/reports/synth_cells.txt
+
+# Netlist of the patch search only, from the revision B RTL with kept nets
+$(ECO_OUT)/%/search/1_synth.stamp: FORCE | $(ECO_OUT)/%/search/rtl/files.f
+	@mkdir -p $(@D)
+	@$(call eco_synth_stamp,$*,$(ECO_OUT)/$*/search/rtl/files.f,$(ECO_OUT)/$*/search)
+
+$(ECO_OUT)/%/search/1_synth.v: $(ECO_OUT)/%/search/1_synth.stamp
+	@mkdir -p $(ECO_OUT)/$*/search/logs $(ECO_OUT)/$*/search/reports
+	@echo "synthesis: $* search netlist with kept nets ($(THREADS) threads)"
+	@$(call eco_synth,$*,$(ECO_OUT)/$*/search/rtl/files.f,$(ECO_OUT)/$*/search)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the ECO netlist
