@@ -200,12 +200,15 @@ A. The rules are in ``eco/layout.mk`` and the scripts in ``eco/layout/``.
 ``make eco`` takes each ECO through the stages below, ECO 1 first.
 
 1. The patched RTL of the level is synthesized with the script of revision A.
-2. ``patch.py`` simulates the routed netlist and the new one over 2,048
+   For ECO 1 a second netlist is synthesized for the patch search alone,
+   from a copy of the patched RTL in which ``grant_keep.patch`` keeps the
+   nets ``win``, ``head_ready`` and ``head_blocked`` of the allocator.
+2. ``patch.py`` simulates the routed netlist and the new one over 32,768
    random states of every register, memory and input. It looks for old nets
    that must take a new function (cut nets), copies the new logic from the
    cut nets down to nets that both netlists share, and sweeps the old gates
    left without loads. The patched netlist must then equal the new one at
-   every endpoint, or the stage stops.
+   every endpoint over another 32,768 random states, or the stage stops.
 3. The added flops are hung on the ungated clock leaf of the nearest
    register of their own module and take its scan enable. They join the
    shortest chains of that clock at their nearest links, so the chain
@@ -221,9 +224,29 @@ A. The rules are in ``eco/layout.mk`` and the scripts in ``eco/layout/``.
 A cut net is an old net whose value with the added registers at reset
 equals that of a changed new net. Repair of revision A clones drivers and
 splits loads over parallel buffers, so one new net can have several old
-equals that none of the others drives. Each of them is tried as a cut, and
-a cut is kept only where it brings endpoints into agreement without
-breaking others.
+equals that none of the others drives. In ECO 1 the four ``win`` nets of
+the search netlist are cut first, at every such old equal, because revision
+B changes the grant and nothing else that revision A computes. Synthesis of
+revision A also forms parts of the grant again on the bank side (bank
+commands, fill tables) without the ``win`` nets. Other changed nets are
+then tried as cuts, shallowest first, and a cut is kept only where it
+brings endpoints into agreement without breaking others. The other old
+equals of a kept cut are cut with it.
+
+Signatures can meet by chance, so every cut net and every old net that a
+copy stops at is proved equal to its new net before it is used, by a SAT
+check of the two combinational cones over the shared registers, memories
+and ports (the ``python-sat`` package). A cut is proved with the added
+registers at reset. An old net that is not proved is not used, and the copy
+goes on to the inputs of its cell.
+
+The proofs do not cover the choice of cuts, which is still made by the
+endpoints that agree, so the search needs states enough to show every
+load of the grant. On the netlist of a ninth ``pgp_buf`` scan chain a
+search over 2,048 states missed one cut on the bank side (an old copy of
+the grant of lane 0, next to bank 4), and its patch differed from the new
+netlist at 195 endpoints of bank 4 over 32,768 other states. The search
+over 32,768 states finds that cut.
 
 Revision A is read from ``ECO_BASE`` (the build folder by default, which
 ``make eco`` first brings up to date with ``make final``). Set ``ECO_BASE``
@@ -235,6 +258,7 @@ below.
 Path                                  Contents
 ===================================== ===============================================
 ``1_synth.v``, ``synth_stages/``      netlist of the patched RTL and its stages
+``search/``                           RTL copy and netlist of the search (ECO 1)
 ``patch/patch.tcl``                   added cells, connections, removed gates
 ``patch/patch.json``                  cut nets, copied cells, clock leaves, scan links
 ``patch/patch_check.txt``             patched netlist against the new one
@@ -254,24 +278,21 @@ on revision A of commit 6e4ca20 are given in the table below.
 ===================================== =========== ===========
 Figure                                ECO 1       ECO 2
 ===================================== =========== ===========
-cut nets                              10          1
+cut nets                              12          1
 added flops                           12          8
-copied gates and inverters            139         22
-buffers added by repair               8           15
-cells added                           159         45
+copied gates and inverters            151         22
+buffers added by repair               0           15
+cells added                           163         45
 old cells moved or resized            0           0
-old gates removed                     35          3
+old gates removed                     50          3
 ===================================== =========== ===========
 
-The patch is found by simulation, so two different functions can meet by
-chance on values that the 2,048 states seldom set. The equivalence check
-decides, and ``make eco`` is only taken as built when it passes. On the
-netlist of a ninth ``pgp_buf`` scan chain the search returned patches of 242
-and 298 cells that eqcheck found not equivalent, and a run with 32,768
-states showed 407 endpoints that differ. The routed netlist of ECO 1 in
-use was simulated again against the new one over 32,768 states, with no
-differing endpoint
-(``runs/2026-12-23-scan-chain-nine.rst``).
+On the netlist of a ninth ``pgp_buf`` scan chain ECO 1 cuts 15 nets and
+adds 157 cells (142 copied gates and inverters, 12 flops and 3 buffers of
+repair), and removes 50 old gates.
+
+The equivalence check decides, and ``make eco`` is only taken as built
+when it passes.
 
 Checks and sign-off of revision B
 =================================

@@ -19,7 +19,8 @@ ECO_LEVEL_pgp_top-revb  = pgp_top
 ECO_PREFIX_pgp_buf-eco1 = eco1
 ECO_PREFIX_pgp_top-revb = revb
 
-ECO_PATCH_SCRIPTS = eco/layout/patch.py eco/layout/netlist.py eco/layout/placement.py
+ECO_PATCH_SCRIPTS = eco/layout/patch.py eco/layout/netlist.py eco/layout/placement.py eco/layout/prove.py
+ECO_STATES        = 32768
 ECO_SCAN_TWINS    = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
 
 # Cell functions come from one threshold, since the others share them
@@ -39,6 +40,15 @@ ECO_VIEWS_pgp_top-revb = $(foreach block,$(PARTITIONS),$(ECO_BLOCKS)/$(block)/$(
 ECO_PARTS_pgp_buf-eco1 =
 ECO_PARTS_pgp_top-revb = --partition-chains u_buf=$(ECO_OUT)/pgp_buf-eco1/scan_chains.json \
                          --partition-chains-before u_buf=$(ECO_BASE)/pgp_buf/scan_chains.json
+
+# ECO 1 is searched on a netlist whose grant keeps the nets win, head_ready
+# and head_blocked, and is cut first at the old roots of win. Equivalence is
+# still proved against the patched RTL without the kept nets.
+ECO_KEEP_PATCH          = eco/layout/grant_keep.patch
+ECO_SEARCH_pgp_buf-eco1 = $(ECO_OUT)/pgp_buf-eco1/search/1_synth.v
+ECO_SEARCH_pgp_top-revb = $(ECO_OUT)/pgp_top-revb/1_synth.v
+ECO_CUTS_pgp_buf-eco1   = --cut-nets "u_allocator.win[*]"
+ECO_CUTS_pgp_top-revb   =
 
 eco_level = $(ECO_LEVEL_$(1))
 eco_start = $(ECO_BASE)/$(ECO_LEVEL_$(1))
@@ -91,19 +101,38 @@ $(ECO_BLOCKS)/pgp_dim/%:
 # Functional patch
 # ----------------------------------------------------------------------------
 
+# Scratch copy of the revision B RTL for the search netlist
+ECO_SEARCH_RTL = $(ECO_OUT)/pgp_buf-eco1/search/rtl
+
+$(ECO_SEARCH_RTL)/files.f: $(ECO_REVB_LIST) $(ECO_KEEP_PATCH)
+	@rm -rf $(ECO_SEARCH_RTL)
+	@mkdir -p $(dir $(ECO_SEARCH_RTL))
+	@cp -r $(ECO_REVB_RTL) $(ECO_SEARCH_RTL)
+	@rm -f $(ECO_SEARCH_RTL)/files.f
+	@patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -d $(dir $(ECO_SEARCH_RTL)) \
+	    -i $(CURDIR)/$(ECO_KEEP_PATCH) > $(dir $(ECO_SEARCH_RTL))patch.log 2>&1 \
+	    || { cat $(dir $(ECO_SEARCH_RTL))patch.log; echo "eco: $(ECO_KEEP_PATCH) does not apply"; exit 1; }
+	@sed 's#^$(ECO_REVB_RTL)/#$(ECO_SEARCH_RTL)/#' $(ECO_REVB_LIST) > $@.part
+	@mv $@.part $@
+
 $(ECO_OUT)/%/patch.stamp: FORCE | $(ECO_OUT)/%/1_synth.v
-	@$(STAMP) $@ $(ECO_OUT)/$*/1_synth.v $(addprefix $(call eco_start,$*)/,6_final.v 6_final.def scan_chains.json) \
+	@$(STAMP) $@ $(ECO_SEARCH_$*) $(addprefix $(call eco_start,$*)/,6_final.v 6_final.def scan_chains.json) \
 	    $(ECO_PATCH_SCRIPTS) $(ECO_VIEWS_$*) $(filter %.json,$(subst =, ,$(ECO_PARTS_$*))) \
 	    --set "libs=$(notdir $(ECO_FUNCTION_LIBS))" --set "twins=$(ECO_SCAN_TWINS)" \
-	    --set "prefix=$(ECO_PREFIX_$*)" --set "budget=$(ECO_BUDGET)"
+	    --set "prefix=$(ECO_PREFIX_$*)" --set "budget=$(ECO_BUDGET)" \
+	    --set "cuts=$(ECO_CUTS_$*)" --set "states=$(ECO_STATES)"
+
+$(ECO_OUT)/pgp_buf-eco1/patch.stamp: | $(ECO_SEARCH_pgp_buf-eco1)
 
 $(ECO_OUT)/%/patch/patch.tcl: $(ECO_OUT)/%/patch.stamp
 	@mkdir -p $(ECO_OUT)/$*/logs
 	@echo "eco: $* patch of the routed netlist"
-	@$(PY) eco/layout/patch.py --routed $(call eco_start,$*)/6_final.v --synth $(ECO_OUT)/$*/1_synth.v \
+	@$(PY) -c "import pysat" 2>/dev/null || $(PY) -m pip install --quiet --disable-pip-version-check python-sat==1.9.dev24
+	@$(PY) eco/layout/patch.py --routed $(call eco_start,$*)/6_final.v --synth $(ECO_SEARCH_$*) \
 	    --def $(call eco_start,$*)/6_final.def --chains $(call eco_start,$*)/scan_chains.json \
 	    --liberty $(ECO_FUNCTION_LIBS) $(filter %_slow.lib,$(ECO_VIEWS_$*)) \
 	    --prefix $(ECO_PREFIX_$*) --scan-twins "$(ECO_SCAN_TWINS)" --budget $(ECO_BUDGET) $(ECO_PARTS_$*) \
+	    $(ECO_CUTS_$*) --states $(ECO_STATES) --check-states $(ECO_STATES) \
 	    --out $(ECO_OUT)/$*/patch > $(ECO_OUT)/$*/logs/patch.log 2>&1 \
 	    || { tail -20 $(ECO_OUT)/$*/logs/patch.log; exit 1; }
 	@tail -2 $(ECO_OUT)/$*/logs/patch.log

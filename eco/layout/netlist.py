@@ -226,8 +226,9 @@ def register_key(name):
 # Signatures
 # ----------------------------------------------------------------------------
 
-def source_value(key):
-    digest = hashlib.shake_128(key.encode()).digest(8 * WORDS)
+def source_value(key, draw=0):
+    text = f"{key}#{draw}" if draw else key
+    digest = hashlib.shake_128(text.encode()).digest(8 * WORDS)
     return np.frombuffer(digest, dtype=np.uint64).copy()
 
 
@@ -308,12 +309,13 @@ class Simulator:
             self.functions[master] = {pin: compile_function(cell.function[pin], cell.inputs)
                                       for pin in cell.outputs}
 
-    def run(self, forced=None):
-        """Values of every net; forced maps a source key or a net to a value."""
+    def run(self, forced=None, draw=0):
+        """Values of every net; forced maps a source key or a net to a value.
+        Each draw gives other random source values."""
         forced = forced or {}
         values = {"const0": np.zeros(WORDS, np.uint64), "const1": ~np.zeros(WORDS, np.uint64)}
         for net, key in self.sources.items():
-            values[net] = forced[key] if key in forced else forced.get(net, source_value(key))
+            values[net] = forced[key] if key in forced else forced.get(net, source_value(key, draw))
         zero = values["const0"]
         for instance in self.order:
             cell = kit_cell(self.cells, instance.master)

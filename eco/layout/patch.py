@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -12,6 +13,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist as nl  # noqa: E402
 import placement  # noqa: E402
+import prove  # noqa: E402
 
 
 # ----------------------------------------------------------------------------
@@ -100,13 +102,17 @@ class Patch:
 
         # revision B with every added register at its reset value is revision A
         reset = {}
+        self.reset_levels = {}
         for name in self.added_registers:
             instance = self.new.instances[name]
             for pin in nl.kit_cell(cells, instance.master).outputs:
                 ones = pin.startswith("QN")
-                reset[f"{nl.register_key(name)}/{pin}"] = ~np.zeros(nl.WORDS, np.uint64) if ones \
-                    else np.zeros(nl.WORDS, np.uint64)
+                key = f"{nl.register_key(name)}/{pin}"
+                self.reset_levels[key] = ones
+                reset[key] = ~np.zeros(nl.WORDS, np.uint64) if ones else np.zeros(nl.WORDS, np.uint64)
         self.reset_values = self.new_sim.run(reset)
+
+        self.prover = prove.Prover({"old": self.old_sim, "new": self.new_sim}, cells, args.conflicts)
 
         self.make_table(set())
 
@@ -131,17 +137,27 @@ class Patch:
     def is_constant(value):
         return not value.any() or not (~value).any()
 
-    def counterpart(self, value, inverted_ok=True):
-        """The old net of a value, the shallowest of equals, or None."""
+    def confirm(self, old_net, new_net, inverted=False, reset=False):
+        """Old net proved equal to the new one, with the added registers at
+        reset if asked. Equal signatures alone can be a match by chance on
+        values that the random states seldom set."""
+        fixed = self.reset_levels if reset else None
+        return self.prover.equal(("old", old_net), ("new", new_net), inverted, fixed) is True
+
+    def counterpart(self, net, tries=4):
+        """The shallowest old net proved equal to a new net, or None."""
+        value = self.new_values[net]
         if self.is_constant(value):
-            return ("const1" if value.any() else "const0", False)
-        options = self.table.get(value.tobytes(), [])
-        if not inverted_ok:
-            options = [option for option in options if not option[1]]
-        if not options:
-            return None
-        return min(options, key=lambda option: (option[1], self.old_depth.get(option[0], 0),
-                                               len(self.old.loads.get(option[0], [])), option[0]))
+            constant = "const1" if value.any() else "const0"
+            return (constant, False) if self.confirm(constant, net) else None
+        options = [option for option in self.table.get(value.tobytes(), []) if not option[1]]
+        options.sort(key=lambda option: (self.old_depth.get(option[0], 0),
+                                         len(self.old.loads.get(option[0], [])), option[0]))
+        for option in options[:tries]:
+            if self.confirm(option[0], net):
+                return option
+        self.unproved += bool(options)
+        return None
 
     def roots(self, value):
         """Old nets of a value or its complement that none of the others drives."""
@@ -159,9 +175,45 @@ class Patch:
         return sorted(found, key=lambda option: (option[1], self.old_depth.get(option[0], 0),
                                                  len(self.old.loads.get(option[0], [])), option[0]))
 
-    def find_rewires(self, limit):
-        """Old nets that take a new function, shallowest first, kept where they help."""
+    def cut_at(self, patterns):
+        """Every old root of the named new nets that change, proved equal to
+        them with the added registers at reset."""
+        forced = {}
+        rewires = []
+        if not patterns:
+            return forced, rewires
+
+        # brackets are part of the names, so only * and ? are wildcards
+        expressions = [re.compile("".join(".*" if char == "*" else "." if char == "?" else re.escape(char)
+                                          for char in pattern) + "$") for pattern in patterns]
+        names = sorted(net for net in self.new_values
+                       if any(expression.match(net) for expression in expressions))
+        for net in names:
+            if self.new_values[net].tobytes() == self.reset_values[net].tobytes():
+                continue
+            for old_net, inverted in self.roots(self.reset_values[net]):
+                if old_net in forced:
+                    continue
+                if not self.confirm(old_net, net, inverted, reset=True):
+                    print(f"patch: {old_net} matches {net} by signature only, not cut")
+                    continue
+                forced[old_net] = ~self.new_values[net] if inverted else self.new_values[net]
+                rewires.append({"old": old_net, "new": net, "inverted": inverted, "named": True})
+        print(f"patch: {len(names)} named cut points, {len(rewires)} old roots cut")
+        return forced, rewires
+
+    def find_rewires(self, limit, patterns=()):
+        """Old nets that take a new function: the roots of the named cut
+        points first, then others, shallowest first, kept where they help."""
         wrong = mismatches(self.old_sim, self.old_values, self.new_sim, self.new_values)
+        print(f"patch: {len(wrong)} endpoints differ")
+        forced, rewires = self.cut_at(patterns)
+        values = self.old_values
+        if forced:
+            values = evaluate(self.old_sim, values, fanout_order(self.old_sim, list(forced)), forced)
+            now_wrong = mismatches(self.old_sim, values, self.new_sim, self.new_values)
+            print(f"patch: named cuts, {len(wrong)} -> {len(now_wrong)} endpoints differ")
+            wrong = now_wrong
         candidates = []
         for net, value in self.new_values.items():
             if net.startswith("const") or value.tobytes() in self.table or self.is_constant(value):
@@ -171,11 +223,8 @@ class Patch:
                 continue
             candidates.append(net)
         candidates.sort(key=lambda net: (self.new_depth.get(net, 0), net))
-        print(f"patch: {len(wrong)} endpoints differ, {len(candidates)} changed nets with an old twin")
+        print(f"patch: {len(candidates)} changed nets with an old twin")
 
-        forced = {}
-        rewires = []
-        values = self.old_values
         tried = 0
         # Repair can clone a driver or split its loads over parallel buffers,
         # so every root of the old value is tried, not just the shallowest.
@@ -195,11 +244,29 @@ class Patch:
                 trial_values = evaluate(self.old_sim, values, cone, trial)
                 now_wrong = mismatches(self.old_sim, trial_values, self.new_sim, self.new_values)
                 if len(now_wrong) < len(wrong) and now_wrong <= wrong:
+                    if not self.confirm(old_net, net, inverted, reset=True):
+                        print(f"patch: {old_net} matches {net} by signature only, not cut")
+                        continue
                     forced = trial
-                    values = trial_values
                     rewires.append({"old": old_net, "new": net, "inverted": inverted,
                                     "fixed": len(wrong) - len(now_wrong)})
-                    print(f"patch: {old_net} takes {net}{' inverted' if inverted else ''}, "
+
+                    # The other roots of the value take the new net as well,
+                    # although their loads may differ only in states that the
+                    # random draws seldom reach.
+                    others = []
+                    for other, flipped in self.roots(self.reset_values[net]):
+                        if other not in forced and self.confirm(other, net, flipped, reset=True):
+                            forced[other] = ~self.new_values[net] if flipped else self.new_values[net]
+                            rewires.append({"old": other, "new": net, "inverted": flipped, "fixed": 0})
+                            others.append(other)
+                    if others:
+                        trial_values = evaluate(self.old_sim, trial_values,
+                                                fanout_order(self.old_sim, others), forced)
+                        now_wrong = mismatches(self.old_sim, trial_values, self.new_sim, self.new_values)
+                    values = trial_values
+                    print(f"patch: {old_net} takes {net}{' inverted' if inverted else ''}"
+                          f"{f' with {len(others)} more roots' if others else ''}, "
                           f"{len(wrong)} -> {len(now_wrong)} endpoints differ")
                     wrong = now_wrong
         print(f"patch: {tried} trials, {len(rewires)} kept")
@@ -225,6 +292,7 @@ class Patch:
         self.inverters = {}
         self.prefix = prefix
         self.order = []
+        self.unproved = 0
         added_nets = {}
         for name in self.added_registers:
             instance = self.new.instances[name]
@@ -252,8 +320,7 @@ class Patch:
             return self.added_nets[net]
         if net.startswith("const"):
             return net
-        value = self.new_values[net]
-        match = self.counterpart(value, inverted_ok=False)
+        match = self.counterpart(net)
         if match is not None:
             self.copy_nets[net] = match[0]
             return match[0]
@@ -342,16 +409,25 @@ def main():
                         help="their records before the patch")
     parser.add_argument("--budget", type=int, default=300)
     parser.add_argument("--trials", type=int, default=400)
+    parser.add_argument("--cut-nets", nargs="*", default=[], metavar="PATTERN",
+                        help="nets of the new netlist to cut at first, by glob pattern")
+    parser.add_argument("--conflicts", type=int, default=200000,
+                        help="conflict budget of each equality proof")
+    parser.add_argument("--states", type=int, default=32768,
+                        help="random states of the search, a multiple of 64")
+    parser.add_argument("--check-states", type=int, default=32768,
+                        help="random states of the final check of the patched netlist")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
+    nl.WORDS = max(1, args.states // 64)
     cells = nl.read_liberty(args.liberty)
     patch = Patch(args, cells)
     print(f"patch: added registers {len(patch.added_registers)}: "
           f"{' '.join(nl.register_key(name) for name in patch.added_registers)}")
 
-    rewires, wrong = patch.find_rewires(args.trials)
+    rewires, wrong = patch.find_rewires(args.trials, args.cut_nets)
     if wrong:
         print(f"patch: {len(wrong)} endpoints still differ, first {sorted(wrong)[:5]}")
         return 1
@@ -359,6 +435,9 @@ def main():
     removed = patch.sweep()
     print(f"patch: {len(rewires)} rewired nets, {len(patch.copies)} copied cells, "
           f"{len(removed)} dead cells")
+    proofs = patch.prover.proofs
+    print(f"patch: proofs {proofs['equal']} equal, {proofs['differ']} differ, {proofs['open']} open, "
+          f"{patch.unproved} copies where no old equal was proved")
 
     plan = placement.Plan(patch, args)
     plan.write(args.out)

@@ -408,20 +408,27 @@ class Plan:
             patched.instances[name] = instance
         patched.connect(self.cells)
         simulator = nl.Simulator(patched, self.cells)
-        values = simulator.run()
-        wrong = []
-        for key, net in self.patch.new_sim.endpoints.items():
-            if key.startswith("port/scan_out"):
-                continue
-            if key not in simulator.endpoints:
-                wrong.append(f"{key} missing")
-            elif values[simulator.endpoints[key]].tobytes() != self.patch.new_values[net].tobytes():
-                wrong.append(key)
+
+        # draws of 2,048 states each, none of them those of the search
+        draws = max(1, -(-self.args.check_states // (64 * nl.WORDS)))
+        wrong = set()
+        for draw in range(1, draws + 1):
+            values = simulator.run(draw=draw)
+            new_values = self.patch.new_sim.run(draw=draw)
+            for key, net in self.patch.new_sim.endpoints.items():
+                if key.startswith("port/scan_out"):
+                    continue
+                if key not in simulator.endpoints:
+                    wrong.add(f"{key} missing")
+                elif values[simulator.endpoints[key]].tobytes() != new_values[net].tobytes():
+                    wrong.add(key)
+        wrong = sorted(wrong)
+        states = draws * 64 * nl.WORDS
         text = [f"endpoints compared {len(self.patch.new_sim.endpoints)}",
-                f"patterns           {64 * nl.WORDS}",
+                f"patterns           {states}",
                 f"differing          {len(wrong)}"] + wrong[:20]
         (out / "patch_check.txt").write_text("\n".join(text) + "\n")
         if wrong:
             raise ValueError(f"patched netlist differs at {len(wrong)} endpoints, first {wrong[:3]}")
         print(f"patch: patched netlist equals the new one at {len(self.patch.new_sim.endpoints)} "
-              f"endpoints over {64 * nl.WORDS} random states")
+              f"endpoints over {states} random states")

@@ -136,7 +136,8 @@ typical-only view and is an estimate.
 The tools that the project needs are the machine's synthesis, place-and-route,
 simulation and equivalence tools (named, with their versions and the step that
 each runs, in `tools/README.rst`), OpenROAD, OpenSTA, KLayout, Verilator, GNU
-make, Python 3.11 with pytest, and the sign-off command `signoff`, which judges
+make, Python 3.11 with pytest (and python-sat for the ECO patch search, which
+`make eco` installs), and the sign-off command `signoff`, which judges
 every level. Only its verdict `SIGNOFF PASS` counts as signed off.
 
 | Command | Result |
