@@ -137,6 +137,11 @@ set clock_max_skew 10
 set setup_margin 10
 set hold_margin  10
 
+# minimum input delay of the tuple inputs for a second hold repair, in ps,
+# against 0 in the constraints
+set input_hold_ports  {tin_valid tin_data[*] tin_keep[*]}
+set input_hold_min_ps -6
+
 # after routing, the core clock's early leaves are trimmed against the
 # partitions' own ranges; slack that a trim may use down to, in ps
 set clock_trim_clocks    {core_clk}

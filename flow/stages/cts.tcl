@@ -163,6 +163,7 @@ set_clocked_scene {estimate_parasitics -placement}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_input_hold {estimate_parasitics -placement}
 detailed_placement
 check_placement -verbose
 

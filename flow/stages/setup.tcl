@@ -94,6 +94,22 @@ proc set_clocked_scene {parasitics} {
   set_false_path -from [get_ports scan_en]
 }
 
+# Flat timing across the hierarchy counts the input budgets from the mean
+# arrival of every register, the partitions' included, which can lie up to
+# 11 ps ahead of the top's own registers at FF. The inputs named in
+# input_hold_ports are therefore repaired once more for hold against a
+# minimum input delay of input_hold_min_ps, and the constraints are then
+# read again.
+proc repair_input_hold {parasitics} {
+  global input_hold_ports input_hold_min_ps hold_margin
+  if {![info exists input_hold_ports]} {
+    return
+  }
+  set_input_delay {*}[at_mean_arrival core_clk] -min $input_hold_min_ps [get_ports $input_hold_ports]
+  repair_timing -hold -hold_margin $hold_margin
+  set_clocked_scene $parasitics
+}
+
 proc set_layers {} {
   global routing_layers clock_layers
   set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
