@@ -53,8 +53,9 @@ set pdn_straps {
 # ----------------------------------------------------------------------------
 
 # Chain 0 takes five eighths of the flops and chain 1 three eighths, so that
-# the top can join two short chains of neighbouring partitions into one top
-# chain and keep every top chain under the length of a buffer chain
+# the top can join the short chains of two neighbouring partitions into one
+# top chain, and every top chain stays under the length that the top's own
+# flops fill them up to
 set scan_chain_shares {5 3}
 set scan_stitched     1
 

@@ -94,17 +94,17 @@ set scan_chain_plan {
   1  {u_dim1 0}
   2  {u_dim2 0}
   3  {u_dim3 0}
-  4  {u_dim0 1}
-  5  {u_dim1 1}
-  6  {u_dim2 1 u_dim3 1}
-  7  {u_buf 0}
-  8  {u_buf 1}
-  9  {u_buf 2}
-  10 {u_buf 3}
-  11 {u_buf 4}
-  12 {u_buf 5}
-  13 {u_buf 6}
-  14 {u_buf 7}
+  4  {u_dim0 1 u_dim1 1}
+  5  {u_dim2 1 u_dim3 1}
+  6  {u_buf 0}
+  7  {u_buf 1}
+  8  {u_buf 2}
+  9  {u_buf 3}
+  10 {u_buf 4}
+  11 {u_buf 5}
+  12 {u_buf 6}
+  13 {u_buf 7}
+  14 {u_buf 8}
   15 {}
 }
 set scan_default_clock core_clk

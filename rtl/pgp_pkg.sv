@@ -27,8 +27,10 @@ package pgp_pkg;
   localparam int LINE_BITS  = 512;
 
   // scan
+  // The buffer partition holds over half of the scan flops, so it gets nine
+  // of the fifteen core_clk chains to keep them equal in length.
   localparam int DIM_CHAINS = 2;
-  localparam int BUF_CHAINS = 8;
+  localparam int BUF_CHAINS = 9;
   localparam int TOP_CHAINS = 16;
 
 endpackage

@@ -278,7 +278,7 @@ module pgp_top
     .core_clk     (core_clk),
     .rst_n        (buf_rst_n),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[DIMS*DIM_CHAINS +: BUF_CHAINS]),
+    .scan_in      (scan_in[TOP_CHAINS-BUF_CHAINS +: BUF_CHAINS]),
     .scan_out     (buf_scan_out),
     .lane_valid   (lane_valid),
     .lane_tuple   (lane_tuple),
@@ -412,7 +412,8 @@ module pgp_top
   // ==========================================================================
 
   // Partition chains are read by nothing here, because the chains are
-  // stitched in layout.
+  // stitched in layout. The partitions' scan inputs take nominal slices
+  // of the ports until then, the buffer's overlapping the last dimension's.
   assign scan_out = '0;
 
 endmodule
