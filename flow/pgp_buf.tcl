@@ -61,6 +61,11 @@ set pdn_straps {
   M6 0.288 0.096 5.400 0.513
 }
 
+# every channel row end between two SRAMs has a strap of each supply on
+# this layer within this reach, in um
+set pdn_channel_layer M5
+set pdn_channel_reach 1.0
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -88,3 +93,4 @@ set clock_max_skew 10
 # setup slack kept in hand for routing, hold slack at the fast corner; ps
 set setup_margin 10
 set hold_margin   8
+
