@@ -94,3 +94,11 @@ set clock_max_skew 10
 set setup_margin 10
 set hold_margin   8
 
+# after routing, the core clock's early leaves are trimmed; slack that a
+# trim may use down to, in ps
+set clock_trim_clocks    {core_clk}
+set trim_setup_margin_ps 10
+set trim_hold_margin_ps  5
+
+# threshold steps of a trim, each to a slower cell of the same footprint
+set trim_threshold_order {SL L L R}

@@ -150,3 +150,7 @@ set trim_hold_margin_ps  5
 
 # threshold steps of a trim, each to a slower cell of the same footprint
 set trim_threshold_order {SL L L R}
+
+# the buffers one level above the leaves are trimmed first, for the early
+# branches that a leaf's slowest threshold does not reach
+set clock_trim_depths {2 1}

@@ -18,8 +18,8 @@ proc trim_partition_range {master} {
   list $low $high
 }
 
-# leaf driver of each register, with the sinks it clocks
-proc trim_groups {clock} {
+# buffer that clocks each register, depth levels above it, with its sinks
+proc trim_groups {clock depth} {
   global block_masters sram_master trim_inner
   set groups [dict create]
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
@@ -32,6 +32,17 @@ proc trim_groups {clock} {
       continue
     }
     set inst [get_full_name [get_cells -of_objects $driver]]
+    for {set level 1} {$level < $depth} {incr level} {
+      set input [get_pins -quiet $inst/A]
+      if {[llength $input] != 1} {
+        break
+      }
+      set above [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+      if {[llength $above] != 1} {
+        break
+      }
+      set inst [get_full_name [get_cells -of_objects $above]]
+    }
     if {$master in $block_masters && ![dict exists $trim_inner $master]} {
       dict set trim_inner $master [trim_partition_range $master]
     }
@@ -169,13 +180,13 @@ proc trim_window {options} {
   return $best
 }
 
-proc trim_clock {clock} {
+proc trim_clock {clock depth} {
   global trim_inner
   set trim_inner [dict create]
-  set groups [trim_groups $clock]
+  set groups [trim_groups $clock $depth]
   set ranges [trim_ranges $groups]
   lassign [trim_span $ranges] low high first
-  puts [format "trim: %s %d groups, %.1f to %.1f ps, spread %.1f ps" $clock [dict size $ranges] $low $high [expr {$high - $low}]]
+  puts [format "trim: %s depth %d, %d groups, %.1f to %.1f ps, spread %.1f ps" $clock $depth [dict size $ranges] $low $high [expr {$high - $low}]]
 
   set options [trim_options $groups $ranges]
   lassign [trim_window $options] window_low window_high
@@ -216,8 +227,13 @@ set_clocked_scene [list read_spef $build_dir/5_3_route.spef]
 lassign [trim_slacks] setup hold
 set trim_floors [list [expr {min($setup, $trim_setup_margin_ps)}] [expr {min($hold, $trim_hold_margin_ps)}]]
 puts [format "trim: setup at SS %.1f ps, hold at FF %.1f ps before" $setup $hold]
+if {![info exists clock_trim_depths]} {
+  set clock_trim_depths {1}
+}
 foreach clock $clock_trim_clocks {
-  trim_clock $clock
+  foreach depth $clock_trim_depths {
+    trim_clock $clock $depth
+  }
 }
 lassign [trim_slacks] setup hold
 puts [format "trim: setup at SS %.1f ps, hold at FF %.1f ps after" $setup $hold]
