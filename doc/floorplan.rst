@@ -336,6 +336,16 @@ every strap keeps 1.7 um off the pin edges of the SRAMs. With the straps
 vias to the SRAM's supply bars came 37 nm from the wires on the SRAM's pins,
 under the 40 nm of the M4.S.2 rule.
 
+The rows of a channel between two SRAMs end at the halos, and the 5.4 um
+pitch meets the channel ends in a different place in each channel. In the
+channel between SRAMs 4 and 5 the VSS rails ran 5.3 um past their last
+via, and sign-off read a drop of 1.02% on VSS there, against the
+partition's 1%, on the nine-chain build. The grid is therefore built twice
+(``flow/stages/pdn.tcl``). The first build gives the straps, and every
+channel row end with no strap of a supply within 1 um of it then gets a
+single strap of that supply, 0.16 um inside the end, moved inward until it
+keeps 0.384 um from every other strap. ``pgp_buf`` gets eleven such straps.
+
 The top has the same rails and M5 and M6 straps over its own cells, and
 carries its grid over the partitions on M7 (0.544 um every 5.4 um), M8 and
 M9 (2 um every 10 um). Its M7 straps meet each partition's M6 pins. The top
@@ -401,41 +411,41 @@ the table below.
 Top chain  Partition chains                           Clock
 ========== ========================================== ==============
 0 to 3     chain 0 of ``u_dim0`` to ``u_dim3``        ``core_clk``
-4, 5       chain 1 of ``u_dim0`` and of ``u_dim1``    ``core_clk``
-6          chain 1 of ``u_dim2``, then of ``u_dim3``  ``core_clk``
-7 to 14    chains 0 to 7 of ``u_buf``                 ``core_clk``
+4          chain 1 of ``u_dim0``, then of ``u_dim1``  ``core_clk``
+5          chain 1 of ``u_dim2``, then of ``u_dim3``  ``core_clk``
+6 to 14    chains 0 to 8 of ``u_buf``                 ``core_clk``
 15         none                                       ``cfg_clk``
 ========== ========================================== ==============
 
-The buffer partition's eight chains of 2,307 flops set the least length that
-the longest top chain can have. A dimension partition's flops are split five
-to three between its two chains, so that the short chains of ``u_dim2`` and
-``u_dim3`` fit one top chain together. The top's own flops then fill the
-seven chains that pass the dimension partitions up to one common length, the
-nearest flops first. The lengths are given in the table below.
+The 15 ``core_clk`` chains share 33,907 flops, about 2,260 a chain. The
+buffer partition has nine chains of 2,050 or 2,051 flops, a dimension
+partition two, split five to three, so that the short chains of two
+neighbouring partitions fit one top chain together. The top's own flops
+then fill every core chain up to one common length, the nearest flops
+first. The lengths are given in the table below.
 
 ================================ ========== ========== ==========
 Chains                           pgp_dim    pgp_buf    pgp_top
 ================================ ========== ========== ==========
-Chains                           2          8          16
+Chains                           2          9          16
 Scan flops of the level          2,784      18,458     4,391
-Longest chain                    1,740      2,308      2,310
-Shortest chain                   1,044      2,307      78
+Longest chain                    1,740      2,051      2,261
+Shortest chain                   1,044      2,050      78
 ================================ ========== ========== ==========
 
-The top chains hold 2,203 to 2,205 flops on chains 0 to 6, 2,309 or 2,310
-on chains 7 to 14 and 78 on chain 15, 33,985 in all. The 15 core chains
-average 2,260 flops, and the longest is a buffer partition chain with a top
-flop on either side, 2% over that average. The plan's chains of equal length
-within 1% are therefore not met (4.7% apart), and no order of the top's
-chains can meet them while the buffer partition has eight. The target check
-holds the chains to the plan and fails on them.
+The top chains hold 2,253 flops on chain 0, 2,261 on chains 1 to 14 and 78
+on chain 15, 33,985 in all. The 15 core chains are therefore 0.35% apart,
+within the plan's 1%, and the longest takes 11.3 us to load at the shift
+period of 5.0 ns.
 
-A ninth buffer partition chain was tried after RTL freeze, as a change of
-the test structure alone. It brought the 15 chains to 2,253 to 2,261 flops
-(0.35% apart), but the first ECO then found no patch on the new netlist that
-was equivalent within its budget of 300 cells, so the ninth chain was taken
-back ("Run record: a ninth pgp_buf scan chain, and ECO 1 behind it").
+With eight buffer partition chains of 2,308 flops, no order of the top's
+chains could meet the balance (4.7% apart in release 1.0). The ninth chain
+was added after RTL freeze as a change of the test structure alone. Its
+first attempt was taken back, because the first ECO found no equivalent
+patch within 300 cells on the new netlist ("Run record: a ninth pgp_buf
+scan chain, and ECO 1 behind it"). The second kept it, once the ECO's patch
+search proves its matches and searches over more states ("Run record: a
+ninth pgp_buf scan chain, second attempt").
 
 Placement
 =========
@@ -493,7 +503,9 @@ because the tree builder would put them on a tree of their own and clock them
 well ahead of the registers. Once the register tree stands, each SRAM gets a
 buffer of the same cell as its nearest leaf buffer, driven from that leaf's
 input net, so it is clocked with the registers beside it. Only leaves that
-reach the clock pin through buffers alone are taken.
+clock a register, and reach the clock pin through buffers alone, are taken.
+A buffer near the root that clocks only a clock gate is no leaf: a copy of
+one clocked an SRAM 175 ps ahead of the others on a nine-chain build.
 
 Partition branches at the top
 -----------------------------
@@ -510,6 +522,25 @@ net gets BUFx2 (SLVT) delay cells at its root until it is centred with it. A
 cell that would leave the branch further off is taken out again. The step is
 repeated down every branch that holds a partition pin, and timed on the
 placement estimate.
+
+Trim after routing
+------------------
+
+The branch delays are set on placement estimates, and extraction moves whole
+branches by up to 10 ps. At the end of detailed routing the layout of
+``pgp_buf`` and of the top is therefore extracted and trimmed
+(``flow/stages/clock_trim.tcl``). Every leaf is a BUFx12f and every branch
+buffer a BUFx12f or BUFx16f in SLVT, and their LVT and RVT cells have the
+same footprint, so a swap delays the registers below a buffer without moving
+a wire, by about 5.5 and 14.4 ps for a leaf of 50 registers at SS. The
+registers below each buffer are timed at each threshold, a partition's as
+its pin's arrival plus the range of its own clock report. The window of
+least spread in which every buffer has a threshold is taken, and each
+buffer then takes its least delayed threshold that fits. The top trims the
+buffers one level above its leaves first, because its earliest branches
+need more than a leaf's 14.4 ps. The swaps are taken back if setup at SS
+falls below 10 ps or hold at FF below 5 ps (or below what it was). The
+hierarchy's skew then comes down to ``pgp_buf``'s own spread.
 
 Scan order after the tree
 -------------------------
@@ -534,10 +565,17 @@ holds it constant in both modes. Setup is repaired at SS with 10 ps in hand,
 and hold at FF with 8 ps in the partitions and 10 ps in the top, on top of
 the 8 ps hold uncertainty of the constraints. Hold inside a partition can
 read 4 to 6 ps worse in flat timing than in the partition alone, which the
-partitions' margin covers. After the clock work, sign-off reads a hold slack
-of 12.7, 7.9 and 10.7 ps at ``pgp_dim``, ``pgp_buf`` and the top (runs W7, W10 and W9), beside the
-8 ps of uncertainty that it is measured against. The SRAMs' inputs need about 50 ps of
-hold, which the repair gives them with buffers.
+partitions' margin covers. The SRAMs' inputs need about 50 ps of hold, which
+the repair gives them with buffers.
+
+The top's tuple inputs get a second hold repair against a minimum input
+delay of -6 ps in place of the constraints' 0. Their budgets count from the
+mean clock arrival, which the top's own timing takes from one of its own
+registers and flat timing from any register of the hierarchy. On the
+nine-chain build the flat reference lay about 11 ps ahead at FF, and flat
+hold at FF read -1.2 ps at ``tin_data[133]`` before this repair and +6.8 ps
+after it. Sign-off's hold slack after the clock work is given under
+Results, beside the 8 ps of uncertainty that it is measured against.
 
 Routing
 =======
@@ -589,8 +627,8 @@ needs copying between datatypes.
 Results
 =======
 
-The results of the build of commit 6e4ca20, a clean build of the three
-levels in turn, are given in the table below. Timing is that of the final
+The results of the build of commit 1056107, built in the clean checkout of
+release 1.1, are given in the table below. Timing is that of the final
 database with extracted parasitics, as the flow reads it. Every figure that
 involves the SRAMs rests on their typical-only model, and the top's figures
 rest on the partitions' views, so both are estimates.
@@ -598,44 +636,64 @@ rest on the partitions' views, so both are estimates.
 ================================== ========== ========== ==========
 Figure                             pgp_dim    pgp_buf    pgp_top
 ================================== ========== ========== ==========
-Cells, taps and fill excluded      10,641     61,555     20,255
-Utilization                        54.17%     48.90%     85.41%
-SLVT share of the cells            2.5%       5.3%       3.0%
-Clock buffers                      204        1,557      153
-Hold buffers                       263        4,108      4,139
-Setup WNS at SS, ps                34.0       19.3       75.7
+Cells, taps and fill excluded      10,641     62,291     19,542
+Utilization                        54.17%     48.82%     85.33%
+SLVT share of the cells            2.5%       4.7%       5.0%
+Clock buffers                      204        1,546      144
+Hold buffers                       263        4,088      3,384
+Setup WNS at SS, ps                34.0       28.9       96.8
 Setup TNS at SS, ps                0.0        0.0        0.0
-Hold WNS at FF, ps                 12.8       8.4        10.5
+Hold WNS at FF, ps                 12.8       5.6        14.5
 Hold TNS at FF, ps                 0.0        0.0        0.0
-Global route use                   20.4%      20.3%      5.5%
+Global route use                   20.4%      20.4%      5.6%
 Global route overflow              none       none       none
 Router markers after routing       0          0          0
-Insertion delay at SS, mean, ps    175.8      285.7      396.2
-Skew at SS, ps                     11.8       25.7       39.8
-Insertion delay at FF, mean, ps    110.2      187.0      262.3
-Skew at FF, ps                     13.2       27.0       27.2
-Layout run time, floorplan to end  21 s       81 s       32 s
+Insertion delay at SS, mean, ps    175.8      279.0      383.6
+Skew at SS, ps                     11.8       23.1       23.5
+Insertion delay at FF, mean, ps    110.2      183.6      253.1
+Skew at FF, ps                     13.2       28.1       30.4
+Layout run time, floorplan to end  24 s       105 s      39 s
 Peak memory of a stage             0.8 GB     2.1 GB     1.2 GB
 ================================== ========== ========== ==========
 
 The top's insertion delay and skew count the partitions' registers, as the
 arrival at each partition's clock pin plus the partition's own arrivals. At
-SS the top's tree reaches ``u_buf`` at 108 ps and the dimension partitions
-at 222 to 235 ps. The registers of ``u_buf`` then lie at 384.5 to 410.2 ps,
-those of the dimension partitions at 392 to 418 ps, and the top's own from
-377.7 ps on. Both partitions meet the bound of 30 ps inside themselves, but
-the hierarchy does not. ``pgp_buf``'s own spread of 25.7 ps leaves 4 ps for
-the alignment of every other branch, and the branch delays are set on
-placement-estimated arrivals that extraction moves by up to about 10 ps.
-The attempts, with their figures, are in
-``runs/2026-12-23-clock-structure.rst``. ``cfg_clk`` reaches its 82
-registers at 86 ps with a skew of 3.6 ps.
+SS the top's tree reaches ``u_buf`` at 104.0 ps and the dimension
+partitions at 207.7 to 210.4 ps. The registers of ``u_buf`` then lie at
+378.1 to 401.2 ps, those of the dimension partitions at 378.3 to 392.9 ps,
+and the top's own inside the same window. Every level meets the bound of
+30 ps at SS. The trim of ``pgp_buf`` swapped 656 buffers and took its
+spread from 33.3 to 23.1 ps, at a cost of 3.7 ps of hold at FF (9.3 to
+5.6 ps). The top's took the hierarchy from 46.6 to 23.5 ps with 24 swaps.
+Skew at FF has no target, and the trims, made at SS, leave it at 28.1 and
+30.4 ps. The attempts, with their figures, are in
+``runs/2026-12-23-clock-structure.rst`` and ``runs/2026-12-24-clock-trim.rst``.
+``cfg_clk`` reaches its 82 registers at 87 ps with a skew of 1.7 ps.
 
-The hold buffers did not fall with the skew. Inside ``pgp_buf`` their count
-follows the hold margin more than the skew, and at the top 2,743 of them
-stand on the ``tin_*`` inputs. The input budgets count from the mean clock
-arrival of the top's view, 245.5 ps at FF, while the top's registers, no
-longer early against the partitions, are clocked at about 263 ps at FF.
+The build of commit 6e4ca20 (release 1.0) had eight buffer partition chains,
+none of the channel straps and no trim. Its figures were 61,555 and 20,255
+cells in ``pgp_buf`` and the top, 4,108 and 4,139 hold buffers, 25.7 ps of
+skew inside ``pgp_buf`` and 39.8 ps over the hierarchy at SS.
+
+Inside ``pgp_buf`` the hold buffers follow the hold margin more than the
+skew, and their count hardly moved. At the top they fell from 4,139 to
+3,384: 2,436 on the ``tin_*`` inputs, 233 at partition pins, 634 in the
+top's own logic and 81 on shift paths. Their number moved with each
+``pgp_buf`` layout (4,906 on the build of commit b48f4c5, whose ``pgp_buf``
+had no channel straps), and the cause of that spread at partition pins and
+in own logic was not traced.
+
+The input hold buffers follow from how the budgets are timed. An input's
+minimum delay counts from the clock arrival at a reference register near
+the mean, and that register shares the clock path with the input registers
+down to the last branch buffer, about 210 ps at FF. Timing gives the
+reference its early arrival and the input register its late one, with 5%
+of variation on each, and removes no common-path pessimism for a reference
+pin. On the build of commit b48f4c5, at ``tin_data[133]``, the input
+register's clock was 34 ps later than the reference's, so with 8 ps of
+uncertainty and 7.6 ps of hold time the input path needed about 50 ps at
+FF, four or five BUFx2. Fewer of them would take a shorter insertion delay
+at the top, which the partitions' own trees set.
 
 Regrouping the chains by clock leaf after the tree, with the hold margin of
 8 ps in the partitions, cut the hold buffers of ``pgp_buf`` from 15,626 to
@@ -725,6 +783,12 @@ buffers off the shift paths, 247 clock buffers and 897 scan cells, with
 from rebuilt logic and tie cells. The clock buffers of ``pgp_buf`` count
 its 8 SRAM clock buffers, and its hold buffers add up to the 4,032 of the
 results table.
+
+On the build of commit 1056107 the top grows from 11,090 cells to 19,542.
+Its 8,452 added cells come to 1,359 repeaters, 3,303 hold buffers off the
+shift paths, 144 clock buffers, 982 scan cells, 1,104 port buffers and
+1,568 repair buffers on its own logic, with a net of -8 from rebuilt logic
+and tie cells (``scripts/cell_growth.py pgp_top``).
 
 The stage logs of the top show which step added the cells, as the table
 below gives. The counts are those of each stage's report, and the added and

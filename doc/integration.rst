@@ -245,22 +245,21 @@ on-chip variation on cells and nets. Jitter and skew of the chip's clock at
 the pins must stay within that uncertainty.
 
 The insertion delay and skew at the registers are given in the table below,
-from the clock reports of the revision-A build of commit 6e4ca20 (runs R8
-to R10). The top's core_clk counts
-the registers of every partition, as the arrival at the partition's clock
-pin plus the partition's own arrivals.
+from the clock reports of the revision-A build of commit 1056107 (release
+1.1). The top's core_clk counts the registers of every partition, as the
+arrival at the partition's clock pin plus the partition's own arrivals.
 
 ========== ======== ======== ========= ========= ========= ========== =========
 Clock      Level    Corner   Registers Min, ps   Mean, ps  Max, ps    Skew, ps
 ========== ======== ======== ========= ========= ========= ========== =========
-core_clk   pgp_top  SS       33,911    377.7     396.2     417.5      39.8
-core_clk   pgp_top  FF       33,911    249.8     262.3     277.0      27.2
-cfg_clk    pgp_top  SS       82        84.3      86.3      87.9       3.6
-cfg_clk    pgp_top  FF       82        53.2      55.5      57.2       3.9
-core_clk   pgp_buf  SS       18,458    276.5     285.7     302.2      25.7
-core_clk   pgp_buf  FF       18,458    175.9     187.1     202.9      27.0
+core_clk   pgp_top  SS       33,911    377.7     383.6     401.2      23.5
+core_clk   pgp_top  FF       33,911    241.5     253.1     271.9      30.4
+cfg_clk    pgp_top  SS       82        85.9      86.9      87.6       1.7
+cfg_clk    pgp_top  FF       82        54.4      55.4      56.1       1.6
+core_clk   pgp_buf  SS       18,458    274.1     279.0     297.2      23.1
+core_clk   pgp_buf  FF       18,458    173.2     183.6     201.4      28.1
 core_clk   pgp_dim  SS       2,784     170.6     175.8     182.4      11.8
-core_clk   pgp_dim  FF       2,784     103.0     110.2     116.3      13.2
+core_clk   pgp_dim  FF       2,784     103.1     110.2     116.3      13.2
 ========== ======== ======== ========= ========= ========= ========== =========
 
 The top's tree reaches the partitions' clock pins at the latencies given in
@@ -269,11 +268,11 @@ the table below, from the same reports.
 ========== ========== ==========
 Instance   SS, ps     FF, ps
 ========== ========== ==========
-u_buf      108.0      73.9
-u_dim0     235.1      160.8
-u_dim1     227.0      152.7
-u_dim2     227.4      153.1
-u_dim3     221.7      149.6
+u_buf      104.0      70.5
+u_dim0     210.4      141.1
+u_dim1     207.7      141.8
+u_dim2     207.7      138.5
+u_dim3     209.5      140.1
 ========== ========== ==========
 
 Resets
@@ -349,13 +348,13 @@ must be held high. The chains are listed in the table below.
 ========= ========= ====================================================
 Chains    Clock     Flops
 ========= ========= ====================================================
-0 to 14   core_clk  2,205 to 2,309 each
+0 to 14   core_clk  2,253 (chain 0) or 2,261 each
 15        cfg_clk   78, the register port
 ========= ========= ====================================================
 
 Every register is on a chain except the flops of the reset synchronizers.
 The clock gates pass the clock while scan_en is high. A full load takes
-about 11.5 us at 5.0 ns.
+about 11.3 us at 5.0 ns.
 
 Power
 =====

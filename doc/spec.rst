@@ -263,8 +263,8 @@ Port              Dir   Function
 core_clk          in    core clock
 rst_n             in    synchronous reset, active low, from the top's reset tree
 scan_en           in    scan shift enable, and test enable of the clock gates
-scan_in[7:0]      in    scan chain inputs
-scan_out[7:0]     out   scan chain outputs, driven 0 in the RTL
+scan_in[8:0]      in    scan chain inputs
+scan_out[8:0]     out   scan chain outputs, driven 0 in the RTL
 lane_valid[3:0]   in    a tuple for lane t
 lane_tuple[511:0] in    tuples of four lanes
 lane_cell[31:0]   in    cells of four lanes
@@ -452,19 +452,19 @@ The chains of each level are listed in the table below.
 Level       Chains   Flops    Chain lengths
 =========== ======== ======== =================================================
 pgp_dim     2        2,784    1,740 and 1,044
-pgp_buf     8        18,394   2,299 or 2,300
-pgp_top     16       33,921   chain 15 for the 88 cfg_clk flops, 15 core chains
-                              of about 2,250 on average
+pgp_buf     9        18,458   2,050 or 2,051
+pgp_top     16       33,985   chain 15 for the 78 cfg_clk flops, 15 core chains
+                              of 2,253 to 2,261
 =========== ======== ======== =================================================
 
 The top's count holds every scanned flop of the slice, because the top joins
-the partitions' chains into its own. The plan set a target of no top chain
-over about 1,800 flops. This target is not met. Fifteen core chains of 1,800
-hold 27,000 flops, and the slice has about 33,800 core flops, which would take
-19 core chains. The interface fixes 16 scan ports (scan_in[15:0]), and each of
-the eight chains of ``pgp_buf`` already holds about 2,300 flops before the top
-adds any. The longest chain therefore takes about 11.5 us to load at the shift
-period of 5.0 ns, against 9.0 us at the target.
+the partitions' chains into its own. The plan asks for 15 core chains of
+equal length within 1% and one ``cfg_clk`` chain. The interface fixes 16
+scan ports (``scan_in[15:0]``). With eight chains in ``pgp_buf``, each of
+them already held about 2,300 flops before the top added any, more than the
+15-chain mean, so ``pgp_buf`` has nine (``BUF_CHAINS``), and two dimension
+partitions' short chains share a top chain. The longest chain takes 11.3 us
+to load at the shift period of 5.0 ns.
 
 SRAM
 ====

@@ -273,23 +273,26 @@ with scan_en held at 0, and checks the structure and shift of its scan
 chains from the new chain record.
 
 At most 300 cells may be added, moved or resized in each ECO. The counts
-on revision A of commit 6e4ca20 are given in the table below.
+on revision A of commit b48f4c5 (nine ``pgp_buf`` scan chains, release 1.1)
+are given in the table below.
 
 ===================================== =========== ===========
 Figure                                ECO 1       ECO 2
 ===================================== =========== ===========
-cut nets                              12          1
+cut nets                              15          1
 added flops                           12          8
-copied gates and inverters            151         22
-buffers added by repair               0           15
-cells added                           163         45
+copied gates and inverters            142         23
+buffers added by repair               6           14
+cells added                           160         45
 old cells moved or resized            0           0
-old gates removed                     50          3
+old gates removed                     49          3
+setup at SS, hold at FF (flow)        +14.1 /     +69.1 /
+                                      +10.5 ps    +12.8 ps
 ===================================== =========== ===========
 
-On the netlist of a ninth ``pgp_buf`` scan chain ECO 1 cuts 15 nets and
-adds 157 cells (142 copied gates and inverters, 12 flops and 3 buffers of
-repair), and removes 50 old gates.
+On the eight-chain revision A of commit 6e4ca20 the same search cuts 12
+nets in ECO 1 and adds 163 cells (151 copied gates and inverters and 12
+flops), and ECO 2 adds 45. Both were proved equivalent.
 
 The equivalence check decides, and ``make eco`` is only taken as built
 when it passes.
