@@ -273,21 +273,21 @@ with scan_en held at 0, and checks the structure and shift of its scan
 chains from the new chain record.
 
 At most 300 cells may be added, moved or resized in each ECO. The counts
-on revision A of commit b48f4c5 (nine ``pgp_buf`` scan chains, release 1.1)
+on revision A of commit 1056107 (nine ``pgp_buf`` scan chains, release 1.1)
 are given in the table below.
 
 ===================================== =========== ===========
 Figure                                ECO 1       ECO 2
 ===================================== =========== ===========
-cut nets                              15          1
+cut nets                              11          1
 added flops                           12          8
 copied gates and inverters            142         23
-buffers added by repair               6           14
-cells added                           160         45
+buffers added by repair               10          18
+cells added                           164         49
 old cells moved or resized            0           0
-old gates removed                     49          3
-setup at SS, hold at FF (flow)        +14.1 /     +69.1 /
-                                      +10.5 ps    +12.8 ps
+old gates removed                     44          3
+setup at SS, hold at FF (flow)        +11.1 /     +85.7 /
+                                      +5.6 ps     +14.5 ps
 ===================================== =========== ===========
 
 On the eight-chain revision A of commit 6e4ca20 the same search cuts 12

@@ -65,23 +65,24 @@ Results
 The table below gives ECO 1 on each base (the flow's figures after the
 ECO's route, fill and extraction).
 
-====================================== ============ ============ ============
-Figure                                 eight chains nine chains, nine chains,
-                                                    scratch      commit
-                                                                 b48f4c5
-====================================== ============ ============ ============
-cut nets                               12           15           15
-cells added                            163          157          160
-old gates removed                      50           50           49
-equivalence (eqcheck)                  exit 0       exit 0       exit 0
-setup at SS / hold at FF               +13.5 /      +12.0 /      +14.1 /
-                                       +8.4 ps      +9.8 ps      +10.5 ps
-====================================== ============ ============ ============
+====================================== ============ ============ ============ ============
+Figure                                 eight chains nine chains, nine chains, nine chains,
+                                                    scratch      commit       commit
+                                                                 b48f4c5      1056107
+====================================== ============ ============ ============ ============
+cut nets                               12           15           15           11
+cells added                            163          157          160          164
+old gates removed                      50           50           49           44
+equivalence (eqcheck)                  exit 0       exit 0       exit 0       exit 0
+setup at SS / hold at FF               +13.5 /      +12.0 /      +14.1 /      +11.1 /
+                                       +8.4 ps      +9.8 ps      +10.5 ps     +5.6 ps
+====================================== ============ ============ ============ ============
 
 The scratch base was the nine-chain build before the SRAM leaf fix ("Run
-record: clock trim"), and commit b48f4c5 is the base of release 1.1. ECO 2
-at the top is unchanged in method. It adds 45 cells on the release base and
-is proved equivalent.
+record: clock trim"). Commit b48f4c5 was the base of a first release run,
+and commit 1056107, with the channel straps and the trim of ``pgp_buf``, is
+the base of release 1.1. ECO 2 at the top is unchanged in method. It adds
+49 cells on the release base and is proved equivalent.
 
 With the ninth chain the 15 ``core_clk`` chains hold 2,253 to 2,261 flops,
 0.35% apart, and the target check passes on them.

@@ -23,7 +23,7 @@ scan chain, straps at the ends of the SRAM channel rows, and a trim of the
 clock leaves after routing in `pgp_buf` and at the top. On its build every
 level meets the clock skew bound of 30 ps at SS (11.8, 23.1 and 23.5 ps over
 the hierarchy), the 15 core chains are 0.35% apart, both ECOs are proved
-equivalent (160 and 45 cells), and the own checks pass
+equivalent (164 and 49 cells), and the own checks pass
 (`runs/2026-12-24-clock-trim.rst`, `runs/2026-12-24-scan-chain-nine-eco.rst`).
 Its whole `make signoff` in a clean checkout was started and has no verdict
 yet. A first run of the same kind on commit b48f4c5 gave SIGNOFF PASS at
