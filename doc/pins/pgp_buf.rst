@@ -20,7 +20,7 @@ The signal pins of each side are summarized in the table below.
 ===== ==== ============== ============ ===============
 Side  Pins Layers         First        Last
 ===== ==== ============== ============ ===============
-west  606  M4 303, M6 303 core_clk     lane_tuple[479]
+west  608  M4 304, M6 304 core_clk     lane_tuple[479]
 north 526  M5 526         line_data[0] line_data[511]
 ===== ==== ============== ============ ===============
 
@@ -43,611 +43,613 @@ in their order along it.
 Order Pin             Dir Layer x, um y, um
 ===== =============== === ===== ===== =======
 1     core_clk        in  M4    0.042 88.380
-2     rst_n           in  M6    0.035 88.592
+2     rst_n           in  M6    0.035 88.528
 3     scan_en         in  M4    0.042 88.716
-4     scan_in[0]      in  M6    0.035 88.912
+4     scan_in[0]      in  M6    0.035 88.848
 5     scan_in[1]      in  M4    0.042 89.052
-6     scan_in[2]      in  M6    0.035 89.232
+6     scan_in[2]      in  M6    0.035 89.168
 7     scan_in[3]      in  M4    0.042 89.340
-8     scan_in[4]      in  M6    0.035 89.552
+8     scan_in[4]      in  M6    0.035 89.488
 9     scan_in[5]      in  M4    0.042 89.676
-10    scan_in[6]      in  M6    0.035 89.872
+10    scan_in[6]      in  M6    0.035 89.808
 11    scan_in[7]      in  M4    0.042 90.012
-12    scan_out[0]     out M6    0.035 90.192
-13    scan_out[1]     out M4    0.042 90.348
-14    scan_out[2]     out M6    0.035 90.512
-15    scan_out[3]     out M4    0.042 90.636
-16    scan_out[4]     out M6    0.035 90.832
-17    scan_out[5]     out M4    0.042 90.972
-18    scan_out[6]     out M6    0.035 91.152
-19    scan_out[7]     out M4    0.042 91.308
-20    ctl_drain       in  M6    0.035 91.472
-21    sts_draining    out M4    0.042 91.596
-22    sts_empty       out M6    0.035 91.792
-23    sts_lost[0]     out M4    0.042 91.932
-24    sts_lost[1]     out M6    0.035 92.112
-25    sts_lost[2]     out M4    0.042 92.268
-26    sts_lost[3]     out M6    0.035 92.432
-27    sts_lost[4]     out M4    0.042 92.556
-28    sts_lost[5]     out M6    0.035 92.752
-29    sts_lost[6]     out M4    0.042 92.892
-30    sts_lost[7]     out M6    0.035 93.072
-31    sts_lost[8]     out M4    0.042 93.228
-32    sts_lost[9]     out M6    0.035 93.392
-33    sts_lost[10]    out M4    0.042 93.516
-34    sts_lost[11]    out M6    0.035 93.712
-35    sts_lost[12]    out M4    0.042 93.852
-36    sts_lost[13]    out M6    0.035 94.032
-37    sts_lost[14]    out M4    0.042 94.188
-38    sts_lost[15]    out M6    0.035 94.352
-39    sts_lost[16]    out M4    0.042 94.476
-40    sts_lost[17]    out M6    0.035 94.672
-41    sts_lost[18]    out M4    0.042 94.812
-42    sts_lost[19]    out M6    0.035 94.992
-43    sts_lost[20]    out M4    0.042 95.148
-44    sts_lost[21]    out M6    0.035 95.312
-45    sts_lost[22]    out M4    0.042 95.436
-46    sts_lost[23]    out M6    0.035 95.632
-47    sts_lost[24]    out M4    0.042 95.772
-48    sts_lost[25]    out M6    0.035 95.952
-49    sts_lost[26]    out M4    0.042 96.108
-50    sts_lost[27]    out M6    0.035 96.272
-51    sts_lost[28]    out M4    0.042 96.444
-52    sts_lost[29]    out M6    0.035 96.592
-53    sts_lost[30]    out M4    0.042 96.732
-54    sts_lost[31]    out M6    0.035 96.912
-55    lane_credit[0]  out M4    0.042 97.068
-56    lane_credit[1]  out M6    0.035 97.232
-57    lane_credit[2]  out M4    0.042 97.404
-58    lane_credit[3]  out M6    0.035 97.552
-59    lane_valid[0]   in  M4    0.042 97.692
-60    lane_valid[1]   in  M6    0.035 97.872
-61    lane_valid[2]   in  M4    0.042 98.028
-62    lane_valid[3]   in  M6    0.035 98.192
-63    lane_cell[0]    in  M4    0.042 98.364
-64    lane_cell[8]    in  M6    0.035 98.512
-65    lane_cell[16]   in  M4    0.042 98.652
-66    lane_cell[24]   in  M6    0.035 98.832
-67    lane_cell[1]    in  M4    0.042 98.988
-68    lane_cell[9]    in  M6    0.035 99.152
-69    lane_cell[17]   in  M4    0.042 99.324
-70    lane_cell[25]   in  M6    0.035 99.472
-71    lane_cell[2]    in  M4    0.042 99.612
-72    lane_cell[10]   in  M6    0.035 99.792
-73    lane_cell[18]   in  M4    0.042 99.948
-74    lane_cell[26]   in  M6    0.035 100.112
-75    lane_cell[3]    in  M4    0.042 100.284
-76    lane_cell[11]   in  M6    0.035 100.432
-77    lane_cell[19]   in  M4    0.042 100.572
-78    lane_cell[27]   in  M6    0.035 100.752
-79    lane_cell[4]    in  M4    0.042 100.908
-80    lane_cell[12]   in  M6    0.035 101.072
-81    lane_cell[20]   in  M4    0.042 101.244
-82    lane_cell[28]   in  M6    0.035 101.392
-83    lane_cell[5]    in  M4    0.042 101.532
-84    lane_cell[13]   in  M6    0.035 101.712
-85    lane_cell[21]   in  M4    0.042 101.868
-86    lane_cell[29]   in  M6    0.035 102.032
-87    lane_cell[6]    in  M4    0.042 102.204
-88    lane_cell[14]   in  M6    0.035 102.352
-89    lane_cell[22]   in  M4    0.042 102.540
-90    lane_cell[30]   in  M6    0.035 102.672
-91    lane_cell[7]    in  M4    0.042 102.828
-92    lane_cell[15]   in  M6    0.035 102.992
-93    lane_cell[23]   in  M4    0.042 103.164
-94    lane_cell[31]   in  M6    0.035 103.312
-95    lane_tuple[96]  in  M4    0.042 103.500
-96    lane_tuple[224] in  M6    0.035 103.632
-97    lane_tuple[352] in  M4    0.042 103.788
-98    lane_tuple[480] in  M6    0.035 103.952
-99    lane_tuple[97]  in  M4    0.042 104.124
-100   lane_tuple[225] in  M6    0.035 104.272
-101   lane_tuple[353] in  M4    0.042 104.460
-102   lane_tuple[481] in  M6    0.035 104.592
-103   lane_tuple[98]  in  M4    0.042 104.748
-104   lane_tuple[226] in  M6    0.035 104.912
-105   lane_tuple[354] in  M4    0.042 105.084
-106   lane_tuple[482] in  M6    0.035 105.232
-107   lane_tuple[99]  in  M4    0.042 105.420
-108   lane_tuple[227] in  M6    0.035 105.552
-109   lane_tuple[355] in  M4    0.042 105.708
-110   lane_tuple[483] in  M6    0.035 105.872
-111   lane_tuple[100] in  M4    0.042 106.044
-112   lane_tuple[228] in  M6    0.035 106.192
-113   lane_tuple[356] in  M4    0.042 106.380
-114   lane_tuple[484] in  M6    0.035 106.512
-115   lane_tuple[101] in  M4    0.042 106.668
-116   lane_tuple[229] in  M6    0.035 106.832
-117   lane_tuple[357] in  M4    0.042 107.004
-118   lane_tuple[485] in  M6    0.035 107.152
-119   lane_tuple[102] in  M4    0.042 107.340
-120   lane_tuple[230] in  M6    0.035 107.472
-121   lane_tuple[358] in  M4    0.042 107.628
-122   lane_tuple[486] in  M6    0.035 107.792
-123   lane_tuple[103] in  M4    0.042 107.964
-124   lane_tuple[231] in  M6    0.035 108.112
-125   lane_tuple[359] in  M4    0.042 108.300
-126   lane_tuple[487] in  M6    0.035 108.432
-127   lane_tuple[104] in  M4    0.042 108.636
-128   lane_tuple[232] in  M6    0.035 108.752
-129   lane_tuple[360] in  M4    0.042 108.924
-130   lane_tuple[488] in  M6    0.035 109.072
-131   lane_tuple[105] in  M4    0.042 109.260
-132   lane_tuple[233] in  M6    0.035 109.392
-133   lane_tuple[361] in  M4    0.042 109.596
-134   lane_tuple[489] in  M6    0.035 109.712
-135   lane_tuple[106] in  M4    0.042 109.884
-136   lane_tuple[234] in  M6    0.035 110.032
-137   lane_tuple[362] in  M4    0.042 110.220
-138   lane_tuple[490] in  M6    0.035 110.352
-139   lane_tuple[107] in  M4    0.042 110.556
-140   lane_tuple[235] in  M6    0.035 110.672
-141   lane_tuple[363] in  M4    0.042 110.844
-142   lane_tuple[491] in  M6    0.035 110.992
-143   lane_tuple[108] in  M4    0.042 111.180
-144   lane_tuple[236] in  M6    0.035 111.312
-145   lane_tuple[364] in  M4    0.042 111.516
-146   lane_tuple[492] in  M6    0.035 111.632
-147   lane_tuple[109] in  M4    0.042 111.804
-148   lane_tuple[237] in  M6    0.035 111.952
-149   lane_tuple[365] in  M4    0.042 112.140
-150   lane_tuple[493] in  M6    0.035 112.336
-151   lane_tuple[110] in  M4    0.042 112.476
-152   lane_tuple[238] in  M6    0.035 112.656
-153   lane_tuple[366] in  M4    0.042 112.764
-154   lane_tuple[494] in  M6    0.035 112.976
-155   lane_tuple[111] in  M4    0.042 113.100
-156   lane_tuple[239] in  M6    0.035 113.296
-157   lane_tuple[367] in  M4    0.042 113.436
-158   lane_tuple[495] in  M6    0.035 113.616
-159   lane_tuple[112] in  M4    0.042 113.772
-160   lane_tuple[240] in  M6    0.035 113.936
-161   lane_tuple[368] in  M4    0.042 114.060
-162   lane_tuple[496] in  M6    0.035 114.256
-163   lane_tuple[113] in  M4    0.042 114.396
-164   lane_tuple[241] in  M6    0.035 114.576
-165   lane_tuple[369] in  M4    0.042 114.732
-166   lane_tuple[497] in  M6    0.035 114.896
-167   lane_tuple[114] in  M4    0.042 115.020
-168   lane_tuple[242] in  M6    0.035 115.216
-169   lane_tuple[370] in  M4    0.042 115.356
-170   lane_tuple[498] in  M6    0.035 115.536
-171   lane_tuple[115] in  M4    0.042 115.692
-172   lane_tuple[243] in  M6    0.035 115.856
-173   lane_tuple[371] in  M4    0.042 115.980
-174   lane_tuple[499] in  M6    0.035 116.176
-175   lane_tuple[116] in  M4    0.042 116.316
-176   lane_tuple[244] in  M6    0.035 116.496
-177   lane_tuple[372] in  M4    0.042 116.652
-178   lane_tuple[500] in  M6    0.035 116.816
-179   lane_tuple[117] in  M4    0.042 116.940
-180   lane_tuple[245] in  M6    0.035 117.136
-181   lane_tuple[373] in  M4    0.042 117.276
-182   lane_tuple[501] in  M6    0.035 117.456
-183   lane_tuple[118] in  M4    0.042 117.612
-184   lane_tuple[246] in  M6    0.035 117.776
-185   lane_tuple[374] in  M4    0.042 117.900
-186   lane_tuple[502] in  M6    0.035 118.096
-187   lane_tuple[119] in  M4    0.042 118.236
-188   lane_tuple[247] in  M6    0.035 118.416
-189   lane_tuple[375] in  M4    0.042 118.572
-190   lane_tuple[503] in  M6    0.035 118.736
-191   lane_tuple[120] in  M4    0.042 118.860
-192   lane_tuple[248] in  M6    0.035 119.056
-193   lane_tuple[376] in  M4    0.042 119.196
-194   lane_tuple[504] in  M6    0.035 119.376
-195   lane_tuple[121] in  M4    0.042 119.532
-196   lane_tuple[249] in  M6    0.035 119.696
-197   lane_tuple[377] in  M4    0.042 119.868
-198   lane_tuple[505] in  M6    0.035 120.016
-199   lane_tuple[122] in  M4    0.042 120.156
-200   lane_tuple[250] in  M6    0.035 120.336
-201   lane_tuple[378] in  M4    0.042 120.492
-202   lane_tuple[506] in  M6    0.035 120.656
-203   lane_tuple[123] in  M4    0.042 120.828
-204   lane_tuple[251] in  M6    0.035 120.976
-205   lane_tuple[379] in  M4    0.042 121.116
-206   lane_tuple[507] in  M6    0.035 121.296
-207   lane_tuple[124] in  M4    0.042 121.452
-208   lane_tuple[252] in  M6    0.035 121.616
-209   lane_tuple[380] in  M4    0.042 121.788
-210   lane_tuple[508] in  M6    0.035 121.936
-211   lane_tuple[125] in  M4    0.042 122.076
-212   lane_tuple[253] in  M6    0.035 122.256
-213   lane_tuple[381] in  M4    0.042 122.412
-214   lane_tuple[509] in  M6    0.035 122.576
-215   lane_tuple[126] in  M4    0.042 122.748
-216   lane_tuple[254] in  M6    0.035 122.896
-217   lane_tuple[382] in  M4    0.042 123.036
-218   lane_tuple[510] in  M6    0.035 123.216
-219   lane_tuple[127] in  M4    0.042 123.372
-220   lane_tuple[255] in  M6    0.035 123.536
-221   lane_tuple[383] in  M4    0.042 123.708
-222   lane_tuple[511] in  M6    0.035 123.856
-223   lane_tuple[0]   in  M4    0.042 123.996
-224   lane_tuple[128] in  M6    0.035 124.176
-225   lane_tuple[256] in  M4    0.042 124.332
-226   lane_tuple[384] in  M6    0.035 124.496
-227   lane_tuple[1]   in  M4    0.042 124.668
-228   lane_tuple[129] in  M6    0.035 124.816
-229   lane_tuple[257] in  M4    0.042 124.956
-230   lane_tuple[385] in  M6    0.035 125.136
-231   lane_tuple[2]   in  M4    0.042 125.292
-232   lane_tuple[130] in  M6    0.035 125.456
-233   lane_tuple[258] in  M4    0.042 125.628
-234   lane_tuple[386] in  M6    0.035 125.776
-235   lane_tuple[3]   in  M4    0.042 125.964
-236   lane_tuple[131] in  M6    0.035 126.096
-237   lane_tuple[259] in  M4    0.042 126.252
-238   lane_tuple[387] in  M6    0.035 126.416
-239   lane_tuple[4]   in  M4    0.042 126.588
-240   lane_tuple[132] in  M6    0.035 126.736
-241   lane_tuple[260] in  M4    0.042 126.924
-242   lane_tuple[388] in  M6    0.035 127.056
-243   lane_tuple[5]   in  M4    0.042 127.212
-244   lane_tuple[133] in  M6    0.035 127.376
-245   lane_tuple[261] in  M4    0.042 127.548
-246   lane_tuple[389] in  M6    0.035 127.696
-247   lane_tuple[6]   in  M4    0.042 127.884
-248   lane_tuple[134] in  M6    0.035 128.016
-249   lane_tuple[262] in  M4    0.042 128.172
-250   lane_tuple[390] in  M6    0.035 128.336
-251   lane_tuple[7]   in  M4    0.042 128.508
-252   lane_tuple[135] in  M6    0.035 128.656
-253   lane_tuple[263] in  M4    0.042 128.844
-254   lane_tuple[391] in  M6    0.035 128.976
-255   lane_tuple[8]   in  M4    0.042 129.132
-256   lane_tuple[136] in  M6    0.035 129.296
-257   lane_tuple[264] in  M4    0.042 129.468
-258   lane_tuple[392] in  M6    0.035 129.616
-259   lane_tuple[9]   in  M4    0.042 129.804
-260   lane_tuple[137] in  M6    0.035 129.936
-261   lane_tuple[265] in  M4    0.042 130.092
-262   lane_tuple[393] in  M6    0.035 130.256
-263   lane_tuple[10]  in  M4    0.042 130.428
-264   lane_tuple[138] in  M6    0.035 130.576
-265   lane_tuple[266] in  M4    0.042 130.764
-266   lane_tuple[394] in  M6    0.035 130.896
-267   lane_tuple[11]  in  M4    0.042 131.052
-268   lane_tuple[139] in  M6    0.035 131.216
-269   lane_tuple[267] in  M4    0.042 131.388
-270   lane_tuple[395] in  M6    0.035 131.536
-271   lane_tuple[12]  in  M4    0.042 131.724
-272   lane_tuple[140] in  M6    0.035 131.856
-273   lane_tuple[268] in  M4    0.042 132.060
-274   lane_tuple[396] in  M6    0.035 132.176
-275   lane_tuple[13]  in  M4    0.042 132.348
-276   lane_tuple[141] in  M6    0.035 132.496
-277   lane_tuple[269] in  M4    0.042 132.684
-278   lane_tuple[397] in  M6    0.035 132.816
-279   lane_tuple[14]  in  M4    0.042 133.020
-280   lane_tuple[142] in  M6    0.035 133.136
-281   lane_tuple[270] in  M4    0.042 133.308
-282   lane_tuple[398] in  M6    0.035 133.456
-283   lane_tuple[15]  in  M4    0.042 133.644
-284   lane_tuple[143] in  M6    0.035 133.776
-285   lane_tuple[271] in  M4    0.042 133.980
-286   lane_tuple[399] in  M6    0.035 134.096
-287   lane_tuple[16]  in  M4    0.042 134.268
-288   lane_tuple[144] in  M6    0.035 134.416
-289   lane_tuple[272] in  M4    0.042 134.604
-290   lane_tuple[400] in  M6    0.035 134.736
-291   lane_tuple[17]  in  M4    0.042 134.940
-292   lane_tuple[145] in  M6    0.035 135.056
-293   lane_tuple[273] in  M4    0.042 135.228
-294   lane_tuple[401] in  M6    0.035 135.376
-295   lane_tuple[18]  in  M4    0.042 135.564
-296   lane_tuple[146] in  M6    0.035 135.696
-297   lane_tuple[274] in  M4    0.042 135.900
-298   lane_tuple[402] in  M6    0.035 136.016
-299   lane_tuple[19]  in  M4    0.042 136.188
-300   lane_tuple[147] in  M6    0.035 136.400
-301   lane_tuple[275] in  M4    0.042 136.524
-302   lane_tuple[403] in  M6    0.035 136.720
-303   lane_tuple[20]  in  M4    0.042 136.860
-304   lane_tuple[148] in  M6    0.035 137.040
-305   lane_tuple[276] in  M4    0.042 137.148
-306   lane_tuple[404] in  M6    0.035 137.360
-307   lane_tuple[21]  in  M4    0.042 137.484
-308   lane_tuple[149] in  M6    0.035 137.680
-309   lane_tuple[277] in  M4    0.042 137.820
-310   lane_tuple[405] in  M6    0.035 138.000
-311   lane_tuple[22]  in  M4    0.042 138.156
-312   lane_tuple[150] in  M6    0.035 138.320
-313   lane_tuple[278] in  M4    0.042 138.444
-314   lane_tuple[406] in  M6    0.035 138.640
-315   lane_tuple[23]  in  M4    0.042 138.780
-316   lane_tuple[151] in  M6    0.035 138.960
-317   lane_tuple[279] in  M4    0.042 139.116
-318   lane_tuple[407] in  M6    0.035 139.280
-319   lane_tuple[24]  in  M4    0.042 139.404
-320   lane_tuple[152] in  M6    0.035 139.600
-321   lane_tuple[280] in  M4    0.042 139.740
-322   lane_tuple[408] in  M6    0.035 139.920
-323   lane_tuple[25]  in  M4    0.042 140.076
-324   lane_tuple[153] in  M6    0.035 140.240
-325   lane_tuple[281] in  M4    0.042 140.364
-326   lane_tuple[409] in  M6    0.035 140.560
-327   lane_tuple[26]  in  M4    0.042 140.700
-328   lane_tuple[154] in  M6    0.035 140.880
-329   lane_tuple[282] in  M4    0.042 141.036
-330   lane_tuple[410] in  M6    0.035 141.200
-331   lane_tuple[27]  in  M4    0.042 141.324
-332   lane_tuple[155] in  M6    0.035 141.520
-333   lane_tuple[283] in  M4    0.042 141.660
-334   lane_tuple[411] in  M6    0.035 141.840
-335   lane_tuple[28]  in  M4    0.042 141.996
-336   lane_tuple[156] in  M6    0.035 142.160
-337   lane_tuple[284] in  M4    0.042 142.284
-338   lane_tuple[412] in  M6    0.035 142.480
-339   lane_tuple[29]  in  M4    0.042 142.620
-340   lane_tuple[157] in  M6    0.035 142.800
-341   lane_tuple[285] in  M4    0.042 142.956
-342   lane_tuple[413] in  M6    0.035 143.120
-343   lane_tuple[30]  in  M4    0.042 143.244
-344   lane_tuple[158] in  M6    0.035 143.440
-345   lane_tuple[286] in  M4    0.042 143.580
-346   lane_tuple[414] in  M6    0.035 143.760
-347   lane_tuple[31]  in  M4    0.042 143.916
-348   lane_tuple[159] in  M6    0.035 144.080
-349   lane_tuple[287] in  M4    0.042 144.252
-350   lane_tuple[415] in  M6    0.035 144.400
-351   lane_tuple[32]  in  M4    0.042 144.540
-352   lane_tuple[160] in  M6    0.035 144.720
-353   lane_tuple[288] in  M4    0.042 144.876
-354   lane_tuple[416] in  M6    0.035 145.040
-355   lane_tuple[33]  in  M4    0.042 145.212
-356   lane_tuple[161] in  M6    0.035 145.360
-357   lane_tuple[289] in  M4    0.042 145.500
-358   lane_tuple[417] in  M6    0.035 145.680
-359   lane_tuple[34]  in  M4    0.042 145.836
-360   lane_tuple[162] in  M6    0.035 146.000
-361   lane_tuple[290] in  M4    0.042 146.172
-362   lane_tuple[418] in  M6    0.035 146.320
-363   lane_tuple[35]  in  M4    0.042 146.460
-364   lane_tuple[163] in  M6    0.035 146.640
-365   lane_tuple[291] in  M4    0.042 146.796
-366   lane_tuple[419] in  M6    0.035 146.960
-367   lane_tuple[36]  in  M4    0.042 147.132
-368   lane_tuple[164] in  M6    0.035 147.280
-369   lane_tuple[292] in  M4    0.042 147.420
-370   lane_tuple[420] in  M6    0.035 147.600
-371   lane_tuple[37]  in  M4    0.042 147.756
-372   lane_tuple[165] in  M6    0.035 147.920
-373   lane_tuple[293] in  M4    0.042 148.092
-374   lane_tuple[421] in  M6    0.035 148.240
-375   lane_tuple[38]  in  M4    0.042 148.380
-376   lane_tuple[166] in  M6    0.035 148.560
-377   lane_tuple[294] in  M4    0.042 148.716
-378   lane_tuple[422] in  M6    0.035 148.880
-379   lane_tuple[39]  in  M4    0.042 149.052
-380   lane_tuple[167] in  M6    0.035 149.200
-381   lane_tuple[295] in  M4    0.042 149.340
-382   lane_tuple[423] in  M6    0.035 149.520
-383   lane_tuple[40]  in  M4    0.042 149.676
-384   lane_tuple[168] in  M6    0.035 149.840
-385   lane_tuple[296] in  M4    0.042 150.012
-386   lane_tuple[424] in  M6    0.035 150.160
-387   lane_tuple[41]  in  M4    0.042 150.348
-388   lane_tuple[169] in  M6    0.035 150.480
-389   lane_tuple[297] in  M4    0.042 150.636
-390   lane_tuple[425] in  M6    0.035 150.800
-391   lane_tuple[42]  in  M4    0.042 150.972
-392   lane_tuple[170] in  M6    0.035 151.120
-393   lane_tuple[298] in  M4    0.042 151.308
-394   lane_tuple[426] in  M6    0.035 151.440
-395   lane_tuple[43]  in  M4    0.042 151.596
-396   lane_tuple[171] in  M6    0.035 151.760
-397   lane_tuple[299] in  M4    0.042 151.932
-398   lane_tuple[427] in  M6    0.035 152.080
-399   lane_tuple[44]  in  M4    0.042 152.268
-400   lane_tuple[172] in  M6    0.035 152.400
-401   lane_tuple[300] in  M4    0.042 152.556
-402   lane_tuple[428] in  M6    0.035 152.720
-403   lane_tuple[45]  in  M4    0.042 152.892
-404   lane_tuple[173] in  M6    0.035 153.040
-405   lane_tuple[301] in  M4    0.042 153.228
-406   lane_tuple[429] in  M6    0.035 153.360
-407   lane_tuple[46]  in  M4    0.042 153.516
-408   lane_tuple[174] in  M6    0.035 153.680
-409   lane_tuple[302] in  M4    0.042 153.852
-410   lane_tuple[430] in  M6    0.035 154.000
-411   lane_tuple[47]  in  M4    0.042 154.188
-412   lane_tuple[175] in  M6    0.035 154.320
-413   lane_tuple[303] in  M4    0.042 154.476
-414   lane_tuple[431] in  M6    0.035 154.640
-415   lane_tuple[48]  in  M4    0.042 154.812
-416   lane_tuple[176] in  M6    0.035 154.960
-417   lane_tuple[304] in  M4    0.042 155.148
-418   lane_tuple[432] in  M6    0.035 155.280
-419   lane_tuple[49]  in  M4    0.042 155.436
-420   lane_tuple[177] in  M6    0.035 155.600
-421   lane_tuple[305] in  M4    0.042 155.772
-422   lane_tuple[433] in  M6    0.035 155.920
-423   lane_tuple[50]  in  M4    0.042 156.108
-424   lane_tuple[178] in  M6    0.035 156.240
-425   lane_tuple[306] in  M4    0.042 156.444
-426   lane_tuple[434] in  M6    0.035 156.560
-427   lane_tuple[51]  in  M4    0.042 156.732
-428   lane_tuple[179] in  M6    0.035 156.880
-429   lane_tuple[307] in  M4    0.042 157.068
-430   lane_tuple[435] in  M6    0.035 157.200
-431   lane_tuple[52]  in  M4    0.042 157.404
-432   lane_tuple[180] in  M6    0.035 157.520
-433   lane_tuple[308] in  M4    0.042 157.692
-434   lane_tuple[436] in  M6    0.035 157.840
-435   lane_tuple[53]  in  M4    0.042 158.028
-436   lane_tuple[181] in  M6    0.035 158.160
-437   lane_tuple[309] in  M4    0.042 158.364
-438   lane_tuple[437] in  M6    0.035 158.480
-439   lane_tuple[54]  in  M4    0.042 158.652
-440   lane_tuple[182] in  M6    0.035 158.800
-441   lane_tuple[310] in  M4    0.042 158.988
-442   lane_tuple[438] in  M6    0.035 159.120
-443   lane_tuple[55]  in  M4    0.042 159.324
-444   lane_tuple[183] in  M6    0.035 159.440
-445   lane_tuple[311] in  M4    0.042 159.612
-446   lane_tuple[439] in  M6    0.035 159.760
-447   lane_tuple[56]  in  M4    0.042 159.948
-448   lane_tuple[184] in  M6    0.035 160.080
-449   lane_tuple[312] in  M4    0.042 160.284
-450   lane_tuple[440] in  M6    0.035 160.464
-451   lane_tuple[57]  in  M4    0.042 160.572
-452   lane_tuple[185] in  M6    0.035 160.784
-453   lane_tuple[313] in  M4    0.042 160.908
-454   lane_tuple[441] in  M6    0.035 161.104
-455   lane_tuple[58]  in  M4    0.042 161.244
-456   lane_tuple[186] in  M6    0.035 161.424
-457   lane_tuple[314] in  M4    0.042 161.532
-458   lane_tuple[442] in  M6    0.035 161.744
-459   lane_tuple[59]  in  M4    0.042 161.868
-460   lane_tuple[187] in  M6    0.035 162.064
-461   lane_tuple[315] in  M4    0.042 162.204
-462   lane_tuple[443] in  M6    0.035 162.384
-463   lane_tuple[60]  in  M4    0.042 162.540
-464   lane_tuple[188] in  M6    0.035 162.704
-465   lane_tuple[316] in  M4    0.042 162.828
-466   lane_tuple[444] in  M6    0.035 163.024
-467   lane_tuple[61]  in  M4    0.042 163.164
-468   lane_tuple[189] in  M6    0.035 163.344
-469   lane_tuple[317] in  M4    0.042 163.500
-470   lane_tuple[445] in  M6    0.035 163.664
-471   lane_tuple[62]  in  M4    0.042 163.788
-472   lane_tuple[190] in  M6    0.035 163.984
-473   lane_tuple[318] in  M4    0.042 164.124
-474   lane_tuple[446] in  M6    0.035 164.304
-475   lane_tuple[63]  in  M4    0.042 164.460
-476   lane_tuple[191] in  M6    0.035 164.624
-477   lane_tuple[319] in  M4    0.042 164.748
-478   lane_tuple[447] in  M6    0.035 164.944
-479   lane_tuple[64]  in  M4    0.042 165.084
-480   lane_tuple[192] in  M6    0.035 165.264
-481   lane_tuple[320] in  M4    0.042 165.420
-482   lane_tuple[448] in  M6    0.035 165.584
-483   lane_tuple[65]  in  M4    0.042 165.708
-484   lane_tuple[193] in  M6    0.035 165.904
-485   lane_tuple[321] in  M4    0.042 166.044
-486   lane_tuple[449] in  M6    0.035 166.224
-487   lane_tuple[66]  in  M4    0.042 166.380
-488   lane_tuple[194] in  M6    0.035 166.544
-489   lane_tuple[322] in  M4    0.042 166.668
-490   lane_tuple[450] in  M6    0.035 166.864
-491   lane_tuple[67]  in  M4    0.042 167.004
-492   lane_tuple[195] in  M6    0.035 167.184
-493   lane_tuple[323] in  M4    0.042 167.340
-494   lane_tuple[451] in  M6    0.035 167.504
-495   lane_tuple[68]  in  M4    0.042 167.676
-496   lane_tuple[196] in  M6    0.035 167.824
-497   lane_tuple[324] in  M4    0.042 167.964
-498   lane_tuple[452] in  M6    0.035 168.144
-499   lane_tuple[69]  in  M4    0.042 168.300
-500   lane_tuple[197] in  M6    0.035 168.464
-501   lane_tuple[325] in  M4    0.042 168.636
-502   lane_tuple[453] in  M6    0.035 168.784
-503   lane_tuple[70]  in  M4    0.042 168.924
-504   lane_tuple[198] in  M6    0.035 169.104
-505   lane_tuple[326] in  M4    0.042 169.260
-506   lane_tuple[454] in  M6    0.035 169.424
-507   lane_tuple[71]  in  M4    0.042 169.596
-508   lane_tuple[199] in  M6    0.035 169.744
-509   lane_tuple[327] in  M4    0.042 169.884
-510   lane_tuple[455] in  M6    0.035 170.064
-511   lane_tuple[72]  in  M4    0.042 170.220
-512   lane_tuple[200] in  M6    0.035 170.384
-513   lane_tuple[328] in  M4    0.042 170.556
-514   lane_tuple[456] in  M6    0.035 170.704
-515   lane_tuple[73]  in  M4    0.042 170.844
-516   lane_tuple[201] in  M6    0.035 171.024
-517   lane_tuple[329] in  M4    0.042 171.180
-518   lane_tuple[457] in  M6    0.035 171.344
-519   lane_tuple[74]  in  M4    0.042 171.516
-520   lane_tuple[202] in  M6    0.035 171.664
-521   lane_tuple[330] in  M4    0.042 171.804
-522   lane_tuple[458] in  M6    0.035 171.984
-523   lane_tuple[75]  in  M4    0.042 172.140
-524   lane_tuple[203] in  M6    0.035 172.304
-525   lane_tuple[331] in  M4    0.042 172.476
-526   lane_tuple[459] in  M6    0.035 172.624
-527   lane_tuple[76]  in  M4    0.042 172.764
-528   lane_tuple[204] in  M6    0.035 172.944
-529   lane_tuple[332] in  M4    0.042 173.100
-530   lane_tuple[460] in  M6    0.035 173.264
-531   lane_tuple[77]  in  M4    0.042 173.436
-532   lane_tuple[205] in  M6    0.035 173.584
-533   lane_tuple[333] in  M4    0.042 173.772
-534   lane_tuple[461] in  M6    0.035 173.904
-535   lane_tuple[78]  in  M4    0.042 174.060
-536   lane_tuple[206] in  M6    0.035 174.224
-537   lane_tuple[334] in  M4    0.042 174.396
-538   lane_tuple[462] in  M6    0.035 174.544
-539   lane_tuple[79]  in  M4    0.042 174.732
-540   lane_tuple[207] in  M6    0.035 174.864
-541   lane_tuple[335] in  M4    0.042 175.020
-542   lane_tuple[463] in  M6    0.035 175.184
-543   lane_tuple[80]  in  M4    0.042 175.356
-544   lane_tuple[208] in  M6    0.035 175.504
-545   lane_tuple[336] in  M4    0.042 175.692
-546   lane_tuple[464] in  M6    0.035 175.824
-547   lane_tuple[81]  in  M4    0.042 175.980
-548   lane_tuple[209] in  M6    0.035 176.144
-549   lane_tuple[337] in  M4    0.042 176.316
-550   lane_tuple[465] in  M6    0.035 176.464
-551   lane_tuple[82]  in  M4    0.042 176.652
-552   lane_tuple[210] in  M6    0.035 176.784
-553   lane_tuple[338] in  M4    0.042 176.940
-554   lane_tuple[466] in  M6    0.035 177.104
-555   lane_tuple[83]  in  M4    0.042 177.276
-556   lane_tuple[211] in  M6    0.035 177.424
-557   lane_tuple[339] in  M4    0.042 177.612
-558   lane_tuple[467] in  M6    0.035 177.744
-559   lane_tuple[84]  in  M4    0.042 177.900
-560   lane_tuple[212] in  M6    0.035 178.064
-561   lane_tuple[340] in  M4    0.042 178.236
-562   lane_tuple[468] in  M6    0.035 178.384
-563   lane_tuple[85]  in  M4    0.042 178.572
-564   lane_tuple[213] in  M6    0.035 178.704
-565   lane_tuple[341] in  M4    0.042 178.860
-566   lane_tuple[469] in  M6    0.035 179.024
-567   lane_tuple[86]  in  M4    0.042 179.196
-568   lane_tuple[214] in  M6    0.035 179.344
-569   lane_tuple[342] in  M4    0.042 179.532
-570   lane_tuple[470] in  M6    0.035 179.664
-571   lane_tuple[87]  in  M4    0.042 179.868
-572   lane_tuple[215] in  M6    0.035 179.984
-573   lane_tuple[343] in  M4    0.042 180.156
-574   lane_tuple[471] in  M6    0.035 180.304
-575   lane_tuple[88]  in  M4    0.042 180.492
-576   lane_tuple[216] in  M6    0.035 180.624
-577   lane_tuple[344] in  M4    0.042 180.828
-578   lane_tuple[472] in  M6    0.035 180.944
-579   lane_tuple[89]  in  M4    0.042 181.116
-580   lane_tuple[217] in  M6    0.035 181.264
-581   lane_tuple[345] in  M4    0.042 181.452
-582   lane_tuple[473] in  M6    0.035 181.584
-583   lane_tuple[90]  in  M4    0.042 181.788
-584   lane_tuple[218] in  M6    0.035 181.904
-585   lane_tuple[346] in  M4    0.042 182.076
-586   lane_tuple[474] in  M6    0.035 182.224
-587   lane_tuple[91]  in  M4    0.042 182.412
-588   lane_tuple[219] in  M6    0.035 182.544
-589   lane_tuple[347] in  M4    0.042 182.748
-590   lane_tuple[475] in  M6    0.035 182.864
-591   lane_tuple[92]  in  M4    0.042 183.036
-592   lane_tuple[220] in  M6    0.035 183.184
-593   lane_tuple[348] in  M4    0.042 183.372
-594   lane_tuple[476] in  M6    0.035 183.504
-595   lane_tuple[93]  in  M4    0.042 183.708
-596   lane_tuple[221] in  M6    0.035 183.824
-597   lane_tuple[349] in  M4    0.042 183.996
-598   lane_tuple[477] in  M6    0.035 184.208
-599   lane_tuple[94]  in  M4    0.042 184.332
-600   lane_tuple[222] in  M6    0.035 184.528
-601   lane_tuple[350] in  M4    0.042 184.668
-602   lane_tuple[478] in  M6    0.035 184.848
-603   lane_tuple[95]  in  M4    0.042 184.956
-604   lane_tuple[223] in  M6    0.035 185.168
-605   lane_tuple[351] in  M4    0.042 185.292
-606   lane_tuple[479] in  M6    0.035 185.488
+12    scan_in[8]      in  M6    0.035 90.128
+13    scan_out[0]     out M4    0.042 90.300
+14    scan_out[1]     out M6    0.035 90.448
+15    scan_out[2]     out M4    0.042 90.636
+16    scan_out[3]     out M6    0.035 90.768
+17    scan_out[4]     out M4    0.042 90.972
+18    scan_out[5]     out M6    0.035 91.088
+19    scan_out[6]     out M4    0.042 91.260
+20    scan_out[7]     out M6    0.035 91.408
+21    scan_out[8]     out M4    0.042 91.596
+22    ctl_drain       in  M6    0.035 91.728
+23    sts_draining    out M4    0.042 91.932
+24    sts_empty       out M6    0.035 92.048
+25    sts_lost[0]     out M4    0.042 92.220
+26    sts_lost[1]     out M6    0.035 92.368
+27    sts_lost[2]     out M4    0.042 92.556
+28    sts_lost[3]     out M6    0.035 92.688
+29    sts_lost[4]     out M4    0.042 92.892
+30    sts_lost[5]     out M6    0.035 93.008
+31    sts_lost[6]     out M4    0.042 93.180
+32    sts_lost[7]     out M6    0.035 93.328
+33    sts_lost[8]     out M4    0.042 93.516
+34    sts_lost[9]     out M6    0.035 93.648
+35    sts_lost[10]    out M4    0.042 93.852
+36    sts_lost[11]    out M6    0.035 93.968
+37    sts_lost[12]    out M4    0.042 94.140
+38    sts_lost[13]    out M6    0.035 94.288
+39    sts_lost[14]    out M4    0.042 94.476
+40    sts_lost[15]    out M6    0.035 94.608
+41    sts_lost[16]    out M4    0.042 94.812
+42    sts_lost[17]    out M6    0.035 94.928
+43    sts_lost[18]    out M4    0.042 95.100
+44    sts_lost[19]    out M6    0.035 95.248
+45    sts_lost[20]    out M4    0.042 95.436
+46    sts_lost[21]    out M6    0.035 95.568
+47    sts_lost[22]    out M4    0.042 95.772
+48    sts_lost[23]    out M6    0.035 95.888
+49    sts_lost[24]    out M4    0.042 96.060
+50    sts_lost[25]    out M6    0.035 96.208
+51    sts_lost[26]    out M4    0.042 96.396
+52    sts_lost[27]    out M6    0.035 96.528
+53    sts_lost[28]    out M4    0.042 96.732
+54    sts_lost[29]    out M6    0.035 96.848
+55    sts_lost[30]    out M4    0.042 97.020
+56    sts_lost[31]    out M6    0.035 97.168
+57    lane_credit[0]  out M4    0.042 97.356
+58    lane_credit[1]  out M6    0.035 97.488
+59    lane_credit[2]  out M4    0.042 97.692
+60    lane_credit[3]  out M6    0.035 97.808
+61    lane_valid[0]   in  M4    0.042 97.980
+62    lane_valid[1]   in  M6    0.035 98.128
+63    lane_valid[2]   in  M4    0.042 98.316
+64    lane_valid[3]   in  M6    0.035 98.448
+65    lane_cell[0]    in  M4    0.042 98.652
+66    lane_cell[8]    in  M6    0.035 98.768
+67    lane_cell[16]   in  M4    0.042 98.940
+68    lane_cell[24]   in  M6    0.035 99.088
+69    lane_cell[1]    in  M4    0.042 99.276
+70    lane_cell[9]    in  M6    0.035 99.408
+71    lane_cell[17]   in  M4    0.042 99.612
+72    lane_cell[25]   in  M6    0.035 99.728
+73    lane_cell[2]    in  M4    0.042 99.900
+74    lane_cell[10]   in  M6    0.035 100.048
+75    lane_cell[18]   in  M4    0.042 100.236
+76    lane_cell[26]   in  M6    0.035 100.368
+77    lane_cell[3]    in  M4    0.042 100.572
+78    lane_cell[11]   in  M6    0.035 100.688
+79    lane_cell[19]   in  M4    0.042 100.860
+80    lane_cell[27]   in  M6    0.035 101.008
+81    lane_cell[4]    in  M4    0.042 101.196
+82    lane_cell[12]   in  M6    0.035 101.328
+83    lane_cell[20]   in  M4    0.042 101.532
+84    lane_cell[28]   in  M6    0.035 101.648
+85    lane_cell[5]    in  M4    0.042 101.820
+86    lane_cell[13]   in  M6    0.035 101.968
+87    lane_cell[21]   in  M4    0.042 102.156
+88    lane_cell[29]   in  M6    0.035 102.288
+89    lane_cell[6]    in  M4    0.042 102.492
+90    lane_cell[14]   in  M6    0.035 102.608
+91    lane_cell[22]   in  M4    0.042 102.780
+92    lane_cell[30]   in  M6    0.035 102.928
+93    lane_cell[7]    in  M4    0.042 103.116
+94    lane_cell[15]   in  M6    0.035 103.248
+95    lane_cell[23]   in  M4    0.042 103.452
+96    lane_cell[31]   in  M6    0.035 103.568
+97    lane_tuple[96]  in  M4    0.042 103.740
+98    lane_tuple[224] in  M6    0.035 103.888
+99    lane_tuple[352] in  M4    0.042 104.076
+100   lane_tuple[480] in  M6    0.035 104.208
+101   lane_tuple[97]  in  M4    0.042 104.412
+102   lane_tuple[225] in  M6    0.035 104.528
+103   lane_tuple[353] in  M4    0.042 104.700
+104   lane_tuple[481] in  M6    0.035 104.848
+105   lane_tuple[98]  in  M4    0.042 105.036
+106   lane_tuple[226] in  M6    0.035 105.168
+107   lane_tuple[354] in  M4    0.042 105.372
+108   lane_tuple[482] in  M6    0.035 105.488
+109   lane_tuple[99]  in  M4    0.042 105.660
+110   lane_tuple[227] in  M6    0.035 105.808
+111   lane_tuple[355] in  M4    0.042 105.996
+112   lane_tuple[483] in  M6    0.035 106.128
+113   lane_tuple[100] in  M4    0.042 106.332
+114   lane_tuple[228] in  M6    0.035 106.448
+115   lane_tuple[356] in  M4    0.042 106.620
+116   lane_tuple[484] in  M6    0.035 106.768
+117   lane_tuple[101] in  M4    0.042 106.956
+118   lane_tuple[229] in  M6    0.035 107.088
+119   lane_tuple[357] in  M4    0.042 107.292
+120   lane_tuple[485] in  M6    0.035 107.408
+121   lane_tuple[102] in  M4    0.042 107.580
+122   lane_tuple[230] in  M6    0.035 107.728
+123   lane_tuple[358] in  M4    0.042 107.916
+124   lane_tuple[486] in  M6    0.035 108.048
+125   lane_tuple[103] in  M4    0.042 108.204
+126   lane_tuple[231] in  M6    0.035 108.368
+127   lane_tuple[359] in  M4    0.042 108.540
+128   lane_tuple[487] in  M6    0.035 108.688
+129   lane_tuple[104] in  M4    0.042 108.876
+130   lane_tuple[232] in  M6    0.035 109.008
+131   lane_tuple[360] in  M4    0.042 109.164
+132   lane_tuple[488] in  M6    0.035 109.328
+133   lane_tuple[105] in  M4    0.042 109.500
+134   lane_tuple[233] in  M6    0.035 109.648
+135   lane_tuple[361] in  M4    0.042 109.836
+136   lane_tuple[489] in  M6    0.035 109.968
+137   lane_tuple[106] in  M4    0.042 110.124
+138   lane_tuple[234] in  M6    0.035 110.288
+139   lane_tuple[362] in  M4    0.042 110.460
+140   lane_tuple[490] in  M6    0.035 110.608
+141   lane_tuple[107] in  M4    0.042 110.796
+142   lane_tuple[235] in  M6    0.035 110.928
+143   lane_tuple[363] in  M4    0.042 111.084
+144   lane_tuple[491] in  M6    0.035 111.248
+145   lane_tuple[108] in  M4    0.042 111.420
+146   lane_tuple[236] in  M6    0.035 111.568
+147   lane_tuple[364] in  M4    0.042 111.756
+148   lane_tuple[492] in  M6    0.035 111.888
+149   lane_tuple[109] in  M4    0.042 112.044
+150   lane_tuple[237] in  M6    0.035 112.208
+151   lane_tuple[365] in  M4    0.042 112.380
+152   lane_tuple[493] in  M6    0.035 112.528
+153   lane_tuple[110] in  M4    0.042 112.716
+154   lane_tuple[238] in  M6    0.035 112.848
+155   lane_tuple[366] in  M4    0.042 113.004
+156   lane_tuple[494] in  M6    0.035 113.168
+157   lane_tuple[111] in  M4    0.042 113.340
+158   lane_tuple[239] in  M6    0.035 113.488
+159   lane_tuple[367] in  M4    0.042 113.676
+160   lane_tuple[495] in  M6    0.035 113.808
+161   lane_tuple[112] in  M4    0.042 113.964
+162   lane_tuple[240] in  M6    0.035 114.128
+163   lane_tuple[368] in  M4    0.042 114.300
+164   lane_tuple[496] in  M6    0.035 114.448
+165   lane_tuple[113] in  M4    0.042 114.636
+166   lane_tuple[241] in  M6    0.035 114.768
+167   lane_tuple[369] in  M4    0.042 114.924
+168   lane_tuple[497] in  M6    0.035 115.088
+169   lane_tuple[114] in  M4    0.042 115.260
+170   lane_tuple[242] in  M6    0.035 115.408
+171   lane_tuple[370] in  M4    0.042 115.596
+172   lane_tuple[498] in  M6    0.035 115.728
+173   lane_tuple[115] in  M4    0.042 115.884
+174   lane_tuple[243] in  M6    0.035 116.048
+175   lane_tuple[371] in  M4    0.042 116.220
+176   lane_tuple[499] in  M6    0.035 116.368
+177   lane_tuple[116] in  M4    0.042 116.556
+178   lane_tuple[244] in  M6    0.035 116.688
+179   lane_tuple[372] in  M4    0.042 116.844
+180   lane_tuple[500] in  M6    0.035 117.008
+181   lane_tuple[117] in  M4    0.042 117.180
+182   lane_tuple[245] in  M6    0.035 117.328
+183   lane_tuple[373] in  M4    0.042 117.516
+184   lane_tuple[501] in  M6    0.035 117.648
+185   lane_tuple[118] in  M4    0.042 117.804
+186   lane_tuple[246] in  M6    0.035 117.968
+187   lane_tuple[374] in  M4    0.042 118.140
+188   lane_tuple[502] in  M6    0.035 118.288
+189   lane_tuple[119] in  M4    0.042 118.476
+190   lane_tuple[247] in  M6    0.035 118.608
+191   lane_tuple[375] in  M4    0.042 118.764
+192   lane_tuple[503] in  M6    0.035 118.928
+193   lane_tuple[120] in  M4    0.042 119.100
+194   lane_tuple[248] in  M6    0.035 119.248
+195   lane_tuple[376] in  M4    0.042 119.436
+196   lane_tuple[504] in  M6    0.035 119.568
+197   lane_tuple[121] in  M4    0.042 119.724
+198   lane_tuple[249] in  M6    0.035 119.888
+199   lane_tuple[377] in  M4    0.042 120.060
+200   lane_tuple[505] in  M6    0.035 120.208
+201   lane_tuple[122] in  M4    0.042 120.396
+202   lane_tuple[250] in  M6    0.035 120.528
+203   lane_tuple[378] in  M4    0.042 120.684
+204   lane_tuple[506] in  M6    0.035 120.848
+205   lane_tuple[123] in  M4    0.042 121.020
+206   lane_tuple[251] in  M6    0.035 121.168
+207   lane_tuple[379] in  M4    0.042 121.356
+208   lane_tuple[507] in  M6    0.035 121.488
+209   lane_tuple[124] in  M4    0.042 121.644
+210   lane_tuple[252] in  M6    0.035 121.808
+211   lane_tuple[380] in  M4    0.042 121.980
+212   lane_tuple[508] in  M6    0.035 122.128
+213   lane_tuple[125] in  M4    0.042 122.316
+214   lane_tuple[253] in  M6    0.035 122.448
+215   lane_tuple[381] in  M4    0.042 122.604
+216   lane_tuple[509] in  M6    0.035 122.768
+217   lane_tuple[126] in  M4    0.042 122.940
+218   lane_tuple[254] in  M6    0.035 123.088
+219   lane_tuple[382] in  M4    0.042 123.276
+220   lane_tuple[510] in  M6    0.035 123.408
+221   lane_tuple[127] in  M4    0.042 123.564
+222   lane_tuple[255] in  M6    0.035 123.728
+223   lane_tuple[383] in  M4    0.042 123.900
+224   lane_tuple[511] in  M6    0.035 124.048
+225   lane_tuple[0]   in  M4    0.042 124.236
+226   lane_tuple[128] in  M6    0.035 124.368
+227   lane_tuple[256] in  M4    0.042 124.524
+228   lane_tuple[384] in  M6    0.035 124.688
+229   lane_tuple[1]   in  M4    0.042 124.860
+230   lane_tuple[129] in  M6    0.035 125.008
+231   lane_tuple[257] in  M4    0.042 125.196
+232   lane_tuple[385] in  M6    0.035 125.328
+233   lane_tuple[2]   in  M4    0.042 125.484
+234   lane_tuple[130] in  M6    0.035 125.648
+235   lane_tuple[258] in  M4    0.042 125.820
+236   lane_tuple[386] in  M6    0.035 125.968
+237   lane_tuple[3]   in  M4    0.042 126.156
+238   lane_tuple[131] in  M6    0.035 126.288
+239   lane_tuple[259] in  M4    0.042 126.444
+240   lane_tuple[387] in  M6    0.035 126.608
+241   lane_tuple[4]   in  M4    0.042 126.780
+242   lane_tuple[132] in  M6    0.035 126.928
+243   lane_tuple[260] in  M4    0.042 127.116
+244   lane_tuple[388] in  M6    0.035 127.248
+245   lane_tuple[5]   in  M4    0.042 127.404
+246   lane_tuple[133] in  M6    0.035 127.568
+247   lane_tuple[261] in  M4    0.042 127.740
+248   lane_tuple[389] in  M6    0.035 127.888
+249   lane_tuple[6]   in  M4    0.042 128.076
+250   lane_tuple[134] in  M6    0.035 128.208
+251   lane_tuple[262] in  M4    0.042 128.364
+252   lane_tuple[390] in  M6    0.035 128.528
+253   lane_tuple[7]   in  M4    0.042 128.700
+254   lane_tuple[135] in  M6    0.035 128.848
+255   lane_tuple[263] in  M4    0.042 129.036
+256   lane_tuple[391] in  M6    0.035 129.168
+257   lane_tuple[8]   in  M4    0.042 129.324
+258   lane_tuple[136] in  M6    0.035 129.488
+259   lane_tuple[264] in  M4    0.042 129.660
+260   lane_tuple[392] in  M6    0.035 129.808
+261   lane_tuple[9]   in  M4    0.042 129.996
+262   lane_tuple[137] in  M6    0.035 130.128
+263   lane_tuple[265] in  M4    0.042 130.284
+264   lane_tuple[393] in  M6    0.035 130.448
+265   lane_tuple[10]  in  M4    0.042 130.620
+266   lane_tuple[138] in  M6    0.035 130.768
+267   lane_tuple[266] in  M4    0.042 130.956
+268   lane_tuple[394] in  M6    0.035 131.088
+269   lane_tuple[11]  in  M4    0.042 131.244
+270   lane_tuple[139] in  M6    0.035 131.408
+271   lane_tuple[267] in  M4    0.042 131.580
+272   lane_tuple[395] in  M6    0.035 131.728
+273   lane_tuple[12]  in  M4    0.042 131.916
+274   lane_tuple[140] in  M6    0.035 132.048
+275   lane_tuple[268] in  M4    0.042 132.204
+276   lane_tuple[396] in  M6    0.035 132.368
+277   lane_tuple[13]  in  M4    0.042 132.540
+278   lane_tuple[141] in  M6    0.035 132.688
+279   lane_tuple[269] in  M4    0.042 132.876
+280   lane_tuple[397] in  M6    0.035 133.008
+281   lane_tuple[14]  in  M4    0.042 133.164
+282   lane_tuple[142] in  M6    0.035 133.328
+283   lane_tuple[270] in  M4    0.042 133.500
+284   lane_tuple[398] in  M6    0.035 133.648
+285   lane_tuple[15]  in  M4    0.042 133.788
+286   lane_tuple[143] in  M6    0.035 133.968
+287   lane_tuple[271] in  M4    0.042 134.124
+288   lane_tuple[399] in  M6    0.035 134.288
+289   lane_tuple[16]  in  M4    0.042 134.460
+290   lane_tuple[144] in  M6    0.035 134.608
+291   lane_tuple[272] in  M4    0.042 134.748
+292   lane_tuple[400] in  M6    0.035 134.928
+293   lane_tuple[17]  in  M4    0.042 135.084
+294   lane_tuple[145] in  M6    0.035 135.248
+295   lane_tuple[273] in  M4    0.042 135.420
+296   lane_tuple[401] in  M6    0.035 135.568
+297   lane_tuple[18]  in  M4    0.042 135.708
+298   lane_tuple[146] in  M6    0.035 135.888
+299   lane_tuple[274] in  M4    0.042 136.044
+300   lane_tuple[402] in  M6    0.035 136.208
+301   lane_tuple[19]  in  M4    0.042 136.380
+302   lane_tuple[147] in  M6    0.035 136.528
+303   lane_tuple[275] in  M4    0.042 136.668
+304   lane_tuple[403] in  M6    0.035 136.848
+305   lane_tuple[20]  in  M4    0.042 137.004
+306   lane_tuple[148] in  M6    0.035 137.168
+307   lane_tuple[276] in  M4    0.042 137.340
+308   lane_tuple[404] in  M6    0.035 137.488
+309   lane_tuple[21]  in  M4    0.042 137.628
+310   lane_tuple[149] in  M6    0.035 137.808
+311   lane_tuple[277] in  M4    0.042 137.964
+312   lane_tuple[405] in  M6    0.035 138.128
+313   lane_tuple[22]  in  M4    0.042 138.300
+314   lane_tuple[150] in  M6    0.035 138.448
+315   lane_tuple[278] in  M4    0.042 138.588
+316   lane_tuple[406] in  M6    0.035 138.768
+317   lane_tuple[23]  in  M4    0.042 138.924
+318   lane_tuple[151] in  M6    0.035 139.088
+319   lane_tuple[279] in  M4    0.042 139.260
+320   lane_tuple[407] in  M6    0.035 139.408
+321   lane_tuple[24]  in  M4    0.042 139.548
+322   lane_tuple[152] in  M6    0.035 139.728
+323   lane_tuple[280] in  M4    0.042 139.884
+324   lane_tuple[408] in  M6    0.035 140.048
+325   lane_tuple[25]  in  M4    0.042 140.220
+326   lane_tuple[153] in  M6    0.035 140.368
+327   lane_tuple[281] in  M4    0.042 140.508
+328   lane_tuple[409] in  M6    0.035 140.688
+329   lane_tuple[26]  in  M4    0.042 140.844
+330   lane_tuple[154] in  M6    0.035 141.008
+331   lane_tuple[282] in  M4    0.042 141.180
+332   lane_tuple[410] in  M6    0.035 141.328
+333   lane_tuple[27]  in  M4    0.042 141.468
+334   lane_tuple[155] in  M6    0.035 141.648
+335   lane_tuple[283] in  M4    0.042 141.804
+336   lane_tuple[411] in  M6    0.035 141.968
+337   lane_tuple[28]  in  M4    0.042 142.140
+338   lane_tuple[156] in  M6    0.035 142.288
+339   lane_tuple[284] in  M4    0.042 142.428
+340   lane_tuple[412] in  M6    0.035 142.608
+341   lane_tuple[29]  in  M4    0.042 142.764
+342   lane_tuple[157] in  M6    0.035 142.928
+343   lane_tuple[285] in  M4    0.042 143.100
+344   lane_tuple[413] in  M6    0.035 143.248
+345   lane_tuple[30]  in  M4    0.042 143.388
+346   lane_tuple[158] in  M6    0.035 143.568
+347   lane_tuple[286] in  M4    0.042 143.724
+348   lane_tuple[414] in  M6    0.035 143.888
+349   lane_tuple[31]  in  M4    0.042 144.060
+350   lane_tuple[159] in  M6    0.035 144.208
+351   lane_tuple[287] in  M4    0.042 144.348
+352   lane_tuple[415] in  M6    0.035 144.528
+353   lane_tuple[32]  in  M4    0.042 144.684
+354   lane_tuple[160] in  M6    0.035 144.848
+355   lane_tuple[288] in  M4    0.042 145.020
+356   lane_tuple[416] in  M6    0.035 145.168
+357   lane_tuple[33]  in  M4    0.042 145.308
+358   lane_tuple[161] in  M6    0.035 145.488
+359   lane_tuple[289] in  M4    0.042 145.644
+360   lane_tuple[417] in  M6    0.035 145.808
+361   lane_tuple[34]  in  M4    0.042 145.980
+362   lane_tuple[162] in  M6    0.035 146.128
+363   lane_tuple[290] in  M4    0.042 146.268
+364   lane_tuple[418] in  M6    0.035 146.448
+365   lane_tuple[35]  in  M4    0.042 146.604
+366   lane_tuple[163] in  M6    0.035 146.768
+367   lane_tuple[291] in  M4    0.042 146.940
+368   lane_tuple[419] in  M6    0.035 147.088
+369   lane_tuple[36]  in  M4    0.042 147.228
+370   lane_tuple[164] in  M6    0.035 147.408
+371   lane_tuple[292] in  M4    0.042 147.564
+372   lane_tuple[420] in  M6    0.035 147.728
+373   lane_tuple[37]  in  M4    0.042 147.900
+374   lane_tuple[165] in  M6    0.035 148.048
+375   lane_tuple[293] in  M4    0.042 148.188
+376   lane_tuple[421] in  M6    0.035 148.368
+377   lane_tuple[38]  in  M4    0.042 148.524
+378   lane_tuple[166] in  M6    0.035 148.688
+379   lane_tuple[294] in  M4    0.042 148.860
+380   lane_tuple[422] in  M6    0.035 149.008
+381   lane_tuple[39]  in  M4    0.042 149.148
+382   lane_tuple[167] in  M6    0.035 149.328
+383   lane_tuple[295] in  M4    0.042 149.484
+384   lane_tuple[423] in  M6    0.035 149.648
+385   lane_tuple[40]  in  M4    0.042 149.820
+386   lane_tuple[168] in  M6    0.035 149.968
+387   lane_tuple[296] in  M4    0.042 150.108
+388   lane_tuple[424] in  M6    0.035 150.288
+389   lane_tuple[41]  in  M4    0.042 150.444
+390   lane_tuple[169] in  M6    0.035 150.608
+391   lane_tuple[297] in  M4    0.042 150.780
+392   lane_tuple[425] in  M6    0.035 150.928
+393   lane_tuple[42]  in  M4    0.042 151.068
+394   lane_tuple[170] in  M6    0.035 151.248
+395   lane_tuple[298] in  M4    0.042 151.404
+396   lane_tuple[426] in  M6    0.035 151.568
+397   lane_tuple[43]  in  M4    0.042 151.740
+398   lane_tuple[171] in  M6    0.035 151.888
+399   lane_tuple[299] in  M4    0.042 152.028
+400   lane_tuple[427] in  M6    0.035 152.208
+401   lane_tuple[44]  in  M4    0.042 152.364
+402   lane_tuple[172] in  M6    0.035 152.528
+403   lane_tuple[300] in  M4    0.042 152.700
+404   lane_tuple[428] in  M6    0.035 152.848
+405   lane_tuple[45]  in  M4    0.042 152.988
+406   lane_tuple[173] in  M6    0.035 153.168
+407   lane_tuple[301] in  M4    0.042 153.324
+408   lane_tuple[429] in  M6    0.035 153.488
+409   lane_tuple[46]  in  M4    0.042 153.660
+410   lane_tuple[174] in  M6    0.035 153.808
+411   lane_tuple[302] in  M4    0.042 153.948
+412   lane_tuple[430] in  M6    0.035 154.128
+413   lane_tuple[47]  in  M4    0.042 154.284
+414   lane_tuple[175] in  M6    0.035 154.448
+415   lane_tuple[303] in  M4    0.042 154.620
+416   lane_tuple[431] in  M6    0.035 154.768
+417   lane_tuple[48]  in  M4    0.042 154.908
+418   lane_tuple[176] in  M6    0.035 155.088
+419   lane_tuple[304] in  M4    0.042 155.244
+420   lane_tuple[432] in  M6    0.035 155.408
+421   lane_tuple[49]  in  M4    0.042 155.580
+422   lane_tuple[177] in  M6    0.035 155.728
+423   lane_tuple[305] in  M4    0.042 155.868
+424   lane_tuple[433] in  M6    0.035 156.048
+425   lane_tuple[50]  in  M4    0.042 156.204
+426   lane_tuple[178] in  M6    0.035 156.368
+427   lane_tuple[306] in  M4    0.042 156.540
+428   lane_tuple[434] in  M6    0.035 156.688
+429   lane_tuple[51]  in  M4    0.042 156.828
+430   lane_tuple[179] in  M6    0.035 157.008
+431   lane_tuple[307] in  M4    0.042 157.164
+432   lane_tuple[435] in  M6    0.035 157.328
+433   lane_tuple[52]  in  M4    0.042 157.500
+434   lane_tuple[180] in  M6    0.035 157.648
+435   lane_tuple[308] in  M4    0.042 157.788
+436   lane_tuple[436] in  M6    0.035 157.968
+437   lane_tuple[53]  in  M4    0.042 158.124
+438   lane_tuple[181] in  M6    0.035 158.288
+439   lane_tuple[309] in  M4    0.042 158.460
+440   lane_tuple[437] in  M6    0.035 158.608
+441   lane_tuple[54]  in  M4    0.042 158.748
+442   lane_tuple[182] in  M6    0.035 158.928
+443   lane_tuple[310] in  M4    0.042 159.084
+444   lane_tuple[438] in  M6    0.035 159.248
+445   lane_tuple[55]  in  M4    0.042 159.420
+446   lane_tuple[183] in  M6    0.035 159.568
+447   lane_tuple[311] in  M4    0.042 159.708
+448   lane_tuple[439] in  M6    0.035 159.888
+449   lane_tuple[56]  in  M4    0.042 160.044
+450   lane_tuple[184] in  M6    0.035 160.208
+451   lane_tuple[312] in  M4    0.042 160.332
+452   lane_tuple[440] in  M6    0.035 160.528
+453   lane_tuple[57]  in  M4    0.042 160.668
+454   lane_tuple[185] in  M6    0.035 160.848
+455   lane_tuple[313] in  M4    0.042 161.004
+456   lane_tuple[441] in  M6    0.035 161.168
+457   lane_tuple[58]  in  M4    0.042 161.292
+458   lane_tuple[186] in  M6    0.035 161.488
+459   lane_tuple[314] in  M4    0.042 161.628
+460   lane_tuple[442] in  M6    0.035 161.808
+461   lane_tuple[59]  in  M4    0.042 161.964
+462   lane_tuple[187] in  M6    0.035 162.128
+463   lane_tuple[315] in  M4    0.042 162.252
+464   lane_tuple[443] in  M6    0.035 162.448
+465   lane_tuple[60]  in  M4    0.042 162.588
+466   lane_tuple[188] in  M6    0.035 162.768
+467   lane_tuple[316] in  M4    0.042 162.924
+468   lane_tuple[444] in  M6    0.035 163.088
+469   lane_tuple[61]  in  M4    0.042 163.212
+470   lane_tuple[189] in  M6    0.035 163.408
+471   lane_tuple[317] in  M4    0.042 163.548
+472   lane_tuple[445] in  M6    0.035 163.728
+473   lane_tuple[62]  in  M4    0.042 163.884
+474   lane_tuple[190] in  M6    0.035 164.048
+475   lane_tuple[318] in  M4    0.042 164.172
+476   lane_tuple[446] in  M6    0.035 164.368
+477   lane_tuple[63]  in  M4    0.042 164.508
+478   lane_tuple[191] in  M6    0.035 164.688
+479   lane_tuple[319] in  M4    0.042 164.844
+480   lane_tuple[447] in  M6    0.035 165.008
+481   lane_tuple[64]  in  M4    0.042 165.132
+482   lane_tuple[192] in  M6    0.035 165.328
+483   lane_tuple[320] in  M4    0.042 165.468
+484   lane_tuple[448] in  M6    0.035 165.648
+485   lane_tuple[65]  in  M4    0.042 165.804
+486   lane_tuple[193] in  M6    0.035 165.968
+487   lane_tuple[321] in  M4    0.042 166.092
+488   lane_tuple[449] in  M6    0.035 166.288
+489   lane_tuple[66]  in  M4    0.042 166.428
+490   lane_tuple[194] in  M6    0.035 166.608
+491   lane_tuple[322] in  M4    0.042 166.764
+492   lane_tuple[450] in  M6    0.035 166.928
+493   lane_tuple[67]  in  M4    0.042 167.052
+494   lane_tuple[195] in  M6    0.035 167.248
+495   lane_tuple[323] in  M4    0.042 167.388
+496   lane_tuple[451] in  M6    0.035 167.568
+497   lane_tuple[68]  in  M4    0.042 167.724
+498   lane_tuple[196] in  M6    0.035 167.888
+499   lane_tuple[324] in  M4    0.042 168.012
+500   lane_tuple[452] in  M6    0.035 168.208
+501   lane_tuple[69]  in  M4    0.042 168.348
+502   lane_tuple[197] in  M6    0.035 168.528
+503   lane_tuple[325] in  M4    0.042 168.684
+504   lane_tuple[453] in  M6    0.035 168.848
+505   lane_tuple[70]  in  M4    0.042 168.972
+506   lane_tuple[198] in  M6    0.035 169.168
+507   lane_tuple[326] in  M4    0.042 169.308
+508   lane_tuple[454] in  M6    0.035 169.488
+509   lane_tuple[71]  in  M4    0.042 169.644
+510   lane_tuple[199] in  M6    0.035 169.808
+511   lane_tuple[327] in  M4    0.042 169.932
+512   lane_tuple[455] in  M6    0.035 170.128
+513   lane_tuple[72]  in  M4    0.042 170.268
+514   lane_tuple[200] in  M6    0.035 170.448
+515   lane_tuple[328] in  M4    0.042 170.604
+516   lane_tuple[456] in  M6    0.035 170.768
+517   lane_tuple[73]  in  M4    0.042 170.892
+518   lane_tuple[201] in  M6    0.035 171.088
+519   lane_tuple[329] in  M4    0.042 171.228
+520   lane_tuple[457] in  M6    0.035 171.408
+521   lane_tuple[74]  in  M4    0.042 171.564
+522   lane_tuple[202] in  M6    0.035 171.728
+523   lane_tuple[330] in  M4    0.042 171.852
+524   lane_tuple[458] in  M6    0.035 172.048
+525   lane_tuple[75]  in  M4    0.042 172.188
+526   lane_tuple[203] in  M6    0.035 172.368
+527   lane_tuple[331] in  M4    0.042 172.524
+528   lane_tuple[459] in  M6    0.035 172.688
+529   lane_tuple[76]  in  M4    0.042 172.812
+530   lane_tuple[204] in  M6    0.035 173.008
+531   lane_tuple[332] in  M4    0.042 173.148
+532   lane_tuple[460] in  M6    0.035 173.328
+533   lane_tuple[77]  in  M4    0.042 173.484
+534   lane_tuple[205] in  M6    0.035 173.648
+535   lane_tuple[333] in  M4    0.042 173.772
+536   lane_tuple[461] in  M6    0.035 173.968
+537   lane_tuple[78]  in  M4    0.042 174.108
+538   lane_tuple[206] in  M6    0.035 174.288
+539   lane_tuple[334] in  M4    0.042 174.444
+540   lane_tuple[462] in  M6    0.035 174.608
+541   lane_tuple[79]  in  M4    0.042 174.732
+542   lane_tuple[207] in  M6    0.035 174.928
+543   lane_tuple[335] in  M4    0.042 175.068
+544   lane_tuple[463] in  M6    0.035 175.248
+545   lane_tuple[80]  in  M4    0.042 175.404
+546   lane_tuple[208] in  M6    0.035 175.568
+547   lane_tuple[336] in  M4    0.042 175.692
+548   lane_tuple[464] in  M6    0.035 175.888
+549   lane_tuple[81]  in  M4    0.042 176.028
+550   lane_tuple[209] in  M6    0.035 176.208
+551   lane_tuple[337] in  M4    0.042 176.364
+552   lane_tuple[465] in  M6    0.035 176.528
+553   lane_tuple[82]  in  M4    0.042 176.652
+554   lane_tuple[210] in  M6    0.035 176.848
+555   lane_tuple[338] in  M4    0.042 176.988
+556   lane_tuple[466] in  M6    0.035 177.168
+557   lane_tuple[83]  in  M4    0.042 177.324
+558   lane_tuple[211] in  M6    0.035 177.488
+559   lane_tuple[339] in  M4    0.042 177.612
+560   lane_tuple[467] in  M6    0.035 177.808
+561   lane_tuple[84]  in  M4    0.042 177.948
+562   lane_tuple[212] in  M6    0.035 178.128
+563   lane_tuple[340] in  M4    0.042 178.284
+564   lane_tuple[468] in  M6    0.035 178.448
+565   lane_tuple[85]  in  M4    0.042 178.572
+566   lane_tuple[213] in  M6    0.035 178.768
+567   lane_tuple[341] in  M4    0.042 178.908
+568   lane_tuple[469] in  M6    0.035 179.088
+569   lane_tuple[86]  in  M4    0.042 179.244
+570   lane_tuple[214] in  M6    0.035 179.408
+571   lane_tuple[342] in  M4    0.042 179.532
+572   lane_tuple[470] in  M6    0.035 179.728
+573   lane_tuple[87]  in  M4    0.042 179.868
+574   lane_tuple[215] in  M6    0.035 180.048
+575   lane_tuple[343] in  M4    0.042 180.204
+576   lane_tuple[471] in  M6    0.035 180.368
+577   lane_tuple[88]  in  M4    0.042 180.492
+578   lane_tuple[216] in  M6    0.035 180.688
+579   lane_tuple[344] in  M4    0.042 180.828
+580   lane_tuple[472] in  M6    0.035 181.008
+581   lane_tuple[89]  in  M4    0.042 181.164
+582   lane_tuple[217] in  M6    0.035 181.328
+583   lane_tuple[345] in  M4    0.042 181.452
+584   lane_tuple[473] in  M6    0.035 181.648
+585   lane_tuple[90]  in  M4    0.042 181.788
+586   lane_tuple[218] in  M6    0.035 181.968
+587   lane_tuple[346] in  M4    0.042 182.124
+588   lane_tuple[474] in  M6    0.035 182.288
+589   lane_tuple[91]  in  M4    0.042 182.412
+590   lane_tuple[219] in  M6    0.035 182.608
+591   lane_tuple[347] in  M4    0.042 182.748
+592   lane_tuple[475] in  M6    0.035 182.928
+593   lane_tuple[92]  in  M4    0.042 183.084
+594   lane_tuple[220] in  M6    0.035 183.248
+595   lane_tuple[348] in  M4    0.042 183.372
+596   lane_tuple[476] in  M6    0.035 183.568
+597   lane_tuple[93]  in  M4    0.042 183.708
+598   lane_tuple[221] in  M6    0.035 183.888
+599   lane_tuple[349] in  M4    0.042 184.044
+600   lane_tuple[477] in  M6    0.035 184.208
+601   lane_tuple[94]  in  M4    0.042 184.332
+602   lane_tuple[222] in  M6    0.035 184.528
+603   lane_tuple[350] in  M4    0.042 184.668
+604   lane_tuple[478] in  M6    0.035 184.848
+605   lane_tuple[95]  in  M4    0.042 185.004
+606   lane_tuple[223] in  M6    0.035 185.168
+607   lane_tuple[351] in  M4    0.042 185.292
+608   lane_tuple[479] in  M6    0.035 185.488
 ===== =============== === ===== ===== =======
 
 North side
