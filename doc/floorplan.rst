@@ -666,7 +666,9 @@ and the top's own inside the same window. Every level meets the bound of
 spread from 33.3 to 23.1 ps, at a cost of 3.7 ps of hold at FF (9.3 to
 5.6 ps). The top's took the hierarchy from 46.6 to 23.5 ps with 24 swaps.
 Skew at FF has no target, and the trims, made at SS, leave it at 28.1 and
-30.4 ps. The attempts, with their figures, are in
+30.4 ps. Sign-off reads a hold slack of 12.7, 4.3 and 14.1 ps at
+``pgp_dim``, ``pgp_buf`` and the top (runs W18 to W20), beside the 8 ps of
+uncertainty that it is measured against. The attempts, with their figures, are in
 ``runs/2026-12-23-clock-structure.rst`` and ``runs/2026-12-24-clock-trim.rst``.
 ``cfg_clk`` reaches its 82 registers at 87 ps with a skew of 1.7 ps.
 

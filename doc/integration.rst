@@ -413,23 +413,18 @@ behaviour.
 Open items
 ==========
 
-Release 1.0 is judged in one clean checkout (runs W11 to W15 in
-``runs/README.rst``). Revision A gives SIGNOFF PASS at every level, and
-revision B gives SIGNOFF PASS at ``pgp_buf-eco1`` and ``pgp_top-revb``,
-with ``pgp_dim`` of revision A. The open items of both are listed in
-the table below.
+Release 1.1 is judged in one clean checkout (runs W18 to W22 in
+``runs/README.rst``). Revision A gives SIGNOFF PASS at every level and
+passes every own check, clock skew and chain balance included. Revision B's whole sign-off runs were still running when this was written.
+The open items are listed in the table below.
 
 ================================= ==========================================================
 Item                              State
 ================================= ==========================================================
-Clock skew                        39.8 ps at SS over the whole hierarchy against 30 ps, in
-                                  both revisions; 11.8 ps inside ``pgp_dim`` and 25.7 ps
-                                  inside ``pgp_buf``
-Scan chain balance                2,203 to 2,310 flops a core_clk chain in revision A (2,205
-                                  to 2,311 in revision B), 4.7% apart against 1%; eight
-                                  ``pgp_buf`` chains can't meet it, and a ninth was taken
-                                  back because ECO 1 could not be made on its netlist
-Hold buffers                      4,139 at the top, mostly on the ``tin_*`` inputs
+Hold margin of ``pgp_buf``        +4.3 ps at sign-off beside the 8 ps hold uncertainty
+Skew at FF                        no target; 28.1 ps in ``pgp_buf`` and 30.4 ps over the
+                                  hierarchy
+Hold buffers                      3,384 at the top, most on the ``tin_*`` inputs
 Revision B testbench              the S4 bound on lane 3's losing run is taken from the
                                   testbench's own replay of the grant rule
 SRAM timing                       typical-only model, every figure through it is an estimate

@@ -165,6 +165,10 @@ Setup SS dim / buf / top  +34.0 / +19.3 /   +34.0 / +28.9 /
 Hold FF dim / buf / top   +12.8 / +8.4 /    +12.8 / +5.6 /
                           +10.5 ps          +14.5 ps
 Flat setup SS / hold FF   +31.2 / +3.4 ps   +28.9 / +5.6 ps
+Sign-off hold dim/buf/top +12.7 / +7.9 /    +12.7 / +4.3 /
+                          +10.7 ps          +14.1 ps
+Clock power dim/buf/top   1.23 / 6.45 /     1.23 / 5.89 /
+(sign-off, TT)            3.05 mW           3.01 mW
 SLVT share dim/buf/top    2.5 / 5.3 / 3.0%  2.5 / 4.7 / 5.0%
 ========================= ================= =================
 

@@ -77,6 +77,32 @@ R11  2026-12-23  all     route and final of the  +34.0    0.0        +12.8  none
                          equal R9 and R10)
 X3   2026-12-23  pgp_buf ECO 1 on R11            +11.6    0.0        +8.4   none     0    n.r.       61,679
 X4   2026-12-23  pgp_top ECO 2 on R11            +49.2    0.0        +10.8  none     0    n.r.       20,297
+T1   2026-12-24  pgp_top route and final, top    +74.8    0.0        +10.6  none     0    n.r.       20,255
+                         trim on R8 to R10, in
+                         scratch
+N3   2026-12-24  all     route and final, nine   +34.0    0.0        +12.8  none     0    n.r.       n.r.
+                         pgp_buf chains again,
+                         in scratch (dim row;
+                         buf +47.3/+9.8, top
+                         +56.5/+14.7)
+X5   2026-12-24  pgp_buf ECO 1 on N3, proved     +12.0    0.0        +9.8   none     0    n.r.       n.r.
+                         patch search
+X6   2026-12-24  pgp_buf ECO 1 on R8 to R10,     +13.5    0.0        +8.4   none     0    n.r.       n.r.
+                         proved patch search
+R12  2026-12-24  all     route and final of      +34.0    0.0        +12.8  none     0    1,942.8    10,641
+                         commit b48f4c5, clean
+                         checkout (dim row; buf
+                         +36.4/+10.5, top
+                         +78.4/+12.3)
+R13  2026-12-24  all     route and final of      +34.0    0.0        +12.8  none     0    1,942.8    10,641
+                         release 1.1, commit
+                         1056107, clean checkout
+                         (dim row; buf
+                         +28.9/+5.6 with 62,291
+                         cells, top +96.8/+14.5
+                         with 19,542)
+X7   2026-12-24  pgp_buf ECO 1 on R13            +11.1    0.0        +5.6   none     0    n.r.       62,411
+X8   2026-12-24  pgp_top ECO 2 on R13            +85.7    0.0        +14.5  none     0    n.r.       19,588
 ==== =========== ======= ======================= ======== ========== ====== ======== ==== ========== =======
 
 Area is the cell area without taps, with the eight SRAMs (11,235.8 um2) in
@@ -102,7 +128,12 @@ the layouts of commit 9d1adce with a ninth ``pgp_buf`` scan chain and the ECO
 on them, taken back after N2 (record "a ninth pgp_buf scan chain"). R11 is the
 release build of ``make signoff`` in a clean checkout with an empty build
 folder; its DEFs equal those of R8 to R10 byte for byte, and X3 gives the same
-ECO counts and slack in X3 and X4 as X1 and X2.
+ECO counts and slack in X3 and X4 as X1 and X2. T1, N3, X5 and X6 were built
+in scratch checkouts (record "clock trim" and "a ninth pgp_buf scan chain,
+second attempt"). R12 is the build of a first release run on commit
+b48f4c5, stopped after ``pgp_buf`` failed its IR drop. R13 is the release
+1.1 build of ``make signoff`` in a clean checkout; its DEFs equal those of
+the scratch build of the same files byte for byte.
 
 Verification and sign-off runs
 ==============================
@@ -191,6 +222,31 @@ W15  2026-12-23  pgp_top whole sign-off of ECO 2,   PASS: setup +55.2 ps, hold +
 H1   2026-12-23  all     hand-off views of both     every stand-alone SDC read back with the same
                          revisions, release         endpoints, timed ports and slack
                          checkout
+Q7   2026-12-24  pgp_buf ECO 1 on N3 and on R8 to   EQUIVALENT on both; over 64 states the proof
+                         R10, proved patch search   step refused 20 chance matches and the final
+                                                    32,768-state check failed that patch, as it must
+K1   2026-12-24  pgp_top own flat timing on the     FAIL: hold -1.2 ps at FF, tin_data[133]; PASS
+                         nine-chain build with the  at +6.8 ps after the second input hold repair
+                         SRAM leaf fix
+W16  2026-12-24  pgp_dim whole sign-off on R12,     PASS; a first call with --release and --record
+                         make signoff in a clean    was refused (SIGNOFF ERROR: CI and releases
+                         checkout                   compare figures with the record), and ran nothing
+W17  2026-12-24  pgp_buf whole sign-off on R12,     FAIL on ir alone: VSS 1.0179% against 1%, at a
+                         the same make signoff      channel row end; 27 groups pass; the run was
+                                                    stopped after it, its recorded figures not kept
+W18  2026-12-24  pgp_dim whole sign-off on R13,     PASS: setup +42.2 ps, hold +12.7 ps, IR 0.44%,
+                         release make signoff       4.26 mW, mutants 28 of 30 (19 of 20)
+W19  2026-12-24  pgp_buf whole sign-off on R13,     PASS: setup +34.8 ps, hold +4.3 ps, IR 0.36%,
+                         the same make signoff      78.2 mW, mutants 29 of 30 (20 of 20)
+W20  2026-12-24  pgp_top whole sign-off on R13,     PASS: setup +103.0 ps, hold +14.1 ps, IR 1.60%,
+                         the same make signoff      107.5 mW, levels 2 of 2, mutants 29 of 30
+                                                    (18 of 20)
+V6   2026-12-24  pgp_buf revision-B testbench on    each of three faults fails its named run; the
+                         faulty patched RTL, flow   correct patched RTL passes every run
+                         files of 1056107
+C3   2026-12-24  all     bad cases of the own       every case fails, as it must
+                         checks, flow files of
+                         1056107
 ==== =========== ======= ========================== =============================================
 
 The equivalence runs take 6 s for ``pgp_dim``, 17 s for ``pgp_buf`` (35 s
@@ -244,6 +300,12 @@ N1, N2, Q5 ``build/LEVEL/reports/6_final.txt`` and ``build/eco/pgp_buf-eco1/``  
            of commit 9d1adce (overwritten since)
 R11 to W15 the release checkout's ``build/``, ``build/signoff/NAME/report.json``, ``build/handoff/`` (H1) 2026-12-23-release-1.0.rst
 V5         ``build/scratch/revbcase/``                                                                    ``tests/cases/bad_revb/README.rst``
+T1, N3     scratch checkouts' ``build/LEVEL/reports/6_final.txt``, ``clock_slow.txt``                     2026-12-24-clock-trim.rst
+X5 to Q7   scratch checkouts' ``build/eco/pgp_buf-eco1/``                                                 2026-12-24-scan-chain-nine-eco.rst
+K1         ``build/pgp_top/reports/check_flat_timing_func.txt`` of a scratch checkout                     2026-12-24-clock-trim.rst
+R12 to W17 the first release checkout's ``build/`` (commit b48f4c5, since removed) and its log            2026-12-24-release-1.1.rst
+R13 to W22 the release 1.1 checkout's ``build/``, ``build/signoff/NAME/report.json``                      2026-12-24-release-1.1.rst
+V6, C3, H2 a scratch checkout of the flow files of 1056107, ``build/scratch/``, ``build/handoff/``        2026-12-24-release-1.1.rst
 G2 to G4   ``build/signoff-only/top-structure/``, ``top-equiv/``, and the
            second checkout's ``build/so-ir/``, ``build/so-drc/``
 ========== ============================================================================================== ===================================

@@ -1,17 +1,17 @@
 name,figure,value
 pgp_buf,bench_tuples_per_cycle,2.77
-pgp_buf,cell_area_um2,11505.1
+pgp_buf,cell_area_um2,11468.6
 pgp_buf,core_area_um2,46508.7
 pgp_buf,die_area_um2,48412.3
 pgp_buf,excepted_endpoints,0
 pgp_buf,exceptions,2
-pgp_buf,hold_slack_ns,0.007914
+pgp_buf,hold_slack_ns,0.004331
 pgp_buf,period_ns,0.888
-pgp_buf,power_mw,78.9555
-pgp_buf,setup_slack_ns,0.023078
-pgp_buf,synth_cells,49307
-pgp_buf,timed_endpoints,77376
-pgp_buf,wire_length_um,825016
+pgp_buf,power_mw,78.2349
+pgp_buf,setup_slack_ns,0.034797
+pgp_buf,synth_cells,49646
+pgp_buf,timed_endpoints,77378
+pgp_buf,wire_length_um,822696
 pgp_buf-eco1,bench_tuples_per_cycle,2.74
 pgp_buf-eco1,cell_area_um2,11519.3
 pgp_buf-eco1,core_area_um2,46508.7
@@ -40,19 +40,19 @@ pgp_dim,synth_cells,9392
 pgp_dim,timed_endpoints,11562
 pgp_dim,wire_length_um,82749.8
 pgp_top,bench_tuples_per_cycle,2.77
-pgp_top,cell_area_um2,2887.29
+pgp_top,cell_area_um2,2830.78
 pgp_top,core_area_um2,106761
 pgp_top,die_area_um2,109609
 pgp_top,excepted_endpoints,312
 pgp_top,exceptions,15
-pgp_top,hold_slack_ns,0.010669
+pgp_top,hold_slack_ns,0.014131
 pgp_top,max_delays_ns,0.888
 pgp_top,period_ns,0.888
-pgp_top,power_mw,108.363
-pgp_top,setup_slack_ns,0.075881
-pgp_top,synth_cells,11084
-pgp_top,timed_endpoints,20920
-pgp_top,wire_length_um,144788
+pgp_top,power_mw,107.483
+pgp_top,setup_slack_ns,0.102969
+pgp_top,synth_cells,11090
+pgp_top,timed_endpoints,20922
+pgp_top,wire_length_um,146431
 pgp_top-revb,bench_tuples_per_cycle,2.74
 pgp_top-revb,cell_area_um2,2892.98
 pgp_top-revb,core_area_um2,106761

@@ -18,33 +18,28 @@ dimension partition `pgp_dim` and one buffer partition `pgp_buf` with its eight
 
 ## Status
 
-**Release 1.1 is being judged.** Commit 1056107 gives `pgp_buf` a ninth
-scan chain, straps at the ends of the SRAM channel rows, and a trim of the
-clock leaves after routing in `pgp_buf` and at the top. On its build every
-level meets the clock skew bound of 30 ps at SS (11.8, 23.1 and 23.5 ps over
-the hierarchy), the 15 core chains are 0.35% apart, both ECOs are proved
-equivalent (164 and 49 cells), and the own checks pass
-(`runs/2026-12-24-clock-trim.rst`, `runs/2026-12-24-scan-chain-nine-eco.rst`).
-Its whole `make signoff` in a clean checkout was started and has no verdict
-yet. A first run of the same kind on commit b48f4c5 gave SIGNOFF PASS at
-`pgp_dim` and SIGNOFF FAIL at `pgp_buf` on its IR drop (1.02% on VSS
-against 1%), which the channel straps address. The targets table below
-still gives release 1.0's signed-off figures.
+**Release 1.1** was judged in one clean clone of commit 1056107, laid
+beside the specification's lock with an empty build folder, by one
+`make signoff` (runs W18 to W22, record `runs/2026-12-24-release-1.1.rst`).
+Figures below come from that run unless a row says otherwise. The key
+lines of each whole run are in `runs/signoff/` and the own checks' reports
+in `runs/checks/`. `signoff/pending` is empty.
 
-**Release 1.0** was judged in one clean checkout, laid beside the
-specification's lock with an empty build folder: `make signoff` at commit
-7e25237 built both revisions and judged revision A (runs W11 to W13), and
-revision B was judged with `make signoff-revb` at commit 6e61611 in the
-same checkout (W14, W15), all SIGNOFF PASS. The record is
-`runs/2026-12-23-release-1.0.rst`. Its target check failed on clock skew
-over the hierarchy (39.8 ps) and the chain balance (4.7%).
+**Revision A** gives **SIGNOFF PASS** at `pgp_dim` (W18), `pgp_buf` (W19)
+and `pgp_top` (W20), and every own check passes, the target check included:
+clock skew at SS is 11.8, 23.1 and 23.5 ps against 30 ps (the last over
+the whole hierarchy), and the 15 core scan chains are 0.35% apart against
+1%. Revision A is therefore signed off in full.
+
+**Revision B** (the two late changes, made as ECOs on revision A's routed
+databases) gave SIGNOFF PASS in release 1.0 on the eight-chain base (W14, W15). On release 1.1's base both ECOs are built and proved equivalent (164 and 49 cells), and their whole sign-off runs in the same `make signoff` had no verdict yet when this was written.
 
 **RTL freeze.** The RTL is frozen at commit d7364c4. The outlines derived
 from its synthesis are frozen with it (`pgp_dim` core 59.832 x 59.94 um,
 `pgp_buf` core 251.1 x 185.22 um, the top an L in a 354.24 x 309.42 um
 box), are goals of the specification's limits, and the floorplan check
 fails a layout whose core differs. The ninth `pgp_buf` scan chain
-(`BUF_CHAINS` 9) changes only the test structure after the freeze.
+(`BUF_CHAINS` 9) changed only the test structure after the freeze.
 
 Closed:
 
@@ -54,54 +49,61 @@ Closed:
 - Every level placed, clock-tree built, routed, filled and streamed to GDS,
   with scan chains stitched by location and the partitions merged at the
   top. Clock gates are moved to their loads, every tree is built of one SLVT
-  pair with one leaf cell, and the top delays each partition branch until
-  its registers are centred with the latest branch
-  (`runs/2026-12-23-clock-structure.rst`).
-- Revision A signed off at every level in one run (W11 to W13). Mutants
+  pair with one leaf cell, the top delays each partition branch until its
+  registers are centred with the latest branch, and after routing
+  `pgp_buf` and the top swap early clock buffers to slower thresholds of
+  the same footprint (`runs/2026-12-23-clock-structure.rst`,
+  `runs/2026-12-24-clock-trim.rst`).
+- Scan: nine `pgp_buf` chains, so that the top's 15 core chains hold 2,253
+  to 2,261 flops (`runs/2026-12-24-scan-chain-nine-eco.rst`).
+- Power grid: every SRAM channel row end has a strap of each supply within
+  1 um; `pgp_buf`'s drop fell from 1.02% (VSS, a failed run on commit
+  b48f4c5) to 0.36%.
+- Revision A signed off in full (W18 to W20 and the own checks). Mutants
   reach 28 of 30 (19 of 20 in control logic) at `pgp_dim`, 29 of 30 (20 of
   20) at `pgp_buf` and 29 of 30 (18 of 20) at the top.
-- Revision B signed off at both of its new levels (W14, W15), with mutants
-  drawn from the patched RTL (29 of 30 and 20 of 20 at `pgp_buf-eco1`, 29
-  of 30 and 18 of 20 at `pgp_top-revb`) and coverage of it (100% and 99.5%
-  of lines), the frozen and cell-count goals passing.
-- Own checks that pass on both revisions: scan shift through every chain,
-  X after reset in RTL and netlist, flat timing across the hierarchy at SS
-  and FF in both modes, the reset gate of `reg_ack`, SLVT share,
-  utilization, channels, notch, latency, and (revision A) the floorplan and
-  scan structure. Each check is seen to fail on its case in `tests/cases/`.
-- Revision B: ECO 1 adds 159 cells in `pgp_buf` and ECO 2 45 cells at the
-  top, as scripted stages on the routed databases (`make eco`), both proven
-  equivalent to the patched RTL. The revision-B testbench checks the
-  flush-read ageing delay as the grant rule gives it (38 cycles), runs
-  design review case S4, and is seen to fail on three faulty copies of the
-  patched RTL (`make eco-tb-cases`).
-- A dry run of `.ci/run` in a fresh clone of 6e61611 with an empty HOME
-  passed in 15 minutes.
-- Hand-off views of both revisions (`make handoff`): GDS, LEF, Liberty and
-  SPEF at three corners, netlists and stand-alone SDC of both modes, read
-  back and compared endpoint by endpoint; pin order tables in `doc/pins/`.
+- Revision B's ECOs on the release 1.1 base built and proved equivalent; its sign-off in release 1.1 is pending (see Status).
+- Own checks, each seen to fail on its case in `tests/cases/`: scan shift
+  through every chain, X after reset in RTL and netlist, flat timing across
+  the hierarchy at SS and FF in both modes, the reset gate of `reg_ack`,
+  SLVT share, utilization, channels, notch, latency, skew, chain balance,
+  and (revision A) the floorplan and scan structure.
+- Revision B: the ECO patch search proves every cut and every reused net
+  by a SAT check and works over 32,768 random states; ECO 1 adds 164 cells
+  in `pgp_buf` and ECO 2 49 at the top, as scripted stages on the routed
+  databases (`make eco`), both proven equivalent to the patched RTL by the
+  equivalence checker. The revision-B testbench fails on three faulty
+  copies of the patched RTL (`make eco-tb-cases`, run on the flow files of
+  commit 1056107 in a scratch checkout).
+- A dry run of `.ci/run` in a fresh clone of commit 8f8a915 (the flow of
+  1056107) with an empty HOME passed in 13 minutes.
+- Hand-off views (`make handoff`); pin order tables in `doc/pins/` from the
+  layouts of commit 1056107. Release 1.1's views are being written.
 
-Open, with the figures in `signoff/pending` where they are targets:
+Open:
 
-- Clock skew over the hierarchy, 39.8 ps at SS against 30 ps, best of three
-  attempts. Both partitions meet the bound (11.8 and 25.7 ps). `pgp_buf`'s
-  own spread leaves 4 ps for the alignment of the other branches, which is
-  set on placement estimates.
-- Scan chain balance: 2,203 to 2,310 flops, 4.7% apart against 1%. Eight
-  `pgp_buf` chains can't meet it, and the ninth chain was taken back.
-- Hold buffers did not fall with the skew (263, 4,108 and 4,139 against
-  239, 4,032 and 2,570): at the top they stand on the `tin_*` inputs, whose
-  budget counts from a mean arrival 18 ps ahead of the input registers.
+- Hold margin in `pgp_buf` is +4.3 ps at sign-off (W19), beside the 8 ps
+  hold uncertainty that it adds to; its clock trim used 3.7 ps of hold at
+  FF to bring the spread from 33.3 to 23.1 ps.
+- Skew at FF has no target; the trims, made at SS, leave it at 28.1 ps in
+  `pgp_buf` and 30.4 ps over the hierarchy.
+- Hold buffers at the top fell from 4,139 to 3,384, most of them on the
+  `tin_*` inputs: the input budgets count from a reference register whose
+  shared clock path gets no common-path pessimism removal
+  (`doc/floorplan.rst`, Results).
 - The testbench's S4 bound on lane 3's losing run comes from its own replay
   of the grant rule and can't fail on the design (`eco/README.rst`).
-- Revision B's release runs were made by `make signoff-revb` after a fix to
-  that target, in the same checkout, not in the one `make signoff` call of
-  revision A. No run was made with the sign-off command's `--release`.
+- The patch search chooses its cuts by the endpoints that agree over random
+  states; the proofs and eqcheck decide, but the search does not prove its
+  cuts complete.
+- No run was made with the sign-off command's `--release`: it compares with
+  `runs/signoff.csv`, which this release has just written, and refuses to
+  run with `--record`.
 
 ## Targets and results
 
 The table below holds the targets of the statement of work against the
-measured figures of release 1.0 (runs W11 to W15 and the own checks of the
+measured figures of release 1.1 (runs W18 to W22 and the own checks of the
 same `make signoff`). Slack is sign-off's, with extracted parasitics, 5% OCV
 and the uncertainties of the specification, at SS 0.63 V 100 C for setup and
 at SS and FF for hold. Every figure that depends on an SRAM rests on its
@@ -109,23 +111,23 @@ typical-only view and is an estimate.
 
 | Target | Required | Revision A | Revision B | State |
 |---|---|---|---|---|
-| Core clock 1.125 GHz, setup at SS | WNS >= 0 | pgp_dim +42.2 ps, pgp_buf +23.1 ps, top +75.9 ps; flat +31.2 ps | pgp_buf +24.0 ps, top +55.2 ps; flat +11.6 ps | met |
-| Hold at SS and FF | WNS >= 0 | pgp_dim +12.7 ps, pgp_buf +7.9 ps, top +10.7 ps; flat +3.4 ps at FF | pgp_buf +8.0 ps, top +10.7 ps; flat +6.5 ps at FF | met |
+| Core clock 1.125 GHz, setup at SS | WNS >= 0 | pgp_dim +42.2 ps, pgp_buf +34.8 ps, top +103.0 ps; flat +28.9 ps | being judged (ECO flow: pgp_buf +11.1 ps, top +85.7 ps) | met |
+| Hold at SS and FF | WNS >= 0 | pgp_dim +12.7 ps, pgp_buf +4.3 ps, top +14.1 ps; flat +5.6 ps at FF | being judged (ECO flow: pgp_buf +5.6 ps, top +14.5 ps) | met |
 | Configuration clock 250 MHz, scan shift 200 MHz | constrained, met | both clocks in the functional mode, all clocks at 5 ns in shift mode | the same | met |
-| Throughput on uniform keys | >= 2.5 tuples a cycle | 2.77 (sign-off bench figure); 2.81 (cycle model) | 2.74 (sign-off bench figure) | met |
+| Throughput on uniform keys | >= 2.5 tuples a cycle | 2.77 (sign-off bench figure); 2.81 (cycle model) | being judged | met |
 | Key in to index out | <= 9 cycles | 9 (DIM_LATENCY, counted in the final netlist) | 9 | met |
-| Starting utilization | 50% / 46% | 49.89% / 45.94% at the floorplan; 54.71% / 49.28% routed | the floorplan of revision A | met |
+| Starting utilization | 50% / 46% | 49.89% / 45.95% at the floorplan; 54.71% / 49.20% routed | the floorplan of revision A | met |
 | Outline | frozen at RTL freeze | die 4,122.4 / 48,412.3 / 109,608.9 um2 (goals of the limits) | the same | met |
 | Channels between partitions | <= 12 um | 11.964 um | the same | met |
 | Notch | about a quarter of the box | 24.99% | the same | met |
-| SLVT share | <= 28% at each level | pgp_dim 2.5%, pgp_buf 5.3%, top 3.0%, 3.9% flat | pgp_buf 5.4%, top 3.0%, 4.0% flat | met |
-| Static IR drop | <= 3% per rail (2% top, 1% each partition) | pgp_dim 0.44%, pgp_buf 0.85%, top 1.62% | pgp_buf 0.85%, top 1.62% | met |
-| Placed cells | about 117,000 | 124,374 logic cells (4 x 10,641 + 61,555 + 20,255) | 124,540 (4 x 10,641 + 61,679 + 20,297) | sizes corrected in the specification |
-| ECO size | <= 300 cells added, moved or resized | n/a | ECO 1 159, ECO 2 45 | met |
-| Scan chains | 15 core_clk chains equal within 1%, one cfg_clk chain | 2,203 to 2,310 core_clk flops (4.7% apart), 78 cfg_clk | 2,205 to 2,311 (4.7% apart), 78 cfg_clk | missed |
-| Clock skew at the registers | 30 ps at SS in every level and over the hierarchy | pgp_dim 11.8 ps, pgp_buf 25.7 ps, hierarchy 39.8 ps | pgp_buf 25.7 ps, hierarchy 39.8 ps | missed over the hierarchy |
-| Power | no target | pgp_dim 4.26 mW, pgp_buf 79.0 mW, top 108.4 mW with the partitions (sign-off workload at TT) | pgp_buf 78.8 mW, top 108.2 mW | reported |
-| Sign-off | SIGNOFF PASS at every level | PASS at pgp_dim, pgp_buf, pgp_top (W11 to W13) | PASS at pgp_buf-eco1 and pgp_top-revb (W14, W15), with pgp_dim of W11 | met |
+| SLVT share | <= 28% at each level | pgp_dim 2.5%, pgp_buf 4.7%, top 5.0%, 4.0% flat | being judged | met |
+| Static IR drop | <= 3% per rail (2% top, 1% each partition) | pgp_dim 0.44%, pgp_buf 0.36%, top 1.60% | being judged | met |
+| Placed cells | about 117,000 | 124,397 logic cells (4 x 10,641 + 62,291 + 19,542) | 124,563 (4 x 10,641 + 62,411 + 19,588) | sizes corrected in the specification |
+| ECO size | <= 300 cells added, moved or resized | n/a | ECO 1 164, ECO 2 49 | met |
+| Scan chains | 15 core_clk chains equal within 1%, one cfg_clk chain | 2,253 to 2,261 core_clk flops (0.35% apart), 78 cfg_clk | being judged | met |
+| Clock skew at the registers | 30 ps at SS in every level and over the hierarchy | pgp_dim 11.8 ps, pgp_buf 23.1 ps, hierarchy 23.5 ps | being judged | met |
+| Power | no target | pgp_dim 4.26 mW, pgp_buf 78.2 mW, top 107.5 mW with the partitions (sign-off workload at TT) | being judged | reported |
+| Sign-off | SIGNOFF PASS at every level | PASS at pgp_dim, pgp_buf, pgp_top (W18 to W20) | being judged (W21, W22) | met for revision A |
 
 ## Building and testing
 
