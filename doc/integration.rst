@@ -106,10 +106,10 @@ given in the table below.
 ========= ======== ==========================================================
 Level     Clock    Reference pin
 ========= ======== ==========================================================
-pgp_top   core_clk ``u_rowid_delay.rowid_q[0][127]$_DFF_P_/CLK``
-pgp_top   cfg_clk  ``u_ctrl_port.reg_rdata[2]$_DFFE_PP_/CLK``
-pgp_buf   core_clk ``g_lane[1].u_fifo.g_entry[6].entry_q[70]$_SDFF_PP0_/CLK``
-pgp_dim   core_clk ``u_table.g_splitter[22].splitter[1]$_SDFF_PP0_/CLK``
+pgp_top   core_clk ``u_rowid_delay.rowid_q[4][68]$_DFF_P_/CLK``
+pgp_top   cfg_clk  ``u_ctrl_port.reg_rdata[19]$_DFFE_PP_/CLK``
+pgp_buf   core_clk ``g_bank[4].u_bank.g_word[2].stage_q[68]$_SDFF_PP0_/CLK``
+pgp_dim   core_clk ``u_table.g_splitter[35].splitter[3]$_SDFF_PP0_/CLK``
 ========= ======== ==========================================================
 
 ``make handoff`` reads each hand-off SDC back with the hand-off netlist and
@@ -118,17 +118,18 @@ stops the run, and compares it with the project's SDC read with the helper.
 The check fails on an unconstrained endpoint, on a count of checked
 endpoints or of timed ports that differs, or on a worst slack that differs
 by more than 0.5 ps. Its reports are ``build/handoff/REV/reports/``. The
-figures of revision A, from ``make handoff`` on the layouts of runs R8 to
-R10 (commit 6e4ca20), are given in the table below. Each figure was the same under both
-constraints.
+figures of revision A, from ``make handoff`` on the layouts of release 1.1
+(commit 1056107, run in a scratch checkout of the same flow files whose
+layouts equal the release's byte for byte), are given in the table below.
+Each figure was the same under both constraints.
 
 ========= ===== ========= ============ ========= ========== =========
 Level     Mode  Endpoints Timed ports  Setup SS  Hold FF    Result
 ========= ===== ========= ============ ========= ========== =========
-pgp_top   func  10,464    1,153        +75.7 ps  +10.5 ps   pass
-pgp_top   shift 10,456    1,151        +649.2 ps +10.5 ps   pass
-pgp_buf   func  38,688    1,131        +22.8 ps  +8.4 ps    pass
-pgp_buf   shift 38,688    1,131        +2498 ps  +8.4 ps    pass
+pgp_top   func  10,465    1,153        +96.8 ps  +14.5 ps   pass
+pgp_top   shift 10,457    1,151        +651.9 ps +14.5 ps   pass
+pgp_buf   func  38,689    1,133        +28.9 ps  +5.6 ps    pass
+pgp_buf   shift 38,689    1,133        +2497 ps  +5.6 ps    pass
 pgp_dim   func  5,781     285          +34.0 ps  +12.8 ps   pass
 pgp_dim   shift 5,781     285          +2708 ps  +12.8 ps   pass
 ========= ===== ========= ============ ========= ========== =========
@@ -140,10 +141,10 @@ under both constraints.
 ========= ===== ========= ============ ========= ========== =========
 Level     Mode  Endpoints Timed ports  Setup SS  Hold FF    Result
 ========= ===== ========= ============ ========= ========== =========
-pgp_top   func  10,480    1,153        +49.2 ps  +10.8 ps   pass
-pgp_top   shift 10,472    1,151        +649.2 ps +10.8 ps   pass
-pgp_buf   func  38,712    1,131        +11.6 ps  +8.4 ps    pass
-pgp_buf   shift 38,712    1,131        +2497 ps  +8.4 ps    pass
+pgp_top   func  10,481    1,153        +85.7 ps  +14.5 ps   pass
+pgp_top   shift 10,473    1,151        +651.9 ps +14.5 ps   pass
+pgp_buf   func  38,713    1,133        +11.1 ps  +5.6 ps    pass
+pgp_buf   shift 38,713    1,133        +2497 ps  +5.6 ps    pass
 pgp_dim   func  5,781     285          +34.0 ps  +12.8 ps   pass
 pgp_dim   shift 5,781     285          +2708 ps  +12.8 ps   pass
 ========= ===== ========= ============ ========= ========== =========

@@ -244,6 +244,9 @@ W20  2026-12-24  pgp_top whole sign-off on R13,     PASS: setup +103.0 ps, hold 
 V6   2026-12-24  pgp_buf revision-B testbench on    each of three faults fails its named run; the
                          faulty patched RTL, flow   correct patched RTL passes every run
                          files of 1056107
+H2   2026-12-24  all     hand-off views of both     every stand-alone SDC read back with the same
+                         revisions, flow files of   endpoints, timed ports and slack
+                         1056107
 C3   2026-12-24  all     bad cases of the own       every case fails, as it must
                          checks, flow files of
                          1056107

@@ -78,7 +78,7 @@ Closed:
 - A dry run of `.ci/run` in a fresh clone of commit 8f8a915 (the flow of
   1056107) with an empty HOME passed in 13 minutes.
 - Hand-off views (`make handoff`); pin order tables in `doc/pins/` from the
-  layouts of commit 1056107. Release 1.1's views are being written.
+  layouts of commit 1056107. Release 1.1's views of both revisions were written and read back in a scratch checkout of the same flow files, whose layouts equal the release's (H2).
 
 Open:
 
