@@ -416,7 +416,7 @@ Open items
 
 Release 1.1 is judged in one clean checkout (runs W18 to W22 in
 ``runs/README.rst``). Revision A gives SIGNOFF PASS at every level and
-passes every own check, clock skew and chain balance included. Revision B's whole sign-off runs were still running when this was written.
+passes every own check, clock skew and chain balance included. Revision B gives SIGNOFF PASS at ``pgp_buf-eco1`` and ``pgp_top-revb``, with ``pgp_dim`` of revision A, and passes every own check.
 The open items are listed in the table below.
 
 ================================= ==========================================================

@@ -59,7 +59,25 @@ placed and routed DEF, and fails on its bad cases as it must.
 Revision B
 ==========
 
-The whole sign-off runs of ``pgp_buf-eco1`` and ``pgp_top-revb`` were still running when this record was written.
+``make signoff-revb``, called by ``make signoff``, built both ECOs (the
+same DEFs as a scratch build, compared equal), proved both equivalent to
+the patched RTL, and ran their whole sign-off. ``pgp_top-revb`` reads
+``pgp_buf`` from ECO 1 and ``pgp_dim`` of revision A, whose run W18 its
+levels group takes. The verdicts and key figures are given in the table
+below.
+
+============= ============ ====== ========= ======== ====== ======== ===============
+Level         Verdict      Cells  Setup SS  Hold     IR     Power    Mutants (ctrl)
+============= ============ ====== ========= ======== ====== ======== ===============
+pgp_buf-eco1  SIGNOFF PASS 164    +23.8 ps  +4.3 ps  0.36%  78.1 mW  29/30 (20/20)
+pgp_top-revb  SIGNOFF PASS 49     +93.9 ps  +14.1 ps 1.60%  107.3 mW 29/30 (18/20)
+============= ============ ====== ========= ======== ====== ======== ===============
+
+Every own check on revision B passes, the target check included (skew
+22.9 ps in ``pgp_buf`` and 23.5 ps over the hierarchy, 15 core chains of
+2,261 to 2,263 flops, 0.09% apart). Flat timing gives +11.1 ps setup at SS
+and +5.6 ps hold at FF in the functional mode. ``make signoff`` ended with
+exit 0 at 05:01.
 
 Not run
 =======

@@ -241,6 +241,12 @@ W19  2026-12-24  pgp_buf whole sign-off on R13,     PASS: setup +34.8 ps, hold +
 W20  2026-12-24  pgp_top whole sign-off on R13,     PASS: setup +103.0 ps, hold +14.1 ps, IR 1.60%,
                          the same make signoff      107.5 mW, levels 2 of 2, mutants 29 of 30
                                                     (18 of 20)
+W21  2026-12-24  pgp_buf whole sign-off of ECO 1,   PASS: setup +23.8 ps, hold +4.3 ps, IR 0.36%,
+                         X7; the same make signoff  78.1 mW, 164 cells, mutants 29 of 30 (20 of 20)
+                                                    of the patched RTL
+W22  2026-12-24  pgp_top whole sign-off of ECO 2,   PASS: setup +93.9 ps, hold +14.1 ps, IR 1.60%,
+                         X8; the same make signoff  107.3 mW, 49 cells, levels 2 of 2, mutants 29
+                                                    of 30 (18 of 20)
 V6   2026-12-24  pgp_buf revision-B testbench on    each of three faults fails its named run; the
                          faulty patched RTL, flow   correct patched RTL passes every run
                          files of 1056107
@@ -257,7 +263,7 @@ placed) and 2 s for the top. A whole sign-off run took 10 minutes for
 ``pgp_dim``, 36 minutes for ``pgp_buf`` and 29 minutes for the top, at 8
 cores, and DRC took about 22 minutes of the top's run. W2 judged the GDS of
 R6 as streamed with dates, and W5 the same layout streamed without them. The
-figures of W4 to W6 are in ``runs/signoff.csv``, which the sign-off command
+figures of W18 to W22 (release 1.1) are in ``runs/signoff.csv``, which the sign-off command
 writes when run with ``--record``, and the key lines of their
 reports in ``runs/signoff/LEVEL.txt``. The reports of the project's own
 checks on the same builds are copied to ``runs/checks/``. Both folders are

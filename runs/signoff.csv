@@ -13,19 +13,19 @@ pgp_buf,synth_cells,49646
 pgp_buf,timed_endpoints,77378
 pgp_buf,wire_length_um,822696
 pgp_buf-eco1,bench_tuples_per_cycle,2.74
-pgp_buf-eco1,cell_area_um2,11519.3
+pgp_buf-eco1,cell_area_um2,11483.2
 pgp_buf-eco1,core_area_um2,46508.7
 pgp_buf-eco1,die_area_um2,48412.3
-pgp_buf-eco1,eco_cells,159
+pgp_buf-eco1,eco_cells,164
 pgp_buf-eco1,excepted_endpoints,0
 pgp_buf-eco1,exceptions,2
-pgp_buf-eco1,hold_slack_ns,0.008029
+pgp_buf-eco1,hold_slack_ns,0.004331
 pgp_buf-eco1,period_ns,0.888
-pgp_buf-eco1,power_mw,78.8064
-pgp_buf-eco1,setup_slack_ns,0.023978
-pgp_buf-eco1,synth_cells,48941
-pgp_buf-eco1,timed_endpoints,77424
-pgp_buf-eco1,wire_length_um,826529
+pgp_buf-eco1,power_mw,78.094
+pgp_buf-eco1,setup_slack_ns,0.023798
+pgp_buf-eco1,synth_cells,49540
+pgp_buf-eco1,timed_endpoints,77426
+pgp_buf-eco1,wire_length_um,824077
 pgp_dim,bench_tuples_per_cycle,2.77
 pgp_dim,cell_area_um2,1942.76
 pgp_dim,core_area_um2,3586.33
@@ -54,17 +54,17 @@ pgp_top,synth_cells,11090
 pgp_top,timed_endpoints,20922
 pgp_top,wire_length_um,146431
 pgp_top-revb,bench_tuples_per_cycle,2.74
-pgp_top-revb,cell_area_um2,2892.98
+pgp_top-revb,cell_area_um2,2836.63
 pgp_top-revb,core_area_um2,106761
 pgp_top-revb,die_area_um2,109609
-pgp_top-revb,eco_cells,45
+pgp_top-revb,eco_cells,49
 pgp_top-revb,excepted_endpoints,312
 pgp_top-revb,exceptions,15
-pgp_top-revb,hold_slack_ns,0.010722
+pgp_top-revb,hold_slack_ns,0.014131
 pgp_top-revb,max_delays_ns,0.888
 pgp_top-revb,period_ns,0.888
-pgp_top-revb,power_mw,108.194
-pgp_top-revb,setup_slack_ns,0.055214
-pgp_top-revb,synth_cells,11107
-pgp_top-revb,timed_endpoints,20952
-pgp_top-revb,wire_length_um,145817
+pgp_top-revb,power_mw,107.321
+pgp_top-revb,setup_slack_ns,0.093929
+pgp_top-revb,synth_cells,11112
+pgp_top-revb,timed_endpoints,20954
+pgp_top-revb,wire_length_um,147230

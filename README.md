@@ -32,7 +32,7 @@ the whole hierarchy), and the 15 core scan chains are 0.35% apart against
 1%. Revision A is therefore signed off in full.
 
 **Revision B** (the two late changes, made as ECOs on revision A's routed
-databases) gave SIGNOFF PASS in release 1.0 on the eight-chain base (W14, W15). On release 1.1's base both ECOs are built and proved equivalent (164 and 49 cells), and their whole sign-off runs in the same `make signoff` had no verdict yet when this was written.
+databases) gives **SIGNOFF PASS** at `pgp_buf-eco1` (W21) and `pgp_top-revb` (W22) in the same `make signoff`, with `pgp_dim` of revision A, and every own check on revision B passes, the target check included (skew 22.9 ps in `pgp_buf` and 23.5 ps over the hierarchy, chains 0.09% apart). Both ECO netlists are proved equivalent to the patched RTL (164 and 49 cells).
 
 **RTL freeze.** The RTL is frozen at commit d7364c4. The outlines derived
 from its synthesis are frozen with it (`pgp_dim` core 59.832 x 59.94 um,
@@ -62,7 +62,7 @@ Closed:
 - Revision A signed off in full (W18 to W20 and the own checks). Mutants
   reach 28 of 30 (19 of 20 in control logic) at `pgp_dim`, 29 of 30 (20 of
   20) at `pgp_buf` and 29 of 30 (18 of 20) at the top.
-- Revision B's ECOs on the release 1.1 base built and proved equivalent; its sign-off in release 1.1 is pending (see Status).
+- Revision B signed off at both of its new levels (W21, W22), with mutants drawn from the patched RTL (29 of 30 and 20 of 20 at `pgp_buf-eco1`, 29 of 30 and 18 of 20 at `pgp_top-revb`) and coverage of it (100% and 99.5% of lines), the frozen and cell-count goals passing.
 - Own checks, each seen to fail on its case in `tests/cases/`: scan shift
   through every chain, X after reset in RTL and netlist, flat timing across
   the hierarchy at SS and FF in both modes, the reset gate of `reg_ack`,
@@ -111,23 +111,23 @@ typical-only view and is an estimate.
 
 | Target | Required | Revision A | Revision B | State |
 |---|---|---|---|---|
-| Core clock 1.125 GHz, setup at SS | WNS >= 0 | pgp_dim +42.2 ps, pgp_buf +34.8 ps, top +103.0 ps; flat +28.9 ps | being judged (ECO flow: pgp_buf +11.1 ps, top +85.7 ps) | met |
-| Hold at SS and FF | WNS >= 0 | pgp_dim +12.7 ps, pgp_buf +4.3 ps, top +14.1 ps; flat +5.6 ps at FF | being judged (ECO flow: pgp_buf +5.6 ps, top +14.5 ps) | met |
+| Core clock 1.125 GHz, setup at SS | WNS >= 0 | pgp_dim +42.2 ps, pgp_buf +34.8 ps, top +103.0 ps; flat +28.9 ps | pgp_buf +23.8 ps, top +93.9 ps; flat +11.1 ps | met |
+| Hold at SS and FF | WNS >= 0 | pgp_dim +12.7 ps, pgp_buf +4.3 ps, top +14.1 ps; flat +5.6 ps at FF | pgp_buf +4.3 ps, top +14.1 ps; flat +5.6 ps at FF | met |
 | Configuration clock 250 MHz, scan shift 200 MHz | constrained, met | both clocks in the functional mode, all clocks at 5 ns in shift mode | the same | met |
-| Throughput on uniform keys | >= 2.5 tuples a cycle | 2.77 (sign-off bench figure); 2.81 (cycle model) | being judged | met |
+| Throughput on uniform keys | >= 2.5 tuples a cycle | 2.77 (sign-off bench figure); 2.81 (cycle model) | 2.74 (sign-off bench figure) | met |
 | Key in to index out | <= 9 cycles | 9 (DIM_LATENCY, counted in the final netlist) | 9 | met |
 | Starting utilization | 50% / 46% | 49.89% / 45.95% at the floorplan; 54.71% / 49.20% routed | the floorplan of revision A | met |
 | Outline | frozen at RTL freeze | die 4,122.4 / 48,412.3 / 109,608.9 um2 (goals of the limits) | the same | met |
 | Channels between partitions | <= 12 um | 11.964 um | the same | met |
 | Notch | about a quarter of the box | 24.99% | the same | met |
-| SLVT share | <= 28% at each level | pgp_dim 2.5%, pgp_buf 4.7%, top 5.0%, 4.0% flat | being judged | met |
-| Static IR drop | <= 3% per rail (2% top, 1% each partition) | pgp_dim 0.44%, pgp_buf 0.36%, top 1.60% | being judged | met |
+| SLVT share | <= 28% at each level | pgp_dim 2.5%, pgp_buf 4.7%, top 5.0%, 4.0% flat | pgp_buf 4.8%, top 5.0%, 4.0% flat | met |
+| Static IR drop | <= 3% per rail (2% top, 1% each partition) | pgp_dim 0.44%, pgp_buf 0.36%, top 1.60% | pgp_buf 0.36%, top 1.60% | met |
 | Placed cells | about 117,000 | 124,397 logic cells (4 x 10,641 + 62,291 + 19,542) | 124,563 (4 x 10,641 + 62,411 + 19,588) | sizes corrected in the specification |
 | ECO size | <= 300 cells added, moved or resized | n/a | ECO 1 164, ECO 2 49 | met |
-| Scan chains | 15 core_clk chains equal within 1%, one cfg_clk chain | 2,253 to 2,261 core_clk flops (0.35% apart), 78 cfg_clk | being judged | met |
-| Clock skew at the registers | 30 ps at SS in every level and over the hierarchy | pgp_dim 11.8 ps, pgp_buf 23.1 ps, hierarchy 23.5 ps | being judged | met |
-| Power | no target | pgp_dim 4.26 mW, pgp_buf 78.2 mW, top 107.5 mW with the partitions (sign-off workload at TT) | being judged | reported |
-| Sign-off | SIGNOFF PASS at every level | PASS at pgp_dim, pgp_buf, pgp_top (W18 to W20) | being judged (W21, W22) | met for revision A |
+| Scan chains | 15 core_clk chains equal within 1%, one cfg_clk chain | 2,253 to 2,261 core_clk flops (0.35% apart), 78 cfg_clk | 2,261 to 2,263 (0.09% apart), 78 cfg_clk | met |
+| Clock skew at the registers | 30 ps at SS in every level and over the hierarchy | pgp_dim 11.8 ps, pgp_buf 23.1 ps, hierarchy 23.5 ps | pgp_buf 22.9 ps, hierarchy 23.5 ps | met |
+| Power | no target | pgp_dim 4.26 mW, pgp_buf 78.2 mW, top 107.5 mW with the partitions (sign-off workload at TT) | pgp_buf 78.1 mW, top 107.3 mW | reported |
+| Sign-off | SIGNOFF PASS at every level | PASS at pgp_dim, pgp_buf, pgp_top (W18 to W20) | PASS at pgp_buf-eco1 and pgp_top-revb (W21, W22), with pgp_dim of W18 | met |
 
 ## Building and testing
 
