@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk : patched RTL of revision B
+# eco.mk : patched RTL of revisions B and A1
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -31,7 +31,33 @@ $(ECO_REVB_LIST): $(RTL_LIST) $(ECO_RTL_SOURCES) $(ECO_REVB_PATCHES) eco/eco.mk
 	@mv $(ECO_REVB_LIST).part $(ECO_REVB_LIST)
 	@echo "eco: revision B sources in $(ECO_REVB_RTL)"
 
-eco-rtl: $(ECO_REVB_LIST)
+# ----------------------------------------------------------------------------
+# Revision A1 sources
+# ----------------------------------------------------------------------------
+
+# Revision A1 is revision A with the top's change alone, made in metal on
+# revision A's spare cells. Its copy takes the same patch as revision B's.
+ECO_REVA1_DIR     = $(BUILD)/eco/reva1
+ECO_REVA1_RTL     = $(ECO_REVA1_DIR)/rtl
+ECO_REVA1_LIST    = $(ECO_REVA1_RTL)/files.f
+ECO_REVA1_PATCHES = eco/revb/pgp_status.patch
+
+$(ECO_REVA1_LIST): $(RTL_LIST) $(ECO_RTL_SOURCES) $(ECO_REVA1_PATCHES) eco/eco.mk
+	@rm -rf $(ECO_REVA1_RTL)
+	@mkdir -p $(ECO_REVA1_DIR)
+	@cp -r rtl $(ECO_REVA1_RTL)
+	@rm -f $(ECO_REVA1_LIST)
+	@for patch_file in $(ECO_REVA1_PATCHES); do \
+	    echo "eco: $$patch_file"; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - \
+	        -d $(ECO_REVA1_DIR) -i $(CURDIR)/$$patch_file > $(ECO_REVA1_DIR)/patch.log 2>&1 \
+	        || { cat $(ECO_REVA1_DIR)/patch.log; echo "eco: $$patch_file does not apply"; exit 1; }; \
+	done
+	@sed 's#^rtl/#$(ECO_REVA1_RTL)/#' $(RTL_LIST) > $(ECO_REVA1_LIST).part
+	@mv $(ECO_REVA1_LIST).part $(ECO_REVA1_LIST)
+	@echo "eco: revision A1 sources in $(ECO_REVA1_RTL)"
+
+eco-rtl: $(ECO_REVB_LIST) $(ECO_REVA1_LIST)
 
 .PHONY: eco-rtl
 
