@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk : hand-off views of both revisions and pin tables
+# handoff.mk : hand-off views of every revision and pin tables
 # ============================================================================
 
 # The hand-off takes every layout as it stands in its build folder and
@@ -7,7 +7,7 @@
 
 HANDOFF           = $(BUILD)/handoff
 HANDOFF_WORK      = $(BUILD)/handoff/work
-HANDOFF_REVISIONS = revA revB
+HANDOFF_REVISIONS = revA revA1 revB
 HANDOFF_CORNERS   = slow typical fast
 HANDOFF_MODES     = func shift
 HANDOFF_INPUT     = $(CURDIR)/$(BUILD)
@@ -16,10 +16,13 @@ HANDOFF_INPUT     = $(CURDIR)/$(BUILD)
 # Sources of each revision
 # ----------------------------------------------------------------------------
 
-# pgp_dim is the same in both revisions
+# pgp_dim is the same in every revision, and revision A1 changes the top alone
 HANDOFF_SOURCE_revA_pgp_dim = $(HANDOFF_INPUT)/pgp_dim
 HANDOFF_SOURCE_revA_pgp_buf = $(HANDOFF_INPUT)/pgp_buf
 HANDOFF_SOURCE_revA_pgp_top = $(HANDOFF_INPUT)/pgp_top
+HANDOFF_SOURCE_revA1_pgp_dim = $(HANDOFF_INPUT)/pgp_dim
+HANDOFF_SOURCE_revA1_pgp_buf = $(HANDOFF_INPUT)/pgp_buf
+HANDOFF_SOURCE_revA1_pgp_top = $(HANDOFF_INPUT)/eco/pgp_top-reva1
 HANDOFF_SOURCE_revB_pgp_dim = $(HANDOFF_INPUT)/pgp_dim
 HANDOFF_SOURCE_revB_pgp_buf = $(HANDOFF_INPUT)/eco/pgp_buf-eco1
 HANDOFF_SOURCE_revB_pgp_top = $(HANDOFF_INPUT)/eco/pgp_top-revb
@@ -153,7 +156,7 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
-handoff: handoff-revA handoff-revB
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
