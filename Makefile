@@ -222,6 +222,7 @@ help:
 	@echo "make cts-LEVEL | route-LEVEL  clock tree and repair, routing"
 	@echo "make final-LEVEL | final      fill, GDS, netlist, SPEF and the partitions' views"
 	@echo "make views-LEVEL              LEF and Liberty at each corner of a partition"
+	@echo "make spare-map                spare cells of every routed level, doc/spare_map.rst"
 	@echo "make checks | check-cases     own checks beside sign-off, and their bad cases"
 	@echo "make signoff                  both revisions: layouts, whole sign-off runs, own checks"
 	@echo "make signoff-revb             revision B alone: both ECOs, their sign-off runs and own checks"

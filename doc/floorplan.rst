@@ -477,6 +477,156 @@ The worst placement paths of ``pgp_buf`` run from ``line_ready`` through the
 line picker's choice to its select registers, 15 levels of logic behind an
 input budget of 375 ps. Repair after the clock tree closes them.
 
+Spare cells
+===========
+
+Every level carries spare cells in its base layers from placement on, so
+that a change after the base masks are made can be wired in metal alone
+(revision A1). The spares are placed by ``flow/stages/spares.tcl``, which
+``flow/stages/place_global.tcl`` runs after global placement and before the
+scan stitch. The map of every level, with its tables by region and by
+module, is "Positano-GP slice: spare cell map", which
+``scripts/spare_map.py`` generates from the routed layouts.
+
+Group
+-----
+
+A spare group holds the cells in the table below. The cells and their tie
+levels are set in ``flow/asap7.tcl``.
+
+======== ======================= ===== ======= =================================================
+Kind     Cell                    Count Tied to Reason
+======== ======================= ===== ======= =================================================
+dff      SDFHx1_ASAP7_75t_R      2     low     the design's scan flop, for a new register
+nand2    NAND2x1_ASAP7_75t_R     2     high    any logic can be mapped to NAND and NOR
+nor2     NOR2x1_ASAP7_75t_R      2     low     with NAND, and for active-low terms
+inv      INVx1_ASAP7_75t_R       2     low     polarity of enables, resets and flop outputs
+buf      BUFx2_ASAP7_75t_R       1     low     isolates a new load on a net with little slack
+bufx4    BUFx4f_ASAP7_75t_R      1     low     drives a long wire to a distant load
+xor2     XOR2x1_ASAP7_75t_R      1     low     compares and counter bits
+aoi22    AOI22x1_ASAP7_75t_R     1     high    a two-way select or set/hold term in one cell
+oai22    OAI22x1_ASAP7_75t_R     1     low     the dual of AOI22
+tielo    TIELOx1_ASAP7_75t_R     2             ties of the low inputs
+tiehi    TIEHIx1_ASAP7_75t_R     1             ties of the high inputs
+======== ======================= ===== ======= =================================================
+
+All spares are RVT, the threshold of 94% to 99% of the synthesized logic of
+every level, so a mapped change keeps the timing of the cells around it and
+the SLVT share only falls. The x1 cells are used rather than the thin xp
+cells, because the flow bars the xp cells for their crowded pins, and a
+metal-only change cannot move a cell to reach a pin. Each gate input is tied
+to the level that turns on the gate's series stack (high for the NAND and the
+AOI, low for the rest), so that no inner node of a spare floats. A tie cell
+drives at most 8 inputs, which gives the 16 low and 8 high inputs of a group
+three tie cells, and 16 cells a group.
+
+Count and room
+--------------
+
+Spares are about 2% of each level's cells, counted against the routed cells
+of release 1.1, as the table below shows. Area and utilization include the
+tie cells.
+
+=================================== ========== ========== ==========
+Figure                              pgp_dim    pgp_buf    pgp_top
+=================================== ========== ========== ==========
+Cells of release 1.1                10,641     62,291     19,542
+Groups                              13         78         24
+Spare cells                         208        1,248      384
+Share of the release cells          1.95%      2.00%      1.97%
+Spare area, um2                     25.4       152.4      46.9
+Placed utilization without spares   52.04%     47.27%     84.92%
+Placed utilization with spares      52.75%     47.60%     84.98%
+Ceiling of placed utilization       53%        48%        87%
+=================================== ========== ========== ==========
+
+Outlines never grow, so a level whose spares would pass its ceiling would
+get fewer groups. ``pgp_dim`` is the only level where this is close. Its
+room under the ceiling is 0.96% of 3,586.3 um2, or 34.4 um2, which holds 17
+groups of 1.95 um2. The 13 groups of the 2% figure fit with 0.25 points to
+spare, so no level's count is cut by room.
+
+Placement rule
+--------------
+
+Rows stop at macro halos, and no level has a placement blockage or a row
+kept for pin access, so the spares are placed on rows alone. Each row is
+cut at every x where some row of the level ends, and the pieces of one x
+extent that touch are joined into a region. In the top this gives the input
+column, the south channel, the three channels between the dimension
+partitions, the join band and the line band. In ``pgp_buf`` it gives a
+column over each SRAM pin channel, the columns over the SRAM pairs and the
+strip east of the SRAM row, and ``pgp_dim`` is one region. Regions narrower
+than 5 um or smaller than 100 um2 (the slivers beside a halo) take no
+spares.
+
+Each region is cut into bins (10 um in ``pgp_dim``, 20 um in the others),
+and each bin is weighted by the globally placed cells whose centres it
+holds. A cell counts 1, or the weight of the first pattern in the table
+below that its instance name matches. Registers carry the hierarchical
+names, so control logic is found by its registers, and the synthesized
+gates, whose names are flat, count 1 wherever they lie. Every region first
+gets one group in its heaviest bin. The remaining groups are spread over
+the bins in proportion to weight, in bin order, so that the density of
+spares follows the placed logic. Groups in one bin take equal shares of its
+weight along its longer side, and each is placed at the centroid of its
+share. A group's cells are set in three rows about 2.5 um long around that
+point, and the detailed placement legalizes them with every other cell.
+
+The control patterns and weights of each level are given in the table
+below. The wide data registers are listed with weight 1 ahead of the
+broader patterns that would otherwise match them.
+
+========= ======================================================= ======
+Level     Patterns                                                Weight
+========= ======================================================= ======
+pgp_dim   ``*.valid_q*``, ``u_table.address_q*``,                 4
+          ``u_table.write_q*``, clock gates ``*.u_gate*``
+pgp_dim   search results ``*.index_*``                            2
+pgp_dim   keys ``*.key_q*``, splitters ``*.splitter*``            1
+pgp_buf   allocator ``u_allocator.*``, FIFO counts and slots,     4
+          line picker ``u_picker.*`` (not ``line_data``)
+pgp_buf   FIFO push and head registers, bank address, return      2
+          and keep registers
+pgp_buf   FIFO entries, bank words and write data, line data      1
+pgp_top   tuple input ``u_tuple_input.*`` (credits, ready,        6
+          valids, counters), register block, control port and
+          its core side
+pgp_top   valids, line output control                             3
+pgp_top   tuples, row IDs, joined tuples, line data               1
+========= ======================================================= ======
+
+Connections
+-----------
+
+Gate outputs are left open. Each spare flop's D is tied low, its SE joins
+the scan enable net of the nearest scan flop, and its CLK joins the clock
+net of the nearest register on an ungated ``core_clk`` net. Before the tree
+that net is the clock root, so the tree builder balances the spares with the
+other registers, and the clock tree stage fails if any spare flop is not on
+a leaf that traces back to the root without a clock gate. The flops are
+then stitched into the chains by location and regrouped by leaf with every
+other flop, so chain balance and skew are measured with them. Supplies are
+joined by the global connections.
+
+Names and holds
+---------------
+
+A spare is named ``spare_g<group>_<kind>_<n>``, for example
+``spare_g017_nand2_1``, ``spare_g017_dff_0`` and ``spare_g017_tielo_0``, with
+the kinds of the group table, and a tie net ``spare_g<group>_tie<n>``. A
+metal-only change finds the spares by these names.
+
+Right after detailed placement every spare and tie cell is set to FIRM, so
+no later legalization moves it. The gates, the tie cells and the tie nets
+are marked don't-touch when they are made, so repair, hold repair, the
+clock trim and fill never size, buffer or remove them. The flops are marked
+after the scan regrouping of the clock tree stage, because the tree builder
+and the regrouping must still connect their clock and scan pins. The map
+script fails if a spare of the placement is missing from the routed layout
+or netlist, has moved or changed its cell, or if a tie net has more than 8
+loads.
+
 Clock trees
 ===========
 

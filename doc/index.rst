@@ -15,6 +15,7 @@ Title                                                Content
 Positano-GP slice: interface specification           ports, registers, ordering
 Positano-GP slice: design specification              units, sizes, clocks, resets
 Positano-GP slice: floorplan                         outlines, pins, power grid
+Positano-GP slice: spare cell map                    spares by region, generated
 Positano-GP slice: partition port budgets            partition port delays
 Positano-GP slice: integration notes                 views, pins, power, state
 Positano-GP: design review                           review findings and cover

@@ -95,6 +95,42 @@ set scan_twins {
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# kind, master, cells a group, level that its inputs are tied to. Each gate
+# is tied to the level that turns on its series stack (high for the NAND and
+# the AOI, low for the rest), so that no inner node of a spare floats. The
+# x1 cells are used because the thin xp cells are barred for crowded pins,
+# which a metal-only change cannot work around. RVT is the threshold of 94%
+# to 99% of every level's synthesized logic, and keeps the SLVT share down.
+set spare_mix {
+  dff    SDFHx1_ASAP7_75t_R   2  low
+  nand2  NAND2x1_ASAP7_75t_R  2  high
+  nor2   NOR2x1_ASAP7_75t_R   2  low
+  inv    INVx1_ASAP7_75t_R    2  low
+  buf    BUFx2_ASAP7_75t_R    1  low
+  bufx4  BUFx4f_ASAP7_75t_R   1  low
+  xor2   XOR2x1_ASAP7_75t_R   1  low
+  aoi22  AOI22x1_ASAP7_75t_R  1  high
+  oai22  OAI22x1_ASAP7_75t_R  1  low
+}
+
+# level, kind, tie cell; loads on one tie cell at most
+set spare_tie_cells {
+  low   tielo  TIELOx1_ASAP7_75t_R
+  high  tiehi  TIEHIx1_ASAP7_75t_R
+}
+set spare_tie_fanout 8
+
+# flop pins left to the clock tree and the scan stitch
+set spare_flop_pins {CLK SE SI}
+set spare_clock     core_clk
+
+# rows that one group spans before legalization
+set spare_group_rows 3
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

@@ -62,7 +62,8 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.stamp
 
 $(BUILD)/%/4_place_global.stamp: FORCE | $(BUILD)/%/3_pdn.odb
 	@$(STAMP) $@ $(BUILD)/$*/3_pdn.odb constraints/$*_func.sdc flow/$*.tcl \
-	    $(STAGE_SCRIPTS) flow/stages/place_global.tcl $(SCAN_SCRIPTS) flow/stages/scan_stitch.tcl \
+	    $(STAGE_SCRIPTS) flow/stages/place_global.tcl flow/stages/spares.tcl $(SCAN_SCRIPTS) \
+	    flow/stages/scan_stitch.tcl \
 	    $(BLOCK_VIEWS_$*) --set "pnr=$(PNR_VERSION)"
 
 $(BUILD)/%/4_place_global.odb: $(BUILD)/%/4_place_global.stamp
@@ -253,4 +254,9 @@ check-floorplan:
 	    echo "check-floorplan: the bad constraints case failed, as it must"; \
 	fi
 
-.PHONY: place final check-floorplan
+# Spare cell map of every routed level, doc/spare_map.rst and its pictures;
+# it fails on a spare that moved, changed or was lost after placement
+spare-map: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
+	@$(PY) scripts/spare_map.py
+
+.PHONY: place final check-floorplan spare-map

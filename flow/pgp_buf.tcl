@@ -83,6 +83,33 @@ set clock_layers   {M4 M6}
 set place_density 0.62
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# 78 groups of 16 cells are 2.0% of the 62,291 routed cells
+set spare_groups         78
+set spare_bin_um         20.0
+set spare_region_min_um2 100.0
+set spare_region_min_um   5.0
+
+# register name pattern, weight of each cell; the first match wins
+set spare_weights {
+  *.g_entry*                 1
+  *.g_word*                  1
+  *.ram_write_data_q*        1
+  u_picker.line_data*        1
+  u_allocator.*              4
+  *.u_fifo.count_q*          4
+  *.u_fifo.*slot_q*          4
+  *.u_fifo.push_entry_q*     2
+  *.u_fifo.head_*            2
+  *.u_bank.ram_address_q*    2
+  *.u_bank.return_*          2
+  *.u_bank.read_keep_q*      2
+  u_picker.*                 4
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 

@@ -69,6 +69,28 @@ set clock_layers   {M4 M6}
 set place_density 0.65
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# 13 groups of 16 cells are 2.0% of the 10,641 routed cells, and take the
+# placed utilization from 52.04% to about 52.8%, under the ceiling
+set spare_groups         13
+set spare_bin_um         10.0
+set spare_region_min_um2 100.0
+set spare_region_min_um   5.0
+
+# register name pattern, weight of each cell; the first match wins
+set spare_weights {
+  *.key_q*            1
+  *.splitter*         1
+  *.valid_q*          4
+  *.index_*           2
+  u_table.address_q*  4
+  u_table.write_q*    4
+  *.u_gate*           4
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 

@@ -126,6 +126,32 @@ set clock_layers   {M4 M7}
 set place_density 0.60
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# 24 groups of 16 cells are 2.0% of the 19,542 routed cells
+set spare_groups         24
+set spare_bin_um         20.0
+set spare_region_min_um2 100.0
+set spare_region_min_um   5.0
+
+# register name pattern, weight of each cell; the first match wins
+set spare_weights {
+  u_tuple_input.lane_tuple*  1
+  u_rowid_delay.rowid_q*     1
+  u_cell_join.tuple_q*       1
+  u_cell_join.lane_tuple*    1
+  u_line_output.*_data*      1
+  u_tuple_input.*            6
+  u_reg_block.*              6
+  u_ctrl_port.*              6
+  u_ctrl_core.*              6
+  *.valid_q*                 3
+  *.lane_valid*              3
+  u_line_output.*            3
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 

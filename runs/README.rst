@@ -103,6 +103,12 @@ R13  2026-12-24  all     route and final of      +34.0    0.0        +12.8  none
                          with 19,542)
 X7   2026-12-24  pgp_buf ECO 1 on R13            +11.1    0.0        +5.6   none     0    n.r.       62,411
 X8   2026-12-24  pgp_top ECO 2 on R13            +85.7    0.0        +14.5  none     0    n.r.       19,588
+R14  2026-12-24  all     route and final with    +49.3    0.0        +12.4  none     0    1,974.6    10,857
+                         spare cells (dim row;
+                         buf +18.6/+5.6 with
+                         64,332 cells, top
+                         +59.6/+11.7 with
+                         21,548)
 ==== =========== ======= ======================= ======== ========== ====== ======== ==== ========== =======
 
 Area is the cell area without taps, with the eight SRAMs (11,235.8 um2) in
@@ -133,7 +139,10 @@ in scratch checkouts (record "clock trim" and "a ninth pgp_buf scan chain,
 second attempt"). R12 is the build of a first release run on commit
 b48f4c5, stopped after ``pgp_buf`` failed its IR drop. R13 is the release
 1.1 build of ``make signoff`` in a clean checkout; its DEFs equal those of
-the scratch build of the same files byte for byte.
+the scratch build of the same files byte for byte. R14 is the
+build with spare cells in every level ("Run record: spare cells in revision
+A"), made in a scratch clone with the partitions' and the top's stages all
+redone.
 
 Verification and sign-off runs
 ==============================
@@ -256,6 +265,13 @@ H2   2026-12-24  all     hand-off views of both     every stand-alone SDC read b
 C3   2026-12-24  all     bad cases of the own       every case fails, as it must
                          checks, flow files of
                          1056107
+K2   2026-12-24  all     own checks on R14          PASS: floorplan, chains, scan shift, X reset,
+                                                    flat timing (+18.6/+4.2 ps), targets (skew
+                                                    10.3/21.4/21.4 ps, chains 0.00% apart)
+Q8   2026-12-24  pgp_dim equivalence, placed, R14   EQUIVALENT with the 26 spare flops
+Q9   2026-12-24  pgp_buf equivalence, placed, R14   EQUIVALENT with the 156 spare flops
+G8   2026-12-24  pgp_dim sign-off equiv, rtl on R14 PASS: 5 of 5 items each, the spare flops
+                                                    accepted
 ==== =========== ======= ========================== =============================================
 
 The equivalence runs take 6 s for ``pgp_dim``, 17 s for ``pgp_buf`` (35 s

@@ -155,6 +155,29 @@ detailed_placement
 source $flow_dir/stages/scan_reorder.tcl
 
 # ----------------------------------------------------------------------------
+# Spare flops on ungated leaves, then held
+# ----------------------------------------------------------------------------
+
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_g*_dff_* [$inst getName]]} {
+    continue
+  }
+  set driver ""
+  foreach term [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]] || ![ungated $driver]} {
+    error "spares: [$inst getName] is not on an ungated leaf of $spare_clock"
+  }
+  $inst setDoNotTouch 1
+  incr spare_flops
+}
+puts "spares: $spare_flops flops on ungated $spare_clock leaves"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

@@ -16,6 +16,17 @@ estimate_parasitics -placement
 repair_design
 
 detailed_placement
+
+# spares and their ties keep their legal places from here on
+set spare_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_g* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spare_count
+  }
+}
+puts "spares: $spare_count cells fixed"
+
 optimize_mirroring
 check_placement -verbose
 

@@ -12,6 +12,13 @@ set_layers
 global_placement -timing_driven -density $place_density
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# placed before the stitch, so that the spare flops join the chains by location
+source $flow_dir/stages/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
