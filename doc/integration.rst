@@ -315,29 +315,36 @@ Registers
 =========
 
 The register port is a four-phase handshake on cfg_clk, specified in the
-interface specification. The registers are listed in the table below with
-the difference of revision B.
+interface specification. Three revisions ship. Revision A is the frozen
+design, revision A1 adds the STALL bit to revision A in metal alone on the
+top's spare cells, and revision B adds the STALL bit and the new bank grant.
+The registers of each revision are listed in the table below.
 
-======= ========== ====== ===================================== ================================
-Address Name       Access Revision A                            Revision B
-======= ========== ====== ===================================== ================================
-0x0000  ID         RO     0x5047_0100 + SPLITTERS               same
-0x0004  CONTROL    WO     bit 0 DRAIN                           same
-0x0008  WIDTHS     RW     four field widths, reset 0x2222       same
-0x000C  STATUS     RW1C   bits 0 to 3, bits [31:4] read 0       adds bit 4 STALL, bits [31:5]
-                                                                read 0
-0x0010  TUPLES     RO     tuples accepted                       same
-0x0014  LINES      RO     lines sent                            same
-0x0018  CONFLICTS  RO     lane cycles lost to bank arbitration  same count, new grant order
-0x1000  SPLITTER   RW     splitter n of dimension d             same
-======= ========== ====== ===================================== ================================
+======= ========== ====== ========================== ================= ====================
+Address Name       Access Revision A                 Revision A1       Revision B
+======= ========== ====== ========================== ================= ====================
+0x0000  ID         RO     0x5047_0100 + SPLITTERS    same              same
+0x0004  CONTROL    WO     bit 0 DRAIN                same              same
+0x0008  WIDTHS     RW     four field widths, reset   same              same
+                          0x2222
+0x000C  STATUS     RW1C   bits 0 to 3, bits [31:4]   adds bit 4 STALL, adds bit 4 STALL,
+                          read 0                     bits [31:5] read  bits [31:5] read 0
+                                                     0
+0x0010  TUPLES     RO     tuples accepted            same              same
+0x0014  LINES      RO     lines sent                 same              same
+0x0018  CONFLICTS  RO     lane cycles lost to bank   same              same count, new
+                          arbitration                                  grant order
+0x1000  SPLITTER   RW     splitter n of dimension d  same              same
+======= ========== ====== ========================== ================= ====================
 
-In revision B, STALL is set when tin_valid is high and tin_ready is low at
-more than 15 consecutive core_clk edges, and is cleared by writing 1 to bit
-4 or by a core reset. Revision B also changes the bank grant inside the
-buffer partition, so that a lane that has lost its bank twice in a row is
-granted ahead of the lower lanes. Lines of one cell keep their order, and no
-port of the block or of a partition changes.
+In revisions A1 and B, STALL is set when tin_valid is high and tin_ready is
+low at more than 15 consecutive core_clk edges, and is cleared by writing 1
+to bit 4 or by a core reset. The ID register does not change between
+revisions. Revision B also changes the
+bank grant inside the buffer partition, so that a lane that has lost its
+bank twice in a row is granted ahead of the lower lanes. Lines of one cell
+keep their order, and no port of the block or of a partition changes in
+any revision.
 
 Scan
 ====

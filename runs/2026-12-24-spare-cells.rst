@@ -142,10 +142,42 @@ The equivalence checks accept the spare flops. Their D is tied low and
 their only load is the next scan input, so with ``scan_en`` held at 0 they
 drive no compared output, and the checks leave them free.
 
+Sign-off
+========
+
+One whole sign-off run of each level was made on these layouts (commit
+2002ccb, runs W23 to W25), without ``--record``. Every check passed at
+every level except the comparison with the figures that release 1.1
+recorded in ``runs/signoff.csv``, and the top's check of the levels below
+it, which reads ``pgp_dim``'s verdict. The record check failed on the lines
+below, where each figure moved more than the record allows.
+
+.. code-block:: text
+
+   pgp_dim  fail setup_slack_ns: 0.063258, recorded as 0.04216 (within 0.0178)
+   pgp_top  fail cell_area_um2: 3036.6, recorded as 2830.8 (within 56.6)
+   pgp_top  fail setup_slack_ns: 0.061289, recorded as 0.10297 (within 0.0178)
+   pgp_top  fail pgp_dim: build/signoff/pgp_dim/report.json says FAIL
+
+The spares and the added hold buffers account for the top's cell area. A
+new record is written by the release run of the spare base, so these
+layouts are not yet signed off. The sign-off figures are given in the table
+below.
+
+============ ========= ========= ========= ========== ======== ===============
+Level        Setup SS  Hold      IR drop   Power      Mutants  Verdict
+============ ========= ========= ========= ========== ======== ===============
+``pgp_dim``  +63.3 ps  +14.2 ps  0.50%     4.28 mW    28 of 30 FAIL, record
+``pgp_buf``  +27.9 ps  +4.7 ps   0.49%     78.8 mW    29 of 30 PASS
+``pgp_top``  +61.3 ps  +11.0 ps  1.62%     108.6 mW   29 of 30 FAIL, record and
+                                                               levels
+============ ========= ========= ========= ========== ======== ===============
+
 Not run
 =======
 
-No whole sign-off ran on these layouts, and neither did the bad cases of
-the own checks (``make check-cases``) nor the ECOs of revision B on the new
-base. The sign-off groups of the other levels, IR drop and DRC included,
-were not run on the layouts with spares.
+The bad cases of the own checks (``make check-cases``) and the ECOs of
+revision B on the new base were not run on these layouts. The cause of the
+top's 1,645 added hold buffers was not traced. Its route stage padded 142
+failing hold endpoints with 2,295 buffers in one repair pass, against 1,034
+in release 1.1.

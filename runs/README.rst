@@ -256,6 +256,18 @@ W21  2026-12-24  pgp_buf whole sign-off of ECO 1,   PASS: setup +23.8 ps, hold +
 W22  2026-12-24  pgp_top whole sign-off of ECO 2,   PASS: setup +93.9 ps, hold +14.1 ps, IR 1.60%,
                          X8; the same make signoff  107.3 mW, 49 cells, levels 2 of 2, mutants 29
                                                     of 30 (18 of 20)
+W23  2026-12-24  pgp_dim whole sign-off on R14,     FAIL on record alone: setup +63.3 ps against
+                         spare cells, commit 2002ccb  the recorded +42.2 (tolerance 17.8 ps); hold
+                                                    +14.2 ps, IR 0.50%, 4.28 mW, mutants 28 of 30
+                                                    (19 of 20); every other check passes
+W24  2026-12-24  pgp_buf whole sign-off on R14,     PASS: setup +27.9 ps, hold +4.7 ps, IR 0.49%,
+                         commit 2002ccb             78.8 mW, mutants 29 of 30 (20 of 20)
+W25  2026-12-24  pgp_top whole sign-off on R14,     FAIL on record and levels alone: cell area
+                         commit 2002ccb             3,036.6 um2 against 2,830.8 and setup +61.3
+                                                    ps against +103.0 outside the record's
+                                                    tolerance, levels on W23's verdict; hold +11.0
+                                                    ps, IR 1.62%, 108.6 mW, mutants 29 of 30 (18
+                                                    of 20); every other check passes
 V6   2026-12-24  pgp_buf revision-B testbench on    each of three faults fails its named run; the
                          faulty patched RTL, flow   correct patched RTL passes every run
                          files of 1056107

@@ -18,6 +18,25 @@ dimension partition `pgp_dim` and one buffer partition `pgp_buf` with its eight
 
 ## Status
 
+**Release 1.1 is the released design.** It is commit 823d4d1 (the flow of
+commit 1056107). To rebuild it, check out that commit in a clean clone with
+an empty build folder and run `make signoff THREADS=8`; the figures below
+and in `runs/signoff/` are that release's.
+
+**Release 1.2 is in progress** and not yet judged. It adds spare cells to
+the base of every level (`flow/stages/spares.tcl`, "Spare cells" in
+`doc/floorplan.rst`, map in `doc/spare_map.rst`): 13, 78 and 24 groups of
+16 cells, 2.0% of each level's cells. Revision A was rebuilt with them
+(run R14, commit 2002ccb) and every own check passes on it. Its whole
+sign-off runs (W23 to W25) pass every check at every level except the
+comparison with release 1.1's recorded figures (setup at `pgp_dim` and the
+top, the top's cell area), and the top's check of `pgp_dim`'s verdict, so
+the spare base needs its own recorded release run. Still open for release
+1.2: revision A1 (the STALL change in metal alone on the top's spares),
+revision B on the new base, the power grid check in each ECO stage, the
+S4 measure on the design, worst paths in the excerpts, and the
+`--release` runs.
+
 **Release 1.1** was judged in one clean clone of commit 1056107, laid
 beside the specification's lock with an empty build folder, by one
 `make signoff` (runs W18 to W22, record `runs/2026-12-24-release-1.1.rst`).
