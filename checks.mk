@@ -14,6 +14,7 @@ BAD_XRESET_FILES = tests/cases/bad_xreset/files.f
 BAD_FLAT_SPEF    = tests/cases/bad_flat_timing/pgp_dim_cut.spef
 BAD_RESET_BOUND_PS = 200
 BAD_TARGETS      = tests/cases/bad_targets
+BAD_GRID         = tests/cases/bad_grid
 
 # ----------------------------------------------------------------------------
 # Scan chains in the netlist
@@ -54,6 +55,23 @@ check-targets-case:
 .PHONY: check-targets check-targets-case
 
 # ----------------------------------------------------------------------------
+# Power grid of an ECO
+# ----------------------------------------------------------------------------
+
+# The rule that runs the check on each ECO is in eco/layout.mk
+check-grid-case:
+	@mkdir -p $(BUILD)/scratch/checks
+	@if $(PY) eco/layout/check_grid.py $(BAD_GRID)/start.def $(BAD_GRID)/final.def --macros pgp_dim pgp_buf \
+	        --report $(BUILD)/scratch/checks/bad_grid.txt > $(BUILD)/bad_grid.log 2>&1; then \
+	    cat $(BUILD)/bad_grid.log; echo "check-grid: the bad grid case passed"; exit 1; \
+	fi
+	@grep -q "^FAIL" $(BUILD)/bad_grid.log || { cat $(BUILD)/bad_grid.log; echo "check-grid: the bad grid case did not run"; exit 1; }
+	@cat $(BUILD)/bad_grid.log
+	@echo "check-grid: the bad grid case failed, as it must"
+
+.PHONY: check-grid-case
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
@@ -66,7 +84,7 @@ CHECKS = $(addprefix check-scan-chains-,$(LEVELS)) \
 
 CHECK_CASES = check-scan-chains-case check-scan-shift-case check-xreset-case \
               check-flat-timing-case check-flat-timing-reset-case check-targets-case \
-              handoff-sdc-case
+              check-grid-case handoff-sdc-case
 
 checks:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(CHECKS)

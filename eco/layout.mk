@@ -63,7 +63,7 @@ include tools/eco.mk
 # Targets
 # ----------------------------------------------------------------------------
 
-ECO_OUTPUTS = 6_final.gds scan_chains.json reports/eco_cells.txt
+ECO_OUTPUTS = 6_final.gds scan_chains.json reports/eco_cells.txt reports/grid_check.txt
 
 # sub-makes read the same files as this one, wherever it is included from
 ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -187,6 +187,24 @@ $(ECO_OUT)/%/6_final.gds: $(ECO_OUT)/%/6_final.odb eco/layout/stream_gds.py
 $(ECO_OUT)/%/reports/eco_cells.txt: $(ECO_OUT)/%/6_final.odb eco/layout/count.py
 	@$(PY) eco/layout/count.py $(call eco_start,$*)/6_final.def $(ECO_OUT)/$*/6_final.def \
 	    --budget $(ECO_BUDGET) --report $@
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Wires and vias of VDD and VSS on every layer, and the places of the macros
+# and partitions that they reach, must equal those of the start. The final
+# stage places the fill cells again, but those carry no grid shapes.
+ECO_GRID_MACROS = $(basename $(notdir $(SRAM_LEF))) $(PARTITIONS)
+
+# The start's DEF is found by the ECO name, so that rule takes a second
+# expansion. A failed check leaves no report behind, so make runs it again.
+.SECONDEXPANSION:
+$(ECO_OUT)/%/reports/grid_check.txt: $$(call eco_start,$$*)/6_final.def $(ECO_OUT)/%/6_final.def \
+                                     eco/layout/check_grid.py
+	@mkdir -p $(dir $@)
+	@$(PY) eco/layout/check_grid.py $(call eco_start,$*)/6_final.def $(ECO_OUT)/$*/6_final.def \
+	    --macros $(ECO_GRID_MACROS) --report $@ || { rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Clock report

@@ -103,6 +103,7 @@ reason = "read data held while the acknowledge is raised, taken by the port side
 [frozen]
 start  = "$base/pgp_top/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["u_tuple_input.held_off_q*", "u_tuple_input.held_count_q*", "u_tuple_input.input_stalled*",
           "u_reg_block.input_stalled_q*", "u_reg_block.stall*"]
 reason = "the eight stall status flops of ECO 2 are new sinks on existing clock leaves beside the tuple input's and register block's registers"
