@@ -31,9 +31,11 @@ the base of every level (`flow/stages/spares.tcl`, "Spare cells" in
 sign-off runs (W23 to W25) pass every check at every level except the
 comparison with release 1.1's recorded figures (setup at `pgp_dim` and the
 top, the top's cell area), and the top's check of `pgp_dim`'s verdict, so
-the spare base needs its own recorded release run. Still open for release
+the spare base needs its own recorded release run. Each ECO stage now checks that the
+power grid is unchanged (`eco/layout/check_grid.py`, bad case in
+`tests/cases/bad_grid/`). Still open for release
 1.2: revision A1 (the STALL change in metal alone on the top's spares),
-revision B on the new base, the power grid check in each ECO stage, the
+revision B on the new base, the
 S4 measure on the design, worst paths in the excerpts, and the
 `--release` runs.
 
