@@ -72,6 +72,23 @@ check-grid-case:
 .PHONY: check-grid-case
 
 # ----------------------------------------------------------------------------
+# Worst paths in a sign-off excerpt
+# ----------------------------------------------------------------------------
+
+excerpt-case:
+	@mkdir -p $(BUILD)/scratch/checks
+	@if $(PY) scripts/signoff_excerpt.py tests/cases/bad_excerpt/report.json $(BUILD)/scratch/checks/bad_excerpt.txt \
+	        > $(BUILD)/bad_excerpt.log 2>&1; then \
+	    cat $(BUILD)/bad_excerpt.log; echo "excerpt: the cut report case passed"; exit 1; \
+	fi
+	@grep -q "setup.rpt, path 1 is cut short" $(BUILD)/bad_excerpt.log || \
+	    { cat $(BUILD)/bad_excerpt.log; echo "excerpt: the cut report case failed for another reason"; exit 1; }
+	@cat $(BUILD)/bad_excerpt.log
+	@echo "excerpt: the cut report case failed, as it must"
+
+.PHONY: excerpt-case
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
@@ -84,7 +101,7 @@ CHECKS = $(addprefix check-scan-chains-,$(LEVELS)) \
 
 CHECK_CASES = check-scan-chains-case check-scan-shift-case check-xreset-case \
               check-flat-timing-case check-flat-timing-reset-case check-targets-case \
-              check-grid-case handoff-sdc-case
+              check-grid-case handoff-sdc-case excerpt-case
 
 checks:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(CHECKS)

@@ -422,7 +422,7 @@ buffer partition has nine chains of 2,050 or 2,051 flops, a dimension
 partition two, split five to three, so that the short chains of two
 neighbouring partitions fit one top chain together. The top's own flops
 then fill every core chain up to one common length, the nearest flops
-first. The lengths are given in the table below.
+first. The lengths in release 1.1 are given in the table below.
 
 ================================ ========== ========== ==========
 Chains                           pgp_dim    pgp_buf    pgp_top
@@ -436,7 +436,10 @@ Shortest chain                   1,044      2,050      78
 The top chains hold 2,253 flops on chain 0, 2,261 on chains 1 to 14 and 78
 on chain 15, 33,985 in all. The 15 core chains are therefore 0.35% apart,
 within the plan's 1%, and the longest takes 11.3 us to load at the shift
-period of 5.0 ns.
+period of 5.0 ns. The spare flops of the present base (section "Spare
+cells") lengthen the dimension partition chains to 1,756 and 1,054 flops
+and the buffer partition chains to 2,068 or 2,069, and the top's own flops
+then fill all 15 core chains to 2,281 flops each.
 
 With eight buffer partition chains of 2,308 flops, no order of the top's
 chains could meet the balance (4.7% apart in release 1.0). The ninth chain

@@ -397,9 +397,9 @@ the table below.
 ========= ======= ============================== ========== ====
 Level     Share   Drop, worst net                Power      Run
 ========= ======= ============================== ========== ====
-pgp_top   2%      1.62%                          108.4 mW   G7
-pgp_buf   1%      0.85%                          79.0 mW    W10
-pgp_dim   1%      0.44%                          4.26 mW    W7
+pgp_top   2%      1.60%                          107.5 mW   W20
+pgp_buf   1%      0.36%                          78.2 mW    W19
+pgp_dim   1%      0.44%                          4.26 mW    W18
 ========= ======= ============================== ========== ====
 
 Power is that of the sign-off workload at TT. The top's figure includes its
@@ -421,8 +421,8 @@ behaviour.
 Open items
 ==========
 
-Release 1.1 is judged in one clean checkout (runs W18 to W22 in
-``runs/README.rst``). Revision A gives SIGNOFF PASS at every level and
+Release 1.1 was judged in one clean checkout (runs W18 to W22 in
+"Positano-GP slice: runs"). Revision A gives SIGNOFF PASS at every level and
 passes every own check, clock skew and chain balance included. Revision B gives SIGNOFF PASS at ``pgp_buf-eco1`` and ``pgp_top-revb``, with ``pgp_dim`` of revision A, and passes every own check.
 The open items are listed in the table below.
 

@@ -183,9 +183,21 @@ and bench levels passed with the patched RTL for the buffer partition
 (``designs/pgp_buf-eco1.json``, 15 of 15 bench items, in
 ``build/scratch/eco_bench/so_buf``) and for the top
 (``designs/pgp_top-revb.json``, 16 of 16 bench items, in
-``build/scratch/eco_bench/so_top``), both at 2.74 tuples a cycle. Mutants and
-coverage of the patched RTL, the equivalence of the patched RTL and the ECO
-on the routed database have not been run yet.
+``build/scratch/eco_bench/so_top``), both at 2.74 tuples a cycle.
+
+Release 1.1 then ran the whole sign-off of both ECO configurations on the
+ECO layouts (runs W21 and W22 in "Positano-GP slice: runs"), with the bench,
+coverage and mutants of the patched RTL, and both gave SIGNOFF PASS. In the
+same ``make signoff``, ``make eco-check`` proved both ECO netlists
+equivalent to the patched RTL. Coverage and mutants of the two runs are
+given in the table below.
+
+============= ====== ======== ======= ================
+Configuration Lines  Branches Mutants Control mutants
+============= ====== ======== ======= ================
+pgp_buf-eco1  100%   100%     29 / 30 20 / 20
+pgp_top-revb  99.47% 99.26%   29 / 30 18 / 20
+============= ====== ======== ======= ================
 
 Layout ECOs
 ===========
@@ -220,6 +232,11 @@ A. The rules are in ``eco/layout.mk`` and the scripts in ``eco/layout/``.
 5. The flow's final stage writes the netlist, DEF and parasitics, and
    ``stream_gds.py`` merges the GDS. ``count.py`` compares the DEF with that
    of revision A.
+6. ``check_grid.py`` compares the wires and vias of VDD and VSS on every
+   layer, the nets' connections and the places of the SRAMs and partitions
+   with the DEF of the start, and fails on any difference or on a section
+   that it cannot read. Fill cells are placed again by the final stage, but
+   they carry no grid shape.
 
 A cut net is an old net whose value with the added registers at reset
 equals that of a changed new net. Repair of revision A clones drivers and
@@ -265,6 +282,7 @@ Path                                  Contents
 ``5_3_route.odb``, ``6_final.*``      routed and final databases, GDS, SPEF
 ``scan_chains.json``                  chain record with the new flops
 ``reports/eco_cells.txt``             cells added, removed, moved and resized
+``reports/grid_check.txt``            supply shapes and macro places against the start
 ``pgp_buf.lef``, ``pgp_buf_*.lib``    views of the patched partition (ECO 1)
 ===================================== ===============================================
 

@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -29,6 +30,100 @@ FIGURES = [
     ("utilisation_pct", "utilization, routed", "%"),
     ("die_area_um2", "die area", "um2"),
 ]
+
+
+WORST_COUNT = 3
+PATH_CHECKS = (("setup", "SS"), ("hold", "FF"))
+PORT_CELLS = ("in", "out", "inout")
+ROUNDING_NS = 0.00006
+
+PIN_LINE = re.compile(r"^\s*(?:-?[\d.]+\s+){3,5}[\^v]\s+(\S+)\s+\(([^)]+)\)\s*$")
+SLACK_LINE = re.compile(r"^\s*(-?[\d.]+)\s+slack\s+\((?:MET|VIOLATED)\)\s*$")
+SLACK_FIGURE = re.compile(r"^setup_slack_(.+)_SS_ns$")
+
+
+class ReportError(Exception):
+    pass
+
+
+def instance_of(pin, cell):
+    if cell in PORT_CELLS or "/" not in pin:
+        return None
+    return pin.rsplit("/", 1)[0]
+
+
+def read_path(block, where):
+    lines = block.splitlines()
+    start = lines[0].split()[0] if lines and lines[0].split() else None
+    end = next((line.split()[1] for line in lines
+                if line.startswith("Endpoint: ") and len(line.split()) > 1), None)
+    arrival = next((index for index, line in enumerate(lines)
+                    if line.strip().endswith("data arrival time")), None)
+    slack = next((float(match.group(1)) for match in map(SLACK_LINE.match, lines) if match), None)
+    if None in (start, end, arrival, slack):
+        raise ReportError(f"{where} is cut short: no endpoint, arrival time or slack line")
+
+    # The end point is the last pin before the arrival time, and the data
+    # path leaves the start point at its last line before that.
+    pins = []
+    for line in lines[:arrival]:
+        match = PIN_LINE.match(line)
+        if match:
+            pin, cell = match.groups()
+            pins.append((pin, instance_of(pin, cell)))
+    if not pins or end not in pins[-1]:
+        raise ReportError(f"{where} does not end at its end point {end}")
+    launch = [index for index, names in enumerate(pins[:-1]) if start in names]
+    if not launch:
+        raise ReportError(f"{where} never passes its start point {start}")
+    depth = sum(1 for _, instance in pins[launch[-1] + 1:-1] if instance is not None)
+    return slack, depth, start, end
+
+
+def read_paths(report):
+    try:
+        text = report.read_text()
+    except OSError as error:
+        raise ReportError(f"cannot read {report}: {error.strerror}")
+    blocks = text.split("\nStartpoint: ")[1:]
+    if text.startswith("Startpoint: "):
+        blocks.insert(0, text[len("Startpoint: "):])
+    paths = [read_path(block, f"{report}, path {number}") for number, block in enumerate(blocks, 1)]
+    if len(paths) < WORST_COUNT:
+        raise ReportError(f"{report} holds {len(paths)} paths, fewer than {WORST_COUNT}")
+    return sorted(paths)[:WORST_COUNT]
+
+
+def worst_paths(run, figures):
+    modes = sorted(match.group(1) for match in map(SLACK_FIGURE.match, figures) if match)
+    if not modes:
+        raise ReportError(f"{run / 'report.json'} records no setup slack at SS for any mode")
+    rows = []
+    for mode in modes:
+        for check, corner in PATH_CHECKS:
+            report = run / "timing" / mode / corner / f"{check}.rpt"
+            paths = read_paths(report)
+
+            # A report cut short between two paths still parses, so it must
+            # hold the worst slack that the run recorded, within the 0.1 ps
+            # to which the report rounds.
+            key = f"{check}_slack_{mode}_{corner}_ns"
+            recorded = figures.get(key)
+            if not isinstance(recorded, (int, float)):
+                raise ReportError(f"{run / 'report.json'} records no figure {key}")
+            if paths[0][0] > recorded + ROUNDING_NS:
+                raise ReportError(f"{report}: worst slack {paths[0][0]:.4f} ns, "
+                                  f"but the run recorded {recorded} ns")
+            rows += [(mode, check, corner) + path for path in paths]
+
+    width = max(len(row[5]) for row in rows)
+    lines = ["", f"worst paths, {WORST_COUNT} of each mode and check (timing/MODE/SS/setup.rpt, "
+                 "timing/MODE/FF/hold.rpt), depth in cells on the data path",
+             f"{'mode':<6} {'check':<6} {'corner':<6} {'slack ns':>9} {'depth':>5}  "
+             f"{'start point':<{width}}  end point"]
+    for mode, check, corner, slack, depth, start, end in rows:
+        lines.append(f"{mode:<6} {check:<6} {corner:<6} {slack:>9.4f} {depth:>5}  {start:<{width}}  {end}")
+    return lines
 
 
 def commit():
@@ -83,6 +178,11 @@ def main():
             else:
                 text = f"{value:,}" if isinstance(value, int) else str(value)
             lines.append(f"{label:<36} {text:>12} {unit}".rstrip())
+    try:
+        lines += worst_paths(args.report.parent, figures)
+    except ReportError as error:
+        print(f"signoff_excerpt: {error}")
+        return 1
     lines += ["", "inputs"]
     for path, digest in report.get("inputs", {}).items():
         if path.endswith((".gds", ".def", "1_synth.v")):

@@ -128,7 +128,10 @@ measured figures of release 1.1 (runs W18 to W22 and the own checks of the
 same `make signoff`). Slack is sign-off's, with extracted parasitics, 5% OCV
 and the uncertainties of the specification, at SS 0.63 V 100 C for setup and
 at SS and FF for hold. Every figure that depends on an SRAM rests on its
-typical-only view and is an estimate.
+typical-only view and is an estimate. Utilization by the project's check
+(`scripts/check_targets.py`) is the area of the logic cells and SRAMs over
+the core, with fill, tap and decap cells left out, while sign-off's
+`utilisation_pct` counts the tap cells as well.
 
 | Target | Required | Revision A | Revision B | State |
 |---|---|---|---|---|
@@ -137,7 +140,7 @@ typical-only view and is an estimate.
 | Configuration clock 250 MHz, scan shift 200 MHz | constrained, met | both clocks in the functional mode, all clocks at 5 ns in shift mode | the same | met |
 | Throughput on uniform keys | >= 2.5 tuples a cycle | 2.77 (sign-off bench figure); 2.81 (cycle model) | 2.74 (sign-off bench figure) | met |
 | Key in to index out | <= 9 cycles | 9 (DIM_LATENCY, counted in the final netlist) | 9 | met |
-| Starting utilization | 50% / 46% | 49.89% / 45.95% at the floorplan; 54.71% / 49.20% routed | the floorplan of revision A | met |
+| Starting utilization | 50% / 46% | 49.89% / 45.95% at the floorplan and 54.17% / 48.82% routed (own check); 54.71% / 49.20% routed (sign-off's `utilisation_pct`) | the floorplan of revision A | met |
 | Outline | frozen at RTL freeze | die 4,122.4 / 48,412.3 / 109,608.9 um2 (goals of the limits) | the same | met |
 | Channels between partitions | <= 12 um | 11.964 um | the same | met |
 | Notch | about a quarter of the box | 24.99% | the same | met |
