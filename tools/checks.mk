@@ -59,6 +59,12 @@ check-xreset-case:
 .PHONY: check-xreset-rtl check-xreset-netlist check-xreset-case
 
 # ----------------------------------------------------------------------------
+# Bank grant losses at the allocator (revision B)
+# ----------------------------------------------------------------------------
+
+REVB_LOSS_SIM = timeout $(CHECK_SIM_SECONDS) $(SIM_RUN) -f files.f --top pgp_tb
+
+# ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
 
