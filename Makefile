@@ -156,25 +156,30 @@ $(addprefix function-,$(LEVELS)): function-%:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both revisions. Revision A: every level from its sources to GDS, the
+# Every revision. Revision A: every level from its sources to GDS, the
 # sign-off command on the partitions and the top, one whole run at a time,
-# and the project's own checks. Revision B: both ECOs on revision A's
-# routed databases, a whole run of each ECO configuration and the same own
-# checks (eco/signoff.mk). A failed level does not stop the others, and the
-# target fails at the end if any did. SIGNOFF_FLAGS=--record writes the
-# figures of the runs to runs/signoff.csv.
+# and the project's own checks. Revision A1: the metal-only ECO on revision
+# A's top, its whole run and the same own checks. Revision B: ECO 1 on
+# revision A's pgp_buf and the top of revision A1, a whole run of each
+# configuration and the same own checks (eco/signoff.mk). A failed level
+# does not stop the others, and the target fails at the end if any did.
+# SIGNOFF_FLAGS=--record writes the figures of the runs to runs/signoff.csv.
+# SIGNOFF_JOBS sets the cores of the sign-off runs alone, apart from the
+# THREADS that the layouts are pinned to.
 SIGNOFF_LEVELS = pgp_dim pgp_buf pgp_top
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= $(THREADS)
 
 signoff:
 	@$(MAKE) --no-print-directory final
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	    signoff run $(SIGNOFF_CONFIGS)/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	    signoff run $(SIGNOFF_CONFIGS)/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	    $(PY) scripts/signoff_excerpt.py $(BUILD)/signoff/$$level/report.json runs/signoff/$$level.txt || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory signoff-reva1 || status=1; \
 	$(MAKE) --no-print-directory signoff-revb || status=1; \
 	exit $$status
 
@@ -184,6 +189,9 @@ OWN_REPORTS = pgp_top/reports/check_targets.txt pgp_top/reports/check_flat_timin
               pgp_top/reports/check_flat_timing_shift.txt pgp_top/reports/check_xreset_rtl.txt \
               pgp_top/reports/check_xreset_netlist.txt \
               $(foreach level,$(LEVELS),$(level)/reports/check_scan_chains.txt $(level)/reports/check_scan_shift.txt)
+OWN_REPORTS_REVA1 = $(addprefix pgp_top-reva1/reports/,check_targets.txt check_flat_timing_func.txt \
+                      check_flat_timing_shift.txt check_xreset_rtl.txt check_xreset_netlist.txt \
+                      check_scan_chains.txt check_scan_shift.txt eco_cells.txt base_check.txt grid_check.txt spares.txt)
 OWN_REPORTS_REVB = $(addprefix pgp_top-revb/reports/,check_targets.txt check_flat_timing_func.txt \
                      check_flat_timing_shift.txt check_xreset_rtl.txt check_xreset_netlist.txt) \
                    $(foreach name,pgp_buf-eco1 pgp_top-revb,$(addprefix $(name)/reports/, \
@@ -197,10 +205,10 @@ excerpts:
 	@for report in $(OWN_REPORTS); do \
 	    cp $(BUILD)/$$report runs/checks/$$(echo $$report | sed 's|/reports/|-|') || exit 1; \
 	done
-	@for config in pgp_buf-eco1 pgp_top-revb; do \
+	@for config in pgp_top-reva1 pgp_buf-eco1 pgp_top-revb; do \
 	    $(PY) scripts/signoff_excerpt.py $(BUILD)/signoff/$$config/report.json runs/signoff/$$config.txt || exit 1; \
 	done
-	@for report in $(OWN_REPORTS_REVB); do \
+	@for report in $(OWN_REPORTS_REVA1) $(OWN_REPORTS_REVB); do \
 	    cp $(BUILD)/eco/$$report runs/checks/$$(echo $$report | sed 's|/reports/|-|') || exit 1; \
 	done
 
@@ -224,12 +232,14 @@ help:
 	@echo "make views-LEVEL              LEF and Liberty at each corner of a partition"
 	@echo "make spare-map                spare cells of every routed level, doc/spare_map.rst"
 	@echo "make checks | check-cases     own checks beside sign-off, and their bad cases"
-	@echo "make signoff                  both revisions: layouts, whole sign-off runs, own checks"
+	@echo "make signoff                  revisions A, A1 and B: layouts, whole sign-off runs, own checks"
+	@echo "make signoff-reva1            revision A1 alone: the metal-only ECO, its sign-off run and own checks"
 	@echo "make signoff-revb             revision B alone: both ECOs, their sign-off runs and own checks"
 	@echo "make excerpts                 runs/signoff/NAME.txt and runs/checks/ from the last whole runs"
-	@echo "make eco-rtl                  revision B RTL, the frozen RTL with eco/revb/ patches applied"
-	@echo "make eco | eco-checks         revision B layouts by ECO, and the own checks on them"
-	@echo "make handoff                  hand-off views of both revisions"
+	@echo "make eco-rtl                  revision B and A1 RTL, the frozen RTL with eco/revb/ patches applied"
+	@echo "make eco | eco-checks         revision A1 and B layouts by ECO, and the own checks of revision B"
+	@echo "make eco-checks-reva1         the own checks of revision A1"
+	@echo "make handoff                  hand-off views of every revision"
 	@echo "make ci-flow                  what CI runs of the flow"
 	@echo "make test                     everything CI runs"
 	@echo "LEVEL is one of $(LEVELS); THREADS=$(THREADS)"

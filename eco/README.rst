@@ -1,5 +1,5 @@
 .. ============================================================================
-.. README.rst : RTL changes of revision B
+.. README.rst : RTL changes of revisions B and A1
 .. ============================================================================
 
 =====================================
@@ -166,11 +166,23 @@ with ``+revision=B``. The target ``eco-tb`` of ``eco/eco.mk`` copies ``tb/``
 to ``build/eco/revb/tb/`` and applies the patch there with the rule of
 ``eco-rtl``. The frozen bench in ``tb/`` is not changed.
 
+The same patch adds ``+revision=A1`` for revision A1, which is revision A
+with the stall status alone. STALL is then checked as in revision B, while
+the grant replay, the grant patterns and the flush read ageing figure are
+those of revision A (fixed lane order, 32 cycles). ``designs/pgp_top-reva1.json``
+names the A1 RTL in ``build/eco/reva1/rtl/`` and gives each of the twelve
+runs ``+revision=A1``.
+
 Two directed cases cover the promotion rule. In the sixth pattern all four
 lanes send 24 beats to bank 1, three tuples to each cell, so no half fills
-and no flush read takes a cycle. Every cell leaves in the replayed order, and
-the longest run of lost cycles of lane 3 in that order (4) is checked against
-the 11 of "Positano-GP slice: design specification", section "Late changes".
+and no flush read takes a cycle. Every cell leaves in the replayed order.
+The bound of design review case S4 is measured on the design in this
+pattern. ``tb/pgp_loss_monitor.sv`` is bound into ``pgp_allocator`` and counts
+the cycles in a row in which each lane has ``head_ready`` high and its grant
+``win`` low. With ``+revision=B`` an assertion fails the run at the twelfth
+such cycle of lane 3, since "Positano-GP slice: design specification",
+section "Late changes", allows 11 at most. The patched RTL gives 3, 3, 3 and
+4 for lanes 0 to 3, as the replay does.
 In the flush read ageing sequence each read is forced after 8 cycles while
 four lanes take the bank in turn, two of them promoted, and the other cells
 of the backlog are checked against the replayed order, so the promoted lane
@@ -198,6 +210,25 @@ Configuration Lines  Branches Mutants Control mutants
 pgp_buf-eco1  100%   100%     29 / 30 20 / 20
 pgp_top-revb  99.47% 99.26%   29 / 30 18 / 20
 ============= ====== ======== ======= ================
+
+The function checks of revision A1 were run with ``signoff/pgp_top-reva1.toml``
+on the A1 RTL, each group on its own. Their results are listed in the table
+below against the bars of sign-off and the specification.
+
+=============================== ================================= ==========
+Check                           Revision A1                       Bar
+=============================== ================================= ==========
+design                          14 of 14 items                    all
+bench, twelve runs              16 of 16 items                    all
+throughput                      2.77 tuples a cycle               2.5
+mutants, all modules            29 of 30 caught, 4 proved equal   85 %
+mutants, control logic          18 of 20 caught                   70 %
+RTL lines covered               917 of 922 (99.46 %)              90 %
+RTL branches covered            263 of 265 (99.25 %)              90 %
+=============================== ================================= ==========
+
+The lock check had no locked copies to compare in that checkout. Gate-level
+runs and every check that needs the A1 layout have not been run.
 
 Layout ECOs
 ===========
@@ -315,6 +346,76 @@ flops), and ECO 2 adds 45. Both were proved equivalent.
 The equivalence check decides, and ``make eco`` is only taken as built
 when it passes.
 
+Revision A1: the stall status in metal
+======================================
+
+Revision A1 is revision A with the stall status alone
+(``pgp_status.patch``), built into revision A's routed top as a metal-only
+ECO on the spare cells of the base ("Positano-GP slice: floorplan", section
+"Spare cells"). No cell is added, removed, moved or resized, fill and taps
+included, so the first stepping takes the bit with the base masks of
+revision A. The partitions are those of revision A. The rules are in
+``eco/metal.mk`` and the scripts in ``eco/metal/``, and ``make eco`` builds
+revision A1 after ECO 1.
+
+1. The RTL of revision A1 (``build/eco/reva1/rtl/``, from ``make eco-rtl``)
+   is synthesized with the script of revision A.
+2. ``spares.py logic`` runs the patch search of ``patch.py`` on the routed
+   top and writes the new logic as a module (``patch/logic.v``): its inputs
+   are old nets and the outputs of the new flops, its outputs the data
+   inputs of the new flops and the new drivers of rewired loads.
+3. Synthesis maps that module onto the masters of the spare kinds alone
+   (NAND2, NOR2, INV, XOR2, AOI22, OAI22, and BUFx2). ``spares.py assign``
+   proves each mapped output equal to the logic of the patch, by the SAT
+   check of the patch search.
+4. An old net whose setup slack at SS is under 200 ps takes its new loads
+   through a spare buffer (``ECO_TAP_SLACK``). The buffer taps the old
+   net's buffer chain at the pin nearest the new loads, so that the old
+   driver sees one short branch.
+5. Each mapped cell, tap buffer and new flop is assigned to a free spare of
+   its kind by least total Manhattan distance to its fan-in and fan-out, in
+   rounds that place each kind against the others as they stand. The spare
+   flops already sit on ungated ``core_clk`` leaves and in the scan chains,
+   so only their data inputs are rewired and the chain record stays that of
+   revision A.
+6. ``route.tcl`` lifts the spares' dont-touch for the rewiring alone,
+   disconnects their inputs from the tie nets, connects the patch, locks
+   every cell and routes again the nets that the patch touched, on the
+   top's signal layers (M2 to M7). Nothing places, sizes, buffers or fills.
+7. ``base_check.py`` compares every component of the DEF, fill and taps
+   included, with revision A's (master, place, orientation), and
+   ``check_grid.py`` compares the power grid. Both fail on any difference.
+
+The patch of revision A1 is given in the table below (``make eco``, on the
+revision A top of commit 2002ccb).
+
+===================================== ==========
+Figure                                Revision A1
+===================================== ==========
+new flops (spare SDFHx1)              8
+mapped gates (NAND2, NOR2, INV,       35
+AOI22, OAI22)
+tap buffers (BUFx2, BUFx4f)           4
+spares used                           47 of 384
+nets added, nets routed again         39, 83
+cells added, removed, moved, resized  0
+setup at SS, hold at FF (flow)        +55.2 / +11.7 ps (revision A +59.6 / +11.7)
+===================================== ==========
+
+The four tapped nets are ``tin_valid`` (59.6 ps of setup slack at SS),
+the output of the registered ``tin_ready`` (176.2 ps) and both polarities
+of the reset tree's ``unit_reset_n[4]`` (101.3 and 119.7 ps). The report
+``reports/spares.txt`` lists every used spare with its place and the longest
+distance to its fan-in and fan-out, and the free spares of each kind near the
+tuple input and the register block.
+``doc/spare_map.rst`` marks the used spares on the layout.
+
+Revision B's top is the top of revision A1 with ``pgp_buf`` of ECO 1,
+whose pins and views keep those of revision A, so the top's netlist, wires
+and parasitics are A1's. Only the chain record takes ECO 1's partition
+(``eco/metal/chains.py``) and the GDS its layout. The all-layer form of
+ECO 2 in the table of the previous section was release 1.1's.
+
 Checks and sign-off of revision B
 =================================
 
@@ -348,17 +449,41 @@ frozen group checks.
 Testbench on faulty RTL
 =======================
 
-``make eco-tb-cases`` runs the revision B testbench on three faulty copies
+``make eco-tb-cases`` runs the revision B testbench on four faulty copies
 of a patched file (``tests/cases/bad_revb/``) and on the correct patched
 RTL, with sign-off's design and bench groups. Each faulty copy must fail a
 named run, and the correct RTL must pass every run. Promoted lanes served in
 lane order and promotion ahead of a forced flush read both fail the exact
 flush-ageing delay of the skewed run, and a STALL bit that clears without a
-write fails the registers run. The bound on lane 3's longest losing run in
-design review case S4 is taken from the testbench's own replay of the grant
-rule, so it can't fail on the design. The S4 pattern catches a fault
-through the order of the cells and the CONFLICTS count instead, and this is
-a known weakness of the testbench.
+write fails the registers run. Loss counters that any grant clears fail the
+skewed run as well.
+
+The monitor of design review case S4 reaches inside the design, which
+sign-off does not allow in its bench, and a netlist keeps neither of its
+nets. It is therefore built only with the RTL, in a run of the promotion
+sequence in the project's simulator, which ``eco-tb-case-good`` and
+``eco-tb-case-shared_clear`` add after sign-off's groups. Each such run must
+print the longest losses measured at the allocator, or the target fails. On
+the patched RTL lane 3 loses at most 4 grants in a row. With loss counters
+that any grant clears, no lane is ever promoted, the grant falls back to
+revision A's lane order, and lane 3 loses 48 in a row::
+
+    four lanes on one bank: longest runs of losses 0 16 32 48 at the allocator
+    ERROR at 1303.140 ns, core cycle 1468: lane 3 lost more than 11 bank grants in a row at the allocator
+
+The same target runs the testbench with ``+revision=A1`` on three designs,
+each of which must fail a named run, after ``eco-tb-a1-case-good`` has
+passed on the A1 RTL (``signoff/pgp_top-reva1.toml``, design and bench). The
+designs are listed in the table below.
+
+======================== ========================================= ===========
+Case                     Design                                    Failing run
+======================== ========================================= ===========
+revb_rtl                 revision B RTL (promoted bank grant)      skewed
+reva_rtl                 revision A RTL (no STALL bit)             registers
+stall_level              A1 RTL with the faulty STALL bit of       registers
+                         ``bad_revb/stall_level``
+======================== ========================================= ===========
 
 The one-winner assertion of the patched allocator fired at the second clock
 edge from 6 of 100 random start states (Verilator seeds 9, 16, 41, 44, 62

@@ -92,4 +92,5 @@ eco-tb: $(ECO_REVB_TB_STAMP)
 
 .PHONY: eco-tb
 include eco/layout.mk
+include eco/metal.mk
 include eco/cases.mk

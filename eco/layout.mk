@@ -1,5 +1,5 @@
 # ============================================================================
-# layout.mk : revision B layouts from the routed revision A
+# layout.mk : revision B and A1 layouts from the routed revision A
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -18,6 +18,11 @@ ECO_LEVEL_pgp_buf-eco1  = pgp_buf
 ECO_LEVEL_pgp_top-revb  = pgp_top
 ECO_PREFIX_pgp_buf-eco1 = eco1
 ECO_PREFIX_pgp_top-revb = revb
+ECO_LIST_pgp_buf-eco1   = $(ECO_REVB_LIST)
+ECO_LIST_pgp_top-revb   = $(ECO_REVB_LIST)
+
+# every patched copy, revision A1's included, before any ECO is synthesized
+ECO_LISTS = $(ECO_REVB_LIST) $(ECO_REVA1_LIST)
 
 ECO_PATCH_SCRIPTS = eco/layout/patch.py eco/layout/netlist.py eco/layout/placement.py eco/layout/prove.py
 ECO_STATES        = 32768
@@ -46,9 +51,7 @@ ECO_PARTS_pgp_top-revb = --partition-chains u_buf=$(ECO_OUT)/pgp_buf-eco1/scan_c
 # still proved against the patched RTL without the kept nets.
 ECO_KEEP_PATCH          = eco/layout/grant_keep.patch
 ECO_SEARCH_pgp_buf-eco1 = $(ECO_OUT)/pgp_buf-eco1/search/1_synth.v
-ECO_SEARCH_pgp_top-revb = $(ECO_OUT)/pgp_top-revb/1_synth.v
 ECO_CUTS_pgp_buf-eco1   = --cut-nets "u_allocator.win[*]"
-ECO_CUTS_pgp_top-revb   =
 
 eco_level = $(ECO_LEVEL_$(1))
 eco_start = $(ECO_BASE)/$(ECO_LEVEL_$(1))
@@ -68,9 +71,11 @@ ECO_OUTPUTS = 6_final.gds scan_chains.json reports/eco_cells.txt reports/grid_ch
 # sub-makes read the same files as this one, wherever it is included from
 ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
+# ECO 1 first, then revision A1's top, which revision B's top takes
 eco: $(if $(filter $(BUILD),$(ECO_BASE)),eco-base)
 	@$(ECO_MAKE) $(addprefix $(ECO_OUT)/pgp_buf-eco1/,$(ECO_OUTPUTS) abstract.done)
-	@$(ECO_MAKE) $(addprefix $(ECO_OUT)/pgp_top-revb/,$(ECO_OUTPUTS))
+	@$(ECO_MAKE) $(addprefix $(ECO_OUT)/pgp_top-reva1/,$(ECO_METAL_OUTPUTS))
+	@$(ECO_MAKE) $(addprefix $(ECO_OUT)/pgp_top-revb/,1_synth.v $(ECO_OUTPUTS))
 
 eco-base:
 	@$(ECO_MAKE) final
@@ -239,12 +244,29 @@ $(ECO_OUT)/%/abstract.done: $(ECO_OUT)/%/6_final.odb flow/stages/abstract.tcl
 	@touch $@
 
 # ----------------------------------------------------------------------------
-# Order of the top behind ECO 1
+# Top of revision B
 # ----------------------------------------------------------------------------
 
-$(ECO_OUT)/pgp_top-revb/patch.stamp: | $(ECO_VIEWS_pgp_top-revb) $(ECO_OUT)/pgp_buf-eco1/scan_chains.json
-$(ECO_OUT)/pgp_top-revb/5_3_route.stamp: | $(ECO_VIEWS_pgp_top-revb)
-$(ECO_OUT)/pgp_top-revb/6_final.gds: $(ECO_BLOCKS)/pgp_buf/6_final.gds $(ECO_BLOCKS)/pgp_dim/6_final.gds
+# Revision B's top is revision A1's layout with pgp_buf of ECO 1, whose pins
+# are those of revision A, so the top's wires, netlist and parasitics are
+# A1's. Only the chain record and the GDS take ECO 1's partition.
+ECO_REVB_TOP  = $(ECO_OUT)/pgp_top-revb
+ECO_REVB_FROM = $(ECO_OUT)/pgp_top-reva1
+
+$(ECO_REVB_TOP)/6_final.odb: $(ECO_REVB_FROM)/6_final.odb | $(ECO_VIEWS_pgp_top-revb)
+	@mkdir -p $(ECO_REVB_TOP)/logs $(ECO_REVB_TOP)/reports
+	@for file in 6_final.def 6_final.v 6_final.spef floorplan.tcl reports/6_final.txt; do \
+	    cp $(ECO_REVB_FROM)/$$file $(ECO_REVB_TOP)/$$file || exit 1; \
+	done
+	@cp $(ECO_REVB_FROM)/6_final.odb $@
+	@echo "eco: pgp_top-revb takes the top of pgp_top-reva1"
+
+$(ECO_REVB_TOP)/scan_chains.json: $(ECO_REVB_FROM)/scan_chains.json $(ECO_OUT)/pgp_buf-eco1/scan_chains.json \
+                                  eco/metal/chains.py
+	@mkdir -p $(ECO_REVB_TOP)
+	@$(PY) eco/metal/chains.py $(ECO_REVB_FROM)/scan_chains.json $(ECO_PARTS_pgp_top-revb) --out $@
+
+$(ECO_REVB_TOP)/6_final.gds: $(ECO_BLOCKS)/pgp_buf/6_final.gds $(ECO_BLOCKS)/pgp_dim/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Checks of the ECO layouts

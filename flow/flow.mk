@@ -256,7 +256,7 @@ check-floorplan:
 
 # Spare cell map of every routed level, doc/spare_map.rst and its pictures;
 # it fails on a spare that moved, changed or was lost after placement
-spare-map: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
-	@$(PY) scripts/spare_map.py
+spare-map: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb) $(BUILD)/eco/pgp_top-reva1/6_final.odb
+	@$(PY) scripts/spare_map.py --revision-a1 $(BUILD)/eco/pgp_top-reva1/6_final.def
 
 .PHONY: place final check-floorplan spare-map

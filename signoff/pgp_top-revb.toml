@@ -98,15 +98,13 @@ from   = ["u_ctrl_core.acknowledge_rdata"]
 reason = "read data held while the acknowledge is raised, taken by the port side when the synchronized acknowledge is seen"
 
 # ----------------------------------------------------------------------------
-# ECO 2 on the routed revision A
+# ECO 2 in metal on the spare cells of revision A (the layout of revision A1)
 # ----------------------------------------------------------------------------
 [frozen]
 start  = "$base/pgp_top/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_tuple_input.held_off_q*", "u_tuple_input.held_count_q*", "u_tuple_input.input_stalled*",
-          "u_reg_block.input_stalled_q*", "u_reg_block.stall*"]
-reason = "the eight stall status flops of ECO 2 are new sinks on existing clock leaves beside the tuple input's and register block's registers"
+reason = "the top of revision B is that of revision A1, whose stall status is wired in metal alone on the spare cells of revision A's top, so no cell, place, pin or clock buffer may change, and the top's grid on M8 and M9 stays as built"
 
 [[goal]]
 figure = "eco_cells"

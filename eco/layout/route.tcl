@@ -13,8 +13,23 @@ set block [ord::get_db_block]
 # Patch
 # ----------------------------------------------------------------------------
 
+# Spares are dont-touch in the base, which also bars relinking a spare
+# flop's scan input when new flops join its chain, so the flag is lifted for
+# the patch alone.
+set spares {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[string match spare_* [$object getName]] && [$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend spares $object
+  }
+}
+
 global_route -start_incremental
 source $::env(ECO_PATCH)
+
+foreach object $spares {
+  $object setDoNotTouch 1
+}
 
 # Cells of the start are locked and held from repair until the end, so that
 # only the patch moves, takes sizes and gets buffers.
