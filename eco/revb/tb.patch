@@ -1,5 +1,5 @@
 # ============================================================================
-# tb.patch : testbench runs of revision B
+# tb.patch : testbench runs of revisions B and A1
 # ============================================================================
 
 --- a/tb/pgp_tb.sv
@@ -33,12 +33,13 @@
    // ==========================================================================
    // Design under test
    // ==========================================================================
-@@ -117,12 +125,19 @@
+@@ -117,12 +125,20 @@
    // Run state
    // ==========================================================================
    string        test_name   = "workload";
 +  string        revision    = "A";
-+  bit           revision_b  = 1'b0;
++  bit           stall_bit   = 1'b0;
++  bit           promotion   = 1'b0;
    int           seed        = 1;
    real          core_period = 0.888;
    longint       core_cycle  = 0;
@@ -53,7 +54,7 @@
    logic [63:0]  random_state = 64'h9E37_79B9_7F4A_7C15;
  
    function automatic logic [31:0] random_word();
-@@ -171,6 +186,15 @@
+@@ -171,6 +187,15 @@
    longint       lines_since_reset;
    longint       lane_tuples [4];
  
@@ -69,7 +70,7 @@
    // value of a stored splitter after reset, in an even 63-splitter tree
    function automatic logic [23:0] default_splitter(int n);
      int level    = $clog2(n + 2) - 1;
-@@ -192,6 +216,11 @@
+@@ -192,6 +217,11 @@
      tuples_since_reset    = 0;
      lines_since_reset     = 0;
      lane_tuples           = '{0, 0, 0, 0};
@@ -81,13 +82,13 @@
    endfunction
  
    function automatic bit splitter_stored(int n);
-@@ -255,6 +284,13 @@
+@@ -255,6 +285,13 @@
          model_drain_done = 1'b0;
        if (data[BIT_WIDTH_ERROR])
          model_width_error = 1'b0;
 +
 +      // A run past the limit near the write may set the bit again.
-+      if (data[BIT_STALL] && revision_b) begin
++      if (data[BIT_STALL] && stall_bit) begin
 +        stall_state     = (stall_run > STALL_LIMIT || stall_last_cycle >= host_req_cycle - STALL_MARGIN)
 +                        ? STALL_EITHER : STALL_CLEAR;
 +        stall_clear_ack = core_cycle;
@@ -95,7 +96,7 @@
      end
      else if (is_splitter_address(word)) begin
        if (splitter_stored(int'(word[7:2])))
-@@ -299,6 +335,18 @@
+@@ -299,6 +336,23 @@
    longint       cell_accept_cycle [256];
    longint       cell_line_cycle [256];
    bit           drain_window    = 1'b0;
@@ -111,10 +112,15 @@
 +  int unsigned  model_rows [256][$];
 +  longint       model_written [256];
 +  int           model_longest [4];
++
++  // consecutive losses at the allocator, kept by pgp_loss_monitor
++  bit           loss_watch      = 1'b0;
++  bit           loss_monitored  = 1'b0;
++  int           loss_longest [4];
  
    function automatic void clear_scoreboard();
      held.delete();
-@@ -321,6 +369,8 @@
+@@ -321,6 +375,8 @@
      tuples_since_reset++;
      lane_tuples[lane]++;
      cell_accept_cycle[entry.cell_number] = core_cycle;
@@ -123,7 +129,7 @@
    endfunction
  
    function automatic void remove_tuple(int position, logic [7:0] line_cell, logic [127:0] tuple);
-@@ -462,6 +512,7 @@
+@@ -462,6 +518,7 @@
    int           beat_gap         = 0;
    longint       last_offer_cycle = 0;
    bit           probe_ready      = 1'b0;
@@ -131,7 +137,7 @@
    logic [35:0]  plan [$];
    logic [95:0]  listed_keys [4][$];
  
-@@ -572,7 +623,7 @@
+@@ -572,7 +629,7 @@
        beat_pending     = 1'b1;
        last_offer_cycle = core_cycle;
      end
@@ -140,7 +146,7 @@
      if (beat_pending) begin
        tin_data = beat_data;
        tin_keep = beat_keep;
-@@ -668,6 +719,38 @@
+@@ -668,6 +725,38 @@
        fail("tin_ready or lout_valid unknown after reset");
    endfunction
  
@@ -179,7 +185,7 @@
    function automatic void take_beat();
      if (!(sample_tin_valid && sample_tin_ready === 1'b1 && sample_core_rst_n))
        return;
-@@ -697,12 +780,16 @@
+@@ -697,12 +786,16 @@
          fail($sformatf("partial line of cell %0d (lout_keep %b) outside a drain", sample_lout_cell, keep));
      end
      for (int k = 0; k < LANES; k++)
@@ -197,7 +203,7 @@
        check_core_edge();
        take_beat();
        take_line();
-@@ -762,10 +849,6 @@
+@@ -762,10 +855,6 @@
    // ==========================================================================
    // Register host
    // ==========================================================================
@@ -208,7 +214,7 @@
  
    task automatic wait_cfg_edge(int resets, output bit aborted);
      @(posedge cfg_clk or negedge cfg_rst_n);
-@@ -861,8 +944,34 @@
+@@ -861,8 +950,34 @@
      expect_read(address, expected, what, at_once);
    endtask
  
@@ -235,7 +241,7 @@
 +
    function automatic void check_status(logic [31:0] value, bit idle, string what);
 -    if (value[31:4] != 0)
-+    if (revision_b) begin
++    if (stall_bit) begin
 +      if (value[31:5] != 0)
 +        fail($sformatf("%s: STATUS reserved bits set (0x%h)", what, value));
 +      check_stall(value[BIT_STALL], what);
@@ -244,7 +250,7 @@
        fail($sformatf("%s: STATUS reserved bits set (0x%h)", what, value));
      if (value[BIT_WIDTH_ERROR] !== model_width_error)
        fail($sformatf("%s: STATUS.WIDTH_ERROR %b, expected %b", what, value[BIT_WIDTH_ERROR], model_width_error));
-@@ -1122,6 +1231,36 @@
+@@ -1122,6 +1237,36 @@
    endtask
  
    // ==========================================================================
@@ -281,7 +287,7 @@
    // Flush read ageing
    // ==========================================================================
  
-@@ -1129,6 +1268,8 @@
+@@ -1129,6 +1274,8 @@
    // then ahead of a full credit's worth of beats from every lane to other
    // cells of the bank. That backlog claims the bank for the whole flush, so
    // each of the four reads loses FLUSH_AGE cycles before it takes the bank.
@@ -290,7 +296,7 @@
    task automatic flush_ageing(int bank);
      logic [7:0] target = 8'(bank + BANKS * ((5 * bank + 3) % ROWS));
      logic [7:0] others [$];
-@@ -1137,6 +1278,9 @@
+@@ -1137,6 +1284,9 @@
      longint     line;
      longint     alone;
      longint     claimed;
@@ -300,7 +306,7 @@
      for (int row = 0; row < ROWS; row++)
        if (8'(bank + BANKS * row) != target)
          others.push_back(8'(bank + BANKS * row));
-@@ -1144,9 +1288,12 @@
+@@ -1144,9 +1294,12 @@
      // bank idle
      for (int beat = 0; beat < 4; beat++)
        plan_beat(4'h1, target, target, target, target);
@@ -313,7 +319,7 @@
  
      // At most two tuples reach each other cell, so no other line forms.
      for (int beat = 0; beat < LANE_CREDITS; beat++) begin
-@@ -1158,15 +1305,25 @@
+@@ -1158,15 +1311,25 @@
          beat_cells[0] = target;
        plan_beat(4'hF, beat_cells[0], beat_cells[1], beat_cells[2], beat_cells[3]);
      end
@@ -343,7 +349,7 @@
    endtask
  
    // ==========================================================================
-@@ -1959,16 +2116,320 @@
+@@ -1959,16 +2122,328 @@
    endtask
  
    // ==========================================================================
@@ -420,8 +426,8 @@
 +  task automatic expect_stall(bit expected, string what);
 +    logic [31:0] status;
 +    read_status(status, 1'b0, what);
-+    if (status[BIT_STALL] !== (expected && revision_b))
-+      fail($sformatf("%s: STATUS.STALL %b, expected %b", what, status[BIT_STALL], expected && revision_b));
++    if (status[BIT_STALL] !== (expected && stall_bit))
++      fail($sformatf("%s: STATUS.STALL %b, expected %b", what, status[BIT_STALL], expected && stall_bit));
 +  endtask
 +
 +  task automatic test_stall();
@@ -537,7 +543,7 @@
 +            continue;
 +          if (winner < 0)
 +            winner = t;
-+          else if (revision_b && losses[t] >= 2 && losses[t] > (losses[winner] >= 2 ? losses[winner] : 1))
++          else if (promotion && losses[t] >= 2 && losses[t] > (losses[winner] >= 2 ? losses[winner] : 1))
 +            winner = t;
 +        end
 +        for (int t = 0; t < LANES; t++) begin
@@ -632,12 +638,17 @@
 +        cells[t] = 8'(1 + BANKS * ((LANES * beat + t) / 3));
 +      plan_beat(4'hF, cells[0], cells[1], cells[2], cells[3]);
 +    end
++    loss_longest = '{0, 0, 0, 0};
++    loss_watch   = 1'b1;
 +    grant_pattern("four lanes on one bank");
-+    $display("four lanes on one bank: longest runs of losses %0d %0d %0d %0d",
++    loss_watch   = 1'b0;
++    $display("four lanes on one bank: longest runs of losses %0d %0d %0d %0d in the replay",
 +             model_longest[0], model_longest[1], model_longest[2], model_longest[3]);
-+    if (revision_b && model_longest[3] > LOSS_RUN_LIMIT)
-+      fail($sformatf("four lanes on one bank: lane 3 lost %0d cycles in a row, more than %0d",
-+                     model_longest[3], LOSS_RUN_LIMIT));
++    if (loss_monitored)
++      $display("four lanes on one bank: longest runs of losses %0d %0d %0d %0d at the allocator",
++               loss_longest[0], loss_longest[1], loss_longest[2], loss_longest[3]);
++    else
++      $display("four lanes on one bank: no loss monitor bound, losses at the allocator not measured");
 +
 +    // flush reads behind four busy lanes
 +    flush_ageing(3);
@@ -655,7 +666,10 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
 +    void'($value$plusargs("revision=%s", revision));
-+    revision_b = revision == "B";
++    stall_bit = revision == "B" || revision == "A1";
++    promotion = revision == "B";
++    if (revision != "A" && revision != "A1" && revision != "B")
++      fail($sformatf("unknown revision %s", revision));
      read_period();
      random_state = {32'(seed) ^ 32'h2545_F491, 32'h9E37_79B9} | 64'h1;
      repeat (4)
@@ -665,7 +679,7 @@
  
      core_rst_n  = 1'b0;
      cfg_rst_n   = 1'b0;
-@@ -2001,15 +2462,23 @@
+@@ -2001,15 +2476,23 @@
  
      case (test_name)
        "workload":   test_workload();
@@ -735,7 +749,7 @@
  test         workload   sequence to run (see the runs table)
  seed         1          seed of the bench's own random generator
  period_ns    0.888      core_clk period in ns
-+revision     A          design revision, A or B (see "Revision B")
++revision     A          design revision, A, A1 or B (see "Revision B")
  ============ ========== ===================================================
  
  Checks
@@ -743,7 +757,7 @@
  Recovery                 tin_ready rises at the sixth or seventh core edge after core_rst_n rises
  Acknowledge              reg_ack rises only at a cfg_clk edge, with reg_req high, out of reset
  Registers                read data against the model, STATUS bits against the drain state
-+Stall status             revision B only, STATUS.STALL against the count of held cycles
++Stall status             revisions B and A1, STATUS.STALL against the count of held cycles
  End of run               drain, STATUS.EMPTY and DRAIN_DONE, TUPLES and LINES against the count
  ======================== ==========================================================
  
@@ -760,7 +774,7 @@
  ==================================== ==============================================================
  
  The outcome of a transfer cut by a core reset follows from whether the host saw
-@@ -214,17 +224,144 @@
+@@ -214,17 +224,162 @@
  ``+verilator+seed+N``. In the four-state simulator the design is given a random
  two-state start instead. The bench initialises all of its own state.
  
@@ -773,14 +787,19 @@
 +behaviour of revision A (STALL never set, grants in fixed lane order), so they
 +can be run against either design.
 +
++Revision A1 is revision A with the stall status alone. With ``+revision=A1``
++STATUS bit 4 is checked as STALL exactly as in revision B, and the grant
++replay, the grant patterns and the flush read ageing figure are those of
++revision A (fixed lane order, 32 cycles).
++
 +Input stall status
 +------------------
 +
 +At every core edge the bench counts the cycles in a row with tin_valid high
 +and tin_ready low, from the pin samples. STALL is expected set from the edge
 +at which a run reaches 16 cycles, and clear after a core reset or a write of
-+1 to bit 4 until the next such run. Every STATUS read of a revision B run is
-+checked against this count, with three allowances:
++1 to bit 4 until the next such run. Every STATUS read of a revision B or A1
++run is checked against this count, with three allowances:
 +
 +* a read may return either value when the run passed 15 cycles within 4 core
 +  cycles before its request or during its transfer,
@@ -853,13 +872,26 @@
 +
 +A sixth pattern holds all four lanes on bank 1 for 24 beats, three tuples to
 +each of its 32 cells in beat and lane order, so no half fills. Each cell must
-+again leave in the replayed order, and in revision B the longest run of lost
-+cycles of lane 3 in the replay must not exceed 11, the figure that
-+"Positano-GP slice: design specification", section "Late changes", gives for
-+the most consecutive losses first. The replay gives 4 for lane 3 and 3 for the
-+others. With promoted lanes served in lane order lane 3 would lose until the
-+other lanes are empty, and every cell from the ninth beat on would leave in
-+another order.
++again leave in the replayed order, and the run prints the longest run of
++lost cycles of each lane in the replay (3, 3, 3 and 4). With promoted lanes
++served in lane order lane 3 would lose until the other lanes are empty, and
++every cell from the ninth beat on would leave in another order.
++
++In this pattern the bound of design review case S4 is measured on the design.
++The module ``pgp_loss_monitor`` (``tb/pgp_loss_monitor.sv``) is bound into
++``pgp_allocator`` and counts, for each lane, the core cycles in a row in which
++the allocator's ``head_ready`` is high and its grant ``win`` is low. With
++``+revision=B`` an assertion fails the run at the twelfth such cycle of lane
++3, since "Positano-GP slice: design specification", section "Late changes",
++allows 11 at most. The run prints the longest runs at the allocator beside
++those of the replay. On the patched RTL both give 3, 3, 3 and 4.
++
++The monitor is left out of the bench that sign-off builds, because that bench
++may not reach inside the design, and out of netlist runs, which keep neither
++net under its name. Without it the run prints that the losses at the
++allocator were not measured. ``eco/cases.mk`` builds the promotion sequence
++with the monitor on the patched RTL and on the faulty allocators, and fails
++when the losses were not measured.
 +
 +The patterns check promotion after two losses, a tie between promoted lanes,
 +the lane with most losses ahead of a lower promoted lane (four losses against
@@ -897,10 +929,10 @@
 +The grant rule is checked exactly only in the planned patterns. Under a
 +continuous load on one bank, where flush reads and full cells take cycles from
 +the lanes, only the tuple order, the flush read ageing and the end-of-run
-+checks apply, and no bound on the consecutive losses of a lane is checked. A
-+loss counter that saturates at 3 behaves like the 3-bit counter in every
-+pattern and is not told apart. A 2-bit counter that wraps after 3 losses
-+fails the first, second and fifth patterns.
++checks apply, and the bound on the consecutive losses of lane 3 is checked
++only in the sixth pattern. A loss counter that saturates at 3 behaves like
++the 3-bit counter in every pattern and is not told apart. A 2-bit counter
++that wraps after 3 losses fails the first, second and fifth patterns.
  
  Register writes to WIDTHS or a splitter while tuples flow are not tested,
  because the result is left open and the host drains first. CONFLICTS is checked
@@ -910,3 +942,52 @@
  trip is checked only as 16 beats taken back to back after a reset. The
  round-robin order of flush reads within a bank, which the design specification
  gives, is not checked, because the interface specification leaves the order of
+--- /dev/null
++++ b/tb/pgp_loss_monitor.sv
+@@ -0,0 +1,46 @@
++// ============================================================================
++// pgp_loss_monitor.sv : lost bank grants in a row at the allocator
++// ============================================================================
++
++// The monitor reads the allocator's own grant (win) and ready heads, so it is
++// built with the RTL alone. Sign-off's bench may not reach inside the design,
++// and a netlist keeps neither net under its name, so the monitor is kept out
++// of both and the bench prints that the losses were not measured.
++module pgp_loss_monitor
++  import pgp_pkg::*;
++(
++  input logic             core_clk,
++  input logic             rst_n,
++  input logic [LANES-1:0] head_ready,
++  input logic [LANES-1:0] win
++);
++
++  int runs [LANES];
++
++  initial
++    pgp_tb.loss_monitored = 1'b1;
++
++  always @(posedge core_clk) begin
++    for (int lane = 0; lane < LANES; lane++) begin
++      if (!rst_n || !pgp_tb.loss_watch || win[lane])
++        runs[lane] = 0;
++      else if (head_ready[lane])
++        runs[lane]++;
++      if (runs[lane] > pgp_tb.loss_longest[lane])
++        pgp_tb.loss_longest[lane] = runs[lane];
++    end
++
++    // Design review case S4, reported once a run, at its twelfth loss
++    assert (!pgp_tb.promotion || runs[LANES-1] != pgp_tb.LOSS_RUN_LIMIT + 1)
++      else pgp_tb.fail($sformatf("lane %0d lost more than %0d bank grants in a row at the allocator",
++                                 LANES - 1, pgp_tb.LOSS_RUN_LIMIT));
++  end
++
++endmodule
++
++bind pgp_allocator pgp_loss_monitor u_loss_monitor (
++  .core_clk   (core_clk),
++  .rst_n      (rst_n),
++  .head_ready (head_ready),
++  .win        (win)
++);
