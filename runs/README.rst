@@ -109,6 +109,10 @@ R14  2026-12-24  all     route and final with    +49.3    0.0        +12.4  none
                          64,332 cells, top
                          +59.6/+11.7 with
                          21,548)
+X9   2026-12-24  pgp_buf ECO 1 on R14            +12.5    0.0        +5.7   none     0    n.r.       64,546
+X10  2026-12-24  pgp_top revision A1, metal      +55.2    0.0        +11.7  none     0    n.r.       21,548
+                         alone on the spares of
+                         R14
 ==== =========== ======= ======================= ======== ========== ====== ======== ==== ========== =======
 
 Area is the cell area without taps, with the eight SRAMs (11,235.8 um2) in
@@ -257,7 +261,7 @@ W22  2026-12-24  pgp_top whole sign-off of ECO 2,   PASS: setup +93.9 ps, hold +
                          X8; the same make signoff  107.3 mW, 49 cells, levels 2 of 2, mutants 29
                                                     of 30 (18 of 20)
 W23  2026-12-24  pgp_dim whole sign-off on R14,     FAIL on record alone: setup +63.3 ps against
-                         spare cells, commit 2002ccb  the recorded +42.2 (tolerance 17.8 ps); hold
+                         spare cells, 2002ccb       the recorded +42.2 (tolerance 17.8 ps); hold
                                                     +14.2 ps, IR 0.50%, 4.28 mW, mutants 28 of 30
                                                     (19 of 20); every other check passes
 W24  2026-12-24  pgp_buf whole sign-off on R14,     PASS: setup +27.9 ps, hold +4.7 ps, IR 0.49%,
@@ -284,6 +288,19 @@ Q8   2026-12-24  pgp_dim equivalence, placed, R14   EQUIVALENT with the 26 spare
 Q9   2026-12-24  pgp_buf equivalence, placed, R14   EQUIVALENT with the 156 spare flops
 G8   2026-12-24  pgp_dim sign-off equiv, rtl on R14 PASS: 5 of 5 items each, the spare flops
                                                     accepted
+G9   2026-12-24  pgp_top sign-off of A1 on X10,     18 groups pass, frozen 10 of 10 with base
+                         logic, layout and timing   layers; setup +56.7 ps, hold +11.0 ps; power,
+                         groups                     IR and goals fail for want of the bench file
+Q10  2026-12-24  pgp_top equivalence of X10 with    EQUIVALENT in 9 s; without the base's stages
+                         the A1 RTL                 as hints and the spare flops named after their
+                                                    registers, undecided (exit 2)
+K3   2026-12-24  all     own checks on X9 and X10   PASS on revisions A1 and B: scan shift, X
+                                                    reset, flat timing (A1 +18.6/+5.6 ps),
+                                                    targets
+V7   2026-12-24  pgp_buf revision-B and A1          S4 monitor: 3 3 3 4 losses on the patched
+                         testbench on faulty RTL    RTL, 48 on shared_clear, which fails at the
+                                                    twelfth; each faulty design fails its named
+                                                    run
 ==== =========== ======= ========================== =============================================
 
 The equivalence runs take 6 s for ``pgp_dim``, 17 s for ``pgp_buf`` (35 s
