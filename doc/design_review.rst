@@ -110,3 +110,22 @@ The findings of the second review are listed in the table below.
      - medium
      - Among promoted lanes the one with most consecutive losses wins, ties in lane order. Forced flush reads keep precedence
      - cycle model option of the late change (four lanes on bank 0), and the promotion sequence of the revision B testbench (four lanes on bank 1), in which a monitor bound into the allocator's RTL fails the run when lane 3 loses its bank grant (``head_ready`` high, ``win`` low) in more than 11 cycles in a row. The monitor runs on the RTL alone, because sign-off's bench may not reach inside the design and a netlist keeps neither net, and a run that measures no losses fails. The patched RTL gives at most 4 (``make eco-tb-case-good``), and the faulty allocator shared_clear fails at 12 (``make eco-tb-case-shared_clear``)
+
+The spare cells and the metal-only second change were reviewed later, from
+the same documents, by a reviewer new to that part of the plan. The finding
+is listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - With spares kept out of the top's pin bands and channels, only the join band would hold them, at least 66 um from the tuple input, whose registers take six of the change's eight flops. A metal-only change can add no buffer, so a 70 to 130 um branch on ``tin_valid`` would fail setup at SS, and a tap ahead of the input hold buffers would fail hold at FF
+     - high
+     - Spare groups in every standard-cell row region of each level, the top's input column, channels and bands included, outside halos and pin-access rows, denser near control logic. Each group holds a BUFx4f beside its BUFx2. A new load on a net under 200 ps of setup slack at SS is taken through a spare buffer at the pin of the net's buffer chain nearest the new loads
+     - the spare cell map (102 spares within 20 um of the tuple input's control registers in the base, 59 left after revision A1), and revision A1 on those spares: ``tin_valid`` taken through a spare buffer, every used spare within 27 um of its fan-in and fan-out, setup at SS +56.7 ps against +61.3 ps in revision A (run record "revision A1"), whole sign-off of ``pgp_top-reva1`` and ``pgp_top-revb`` (runs W29 and W31 of release 1.2, SIGNOFF PASS)

@@ -825,6 +825,29 @@ uncertainty that it is measured against. The attempts, with their figures, are i
 ``runs/2026-12-23-clock-structure.rst`` and ``runs/2026-12-24-clock-trim.rst``.
 ``cfg_clk`` reaches its 82 registers at 87 ps with a skew of 1.7 ps.
 
+The build of release 1.2 (commit cba10c9, with the spare cells of section
+"Spare cells") changed these figures as given in the table below. Its
+DEFs equal those of run R14 byte for byte.
+
+================================== ========== ========== ==========
+Figure                             pgp_dim    pgp_buf    pgp_top
+================================== ========== ========== ==========
+Cells, taps and fill excluded      10,857     64,332     21,548
+Spare cells among them             208        1,248      384
+Utilization                        55.06%     49.30%     85.59%
+SLVT share of the cells            2.1%       4.9%       4.0%
+Hold buffers                       265        4,848      5,029
+Setup WNS at SS, ps                49.3       18.6       59.6
+Hold WNS at FF, ps                 12.4       5.6        11.7
+Insertion delay at SS, mean, ps    177.2      284.6      389.1
+Skew at SS, ps                     10.3       21.4       21.4
+Insertion delay at FF, mean, ps    111.3      189.0      258.3
+Skew at FF, ps                     13.0       28.7       31.0
+================================== ========== ========== ==========
+
+Sign-off reads a hold slack of 14.2, 4.7 and 11.0 ps at ``pgp_dim``,
+``pgp_buf`` and the top in release 1.2 (runs W26 to W28).
+
 The build of commit 6e4ca20 (release 1.0) had eight buffer partition chains,
 none of the channel straps and no trim. Its figures were 61,555 and 20,255
 cells in ``pgp_buf`` and the top, 4,108 and 4,139 hold buffers, 25.7 ps of
@@ -832,11 +855,18 @@ skew inside ``pgp_buf`` and 39.8 ps over the hierarchy at SS.
 
 Inside ``pgp_buf`` the hold buffers follow the hold margin more than the
 skew, and their count hardly moved. At the top they fell from 4,139 to
-3,384: 2,436 on the ``tin_*`` inputs, 233 at partition pins, 634 in the
-top's own logic and 81 on shift paths. Their number moved with each
-``pgp_buf`` layout (4,906 on the build of commit b48f4c5, whose ``pgp_buf``
-had no channel straps), and the cause of that spread at partition pins and
-in own logic was not traced.
+3,384 in release 1.1: 2,436 on the ``tin_*`` inputs, 233 at partition pins,
+634 in the top's own logic and 81 on shift paths. Their number moved with
+each ``pgp_buf`` layout (4,906 on the build of commit b48f4c5, whose
+``pgp_buf`` had no channel straps). Release 1.2 has 5,029. Counted by the
+register that each chain of hold buffers ends at, about 2,580 stand before
+the tuple input's registers on the ``tin_*`` inputs (2,430 in release 1.1),
+1,050 before the join's registers on the paths from the dimension
+partitions (190), 770 before the line output's registers (465) and 220
+before the register block's (80). Most of the rise came in one hold pass of
+the route stage, which padded 142 endpoints with 2,295 buffers after a
+sizing pass had moved 349 cells to faster thresholds. The cause of that
+spread at partition pins and in own logic was not traced.
 
 The input hold buffers follow from how the budgets are timed. An input's
 minimum delay counts from the clock arrival at a reference register near

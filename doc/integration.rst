@@ -77,19 +77,22 @@ Revisions
 ---------
 
 The sources of each revision are listed in the table below. The dimension
-partition is the same in both.
+partition is the same in every revision. Revision A1 changes the top alone,
+in metal, and revision B's top is the layout of revision A1 with the buffer
+partition of ECO 1.
 
-========= ============================ ============================
-Level     Revision A                   Revision B
-========= ============================ ============================
-pgp_top   ``build/pgp_top/``           ``build/eco/pgp_top-revb/``
-pgp_buf   ``build/pgp_buf/``           ``build/eco/pgp_buf-eco1/``
-pgp_dim   ``build/pgp_dim/``           ``build/pgp_dim/``
-========= ============================ ============================
+========= ===================== ============================ ============================
+Level     Revision A            Revision A1                  Revision B
+========= ===================== ============================ ============================
+pgp_top   ``build/pgp_top/``    ``build/eco/pgp_top-reva1/`` ``build/eco/pgp_top-revb/``
+pgp_buf   ``build/pgp_buf/``    ``build/pgp_buf/``           ``build/eco/pgp_buf-eco1/``
+pgp_dim   ``build/pgp_dim/``    ``build/pgp_dim/``           ``build/pgp_dim/``
+========= ===================== ============================ ============================
 
 ``make handoff`` stops at the first input of a revision that is missing
-and names it, so revision B's views need ``make eco`` first.
-``make handoff-revA`` and ``make handoff-revB`` write one revision alone.
+and names it, so the views of revisions A1 and B need ``make eco`` first.
+``make handoff-revA``, ``make handoff-revA1`` and ``make handoff-revB``
+write one revision alone.
 
 Constraints
 -----------
@@ -356,13 +359,38 @@ must be held high. The chains are listed in the table below.
 ========= ========= ====================================================
 Chains    Clock     Flops
 ========= ========= ====================================================
-0 to 14   core_clk  2,253 (chain 0) or 2,261 each
+0 to 14   core_clk  2,281 each, spare flops included
 15        cfg_clk   78, the register port
 ========= ========= ====================================================
 
 Every register is on a chain except the flops of the reset synchronizers.
 The clock gates pass the clock while scan_en is high. A full load takes
-about 11.3 us at 5.0 ns.
+about 11.4 us at 5.0 ns. Revisions A1 and B keep the chains of revision A
+at the top, and ECO 1 adds its 12 flops to the buffer partition's chains.
+
+Spare cells
+===========
+
+Every level holds spare groups in its base for changes in metal alone
+("Positano-GP slice: floorplan", section "Spare cells", and "Positano-GP
+slice: spare cell map"). Revision A1 wires 47 of the top's spares into the
+stall status, and revision B's top is the same layout. ECO 1 is an
+all-layer change and uses no spare of the buffer partition. The spares left for later changes are
+given in the table below.
+
+=========== ======= ===== ===== ======================================
+Level       Base    Used  Left  Flops left
+=========== ======= ===== ===== ======================================
+pgp_dim     208     0     208   26, in each of the four instances
+pgp_buf     1,248   0     1,248 156
+pgp_top     384     47    337   40, 5 within 20 um of the tuple
+                                input's control registers and 13
+                                of the register block
+=========== ======= ===== ===== ======================================
+
+Each group has two scan flops, two each of NAND2, NOR2 and inverters, a
+BUFx2 and a BUFx4f, an XOR2, an AOI22 and an OAI22, with tie cells. The
+spare flops sit on ungated ``core_clk`` leaves and in the scan chains.
 
 Power
 =====

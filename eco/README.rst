@@ -227,20 +227,24 @@ RTL lines covered               917 of 922 (99.46 %)              90 %
 RTL branches covered            263 of 265 (99.25 %)              90 %
 =============================== ================================= ==========
 
-The lock check had no locked copies to compare in that checkout. Gate-level
-runs and every check that needs the A1 layout have not been run.
+Those runs were made in a scratch checkout without the lock. The whole
+sign-off of revision A1 in release 1.2 (run W29) gave the same mutant and
+coverage figures, with the lock, gate-level and layout checks passing too.
 
 Layout ECOs
 ===========
 
-Revision B is built into the routed databases of revision A as two layout
-ECOs, so the floorplan, pins, SRAMs, clock trees and the placement of every
-old cell stay as they were. ECO 1 (``pgp_buf-eco1``) adds the promoted bank
-grant to the buffer partition. ECO 2 (``pgp_top-revb``) adds the stall status
-to the top, which reads ``pgp_buf`` from ECO 1 and ``pgp_dim`` from revision
-A. The rules are in ``eco/layout.mk`` and the scripts in ``eco/layout/``.
+Revision B is built into the routed databases of revision A, so the
+floorplan, pins, SRAMs, clock trees and the placement of every old cell
+stay as they were. ECO 1 (``pgp_buf-eco1``) adds the promoted bank grant to
+the buffer partition as an all-layer ECO. The top of revision B
+(``pgp_top-revb``) is the top of revision A1, which takes the stall status
+in metal alone (next section), read with ``pgp_buf`` from ECO 1 and
+``pgp_dim`` from revision A. In release 1.1 the top's change was ECO 2, an
+all-layer ECO made by the same stages as ECO 1. The rules are in
+``eco/layout.mk`` and the scripts in ``eco/layout/``.
 
-``make eco`` takes each ECO through the stages below, ECO 1 first.
+``make eco`` takes ECO 1 through the stages below.
 
 1. The patched RTL of the level is synthesized with the script of revision A.
    For ECO 1 a second netlist is synthesized for the patch search alone,
@@ -339,6 +343,13 @@ setup at SS, hold at FF (flow)        +11.1 /     +85.7 /
                                       +5.6 ps     +14.5 ps
 ===================================== =========== ===========
 
+On the spare base of release 1.2 (commit 2002ccb and later) ECO 1 rewires
+14 nets and adds 263 cells: 138 copied gates, 5 inverters, 12 flops and 108
+buffers of its timing repair, which started from -25.7 ps at SS because
+the spare base left ``pgp_buf`` with +18.6 ps in the flow, against +28.9 ps
+before. It removes 49 old gates and ends at +12.5 ps setup at SS and +5.7
+ps hold at FF in the flow (run X9).
+
 On the eight-chain revision A of commit 6e4ca20 the same search cuts 12
 nets in ECO 1 and adds 163 cells (151 copied gates and inverters and 12
 flops), and ECO 2 adds 45. Both were proved equivalent.
@@ -408,7 +419,8 @@ of the reset tree's ``unit_reset_n[4]`` (101.3 and 119.7 ps). The report
 ``reports/spares.txt`` lists every used spare with its place and the longest
 distance to its fan-in and fan-out, and the free spares of each kind near the
 tuple input and the register block.
-``doc/spare_map.rst`` marks the used spares on the layout.
+"Positano-GP slice: spare cell map", section "pgp_top at revision A1",
+marks the used spares on the layout.
 
 Revision B's top is the top of revision A1 with ``pgp_buf`` of ECO 1,
 whose pins and views keep those of revision A, so the top's netlist, wires
@@ -416,13 +428,17 @@ and parasitics are A1's. Only the chain record takes ECO 1's partition
 (``eco/metal/chains.py``) and the GDS its layout. The all-layer form of
 ECO 2 in the table of the previous section was release 1.1's.
 
-Checks and sign-off of revision B
-=================================
+Checks and sign-off of revisions A1 and B
+=========================================
 
-``make signoff-revb`` (part of ``make signoff``, after revision A) builds
-both ECOs, runs a whole sign-off of ``signoff/pgp_buf-eco1.toml`` and then
-of ``signoff/pgp_top-revb.toml``, and runs the project's own checks on
-revision B (``make eco-checks``, rules in ``eco/signoff.mk``). The checks
+``make signoff-reva1`` (part of ``make signoff``, after revision A) builds
+the ECOs, runs a whole sign-off of ``signoff/pgp_top-reva1.toml`` and the
+project's own checks on revision A1 (``make eco-checks-reva1``), which read
+``build/eco/levels-reva1/`` with both partitions of revision A. Then
+``make signoff-revb`` runs a whole sign-off of
+``signoff/pgp_buf-eco1.toml`` and then of ``signoff/pgp_top-revb.toml``,
+and the own checks on revision B (``make eco-checks``, rules in
+``eco/signoff.mk``). The checks
 read ``build/eco/levels/``, a build folder of links that holds ``pgp_dim``
 of revision A and the two ECO folders, with the floorplan of revision A,
 which the ECOs keep. Their reports are written to
@@ -442,9 +458,11 @@ targets                  SLVT share, utilization, channels, clock skew and
                          balance, latency, notch
 ======================== =====================================================
 
-The floorplan check is not run on revision B, since the ECOs keep the
-floorplan, the pins and the placement of every old cell, which sign-off's
-frozen group checks.
+The floorplan check is not run on revisions A1 and B, since the ECOs keep
+the floorplan, the pins and the placement of every old cell, which
+sign-off's frozen group checks. The checks of revision A1 add the base
+check and the power grid check of its ECO stage, and take revision A's
+chain record, since no chain changes.
 
 Testbench on faulty RTL
 =======================

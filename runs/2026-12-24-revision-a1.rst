@@ -75,12 +75,12 @@ the reset tree's ``unit_reset_n[4]`` (101.3 and 119.7 ps). The used spares
 lie in seven groups (5 to 9, 15 and 16), between x 71 and 87 um and y 60
 and 93 um.
 
-Of the 384 spares of the top, 337 are left. The spare map
-(``doc/spare_map.rst``, "pgp_top at revision A1") counts 59 of them within
-20 um of the tuple input's control registers and 114 within 20 um of the
+Of the 384 spares of the top, 337 are left. "Positano-GP slice: spare
+cell map", section "pgp_top at revision A1", counts 59 of them within 20 um
+of the tuple input's control registers and 114 within 20 um of the
 register block. ``reports/spares.txt`` counts, within 20 um of the box of
-each unit's registers, 183 free spares at the tuple input (30 flops) and
-99 at the register block (16 flops).
+each unit's registers, 200 free spares at the tuple input (30 flops) and
+109 at the register block (16 flops), tie cells left out.
 
 Results
 =======

@@ -272,6 +272,22 @@ W25  2026-12-24  pgp_top whole sign-off on R14,     FAIL on record and levels al
                                                     tolerance, levels on W23's verdict; hold +11.0
                                                     ps, IR 1.62%, 108.6 mW, mutants 29 of 30 (18
                                                     of 20); every other check passes
+W26  2026-12-24  pgp_dim whole sign-off, release    PASS: setup +63.3 ps, hold +14.2 ps, IR 0.50%,
+                         1.2 make signoff, cba10c9  4.28 mW, mutants 28 of 30 (19 of 20)
+W27  2026-12-24  pgp_buf whole sign-off, the same   PASS: setup +27.9 ps, hold +4.7 ps, IR 0.49%,
+                         make signoff               78.8 mW, mutants 29 of 30 (20 of 20)
+W28  2026-12-24  pgp_top whole sign-off, the same   PASS: setup +61.3 ps, hold +11.0 ps, IR 1.62%,
+                         make signoff               108.6 mW, levels 2 of 2, mutants 29 of 30
+                                                    (18 of 20)
+W29  2026-12-24  pgp_top whole sign-off, revision   PASS: setup +56.7 ps, hold +11.0 ps, IR 1.62%,
+                         A1, the same make signoff  108.6 mW, frozen with base layers, 0 cells,
+                                                    mutants 29 of 30 (18 of 20) of the A1 RTL
+W30  2026-12-24  pgp_buf whole sign-off of ECO 1,   PASS: setup +24.2 ps, hold +4.7 ps, IR 0.49%,
+                         the same make signoff      78.7 mW, 263 cells, mutants 29 of 30 (20 of
+                                                    20) of the patched RTL
+W31  2026-12-24  pgp_top whole sign-off, revision   PASS: setup +56.7 ps, hold +11.0 ps, IR 1.61%,
+                         B, the same make signoff   108.4 mW, levels 2 of 2, mutants 29 of 30 (18
+                                                    of 20)
 V6   2026-12-24  pgp_buf revision-B testbench on    each of three faults fails its named run; the
                          faulty patched RTL, flow   correct patched RTL passes every run
                          files of 1056107
@@ -306,10 +322,12 @@ V7   2026-12-24  pgp_buf revision-B and A1          S4 monitor: 3 3 3 4 losses o
 The equivalence runs take 6 s for ``pgp_dim``, 17 s for ``pgp_buf`` (35 s
 placed) and 2 s for the top. A whole sign-off run took 10 minutes for
 ``pgp_dim``, 36 minutes for ``pgp_buf`` and 29 minutes for the top, at 8
-cores, and DRC took about 22 minutes of the top's run. W2 judged the GDS of
+cores, and DRC took about 22 minutes of the top's run. At 12 cores (W26 to
+W31) they took 8, 33 and 21 minutes, and the timing group is most of the
+``pgp_buf`` run. W2 judged the GDS of
 R6 as streamed with dates, and W5 the same layout streamed without them. The
-figures of W18 to W22 (release 1.1) are in ``runs/signoff.csv``, which the sign-off command
-writes when run with ``--record``, and the key lines of their
+figures of W26 to W31 (release 1.2) are in ``runs/signoff.csv``, which the
+sign-off command writes when run with ``--record``, and the key lines of their
 reports in ``runs/signoff/LEVEL.txt``. The reports of the project's own
 checks on the same builds are copied to ``runs/checks/``. Both folders are
 written by ``make excerpts``.
@@ -362,4 +380,8 @@ R13 to W22 the release 1.1 checkout's ``build/``, ``build/signoff/NAME/report.js
 V6, C3, H2 a scratch checkout of the flow files of 1056107, ``build/scratch/``, ``build/handoff/``        2026-12-24-release-1.1.rst
 G2 to G4   ``build/signoff-only/top-structure/``, ``top-equiv/``, and the
            second checkout's ``build/so-ir/``, ``build/so-drc/``
+X9, X10    ``build/eco/pgp_buf-eco1/``, ``build/eco/pgp_top-reva1/`` (``reports/``, ``logs/``)             2026-12-24-revision-a1.rst
+G9, Q10    a sign-off folder outside the checkout, ``build/eco/pgp_top-reva1/logs/eq_*.log``              2026-12-24-revision-a1.rst
+K3, V7     ``build/eco/*/reports/check_*.txt``; the log of ``make eco-tb-cases``                          ``tests/cases/bad_revb/README.rst``
+W26 to W31 the release 1.2 checkout's ``build/``, ``build/signoff/NAME/report.json``                      2026-12-24-release-1.2.rst
 ========== ============================================================================================== ===================================
