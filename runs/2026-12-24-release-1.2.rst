@@ -144,7 +144,9 @@ about 16 buffers was not traced.
 Not run
 =======
 
-The hand-off views were written for revision A1 in the working checkout,
-on layouts equal to the release's, and not in the release clone. The
+``make handoff`` is not part of ``make signoff``. It ran in the release
+clone after it (run H3) and wrote the views of revisions A, A1 and B, and
+each of the 18 stand-alone SDC files (three levels, two modes, three
+revisions) read back with the same endpoints, timed ports and slack. The
 faulty testbench cases ran in the working checkout on the committed files
 of this release, not in the release clone. CI does not run them.

@@ -313,6 +313,9 @@ Q10  2026-12-24  pgp_top equivalence of X10 with    EQUIVALENT in 9 s; without t
 K3   2026-12-24  all     own checks on X9 and X10   PASS on revisions A1 and B: scan shift, X
                                                     reset, flat timing (A1 +18.6/+5.6 ps),
                                                     targets
+H3   2026-12-24  all     hand-off views of          every stand-alone SDC read back with the same
+                         revisions A, A1 and B,     endpoints, timed ports and slack (18 of 18)
+                         release 1.2 checkout
 V7   2026-12-24  pgp_buf revision-B and A1          S4 monitor: 3 3 3 4 losses on the patched
                          testbench on faulty RTL    RTL, 48 on shared_clear, which fails at the
                                                     twelfth; each faulty design fails its named
@@ -383,5 +386,5 @@ G2 to G4   ``build/signoff-only/top-structure/``, ``top-equiv/``, and the
 X9, X10    ``build/eco/pgp_buf-eco1/``, ``build/eco/pgp_top-reva1/`` (``reports/``, ``logs/``)             2026-12-24-revision-a1.rst
 G9, Q10    a sign-off folder outside the checkout, ``build/eco/pgp_top-reva1/logs/eq_*.log``              2026-12-24-revision-a1.rst
 K3, V7     ``build/eco/*/reports/check_*.txt``; the log of ``make eco-tb-cases``                          ``tests/cases/bad_revb/README.rst``
-W26 to W31 the release 1.2 checkout's ``build/``, ``build/signoff/NAME/report.json``                      2026-12-24-release-1.2.rst
+W26 to W31 the release 1.2 checkout's ``build/``, ``build/signoff/NAME/report.json``, ``build/handoff/``   2026-12-24-release-1.2.rst
 ========== ============================================================================================== ===================================

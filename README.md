@@ -38,7 +38,8 @@ clone with an empty build folder and run `make signoff THREADS=8`.
 Release 1.2 adds spare cells to the base of every level
 (`flow/stages/spares.tcl`; "Positano-GP slice: floorplan", section "Spare
 cells", and "Positano-GP slice: spare cell map"): 13, 78 and 24 groups of
-16 cells, 2.0% of each level's cells. It makes the stall status a metal-only change on the top's
+16 cells, 2.0% of each level's cells. It makes the stall status a metal-only
+change on the top's
 spares as revision A1, and builds revision B on the new base.
 
 **Revision A** gives **SIGNOFF PASS** at `pgp_dim` (W26), `pgp_buf` (W27)
@@ -90,8 +91,17 @@ Closed:
   assigned to the nearest free spare of its kind, the four new loads on
   nets under 200 ps of setup slack (`tin_valid` among them) are taken
   through spare buffers at the tap, and only the touched nets are routed
-  again, with every cell locked. Revision A1 gives SIGNOFF PASS (W29) with mutants of the A1 RTL at 29 of 30 (18 of 20) and its coverage at 99.5% of lines, and every own check passes on it; its record is the run record "Revision A1, the stall status in metal".
-- Revision B on the new base: ECO 1 redone all-layer on the spare base (263 cells, equivalent to the patched RTL), the top of revision B taken from revision A1, both configurations SIGNOFF PASS (W30, W31) with mutants of the patched RTL at 29 of 30 (20 of 20 and 18 of 20) and coverage of 100% and 99.5% of lines, and every own check passing on revision B (skew 21.4 ps in `pgp_buf` and over the hierarchy, chains 0.09% apart, flat +12.5 / +5.7 ps).
+  again, with every cell locked. Revision A1 gives SIGNOFF PASS (W29) with
+  mutants of the A1 RTL at 29 of 30 (18 of 20) and its coverage at 99.5% of
+  lines, and every own check passes on it; its record is the run record
+  "Revision A1, the stall status in metal".
+- Revision B on the new base: ECO 1 redone all-layer on the spare base (263
+  cells, equivalent to the patched RTL), the top of revision B taken from
+  revision A1, both configurations SIGNOFF PASS (W30, W31) with mutants of
+  the patched RTL at 29 of 30 (20 of 20 and 18 of 20) and coverage of 100%
+  and 99.5% of lines, and every own check passing on revision B (skew 21.4
+  ps in `pgp_buf` and over the hierarchy, chains 0.09% apart, flat +12.5 /
+  +5.7 ps).
 - Power grid unchanged in every ECO (`eco/layout/check_grid.py`, a step of
   each ECO stage, bad case in `tests/cases/bad_grid/`), and the top's M8
   and M9 held by the frozen tables of revisions A1 and B.
@@ -106,11 +116,13 @@ Closed:
   SLVT share, utilization, channels, notch, latency, skew, chain balance,
   the floorplan and scan structure, the power grid of an ECO, the base
   layers of a metal-only ECO, and the worst paths of the sign-off excerpts.
-- Hand-off views of revisions A, A1 and B (`make handoff`), each
-  stand-alone SDC read back with the same endpoints; pin order tables in
-  `doc/pins/`, regenerated from the release's layouts (unchanged, since the
-  spares moved no pin); the register map of each revision and the spare
-  pool left for later changes in "Positano-GP slice: integration notes".
+- Hand-off views of revisions A, A1 and B (`make handoff`, run H3 in the
+  release clone after its `make signoff`), all 18 stand-alone SDC files
+  read back with the same endpoints, timed ports and slack; pin order
+  tables in `doc/pins/`, regenerated from the release's layouts (unchanged,
+  since the spares moved no pin); the register map of each revision and the
+  spare pool left for later changes in "Positano-GP slice: integration
+  notes".
 
 Open:
 
