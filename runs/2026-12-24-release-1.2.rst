@@ -109,8 +109,20 @@ ended with exit 0 at 18:58.
 Release bars
 ============
 
-The ``--release`` runs follow this record on the same layouts, one at a
-time, in the same clone after it took the committed record.
+The ``--release`` runs followed this record on the same layouts, one at a
+time, in the same clone after it took the committed record, at 12 cores.
+Their verdicts are given in the table below.
+
+============== ===== ============================================
+Configuration  Run   Verdict
+============== ===== ============================================
+pgp_dim        W32   SIGNOFF PASS, 28 checks passed, record included
+pgp_buf        W33   SIGNOFF PASS, 29 checks passed, record included
+pgp_top        W34   SIGNOFF PASS, 30 checks passed, record included
+pgp_top-reva1  W35   SIGNOFF PASS, 31 checks passed, record included
+pgp_buf-eco1   W36   not ended at this commit
+pgp_top-revb   W37   not ended at this commit
+============== ===== ============================================
 
 Open items kept
 ===============

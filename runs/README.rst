@@ -313,6 +313,14 @@ Q10  2026-12-24  pgp_top equivalence of X10 with    EQUIVALENT in 9 s; without t
 K3   2026-12-24  all     own checks on X9 and X10   PASS on revisions A1 and B: scan shift, X
                                                     reset, flat timing (A1 +18.6/+5.6 ps),
                                                     targets
+W32  2026-12-24  pgp_dim --release run on the       SIGNOFF PASS, 28 checks passed, record
+                         release 1.2 layouts        included
+W33  2026-12-24  pgp_buf --release run, the same    SIGNOFF PASS, 29 checks passed, record
+                         layouts                    included
+W34  2026-12-24  pgp_top --release run, the same    SIGNOFF PASS, 30 checks passed, record
+                         layouts                    included
+W35  2026-12-24  pgp_top --release run of           SIGNOFF PASS, 31 checks passed, record
+                         revision A1                included
 H3   2026-12-24  all     hand-off views of          every stand-alone SDC read back with the same
                          revisions A, A1 and B,     endpoints, timed ports and slack (18 of 18)
                          release 1.2 checkout

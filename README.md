@@ -27,9 +27,11 @@ a row says otherwise. The key lines of each whole run, with its three worst
 setup paths at SS and hold paths at FF in each mode, are in
 `runs/signoff/`, the own checks' reports in `runs/checks/`, and the
 recorded figures in `runs/signoff.csv`. `signoff/pending` is empty.
-The sign-off command's release bars (`--release`) are run on every
-configuration from the same layouts after this record is committed, one
-whole run at a time; the list under Open gives their state.
+The sign-off command's release bars (`--release`) were then run on every
+configuration from the same layouts, one whole run at a time, in the same
+clone after it took the committed record (runs W32 to W37): SIGNOFF PASS at
+`pgp_dim` (W32), `pgp_buf` (W33), `pgp_top` (W34) and `pgp_top-reva1`
+(W35); the others are listed under Open until they have run.
 
 Release 1.1 (commit 823d4d1, the flow of commit 1056107) was the released
 design before it and stays rebuildable: check out that commit in a clean
@@ -143,8 +145,8 @@ Open:
 - ECO 1 on the new base takes 263 of its 300 cells: the spare base left
   `pgp_buf` with less setup slack (+18.6 ps in the flow, +28.9 in release
   1.1), and the ECO's timing repair added 108 buffers.
-- The `--release` runs of the six configurations had not been made when
-  this record was committed.
+- The `--release` runs of `pgp_buf-eco1` and `pgp_top-revb` (W36, W37)
+  had not ended at this commit.
 - The patch search chooses its cuts by the endpoints that agree over random
   states; the proofs and eqcheck decide, but the search does not prove its
   cuts complete.
