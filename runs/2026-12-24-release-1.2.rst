@@ -120,8 +120,8 @@ pgp_dim        W32   SIGNOFF PASS, 28 checks passed, record included
 pgp_buf        W33   SIGNOFF PASS, 29 checks passed, record included
 pgp_top        W34   SIGNOFF PASS, 30 checks passed, record included
 pgp_top-reva1  W35   SIGNOFF PASS, 31 checks passed, record included
-pgp_buf-eco1   W36   not ended at this commit
-pgp_top-revb   W37   not ended at this commit
+pgp_buf-eco1   W36   SIGNOFF PASS, 30 checks passed, record included
+pgp_top-revb   W37   SIGNOFF PASS, 31 checks passed, record included
 ============== ===== ============================================
 
 Open items kept

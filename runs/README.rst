@@ -321,6 +321,10 @@ W34  2026-12-24  pgp_top --release run, the same    SIGNOFF PASS, 30 checks pass
                          layouts                    included
 W35  2026-12-24  pgp_top --release run of           SIGNOFF PASS, 31 checks passed, record
                          revision A1                included
+W36  2026-12-24  pgp_buf --release run of ECO 1     SIGNOFF PASS, 30 checks passed, record
+                                                    included
+W37  2026-12-24  pgp_top --release run of           SIGNOFF PASS, 31 checks passed, record
+                         revision B                 included
 H3   2026-12-24  all     hand-off views of          every stand-alone SDC read back with the same
                          revisions A, A1 and B,     endpoints, timed ports and slack (18 of 18)
                          release 1.2 checkout

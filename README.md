@@ -30,8 +30,9 @@ recorded figures in `runs/signoff.csv`. `signoff/pending` is empty.
 The sign-off command's release bars (`--release`) were then run on every
 configuration from the same layouts, one whole run at a time, in the same
 clone after it took the committed record (runs W32 to W37): SIGNOFF PASS at
-`pgp_dim` (W32), `pgp_buf` (W33), `pgp_top` (W34) and `pgp_top-reva1`
-(W35); the others are listed under Open until they have run.
+`pgp_dim` (W32), `pgp_buf` (W33), `pgp_top` (W34), `pgp_top-reva1` (W35),
+`pgp_buf-eco1` (W36) and `pgp_top-revb` (W37), so every configuration
+passes the release bars, the comparison with the record included.
 
 Release 1.1 (commit 823d4d1, the flow of commit 1056107) was the released
 design before it and stays rebuildable: check out that commit in a clean
@@ -145,8 +146,6 @@ Open:
 - ECO 1 on the new base takes 263 of its 300 cells: the spare base left
   `pgp_buf` with less setup slack (+18.6 ps in the flow, +28.9 in release
   1.1), and the ECO's timing repair added 108 buffers.
-- The `--release` runs of `pgp_buf-eco1` and `pgp_top-revb` (W36, W37)
-  had not ended at this commit.
 - The patch search chooses its cuts by the endpoints that agree over random
   states; the proofs and eqcheck decide, but the search does not prove its
   cuts complete.
