@@ -109,7 +109,7 @@ The findings of the second review are listed in the table below.
      - With promoted lanes served in lane order, lane 3 still starved on one bank
      - medium
      - Among promoted lanes the one with most consecutive losses wins, ties in lane order. Forced flush reads keep precedence
-     - cycle model option of the late change (four lanes on bank 0), and the promotion sequence of the revision B testbench (four lanes on bank 1), in which a monitor bound into the allocator's RTL fails the run when lane 3 loses its bank grant (``head_ready`` high, ``win`` low) in more than 11 cycles in a row. The monitor runs on the RTL alone, because sign-off's bench may not reach inside the design and a netlist keeps neither net, and a run that measures no losses fails. The patched RTL gives at most 4 (``make eco-tb-case-good``), and the faulty allocator shared_clear fails at 12 (``make eco-tb-case-shared_clear``)
+     - cycle model option of the late change (four lanes on bank 0), and the promotion sequence of the revision B testbench (four lanes on bank 1), in which a monitor bound into the allocator's RTL fails the run when lane 3 loses its bank grant (``head_ready`` high, ``win`` low) in more than 11 cycles in a row. The monitor runs on the RTL alone, because sign-off's bench may not reach inside the design and a netlist keeps neither net, and a run that measures no losses fails. The patched RTL gives at most 4 (``make eco-loss-monitor``), and the faulty allocator shared_clear fails at 12 (``make eco-tb-case-shared_clear``, and as a planted fault in the sign-off of ECO 1)
 
 The spare cells and the metal-only second change were reviewed later, from
 the same documents, by a reviewer new to that part of the plan. The finding

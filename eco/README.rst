@@ -479,12 +479,13 @@ skewed run as well.
 The monitor of design review case S4 reaches inside the design, which
 sign-off does not allow in its bench, and a netlist keeps neither of its
 nets. It is therefore built only with the RTL, in a run of the promotion
-sequence in the project's simulator, which ``eco-tb-case-good`` and
-``eco-tb-case-shared_clear`` add after sign-off's groups. Each such run must
-print the longest losses measured at the allocator, or the target fails. On
-the patched RTL lane 3 loses at most 4 grants in a row. With loss counters
-that any grant clears, no lane is ever promoted, the grant falls back to
-revision A's lane order, and lane 3 loses 48 in a row::
+sequence in the project's simulator. ``make eco-loss-monitor`` runs it on the
+patched RTL, also as part of ``eco-tb-case-good``, and
+``eco-tb-case-shared_clear`` runs it on its case after sign-off's groups.
+Each such run must print the longest losses measured at the allocator, or
+the target fails. On the patched RTL lane 3 loses at most 4 grants in a row.
+With loss counters that any grant clears, no lane is ever promoted, the
+grant falls back to revision A's lane order, and lane 3 loses 48 in a row::
 
     four lanes on one bank: longest runs of losses 0 16 32 48 at the allocator
     ERROR at 1303.140 ns, core cycle 1468: lane 3 lost more than 11 bank grants in a row at the allocator
@@ -502,6 +503,23 @@ reva_rtl                 revision A RTL (no STALL bit)             registers
 stall_level              A1 RTL with the faulty STALL bit of       registers
                          ``bad_revb/stall_level``
 ======================== ========================================= ===========
+
+Sign-off plants the same faults in a copy of the project, in the faults
+check of the configurations listed in the table below. Each fault is a patch
+in ``tests/cases/faults/`` of an ECO patch in ``eco/revb/``, so the patched RTL is
+made again from it and equals the faulty file of its case exactly. A STALL
+bit that clears without a write is planted in the status patch, which
+revisions B and A1 share.
+
+================ ============================= ================================
+Fault            Configuration                 Caught by
+================ ============================= ================================
+lane_order       pgp_buf-eco1                  bench run skewed
+flush_precedence pgp_buf-eco1                  bench run skewed
+shared_clear     pgp_buf-eco1                  ``make eco-loss-monitor``, with
+                                               lane 3 over 11 losses in a row
+stall_level      pgp_top-revb, pgp_top-reva1   bench run registers
+================ ============================= ================================
 
 The one-winner assertion of the patched allocator fired at the second clock
 edge from 6 of 100 random start states (Verilator seeds 9, 16, 41, 44, 62

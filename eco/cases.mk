@@ -44,6 +44,7 @@ REVB_LOSS_WORK    = $(BUILD)/scratch/revbloss
 REVB_LOSS_MONITOR = $(ECO_REVB_TB)/pgp_loss_monitor.sv
 REVB_LOSS_MODELS  = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/models/fakeram_256x128.sv
 REVB_MEASURED     = longest runs of losses .* at the allocator
+REVB_LOSS_ERROR   = bank grants in a row at the allocator
 
 # $(1) design file, $(2) name of the run
 revb_loss_run = mkdir -p $(REVB_LOSS_WORK)/$(2) && \
@@ -54,6 +55,18 @@ revb_loss_run = mkdir -p $(REVB_LOSS_WORK)/$(2) && \
     ( cd $(REVB_LOSS_WORK)/$(2) && $(REVB_LOSS_SIM) +test=promotion +revision=B +period_ns=0.888 > sim.log 2>&1 ); \
     grep -h "$(REVB_MEASURED)" $(REVB_LOSS_WORK)/$(2)/sim.log \
         || { tail -n 5 $(REVB_LOSS_WORK)/$(2)/sim.log; echo "$(2): the losses at the allocator were not measured"; exit 1; }
+
+# The promotion sequence with the monitor on the RTL of ECO 1. Sign-off's
+# faults check runs it on a copy with the shared_clear fault planted.
+eco-loss-monitor: eco-rtl eco-tb
+	@$(call revb_loss_run,designs/pgp_buf-eco1.json,eco1)
+	@grep -q "^BENCH PASS" $(REVB_LOSS_WORK)/eco1/sim.log \
+	    || { grep "^ERROR.*$(REVB_LOSS_ERROR)" $(REVB_LOSS_WORK)/eco1/sim.log; \
+	         grep "^ERROR" $(REVB_LOSS_WORK)/eco1/sim.log | grep -v "$(REVB_LOSS_ERROR)" | head -n 5; \
+	         echo "eco-loss-monitor: the promotion sequence with the loss monitor fails on the patched RTL"; exit 1; }
+	@echo "eco-loss-monitor: the promotion sequence passes with the loss monitor on the patched RTL"
+
+.PHONY: eco-loss-monitor
 
 # ----------------------------------------------------------------------------
 # Faulty design run
@@ -93,7 +106,7 @@ revb_case_run = signoff run $(REVB_CASE_CONFIG) -D case=$(1) -D design=$(2) \
 
 # The same configuration on the design of ECO 1 must pass every run, so a
 # harness that fails on any input can't pass for a catch.
-eco-tb-case-good: eco-rtl eco-tb
+eco-tb-case-good: eco-rtl eco-tb eco-loss-monitor
 	@mkdir -p $(REVB_CASE_WORK)
 	@signoff run $(REVB_CASE_CONFIG) -D case=good -D design=designs/pgp_buf-eco1.json \
 	    --only design,bench -j $(THREADS) --out $(REVB_CASE_WORK)/good \
@@ -106,10 +119,6 @@ eco-tb-case-good: eco-rtl eco-tb
 	        echo "eco-tb-case-good: the revision B testbench does not pass on the patched RTL"; \
 	        exit 1; \
 	    fi
-	@$(call revb_loss_run,designs/pgp_buf-eco1.json,good)
-	@grep -q "^BENCH PASS" $(REVB_LOSS_WORK)/good/sim.log \
-	    || { grep -m 5 "^ERROR" $(REVB_LOSS_WORK)/good/sim.log; \
-	         echo "eco-tb-case-good: the promotion sequence with the loss monitor fails on the patched RTL"; exit 1; }
 	@echo "eco-tb-case-good: every run passes on the patched RTL"
 
 .PHONY: eco-tb-case-good

@@ -37,6 +37,10 @@ PATH_CHECKS = (("setup", "SS"), ("hold", "FF"))
 PORT_CELLS = ("in", "out", "inout")
 ROUNDING_NS = 0.00006
 
+# Written into the checkout by the sign-off runs and their excerpts
+RUN_RECORD = "runs/signoff.csv"
+RUN_FOLDERS = ("runs/signoff/", "runs/checks/")
+
 PIN_LINE = re.compile(r"^\s*(?:-?[\d.]+\s+){3,5}[\^v]\s+(\S+)\s+\(([^)]+)\)\s*$")
 SLACK_LINE = re.compile(r"^\s*(-?[\d.]+)\s+slack\s+\((?:MET|VIOLATED)\)\s*$")
 SLACK_FIGURE = re.compile(r"^setup_slack_(.+)_SS_ns$")
@@ -126,15 +130,46 @@ def worst_paths(run, figures):
     return lines
 
 
-def commit():
+def changed_files():
+    listing = subprocess.run(["git", "status", "--porcelain", "-z", "--untracked-files=all"], cwd=ROOT,
+                             check=True, capture_output=True, text=True).stdout.split("\0")
+    changed = []
+    entries = iter(listing)
+    for entry in entries:
+        if not entry:
+            continue
+        state, path = entry[:2], entry[3:]
+        source = next(entries, "") if "R" in state or "C" in state else ""
+        changed.append((state, path, source))
+    return changed
+
+
+def provenance():
     try:
         head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, check=True,
                               capture_output=True, text=True).stdout.strip()
-        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=ROOT,
-                               check=True, capture_output=True, text=True).stdout.strip()
+        changed = changed_files()
     except (OSError, subprocess.CalledProcessError):
-        return "unknown"
-    return head + (" with uncommitted changes" if dirty else "")
+        return ["The commit of the checkout is unknown (no git repository was found)."]
+
+    outputs = []
+    others = []
+    for state, path, source in changed:
+        line = f"    {state} {path}" + (f" (from {source})" if source else "")
+        if path == RUN_RECORD or path.startswith(RUN_FOLDERS):
+            outputs.append(line)
+        else:
+            others.append(line)
+    if not changed:
+        return [f"When it was written, the checkout was at {head} with no uncommitted changes."]
+    if not others:
+        return [f"When it was written, the checkout was at {head} with no uncommitted changes",
+                "other than the files this run writes (git status --porcelain):", *outputs]
+    lines = [f"When it was written, the checkout was at {head} with uncommitted changes",
+             "in these files (git status --porcelain):", *others]
+    if outputs:
+        lines += ["and in the files this run writes:", *outputs]
+    return lines
 
 
 def main():
@@ -155,8 +190,8 @@ def main():
 
     lines = [
         f"Excerpt of the sign-off report of {name}, written by scripts/signoff_excerpt.py",
-        f"from {args.report.name} of a run by signoff {report.get('version', '?')}; "
-        f"the checkout was at {commit()} when it was written.",
+        f"from {args.report.name} of a run by signoff {report.get('version', '?')}.",
+        *provenance(),
         "",
         f"verdict  {verdict}",
         "",

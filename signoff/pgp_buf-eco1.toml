@@ -74,3 +74,27 @@ reason = "the twelve loss counter flops of ECO 1 are new sinks on existing clock
 figure = "eco_cells"
 value  = "cells_added + cells_moved + cells_resized"
 max    = 300
+
+# ----------------------------------------------------------------------------
+# faults of the bank grant with promotion
+# ----------------------------------------------------------------------------
+# Each fault is planted in the ECO 1 patch, so the patched RTL is made again
+# from it. The loss bound of design review case S4 is measured only by the
+# monitor bound into the allocator, outside sign-off's bench.
+[[fault]]
+name  = "lane_order"
+patch = "tests/cases/faults/lane_order.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=skewed,revision=B"
+
+[[fault]]
+name  = "flush_precedence"
+patch = "tests/cases/faults/flush_precedence.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=skewed,revision=B"
+
+[[fault]]
+name    = "shared_clear"
+patch   = "tests/cases/faults/shared_clear.patch"
+command = "make eco-loss-monitor"
+says    = "lane 3 lost more than 11 bank grants in a row at the allocator"

@@ -110,3 +110,14 @@ reason = "the stall status is wired in metal alone on the spare cells of revisio
 figure = "eco_cells"
 value  = "cells_added + cells_moved + cells_resized"
 max    = 300
+
+# ----------------------------------------------------------------------------
+# faults of the stall status
+# ----------------------------------------------------------------------------
+# The fault is planted in the status patch, which revisions B and A1 share,
+# so the patched RTL is made again from it.
+[[fault]]
+name  = "stall_level"
+patch = "tests/cases/faults/stall_level.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=registers,revision=A1"
