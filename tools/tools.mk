@@ -18,6 +18,10 @@ PNR_RUN   = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 SIM_RUN   = $(SIM) sim
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
+# Commands of the router's own, which every layout stage sources
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+export LAYOUT_HOOKS_FILE = $(CURDIR)/$(LAYOUT_HOOKS)
+
 # A stamp changes with the tool's version too
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null | head -1)
 PNR_VERSION   = $(shell $(PNR) --version 2>/dev/null | head -1)
