@@ -43,34 +43,39 @@ set_load 3 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # Every port is registered in the top, so an input arrives after the top's
-# clock-to-output and wire, and an output leaves time for the wire and setup
+# clock-to-output and wire, and an output leaves time for the wire and setup.
+# The least clock-to-output of a top register at FF is 22 ps (SDFHx1, SLVT),
+# so an input changes no earlier than input_min after the clock. The top
+# times each input against this partition's fast view, where both clocks
+# are known, and pads there what its own skew takes.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
+set input_min 20
 
 # Lanes in, credits out
 set lane_inputs [get_ports {lane_valid[*] lane_tuple[*] lane_cell[*]}]
 set_input_delay  {*}$core -max 375 $lane_inputs
-set_input_delay  {*}$core -min   0 $lane_inputs
+set_input_delay  {*}$core -min $input_min $lane_inputs
 set_output_delay {*}$core -max 290 [get_ports {lane_credit[*]}]
 set_output_delay {*}$core -min   0 [get_ports {lane_credit[*]}]
 
 # Lines out
 set line_outputs [get_ports {line_valid line_data[*] line_cell[*] line_keep[*]}]
 set_input_delay  {*}$core -max 375 [get_ports line_ready]
-set_input_delay  {*}$core -min   0 [get_ports line_ready]
+set_input_delay  {*}$core -min $input_min [get_ports line_ready]
 set_output_delay {*}$core -max 290 $line_outputs
 set_output_delay {*}$core -min   0 $line_outputs
 
 # Drain and status
 set sts_outputs [get_ports {sts_draining sts_empty sts_lost[*]}]
 set_input_delay  {*}$core -max 375 [get_ports ctl_drain]
-set_input_delay  {*}$core -min   0 [get_ports ctl_drain]
+set_input_delay  {*}$core -min $input_min [get_ports ctl_drain]
 set_output_delay {*}$core -max 290 $sts_outputs
 set_output_delay {*}$core -min   0 $sts_outputs
 
 # Reset tree and scan
 set test_inputs [get_ports {rst_n scan_en scan_in[*]}]
 set_input_delay  {*}$core -max 375 $test_inputs
-set_input_delay  {*}$core -min   0 $test_inputs
+set_input_delay  {*}$core -min $input_min $test_inputs
 set_output_delay {*}$core -max 290 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min   0 [get_ports {scan_out[*]}]

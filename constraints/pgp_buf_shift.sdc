@@ -45,10 +45,12 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# Every port at the top's shift budget
+# Every port at the top's shift budget. An input changes no earlier than a
+# top register's least clock-to-output at FF, as in functional mode.
+set input_min 20
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay  {*}$core -max 2000 $inputs
-set_input_delay  {*}$core -min    0 $inputs
+set_input_delay  {*}$core -min $input_min $inputs
 set_output_delay {*}$core -max 2000 $outputs
 set_output_delay {*}$core -min    0 $outputs

@@ -39,28 +39,33 @@ set_load 3 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # Every port is registered in the top, so an input arrives after the top's
-# clock-to-output and wire, and an output leaves time for the wire and setup
+# clock-to-output and wire, and an output leaves time for the wire and setup.
+# The least clock-to-output of a top register at FF is 22 ps (SDFHx1, SLVT),
+# so an input changes no earlier than input_min after the clock. The top
+# times each input against this partition's fast view, where both clocks
+# are known, and pads there what its own skew takes.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
+set input_min 20
 
 # Keys in, results out
 set key_inputs  [get_ports {key_valid[*] key_in[*]}]
 set res_outputs [get_ports {res_valid[*] res_key[*] res_index[*]}]
 set_input_delay  {*}$core -max 375 $key_inputs
-set_input_delay  {*}$core -min   0 $key_inputs
+set_input_delay  {*}$core -min $input_min $key_inputs
 set_output_delay {*}$core -max 290 $res_outputs
 set_output_delay {*}$core -min   0 $res_outputs
 
 # Splitter access
 set spl_inputs [get_ports {spl_write spl_addr[*] spl_wdata[*]}]
 set_input_delay  {*}$core -max 375 $spl_inputs
-set_input_delay  {*}$core -min   0 $spl_inputs
+set_input_delay  {*}$core -min $input_min $spl_inputs
 set_output_delay {*}$core -max 290 [get_ports {spl_rdata[*]}]
 set_output_delay {*}$core -min   0 [get_ports {spl_rdata[*]}]
 
 # Reset tree and scan
 set test_inputs [get_ports {rst_n scan_en scan_in[*]}]
 set_input_delay  {*}$core -max 375 $test_inputs
-set_input_delay  {*}$core -min   0 $test_inputs
+set_input_delay  {*}$core -min $input_min $test_inputs
 set_output_delay {*}$core -max 290 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min   0 [get_ports {scan_out[*]}]

@@ -78,13 +78,22 @@ both      rst_n, scan_en, scan_in                          375
 both      scan_out                                                 290
 ========= ================================================ ======= ======
 
-Every input and output has a minimum delay of 0 ps, so a hold check at the
-boundary counts from the mean clock arrival at both levels. Inputs are driven
-by BUFx2_ASAP7_75t_R and outputs carry 3 fF, as at the top-level ports.
+Every input has a minimum delay of 20 ps and every output one of 0 ps. An
+input changes no earlier than the clock to output of the top register that
+drives it, whose least value at FF is 22 ps (SDFHx1 SLVT), 21 ps with the
+early derate, so the partition holds its own paths to that arrival. The rest of
+the hold check at the boundary is made at the top, which times each
+partition input against the partition's fast view with the clocks of both
+levels known, and pads there what its own skew takes. With a minimum of 0 ps
+each partition padded every input for the whole clock-to-output of the top
+(about 20 ps at FF), which release 1.2 did with 2,408 buffers in
+``pgp_buf`` and 260 in each ``pgp_dim``. Inputs are driven by
+BUFx2_ASAP7_75t_R and outputs carry 3 fF, as at the top-level ports.
 
 Scan shift
 ==========
 
 In scan shift both partitions run at 5000 ps with scan_en held at 1. Every
 port then takes 2000 ps each way, the top's budget for its scan ports, which
-leaves the chain segments at the boundary more than 2900 ps.
+leaves the chain segments at the boundary more than 2900 ps. The minimum
+input delay is 20 ps here too, for the same reason as in functional mode.

@@ -94,6 +94,12 @@ set scan_twins {
 # flops without a scan twin would escape the chains
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 
+# The kit's hold cells are thin xp cells too, but their two pins stand at the
+# cell's far edges. Only hold repair may add them, in RVT, which gives the
+# most delay for their area. HB1 and HB2 are left out, because with them the
+# repair strung several cells of a buffer's delay where one larger cell serves.
+set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------

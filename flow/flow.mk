@@ -7,7 +7,7 @@
 # before it only for order, so a stage is redone when the content of what it
 # reads changes (see the stamps in the Makefile).
 
-STAGE_SCRIPTS = flow/asap7.tcl flow/stages/setup.tcl
+STAGE_SCRIPTS = flow/asap7.tcl flow/stages/setup.tcl $(LAYOUT_HOOKS)
 SCAN_SCRIPTS  = flow/scan_chains.py flow/settings.py flow/stages/scan_links.tcl
 
 layout_env = LEVEL=$(1) FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) \
@@ -101,7 +101,8 @@ $(BUILD)/%/5_2_grt.odb: $(BUILD)/%/5_2_grt.stamp
 
 $(BUILD)/%/5_3_route.stamp: FORCE | $(BUILD)/%/5_2_grt.odb
 	@$(STAMP) $@ $(BUILD)/$*/5_2_grt.odb constraints/$*_func.sdc flow/$*.tcl \
-	    $(STAGE_SCRIPTS) flow/stages/route_detail.tcl $(BLOCK_VIEWS_$*) --set "pnr=$(PNR_VERSION)"
+	    $(STAGE_SCRIPTS) flow/stages/route_detail.tcl flow/stages/clock_trim.tcl $(BLOCK_VIEWS_$*) \
+	    --set "pnr=$(PNR_VERSION)"
 
 $(BUILD)/%/5_3_route.odb: $(BUILD)/%/5_3_route.stamp
 	$(call run_stage,$*,5_3_route,flow/stages/route_detail.tcl)

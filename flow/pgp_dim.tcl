@@ -98,6 +98,11 @@ set spare_weights {
 # estimate and the level's bound is 30 ps at SS.
 set clock_max_skew 10
 
-# setup slack kept in hand for routing, hold slack at the fast corner; ps
-set setup_margin 10
-set hold_margin   8
+# setup slack kept in hand for routing, hold slack at the fast corner; ps.
+# Hold repair times on estimates from the extraction rules, whose clock
+# arrival at FF lies up to 7 ps early at a leaf, so it aims at 8 ps and
+# 6 ps more for that error. Without the hold passes of the clock
+# tree stage the sizing on global routes ends nearer its aim, so the
+# dimension logic keeps 20 ps of setup to hold the slack of release 1.2.
+set setup_margin 20
+set hold_margin  14

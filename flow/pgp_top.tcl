@@ -159,14 +159,25 @@ set spare_weights {
 # estimate and the level's bound is 30 ps at SS.
 set clock_max_skew 10
 
-# setup slack kept in hand for routing, hold slack at the fast corner; ps
-set setup_margin 10
-set hold_margin  10
+# setup slack kept in hand for routing, hold slack at the fast corner; ps.
+# Hold repair times on estimates from the extraction rules, whose clock
+# arrival at FF lies up to 7 ps early at a leaf, so it aims at 8 ps and
+# 6 ps more for that error. The top keeps 20 ps of setup, because
+# the hold repair of the tuple inputs slows the paths that they share with
+# the input's own control logic.
+set setup_margin 20
+set hold_margin  14
 
-# minimum input delay of the tuple inputs for a second hold repair, in ps,
-# against 0 in the constraints
-set input_hold_ports  {tin_valid tin_data[*] tin_keep[*]}
-set input_hold_min_ps -6
+# Minimum input delay of the core_clk inputs for a second hold repair, in
+# ps, against 0 in the constraints. Flat timing counts them from the
+# registers of the whole hierarchy, whose mean arrival lies up to 11 ps
+# ahead of the top's own at FF, and the clock trim slows the tuple input's
+# leaves, the earliest of the level, by up to 10 ps at FF.
+set input_hold_ports {tin_valid tin_data[*] tin_keep[*] lout_ready}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend input_hold_ports "scan_in\[$chain\]"
+}
+set input_hold_min_ps -16
 
 # after routing, the core clock's early leaves are trimmed against the
 # partitions' own ranges; slack that a trim may use down to, in ps

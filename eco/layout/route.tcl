@@ -89,20 +89,18 @@ check_antennas -report_file $report_dir/eco_route_antenna.rpt
 # Repair of the patch
 # ----------------------------------------------------------------------------
 
-set extract_args [list -ext_model_file $rcx_rules]
-set_clocked_scene [list extract_parasitics -for_timing {*}$extract_args]
+set_clocked_scene extract_routed
 report_stage eco_routed
 
 # Hold is repaired where it fails, not padded up to the flow's margin, which
 # would buffer hundreds of old endpoints that meet hold narrowly.
-repair_routed_timing -rounds 4 -setup_margin $setup_margin -hold_margin -1 \
-  -extract_args $extract_args
+repair_routed $setup_margin
 
 foreach inst $held {
   $inst setDoNotTouch 0
   $inst setPlacementStatus PLACED
 }
 
-set_clocked_scene [list extract_parasitics -for_timing {*}$extract_args]
+set_clocked_scene extract_routed
 report_stage 5_3_route
 save_stage 5_3_route

@@ -6,8 +6,8 @@
 # branches by up to 10 ps. Once routed and extracted, each leaf buffer that
 # clocks early registers is swapped to a slower threshold of the same
 # footprint, so no wire moves. A partition counts as one group, its pin's
-# arrival plus the range of its own clock report. If setup at SS or hold at
-# FF falls below its floor, every swap is taken back.
+# arrival plus the range of its own clock report. No swap stays that brings
+# setup at SS or hold at FF below its floor.
 
 proc trim_partition_range {master} {
   set file [open $::env(BUILD_ROOT)/$master/reports/clock_slow.json]
@@ -193,6 +193,7 @@ proc trim_clock {clock depth} {
   puts [format "trim: %s window %.1f to %.1f ps" $clock $window_low $window_high]
 
   set swaps {}
+  set tries {}
   dict for {inst list} $options {
     set master [lindex $list 0 0]
     foreach option $list {
@@ -208,12 +209,26 @@ proc trim_clock {clock depth} {
     }
   }
 
+  # Where the whole set breaks a floor, the swaps are taken back and tried
+  # again one group at a time, so that only those that break it stay out.
   if {![trim_margins_held]} {
     foreach {inst master} $swaps {
+      set choice [get_name [get_lib_cells -of_objects [get_cells $inst]]]
       replace_cell [get_cells $inst] $master
+      lappend tries $inst $master $choice
     }
-    puts "trim: $clock setup or hold below its floor, every swap taken back"
     set swaps {}
+    set refused 0
+    foreach {inst master choice} $tries {
+      replace_cell [get_cells $inst] $choice
+      if {[trim_margins_held]} {
+        lappend swaps $inst $master
+      } else {
+        replace_cell [get_cells $inst] $master
+        incr refused
+      }
+    }
+    puts "trim: $clock setup or hold below its floor with every swap, $refused swaps left out"
   }
 
   set ranges [trim_ranges $groups]

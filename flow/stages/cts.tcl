@@ -183,10 +183,10 @@ puts "spares: $spare_flops flops on ungated $spare_clock leaves"
 
 set_clocked_scene {estimate_parasitics -placement}
 
+# Hold is repaired once, on global routes. Padding made here on placement
+# estimates was found doubled or idle once the clock was routed.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-repair_input_hold {estimate_parasitics -placement}
 detailed_placement
 check_placement -verbose
 

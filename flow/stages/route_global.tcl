@@ -20,7 +20,7 @@ set_clocked_scene {estimate_parasitics -global_routing}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold {estimate_parasitics -global_routing}
 repair_input_hold {estimate_parasitics -global_routing}
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_2_grt_congestion.rpt

@@ -13,6 +13,21 @@ source $flow_dir/$level.tcl
 
 set_thread_count $::env(THREADS)
 
+# estimates from wire values alone, unless the router's hooks say more
+proc estimate_with_rules {} {}
+proc estimate_from_wires {} {}
+set hold_repair_options {}
+proc extract_routed {} {
+  global rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules
+}
+proc repair_routed {setup_margin} {
+  error "repair on a routed database needs the router's hooks"
+}
+if {[info exists ::env(LAYOUT_HOOKS_FILE)]} {
+  source $::env(LAYOUT_HOOKS_FILE)
+}
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
@@ -106,8 +121,21 @@ proc repair_input_hold {parasitics} {
     return
   }
   set_input_delay {*}[at_mean_arrival core_clk] -min $input_hold_min_ps [get_ports $input_hold_ports]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $parasitics
   set_clocked_scene $parasitics
+}
+
+# Hold repair alone may use the hold cells, and times on estimates from the
+# extraction rules where the router has them
+proc repair_hold {parasitics} {
+  global hold_cells hold_margin hold_repair_options
+  estimate_with_rules
+  {*}$parasitics
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  set_dont_use $hold_cells
+  estimate_from_wires
+  {*}$parasitics
 }
 
 proc set_layers {} {
