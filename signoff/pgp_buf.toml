@@ -23,7 +23,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.375]
+input_ns  = [0.02, 0.375]
 output_ns = [0.0, 0.29]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 3.0
@@ -31,7 +31,7 @@ load_ff   = 3.0
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 2.0]
+input_ns  = [0.02, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 3.0
