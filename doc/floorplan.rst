@@ -714,21 +714,30 @@ The constraints are read again after the tree with the tree flag set, so
 that the port budgets count from the mean clock arrival at the registers.
 The scan enable is left free in the layout, so that the shift paths get hold
 repair, and paths from the enable itself are not timed, because sign-off
-holds it constant in both modes. Setup is repaired at SS with 10 ps in hand,
-and hold at FF with 8 ps in the partitions and 10 ps in the top, on top of
-the 8 ps hold uncertainty of the constraints. Hold inside a partition can
-read 4 to 6 ps worse in flat timing than in the partition alone, which the
-partitions' margin covers. The SRAMs' inputs need about 50 ps of hold, which
-the repair gives them with buffers.
+holds it constant in both modes. Setup is repaired at SS with 20 ps in hand
+in the clock tree stage and on global routes, on estimates from the kit's
+wire values. Hold is repaired once, on global routes after the setup
+repair, at FF with 14 ps in hand on top of the 8 ps hold uncertainty of the
+constraints. It times on estimates that the router makes from the kit's
+extraction rules, which put each register's FF clock arrival within 7 ps of
+extraction, where the wire values put it 20 to 46 ps late and doubled the
+skew. It pads only the endpoints under its margin, and may use the kit's
+HB3xp67 and HB4xp67 hold cells, which no other repair adds. Hold inside a
+partition can read 4 to 6 ps worse in flat timing than in the partition
+alone, which the margin covers. The SRAMs' inputs need about 50 ps of hold,
+which the repair gives them with hold cells.
 
-The top's tuple inputs get a second hold repair against a minimum input
-delay of -6 ps in place of the constraints' 0. Their budgets count from the
-mean clock arrival, which the top's own timing takes from one of its own
-registers and flat timing from any register of the hierarchy. On the
-nine-chain build the flat reference lay about 11 ps ahead at FF, and flat
-hold at FF read -1.2 ps at ``tin_data[133]`` before this repair and +6.8 ps
-after it. Sign-off's hold slack after the clock work is given under
-Results, beside the 8 ps of uncertainty that it is measured against.
+The top's core clock inputs (``tin_*``, ``lout_ready`` and the fifteen core
+scan inputs) get a second hold repair against a minimum input delay of
+-16 ps in place of the constraints' 0. Their budgets count from the mean
+clock arrival, which the top's own timing takes from one of its own
+registers and flat timing from any register of the hierarchy, up to 11 ps
+ahead at FF. The clock trim after routing then slows the tuple input's
+leaves, the earliest of the level, by up to 10 ps at FF. Flat hold at FF
+read +0.4 ps with -6 ps on the tuple inputs alone, and +7.4 ps with -16 ps
+on every core input (run record "Hold repair recovered"). Sign-off's hold
+slack after the clock work is given under Results, beside the 8 ps of
+uncertainty that it is measured against.
 
 Routing
 =======
@@ -865,8 +874,14 @@ the tuple input's registers on the ``tin_*`` inputs (2,430 in release 1.1),
 partitions (190), 770 before the line output's registers (465) and 220
 before the register block's (80). Most of the rise came in one hold pass of
 the route stage, which padded 142 endpoints with 2,295 buffers after a
-sizing pass had moved 349 cells to faster thresholds. The cause of that
-spread at partition pins and in own logic was not traced.
+sizing pass had moved 349 cells to faster thresholds. The run record "Hold
+buffers of release 1.2" traces that pass to the wire-value estimate of the
+clock, which put the top's deep leaves 60 to 67 ps late, and to a repair
+that padded endpoints already over its margin. None of the buffers at the
+join, line output and register block is needed on the extracted layout.
+Release 1.3 repairs hold once, on estimates from the extraction rules, and
+holds 3,519 hold cells in the hierarchy against 10,937 (run record "Hold
+repair recovered").
 
 The input hold buffers follow from how the budgets are timed. An input's
 minimum delay counts from the clock arrival at a reference register near

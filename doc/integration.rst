@@ -249,21 +249,21 @@ on-chip variation on cells and nets. Jitter and skew of the chip's clock at
 the pins must stay within that uncertainty.
 
 The insertion delay and skew at the registers are given in the table below,
-from the clock reports of the revision-A build of commit 1056107 (release
-1.1). The top's core_clk counts the registers of every partition, as the
+from the clock reports of the revision-A build of commit 7b0892b (release
+1.3). The top's core_clk counts the registers of every partition, as the
 arrival at the partition's clock pin plus the partition's own arrivals.
 
 ========== ======== ======== ========= ========= ========= ========== =========
 Clock      Level    Corner   Registers Min, ps   Mean, ps  Max, ps    Skew, ps
 ========== ======== ======== ========= ========= ========= ========== =========
-core_clk   pgp_top  SS       33,911    377.7     383.6     401.2      23.5
-core_clk   pgp_top  FF       33,911    241.5     253.1     271.9      30.4
-cfg_clk    pgp_top  SS       82        85.9      86.9      87.6       1.7
-cfg_clk    pgp_top  FF       82        54.4      55.4      56.1       1.6
-core_clk   pgp_buf  SS       18,458    274.1     279.0     297.2      23.1
-core_clk   pgp_buf  FF       18,458    173.2     183.6     201.4      28.1
-core_clk   pgp_dim  SS       2,784     170.6     175.8     182.4      11.8
-core_clk   pgp_dim  FF       2,784     103.1     110.2     116.3      13.2
+core_clk   pgp_top  SS       34,219    390.1     397.2     411.5      21.4
+core_clk   pgp_top  FF       34,219    248.7     261.8     277.9      29.2
+cfg_clk    pgp_top  SS       82        84.1      84.6      85.0       0.9
+cfg_clk    pgp_top  FF       82        53.4      54.1      54.9       1.5
+core_clk   pgp_buf  SS       18,614    279.1     284.1     299.6      20.5
+core_clk   pgp_buf  FF       18,614    178.3     188.4     203.9      25.6
+core_clk   pgp_dim  SS       2,810     173.2     177.2     185.1      11.9
+core_clk   pgp_dim  FF       2,810     103.4     111.3     117.0      13.6
 ========== ======== ======== ========= ========= ========= ========== =========
 
 The top's tree reaches the partitions' clock pins at the latencies given in
@@ -272,11 +272,11 @@ the table below, from the same reports.
 ========== ========== ==========
 Instance   SS, ps     FF, ps
 ========== ========== ==========
-u_buf      104.0      70.5
-u_dim0     210.4      141.1
-u_dim1     207.7      141.8
-u_dim2     207.7      138.5
-u_dim3     209.5      140.1
+u_buf      111.9      74.1
+u_dim0     225.2      152.9
+u_dim1     219.3      146.8
+u_dim2     220.8      145.3
+u_dim3     226.4      155.5
 ========== ========== ==========
 
 Resets

@@ -113,6 +113,28 @@ X9   2026-12-24  pgp_buf ECO 1 on R14            +12.5    0.0        +5.7   none
 X10  2026-12-24  pgp_top revision A1, metal      +55.2    0.0        +11.7  none     0    n.r.       21,548
                          alone on the spares of
                          R14
+T2   2026-12-25  pgp_buf trial: HB1 to HB4       n.r.     n.r.       n.r.   none     n.r. n.r.       n.r.
+T3   2026-12-25  pgp_buf trial: hold on global   +29.3    0.0        +5.9   none     n.r. n.r.       n.r.
+T4   2026-12-25  pgp_dim trial: HB3, HB4 alone   +37.6    0.0        +12.8  none     n.r. 1,955.4    10,728
+T5   2026-12-25  pgp_top trial: inputs at 20 ps  +67.5    0.0        +13.0  none     n.r. n.r.       19,844
+T6   2026-12-25  pgp_top trial: rules everywhere +72.4    0.0        +11.6  none     n.r. n.r.       17,793
+T7   2026-12-25  pgp_top trial: rules for hold   +91.2    0.0        +8.7   none     n.r. 2,686.6    17,739
+T8   2026-12-25  pgp_top trial: tree on rules    +88.4    0.0        +12.9  none     n.r. n.r.       19,627
+T9   2026-12-25  pgp_top trial: pad to margin    +79.8    0.0        +7.1   none     n.r. n.r.       19,167
+T10  2026-12-25  pgp_top trial: hold margin 14   +54.7    0.0        +8.0   none     n.r. 2,672.6    17,603
+T11  2026-12-25  pgp_top trial: buf setup 20     +79.6    0.0        +6.5   none     n.r. 2,647.7    17,392
+T12  2026-12-25  pgp_top trial: trim, reserve    +85.9    0.0        +9.7   none     n.r. n.r.       17,392
+T13  2026-12-25  pgp_top trial: inputs at -16    +49.0    0.0        +8.6   none     n.r. n.r.       17,868
+T14  2026-12-25  pgp_top trial: swaps one by one +40.4    0.0        +10.4  none     n.r. n.r.       17,868
+T15  2026-12-25  pgp_top trial: trim floor 5     +46.1    0.0        +7.1   none     n.r. n.r.       17,868
+T16  2026-12-25  pgp_top trial: top setup 20     +69.0    0.0        +7.1   none     n.r. 2,682.9    17,913
+T17  2026-12-25  pgp_top trial: core inputs -16  +68.7    0.0        +10.1  none     n.r. n.r.       17,927
+R15  2026-12-25  all     route and final,        +88.4    0.0        +14.5  none     0    1,959.7    10,662
+                         release 1.3 (dim row;
+                         buf +19.5/+7.4 with
+                         61,195 cells, top
+                         +68.7/+10.1 with
+                         17,927)
 ==== =========== ======= ======================= ======== ========== ====== ======== ==== ========== =======
 
 Area is the cell area without taps, with the eight SRAMs (11,235.8 um2) in
@@ -146,7 +168,11 @@ b48f4c5, stopped after ``pgp_buf`` failed its IR drop. R13 is the release
 the scratch build of the same files byte for byte. R14 is the
 build with spare cells in every level ("Run record: spare cells in revision
 A"), made in a scratch clone with the partitions' and the top's stages all
-redone.
+redone. T2 to T17 are the trial builds of the run record "Hold repair
+recovered", made in a scratch clone at 8 threads; each row gives the level
+whose figures decided the next trial, and the record gives every level. R15
+is the release 1.3 build of commit 7b0892b; T17 and the release checkout's
+build equal it byte for byte.
 
 Verification and sign-off runs
 ==============================
@@ -399,4 +425,5 @@ X9, X10    ``build/eco/pgp_buf-eco1/``, ``build/eco/pgp_top-reva1/`` (``reports/
 G9, Q10    a sign-off folder outside the checkout, ``build/eco/pgp_top-reva1/logs/eq_*.log``              2026-12-24-revision-a1.rst
 K3, V7     ``build/eco/*/reports/check_*.txt``; the log of ``make eco-tb-cases``                          ``tests/cases/bad_revb/README.rst``
 W26 to W31 the release 1.2 checkout's ``build/``, ``build/signoff/NAME/report.json``, ``build/handoff/``   2026-12-24-release-1.2.rst
+T2 to T17  a scratch checkout's ``build/LEVEL/reports/6_final.txt``, ``clock_slow.txt``, flat timing       2026-12-25-hold-recovery.rst
 ========== ============================================================================================== ===================================
