@@ -12,7 +12,7 @@ Starting point
 ==============
 
 Release 1.2 placed 10,937 hold buffers: 265 in each ``pgp_dim``, 4,848 in
-``pgp_buf`` and 5,029 in the top. The record "Hold buffers of release 1.2"
+``pgp_buf`` and 5,029 in the top. The run record "hold buffers of release 1.2"
 measures where they sit and what each endpoint needs at FF on the extracted
 layouts. Its findings that set the fixes below are these.
 
@@ -155,8 +155,11 @@ Results
 
 Release 1.3 (R15) holds 3,519 hold cells against 10,937: 99 in each
 ``pgp_dim``, 1,773 in ``pgp_buf`` and 1,350 in the top. The split by class
-and the need of each group on the extracted layout are in the record "Hold
-buffers of release 1.3". Sign-off's figures of the release are in the run
+and the need of each group on the extracted layout are in the run record
+"hold cells of release 1.3". No hold path misses at FF on the extracted
+layout, but 165 endpoints of ``pgp_buf`` lie under the 14 ps margin, the
+worst at 7.4 ps: there the estimate proved up to 8.3 ps optimistic, more
+than the 6 ps that the margin allows for. Sign-off's figures of the release are in the run
 record "Release 1.3".
 
 ECO 1 on the new ``pgp_buf`` adds 245 cells (154 from the patch and 91
