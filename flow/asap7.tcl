@@ -100,6 +100,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 # repair strung several cells of a buffer's delay where one larger cell serves.
 set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# buffer that a port gets again where a repair left logic on it; the scan
+# enable is held constant in both modes and fans out through a tree of its own
+set port_buffer      BUFx2_ASAP7_75t_R
+set unbuffered_ports {scan_en}
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------

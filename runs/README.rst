@@ -128,7 +128,7 @@ T13  2026-12-25  pgp_top trial: inputs at -16    +49.0    0.0        +8.6   none
 T14  2026-12-25  pgp_top trial: swaps one by one +40.4    0.0        +10.4  none     n.r. n.r.       17,868
 T15  2026-12-25  pgp_top trial: trim floor 5     +46.1    0.0        +7.1   none     n.r. n.r.       17,868
 T16  2026-12-25  pgp_top trial: top setup 20     +69.0    0.0        +7.1   none     n.r. 2,682.9    17,913
-T17  2026-12-25  pgp_top trial: core inputs -16  +68.7    0.0        +10.1  none     n.r. n.r.       17,927
+T17  2026-12-25  pgp_top trial: core inputs -16  +68.7    0.0        +10.1  none     n.r. 2,684.0    17,927
 R15  2026-12-25  all     route and final,        +88.4    0.0        +14.5  none     0    1,959.7    10,662
                          release 1.3 (dim row;
                          buf +19.5/+7.4 with

@@ -22,6 +22,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold {estimate_parasitics -global_routing}
 repair_input_hold {estimate_parasitics -global_routing}
+buffer_bare_ports $port_buffer
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_2_grt_congestion.rpt
 

@@ -138,6 +138,61 @@ proc repair_hold {parasitics} {
   {*}$parasitics
 }
 
+# A repair may split a port's net and put a gate straight on the port. Each
+# such port gets a buffer again at its pin, between it and all its loads.
+# Buffers, hold cells and inverters count as the port's buffer.
+proc buffer_bare_ports {buffer} {
+  global unbuffered_ports
+  set block [ord::get_db_block]
+  set added 0
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {[get_full_name $port] in $unbuffered_ports} {
+      continue
+    }
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    set bare 0
+    foreach term $loads {
+      set master [[$term getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^(BUF|HB|INV)} [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare || [llength $loads] == 0} {
+      continue
+    }
+    incr added
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] port_buffer_$added]
+    set inner [odb::dbNet_create $block port_buffer_net_$added]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach term $loads {
+        $term disconnect
+        $term connect $inner
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $inner
+    }
+    set box [lindex [$bterm getBPins] 0]
+    set box [$box getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    puts "ports: [$bterm getName] buffered again by [$inst getName]"
+  }
+  if {$added > 0} {
+    connect_supplies
+  }
+  return $added
+}
+
 proc set_layers {} {
   global routing_layers clock_layers
   set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
