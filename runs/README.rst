@@ -358,6 +358,21 @@ V7   2026-12-24  pgp_buf revision-B and A1          S4 monitor: 3 3 3 4 losses o
                          testbench on faulty RTL    RTL, 48 on shared_clear, which fails at the
                                                     twelfth; each faulty design fails its named
                                                     run
+W38  2026-12-25  pgp_dim whole sign-off, release    PASS: setup +95.0 ps, hold +14.1 ps, 4.26 mW,
+                         1.3 checkout, make signoff  cell area 1,959.7 um2
+W39  2026-12-25  pgp_buf whole sign-off, the same   PASS: setup +30.2 ps, hold +4.5 ps, 78.23 mW,
+                         make signoff               cell area 11,417 um2
+W40  2026-12-25  pgp_top whole sign-off, the same   FAIL on electrical alone: port_buffers, a gate
+                         make signoff               on cfg_rst_n; setup +71.4 ps, hold +10.7 ps,
+                                                    106.88 mW
+W41  2026-12-25  pgp_top whole sign-off of          FAIL on electrical alone, the same port;
+                         revision A1, the same      setup +68.9 ps, hold +10.7 ps, 0 cells
+                         make signoff
+K4   2026-12-25  all     own checks of the same     PASS on revisions A and A1: flat +19.5/+7.4
+                         make signoff               ps, skew 11.9/20.5/21.4 ps, chains 2,281
+G10  2026-12-25  pgp_top electrical and slack on    PASS: 13 of 13 and 39 of 39 items, setup
+                         the top with cfg_rst_n     +71.4 ps, hold +10.7 ps
+                         buffered again
 ==== =========== ======= ========================== =============================================
 
 The equivalence runs take 6 s for ``pgp_dim``, 17 s for ``pgp_buf`` (35 s
@@ -425,5 +440,7 @@ X9, X10    ``build/eco/pgp_buf-eco1/``, ``build/eco/pgp_top-reva1/`` (``reports/
 G9, Q10    a sign-off folder outside the checkout, ``build/eco/pgp_top-reva1/logs/eq_*.log``              2026-12-24-revision-a1.rst
 K3, V7     ``build/eco/*/reports/check_*.txt``; the log of ``make eco-tb-cases``                          ``tests/cases/bad_revb/README.rst``
 W26 to W31 the release 1.2 checkout's ``build/``, ``build/signoff/NAME/report.json``, ``build/handoff/``   2026-12-24-release-1.2.rst
-T2 to T17  a scratch checkout's ``build/LEVEL/reports/6_final.txt``, ``clock_slow.txt``, flat timing       2026-12-25-hold-recovery.rst
+W38 to K4  the release 1.3 checkout's ``build/``, ``build/signoff/NAME/report.json``                      2026-12-25-release-1.3.rst
+G10        a scratch checkout's ``build/``, its sign-off folder outside the checkout                      2026-12-25-release-1.3.rst
+T2 to T17  a scratch checkout's ``build/LEVEL/reports/6_final.txt``, ``clock_slow.txt``, flat timing      2026-12-25-hold-recovery.rst
 ========== ============================================================================================== ===================================

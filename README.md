@@ -36,7 +36,30 @@ passes the release bars, the comparison with the record included.
 
 Release 1.1 (commit 823d4d1, the flow of commit 1056107) was the released
 design before it and stays rebuildable: check out that commit in a clean
-clone with an empty build folder and run `make signoff THREADS=8`.
+clone with an empty build folder and run `make signoff THREADS=8`. Release
+1.2 is rebuilt the same way from commit 35407f6, whose flow gives the
+layouts of commit cba10c9 byte for byte.
+
+**Release 1.3 is in progress.** It changes the implementation alone, at the
+causes of its hold buffers (run records "hold buffers of release 1.2",
+"hold repair recovered" and "hold cells of release 1.3"). Hold is repaired
+once, on global routes, on estimates from the kit's extraction rules, to its
+margin alone and with the kit's HB3 and HB4 hold cells. The partitions'
+inputs have a 20 ps minimum delay, a top register's least clock-to-output,
+and the clock trim keeps every swap that holds its floors. The hierarchy
+holds 3,519 hold cells against 10,937, and 121,770 placed logic cells
+against 129,308. The RTL, the testbench, the locked limits, the
+uncertainties, the top's port budgets and the skew bound stand. Its first
+`make signoff`, in a clean clone of commit 34ad81f (run record "Release
+1.3"), gave SIGNOFF PASS at `pgp_dim` (W38) and `pgp_buf` (W39), and every
+own check passed. `pgp_top` (W40) and `pgp_top-reva1` (W41) failed one item
+of sign-off's electrical group: the top's setup repair had left a gate
+straight on the port `cfg_rst_n`. Commit a5a6212 buffers such a port again;
+the partitions' layouts are unchanged by it, and the corrected top passes
+sign-off's electrical and slack groups (G10). The whole runs of the
+corrected top, revisions A1 and B, the `--release` runs and `make handoff`
+are still to be made. The figures of release 1.3 beside release 1.2 are
+under "Targets of release 1.3" below.
 
 Release 1.2 adds spare cells to the base of every level
 (`flow/stages/spares.tcl`; "Positano-GP slice: floorplan", section "Spare
@@ -127,31 +150,43 @@ Closed:
   spare pool left for later changes in "Positano-GP slice: integration
   notes".
 
+- Release 1.3's hold work, on every level: the causes of release 1.2's
+  10,937 hold buffers measured on its layouts (`scripts/hold_causes.py`),
+  the repair moved to global routes with estimates from the extraction
+  rules and the kit's hold cells, partition input budgets at 20 ps, and
+  3,519 hold cells in the result, with the power share of hold cells and
+  repair buffers per level (`scripts/power_share.py`).
+- The faulty-RTL cases of revisions A1 and B declared as sign-off faults
+  of the configurations whose benches must catch them, each seen caught
+  by a faults run; excerpts name every uncommitted file.
+
 Open:
 
-- Hold margin in `pgp_buf` is +4.7 ps at sign-off (W27; +4.3 ps in release
-  1.1), beside the 8 ps hold uncertainty that it adds to.
-- Skew at FF has no target and stands at 28.7 ps in `pgp_buf` and 31.0 ps
-  over the hierarchy (28.1 and 30.4 ps in release 1.1); the clock trims
-  are made at SS.
-- The top holds 5,029 hold buffers (3,384 in release 1.1). The `tin_*`
-  inputs hold about 2,580 of them, as before, since the input budgets count
-  from a reference register whose shared clock path gets no common-path
-  pessimism removal. The rise sits on the join band's inputs from the
-  dimension partitions (about 1,050 against 190), the line output (770
-  against 465) and the register block (220 against 80), and came in one
-  hold pass of the route stage, which padded 142 endpoints with 2,295
-  buffers after a sizing pass had moved 349 cells to faster thresholds.
-  Why those endpoints needed so many buffers each is not traced.
-- ECO 1 on the new base takes 263 of its 300 cells: the spare base left
-  `pgp_buf` with less setup slack (+18.6 ps in the flow, +28.9 in release
-  1.1), and the ECO's timing repair added 108 buffers.
+- Release 1.3 is not yet signed off as a whole: the top, revisions A1 and
+  B on the corrected top, the `--release` runs and `make handoff` remain
+  (see the status above).
+- Hold margin in `pgp_buf` is +4.5 ps at sign-off in release 1.3 (W39;
+  +4.7 ps in release 1.2), beside the 8 ps hold uncertainty that it adds
+  to. On the extracted layout 165 of its endpoints lie under the repair's
+  14 ps margin, the worst at 7.4 ps, since the estimate there proved up to
+  8.3 ps optimistic (run record "hold cells of release 1.3").
+- Skew at FF has no target and stands at 25.6 ps in `pgp_buf` and 29.2 ps
+  over the hierarchy in release 1.3 (28.7 and 31.0 ps in release 1.2); the
+  clock trims are made at SS.
+- The tuple inputs still hold 1,282 of the top's 1,350 hold cells, about
+  2.5 an input, because their budgets count from a reference register
+  without common-path credit, which the budgets keep.
+- ECO 1 on the release 1.2 base took 263 of its 300 cells; on the release
+  1.3 base it takes 245 (154 from the patch and 91 of its repair).
 - The patch search chooses its cuts by the endpoints that agree over random
   states; the proofs and eqcheck decide, but the search does not prove its
   cuts complete.
 - The S4 monitor runs in the project's simulator on the RTL alone, since
   sign-off's bench may not reach inside the design and a netlist keeps
-  neither net; CI does not run the faulty testbench cases.
+  neither net. Sign-off's faults check plants each faulty-RTL case (the
+  promoted-lane and promotion-order faults, `shared_clear` through `make
+  eco-loss-monitor`, the non-sticky STALL bit) and sees it caught; CI does
+  not run them.
 
 ## Targets and results
 
@@ -185,6 +220,32 @@ over the core, with fill, tap and decap cells left out, while sign-off's
 | Clock skew at the registers | 30 ps at SS in every level and over the hierarchy | pgp_dim 10.3 ps, pgp_buf 21.4 ps, hierarchy 21.4 ps | hierarchy 21.4 ps | pgp_buf 21.4 ps, hierarchy 21.4 ps | met |
 | Power | no target | pgp_dim 4.28 mW, pgp_buf 78.8 mW, top 108.6 mW with the partitions (sign-off workload at TT) | top 108.6 mW | pgp_buf 78.7 mW, top 108.4 mW | reported |
 | Sign-off | SIGNOFF PASS at every level | PASS at pgp_dim, pgp_buf, pgp_top (W26 to W28) | PASS at pgp_top-reva1 (W29), with pgp_dim and pgp_buf of W26 and W27 | PASS at pgp_buf-eco1 and pgp_top-revb (W30, W31), with pgp_dim of W26 | met |
+
+## Targets of release 1.3
+
+The table below gives the figures of release 1.3 beside those of release
+1.2. Release 1.2's come from runs W26 to W28 of commit cba10c9 and their
+own checks; release 1.3's from runs W38 to W40 of commit 34ad81f, whose top
+differs from that of commit a5a6212 by one port buffer, their own checks,
+and the build R15 for the hold cells. Slack is given for `pgp_dim`,
+`pgp_buf`, the top and flat timing over the hierarchy; skew for `pgp_dim`,
+`pgp_buf` and the hierarchy.
+
+| Figure | Release 1.2 | Release 1.3 | Target | State |
+|---|---|---|---|---|
+| Hold cells, whole design | 10,937 | 3,519 (4 x 99, 1,773, 1,350) | at most 5,470 | met |
+| Placed logic cells, spares included | 129,308 | 121,770 | fewer | met |
+| Cell area, sum of sign-off's `cell_area_um2` | 22,627 um2 | 21,940 um2 | lower | met |
+| Power of the slice at TT (`pgp_top` figure) | 108.6 mW | 106.9 mW; hold cells 0.4%, 0.2% and 1.5% of each level's power (1.5%, 1.0% and 8.4% before) | lower, shares given | met |
+| Setup WNS at SS | +63.3, +27.9, +61.3, flat +18.6 ps | +95.0, +30.2, +71.4, flat +19.5 ps | none lower by over 5 ps | met |
+| Hold WNS at FF | +14.2, +4.7, +11.0, flat +4.2 ps | +14.1, +4.5, +10.7, flat +7.4 ps | at least +4 ps | met |
+| Skew at SS / FF | 10.3, 21.4, 21.4 / 13.0, 28.7, 31.0 ps | 11.9, 20.5, 21.4 / 13.6, 25.6, 29.2 ps | at most 30 ps at SS | met |
+| Top utilization, own check | 85.6% | 85.15% | lower | met |
+| Sign-off | PASS at every configuration | PASS at `pgp_dim` and `pgp_buf`; top and revisions A1 and B to be run again | PASS at every configuration | open |
+
+The power shares come from `scripts/power_share.py` with sign-off's
+workload (run record "Release 1.3"); those of release 1.2 rest on the same
+toggle rates and are estimates.
 
 ## Building and testing
 
