@@ -23,12 +23,18 @@ W38     pgp_dim           +95.0         +14.1        4.26       1,959.7    SIGNO
 W39     pgp_buf           +30.2         +4.5         78.23      11,417     SIGNOFF PASS
 W40     pgp_top           +71.4         +10.7        106.88     2,684      FAIL, electrical
 W41     pgp_top-reva1     +68.9         +10.7        106.88     2,684      FAIL, electrical
+W42     pgp_buf-eco1      +34.9         +4.0         78.12      11,439     SIGNOFF PASS
 ======  ================  ============  ===========  =========  =========  ================
 
 Power is sign-off's figure at TT on its testbench's workload, and the top's
 includes the partitions. Area is sign-off's ``cell_area_um2``.
 
-W40 and W41 passed every check but one item of the electrical group::
+W42 judged ECO 1 on the new ``pgp_buf`` with its 245 cells, and its faults
+check saw the three allocator faults caught (the promoted-lane and
+promotion-order faults by the skewed run, ``shared_clear`` by the loss
+monitor), and that of W41 the non-sticky STALL bit caught by the registers
+run of the A1 bench. W40 and W41 passed every check but one item of the
+electrical group::
 
    FAIL  electrical   12 of 13 items passed, 62 s
            fail port_buffers: 1 ports meet logic with no buffer or pad between: cfg_rst_n

@@ -368,6 +368,8 @@ W40  2026-12-25  pgp_top whole sign-off, the same   FAIL on electrical alone: po
 W41  2026-12-25  pgp_top whole sign-off of          FAIL on electrical alone, the same port;
                          revision A1, the same      setup +68.9 ps, hold +10.7 ps, 0 cells
                          make signoff
+W42  2026-12-25  pgp_buf whole sign-off of ECO 1,   PASS: setup +34.9 ps, hold +4.0 ps, 78.12 mW,
+                         the same make signoff      245 cells, faults 3 of 3 caught
 K4   2026-12-25  all     own checks of the same     PASS on revisions A and A1: flat +19.5/+7.4
                          make signoff               ps, skew 11.9/20.5/21.4 ps, chains 2,281
 G10  2026-12-25  pgp_top electrical and slack on    PASS: 13 of 13 and 39 of 39 items, setup

@@ -51,8 +51,9 @@ holds 3,519 hold cells against 10,937, and 121,770 placed logic cells
 against 129,308. The RTL, the testbench, the locked limits, the
 uncertainties, the top's port budgets and the skew bound stand. Its first
 `make signoff`, in a clean clone of commit 34ad81f (run record "Release
-1.3"), gave SIGNOFF PASS at `pgp_dim` (W38) and `pgp_buf` (W39), and every
-own check passed. `pgp_top` (W40) and `pgp_top-reva1` (W41) failed one item
+1.3"), gave SIGNOFF PASS at `pgp_dim` (W38), `pgp_buf` (W39) and ECO 1 on
+the new `pgp_buf` (`pgp_buf-eco1`, W42, 245 cells, its three faults
+caught), and every own check passed. `pgp_top` (W40) and `pgp_top-reva1` (W41) failed one item
 of sign-off's electrical group: the top's setup repair had left a gate
 straight on the port `cfg_rst_n`. Commit a5a6212 buffers such a port again;
 the partitions' layouts are unchanged by it, and the corrected top passes
@@ -241,7 +242,7 @@ and the build R15 for the hold cells. Slack is given for `pgp_dim`,
 | Hold WNS at FF | +14.2, +4.7, +11.0, flat +4.2 ps | +14.1, +4.5, +10.7, flat +7.4 ps | at least +4 ps | met |
 | Skew at SS / FF | 10.3, 21.4, 21.4 / 13.0, 28.7, 31.0 ps | 11.9, 20.5, 21.4 / 13.6, 25.6, 29.2 ps | at most 30 ps at SS | met |
 | Top utilization, own check | 85.6% | 85.15% | lower | met |
-| Sign-off | PASS at every configuration | PASS at `pgp_dim` and `pgp_buf`; top and revisions A1 and B to be run again | PASS at every configuration | open |
+| Sign-off | PASS at every configuration | PASS at `pgp_dim`, `pgp_buf` and `pgp_buf-eco1`; the top and revisions A1 and B to be run again | PASS at every configuration | open |
 
 The power shares come from `scripts/power_share.py` with sign-off's
 workload (run record "Release 1.3"); those of release 1.2 rest on the same
