@@ -60,6 +60,21 @@ core chains of 2,281 flops, SLVT at most 5.6%) and the floorplan. ECO 1
 added 245 cells (154 from the patch, 91 of its repair), and revision A1
 rewired 47 spares with no cell added, moved or resized.
 
+Corrected top
+=============
+
+The release clone then took commit 9540f39, which holds a5a6212, and
+remade its layouts with ``make final THREADS=8``. The partitions came out
+equal byte for byte to those of W38 and W39, and the top equal to that of
+G10. Its whole sign-off run, with ``--record``, is given in the table
+below.
+
+======  ================  ============  ===========  =========  =========  ================
+Run     Configuration     Setup SS, ps  Hold FF, ps  Power, mW  Area, um2  Verdict
+======  ================  ============  ===========  =========  =========  ================
+W43     pgp_top           +71.4         +10.7        106.88     2,684.1    SIGNOFF PASS
+======  ================  ============  ===========  =========  =========  ================
+
 Release targets
 ===============
 
@@ -114,6 +129,8 @@ parasitics explain.
 Not run
 =======
 
-The whole sign-off of the corrected top, of revision A1 on it and of
-revision B, the ``--release`` runs and ``make handoff`` have not been run
-on release 1.3. Release 1.2 stays the released design until they pass.
+The whole sign-off runs of revision A1 and revision B on the corrected top
+had not ended when this record was written. The ``--release`` runs and
+``make handoff`` have not been run on release 1.3, nor one ``make signoff``
+of its final commit from an empty build folder. Release 1.2 stays the
+released design until they pass.
