@@ -228,9 +228,10 @@ over the core, with fill, tap and decap cells left out, while sign-off's
 
 The table below gives the figures of release 1.3 beside those of release
 1.2. Release 1.2's come from runs W26 to W28 of commit cba10c9 and their
-own checks; release 1.3's from runs W38 to W40 of commit 34ad81f, whose top
-differs from that of commit a5a6212 by one port buffer, their own checks,
-and the build R15 for the hold cells. Slack is given for `pgp_dim`,
+own checks; release 1.3's from runs W38 and W39 of commit 34ad81f, W43 of
+the corrected top (commit 9540f39, the same figures as W40 but for the port
+buffer), the own checks of W40's layouts (K4), and the build R15 for the
+hold cells. Slack is given for `pgp_dim`,
 `pgp_buf`, the top and flat timing over the hierarchy; skew for `pgp_dim`,
 `pgp_buf` and the hierarchy.
 
