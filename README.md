@@ -57,10 +57,11 @@ caught), and every own check passed. `pgp_top` (W40) and `pgp_top-reva1` (W41) f
 of sign-off's electrical group: the top's setup repair had left a gate
 straight on the port `cfg_rst_n`. Commit a5a6212 buffers such a port again;
 the partitions' layouts are unchanged by it, and the corrected top gives
-SIGNOFF PASS (W43, in the same clone at commit 9540f39). The whole runs of
-revisions A1 and B on the corrected top, the `--release` runs, `make
-handoff` and one `make signoff` of the final commit from an empty build
-folder are still to be made. The figures of release 1.3 beside release 1.2 are
+SIGNOFF PASS (W43, in the same clone at commit 9540f39), as does revision
+A1 made again on it (W44, 47 spares rewired, no cell added), with every
+own check passing on both. The whole run of revision B on the corrected
+top, the `--release` runs, `make handoff` and one `make signoff` of the
+final commit from an empty build folder are still to be made. The figures of release 1.3 beside release 1.2 are
 under "Targets of release 1.3" below.
 
 Release 1.2 adds spare cells to the base of every level
@@ -164,7 +165,7 @@ Closed:
 
 Open:
 
-- Release 1.3 is not yet signed off as a whole: revisions A1 and B on the
+- Release 1.3 is not yet signed off as a whole: revision B on the
   corrected top, one `make signoff` of the final commit from an empty build
   folder, the `--release` runs and `make handoff` remain (see the status
   above).
@@ -245,7 +246,7 @@ hold cells. Slack is given for `pgp_dim`,
 | Hold WNS at FF | +14.2, +4.7, +11.0, flat +4.2 ps | +14.1, +4.5, +10.7, flat +7.4 ps | at least +4 ps | met |
 | Skew at SS / FF | 10.3, 21.4, 21.4 / 13.0, 28.7, 31.0 ps | 11.9, 20.5, 21.4 / 13.6, 25.6, 29.2 ps | at most 30 ps at SS | met |
 | Top utilization, own check | 85.6% | 85.15% | lower | met |
-| Sign-off | PASS at every configuration | PASS at `pgp_dim`, `pgp_buf`, `pgp_buf-eco1` (W38, W39, W42) and the corrected top (W43); revisions A1 and B to be run again | PASS at every configuration | open |
+| Sign-off | PASS at every configuration | PASS at `pgp_dim`, `pgp_buf`, `pgp_buf-eco1` (W38, W39, W42) the corrected top (W43) and revision A1 (W44); revision B to be run again | PASS at every configuration | open |
 
 The power shares come from `scripts/power_share.py` with sign-off's
 workload (run record "Release 1.3"); those of release 1.2 rest on the same
