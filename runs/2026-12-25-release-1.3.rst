@@ -74,6 +74,7 @@ Run     Configuration     Setup SS, ps  Hold FF, ps  Power, mW  Area, um2  Verdi
 ======  ================  ============  ===========  =========  =========  ================
 W43     pgp_top           +71.4         +10.7        106.88     2,684.1    SIGNOFF PASS
 W44     pgp_top-reva1     +68.9         +10.7        106.88     2,684.1    SIGNOFF PASS
+W45     pgp_top-revb      +68.9         +10.7        106.73     2,684.1    SIGNOFF PASS
 ======  ================  ============  ===========  =========  =========  ================
 
 The own checks of the corrected top (K5) and of revision A1 on it pass as
@@ -81,7 +82,9 @@ in K4, with the same flat timing (+19.5 ps of setup at SS and +7.4 ps of
 hold at FF). Revision A1 (W44) was made again on the corrected top by
 ``make signoff-reva1``: 47 spares rewired by the same stages, no cell
 added, moved or resized, the netlist equivalent to the A1 RTL, and its
-faults check saw the non-sticky STALL bit caught.
+faults check saw the non-sticky STALL bit caught. Revision B (W45) takes
+that top with ECO 1, whose layout came out equal byte for byte to the one
+that W42 judged, and its own checks (K6) pass.
 
 Release targets
 ===============
@@ -137,8 +140,7 @@ parasitics explain.
 Not run
 =======
 
-The whole sign-off run of revision B on the corrected top had not ended
-when this record was written. The ``--release`` runs and
-``make handoff`` have not been run on release 1.3, nor one ``make signoff``
-of its final commit from an empty build folder. Release 1.2 stays the
-released design until they pass.
+Every configuration passed a whole run with ``--record``, but in two steps
+of one clone, not in one ``make signoff`` from an empty build folder. That
+run, the ``--release`` runs and ``make handoff`` have not been made on
+release 1.3, and release 1.2 stays the released design until they pass.

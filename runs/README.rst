@@ -378,6 +378,10 @@ W44  2026-12-25  pgp_top whole sign-off of          PASS: setup +68.9 ps, hold +
                          corrected top
 K5   2026-12-25  all     own checks of the          PASS on revisions A and A1, as K4
                          corrected top and of A1
+W45  2026-12-25  pgp_top whole sign-off of          PASS: setup +68.9 ps, hold +10.7 ps, 106.73
+                         revision B on the          mW, faults 1 of 1 caught
+                         corrected top
+K6   2026-12-25  all     own checks of revision B   PASS, ECO 1 at 245 cells
 K4   2026-12-25  all     own checks of the same     PASS on revisions A and A1: flat +19.5/+7.4
                          make signoff               ps, skew 11.9/20.5/21.4 ps, chains 2,281
 G10  2026-12-25  pgp_top electrical and slack on    PASS: 13 of 13 and 39 of 39 items, setup
@@ -450,7 +454,7 @@ X9, X10    ``build/eco/pgp_buf-eco1/``, ``build/eco/pgp_top-reva1/`` (``reports/
 G9, Q10    a sign-off folder outside the checkout, ``build/eco/pgp_top-reva1/logs/eq_*.log``              2026-12-24-revision-a1.rst
 K3, V7     ``build/eco/*/reports/check_*.txt``; the log of ``make eco-tb-cases``                          ``tests/cases/bad_revb/README.rst``
 W26 to W31 the release 1.2 checkout's ``build/``, ``build/signoff/NAME/report.json``, ``build/handoff/``   2026-12-24-release-1.2.rst
-W38 to W44 the release 1.3 checkout's ``build/``, ``build/signoff/NAME/report.json``                      2026-12-25-release-1.3.rst
+W38 to W45 the release 1.3 checkout's ``build/``, ``build/signoff/NAME/report.json``                      2026-12-25-release-1.3.rst
 G10        a scratch checkout's ``build/``, its sign-off folder outside the checkout                      2026-12-25-release-1.3.rst
 T2 to T17  a scratch checkout's ``build/LEVEL/reports/6_final.txt``, ``clock_slow.txt``, flat timing      2026-12-25-hold-recovery.rst
 ========== ============================================================================================== ===================================

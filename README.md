@@ -23,10 +23,12 @@ commit cba10c9, laid beside the specification's lock with an empty build
 folder, by one `make signoff THREADS=8 SIGNOFF_JOBS=12
 SIGNOFF_FLAGS=--record` (runs W26 to W31, run record "Release 1.2" in
 `runs/`). Figures below come from that run unless
-a row says otherwise. The key lines of each whole run, with its three worst
-setup paths at SS and hold paths at FF in each mode, are in
-`runs/signoff/`, the own checks' reports in `runs/checks/`, and the
-recorded figures in `runs/signoff.csv`. `signoff/pending` is empty.
+a row says otherwise; its excerpts and recorded figures are in commit
+35407f6. `runs/signoff/` (the key lines of each whole run, with its three
+worst setup paths at SS and hold paths at FF in each mode), `runs/checks/`
+(the own checks' reports) and `runs/signoff.csv` (the recorded figures)
+now hold release 1.3's runs W38, W39 and W42 to W45. `signoff/pending` is
+empty.
 The sign-off command's release bars (`--release`) were then run on every
 configuration from the same layouts, one whole run at a time, in the same
 clone after it took the committed record (runs W32 to W37): SIGNOFF PASS at
@@ -57,11 +59,13 @@ caught), and every own check passed. `pgp_top` (W40) and `pgp_top-reva1` (W41) f
 of sign-off's electrical group: the top's setup repair had left a gate
 straight on the port `cfg_rst_n`. Commit a5a6212 buffers such a port again;
 the partitions' layouts are unchanged by it, and the corrected top gives
-SIGNOFF PASS (W43, in the same clone at commit 9540f39), as does revision
-A1 made again on it (W44, 47 spares rewired, no cell added), with every
-own check passing on both. The whole run of revision B on the corrected
-top, the `--release` runs, `make handoff` and one `make signoff` of the
-final commit from an empty build folder are still to be made. The figures of release 1.3 beside release 1.2 are
+SIGNOFF PASS (W43, in the same clone at commit 9540f39), as do revision A1
+made again on it (W44, 47 spares rewired, no cell added) and revision B
+(W45), with every own check passing on revisions A, A1 and B. Every
+configuration of release 1.3 has thus passed a whole sign-off run with
+`--record`, but in two steps of one clone. One `make signoff` of the final
+commit from an empty build folder, the `--release` runs and `make handoff`
+are still to be made before release 1.3 replaces release 1.2. The figures of release 1.3 beside release 1.2 are
 under "Targets of release 1.3" below.
 
 Release 1.2 adds spare cells to the base of every level
@@ -165,10 +169,10 @@ Closed:
 
 Open:
 
-- Release 1.3 is not yet signed off as a whole: revision B on the
-  corrected top, one `make signoff` of the final commit from an empty build
-  folder, the `--release` runs and `make handoff` remain (see the status
-  above).
+- Release 1.3 passed every configuration in two steps of one clone (W38,
+  W39, W42 on commit 34ad81f; W43 to W45 after the port fix). One `make
+  signoff` of the final commit from an empty build folder, the `--release`
+  runs and `make handoff` remain (see the status above).
 - Hold margin in `pgp_buf` is +4.5 ps at sign-off in release 1.3 (W39;
   +4.7 ps in release 1.2), beside the 8 ps hold uncertainty that it adds
   to. On the extracted layout 165 of its endpoints lie under the repair's
@@ -246,7 +250,7 @@ hold cells. Slack is given for `pgp_dim`,
 | Hold WNS at FF | +14.2, +4.7, +11.0, flat +4.2 ps | +14.1, +4.5, +10.7, flat +7.4 ps | at least +4 ps | met |
 | Skew at SS / FF | 10.3, 21.4, 21.4 / 13.0, 28.7, 31.0 ps | 11.9, 20.5, 21.4 / 13.6, 25.6, 29.2 ps | at most 30 ps at SS | met |
 | Top utilization, own check | 85.6% | 85.15% | lower | met |
-| Sign-off | PASS at every configuration | PASS at `pgp_dim`, `pgp_buf`, `pgp_buf-eco1` (W38, W39, W42) the corrected top (W43) and revision A1 (W44); revision B to be run again | PASS at every configuration | open |
+| Sign-off | PASS at every configuration | PASS at `pgp_dim`, `pgp_buf`, `pgp_buf-eco1` (W38, W39, W42) the corrected top (W43), revisions A1 (W44) and B (W45); one clean run and the release bars to come | PASS at every configuration | met, in two steps |
 
 The power shares come from `scripts/power_share.py` with sign-off's
 workload (run record "Release 1.3"); those of release 1.2 rest on the same
