@@ -128,4 +128,4 @@ is listed in the table below.
      - With spares kept out of the top's pin bands and channels, only the join band would hold them, at least 66 um from the tuple input, whose registers take six of the change's eight flops. A metal-only change can add no buffer, so a 70 to 130 um branch on ``tin_valid`` would fail setup at SS, and a tap ahead of the input hold buffers would fail hold at FF
      - high
      - Spare groups in every standard-cell row region of each level, the top's input column, channels and bands included, outside halos and pin-access rows, denser near control logic. Each group holds a BUFx4f beside its BUFx2. A new load on a net under 200 ps of setup slack at SS is taken through a spare buffer at the pin of the net's buffer chain nearest the new loads
-     - the spare cell map (102 spares within 20 um of the tuple input's control registers in the base, 59 left after revision A1), and revision A1 on those spares: ``tin_valid`` taken through a spare buffer, every used spare within 27 um of its fan-in and fan-out, setup at SS +56.7 ps against +61.3 ps in revision A (run record "revision A1"), whole sign-off of ``pgp_top-reva1`` and ``pgp_top-revb`` (runs W29 and W31 of release 1.2, SIGNOFF PASS)
+     - the spare cell map (102 spares within 20 um of the tuple input's control registers in the base, 59 left after revision A1), and revision A1 on those spares: ``tin_valid`` taken through a spare buffer, every used spare within 27 um of its fan-in and fan-out, setup at SS +56.7 ps against +61.3 ps in revision A (run record "revision A1"), whole sign-off of ``pgp_top-reva1`` and ``pgp_top-revb`` (runs W29 and W31 of release 1.2, SIGNOFF PASS); on release 1.3's base, 96 spares within 20 um in the base and 52 left after revision A1, every used spare within 26.2 um, setup at SS +68.9 ps against +71.4 ps, runs W49 and W51, SIGNOFF PASS

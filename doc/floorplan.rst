@@ -857,6 +857,43 @@ Skew at FF, ps                     13.0       28.7       31.0
 Sign-off reads a hold slack of 14.2, 4.7 and 11.0 ps at ``pgp_dim``,
 ``pgp_buf`` and the top in release 1.2 (runs W26 to W28).
 
+The build of release 1.3 (commit d8c3de3, the clean checkout of runs W46
+to W51) changed them again as given in the table below. Its hold cells are
+counted by ``scripts/cell_growth.py``; slack is the flow's own, with
+extracted parasitics.
+
+================================== ========== ========== ==========
+Figure                             pgp_dim    pgp_buf    pgp_top
+================================== ========== ========== ==========
+Cells, taps and fill excluded      10,662     61,195     17,928
+Spare cells among them             208        1,248      384
+Utilization                        54.64%     48.71%     85.15%
+SLVT share of the cells            4.1%       5.6%       2.7%
+Hold cells                         99         1,773      1,350
+Setup WNS at SS, ps                88.4       19.5       68.7
+Hold WNS at FF, ps                 14.5       7.4        10.1
+Insertion delay at SS, mean, ps    177.2      284.1      397.2
+Skew at SS, ps                     11.9       20.5       21.4
+Insertion delay at FF, mean, ps    111.3      188.4      261.8
+Skew at FF, ps                     13.6       25.6       29.2
+================================== ========== ========== ==========
+
+Sign-off reads a hold slack of 14.1, 4.5 and 10.7 ps and a setup slack of
+95.0, 30.2 and 71.4 ps at ``pgp_dim``, ``pgp_buf`` and the top in release
+1.3 (runs W46 to W48).
+
+The routed layouts of release 1.3, as the flow's picture step draws them
+from the final databases of the same build, are shown below.
+
+.. image:: img/pgp_dim_final.png
+   :alt: routed pgp_dim of release 1.3
+
+.. image:: img/pgp_buf_final.png
+   :alt: routed pgp_buf of release 1.3
+
+.. image:: img/pgp_top_final.png
+   :alt: routed pgp_top of release 1.3
+
 The build of commit 6e4ca20 (release 1.0) had eight buffer partition chains,
 none of the channel straps and no trim. Its figures were 61,555 and 20,255
 cells in ``pgp_buf`` and the top, 4,108 and 4,139 hold buffers, 25.7 ps of
