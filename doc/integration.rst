@@ -109,10 +109,10 @@ given in the table below.
 ========= ======== ==========================================================
 Level     Clock    Reference pin
 ========= ======== ==========================================================
-pgp_top   core_clk ``u_rowid_delay.rowid_q[4][68]$_DFF_P_/CLK``
-pgp_top   cfg_clk  ``u_ctrl_port.reg_rdata[19]$_DFFE_PP_/CLK``
-pgp_buf   core_clk ``g_bank[4].u_bank.g_word[2].stage_q[68]$_SDFF_PP0_/CLK``
-pgp_dim   core_clk ``u_table.g_splitter[35].splitter[3]$_SDFF_PP0_/CLK``
+pgp_top   core_clk ``u_cell_join.lane_tuple[2]$_DFF_P_/CLK``
+pgp_top   cfg_clk  ``u_ctrl_port.reg_rdata[2]$_DFFE_PP_/CLK``
+pgp_buf   core_clk ``g_lane[3].u_fifo.g_entry[10].entry_q[41]$_SDFF_PP0_/CLK``
+pgp_dim   core_clk ``g_lane[1].u_lane.key_q[211]$_SDFF_PP0_/CLK``
 ========= ======== ==========================================================
 
 ``make handoff`` reads each hand-off SDC back with the hand-off netlist and
@@ -121,36 +121,40 @@ stops the run, and compares it with the project's SDC read with the helper.
 The check fails on an unconstrained endpoint, on a count of checked
 endpoints or of timed ports that differs, or on a worst slack that differs
 by more than 0.5 ps. Its reports are ``build/handoff/REV/reports/``. The
-figures of revision A, from ``make handoff`` on the layouts of release 1.1
-(commit 1056107, run in a scratch checkout of the same flow files whose
-layouts equal the release's byte for byte), are given in the table below.
-Each figure was the same under both constraints.
+figures of revision A, from ``make handoff`` on the layouts of release 1.3
+(run H4, in the clean clone of commit d8c3de3 after its ``make signoff``),
+are given in the table below. Each figure was the same under both
+constraints, and all 18 files of the three revisions passed.
 
 ========= ===== ========= ============ ========= ========== =========
 Level     Mode  Endpoints Timed ports  Setup SS  Hold FF    Result
 ========= ===== ========= ============ ========= ========== =========
-pgp_top   func  10,465    1,153        +96.8 ps  +14.5 ps   pass
-pgp_top   shift 10,457    1,151        +651.9 ps +14.5 ps   pass
-pgp_buf   func  38,689    1,133        +28.9 ps  +5.6 ps    pass
-pgp_buf   shift 38,689    1,133        +2497 ps  +5.6 ps    pass
-pgp_dim   func  5,781     285          +34.0 ps  +12.8 ps   pass
-pgp_dim   shift 5,781     285          +2708 ps  +12.8 ps   pass
+pgp_top   func  10,513    1,153        +68.6 ps  +10.1 ps   pass
+pgp_top   shift 10,505    1,151        +660.4 ps +10.1 ps   pass
+pgp_buf   func  38,845    1,133        +19.5 ps  +7.4 ps    pass
+pgp_buf   shift 38,845    1,133        +2508 ps  +7.4 ps    pass
+pgp_dim   func  5,807     285          +88.4 ps  +14.5 ps   pass
+pgp_dim   shift 5,807     285          +2695 ps  +14.5 ps   pass
 ========= ===== ========= ============ ========= ========== =========
 
-The figures of revision B, from ``make handoff`` on the ECO layouts of the
-same build, are given in the table below. Each figure was again the same
-under both constraints.
+The figures of revision B, from the same run, are given in the table
+below. Its top is the layout of revision A1, whose views read the same,
+and revision A1 keeps the partitions of revision A.
 
 ========= ===== ========= ============ ========= ========== =========
 Level     Mode  Endpoints Timed ports  Setup SS  Hold FF    Result
 ========= ===== ========= ============ ========= ========== =========
-pgp_top   func  10,481    1,153        +85.7 ps  +14.5 ps   pass
-pgp_top   shift 10,473    1,151        +651.9 ps +14.5 ps   pass
-pgp_buf   func  38,713    1,133        +11.1 ps  +5.6 ps    pass
-pgp_buf   shift 38,713    1,133        +2497 ps  +5.6 ps    pass
-pgp_dim   func  5,781     285          +34.0 ps  +12.8 ps   pass
-pgp_dim   shift 5,781     285          +2708 ps  +12.8 ps   pass
+pgp_top   func  10,521    1,153        +65.7 ps  +10.1 ps   pass
+pgp_top   shift 10,513    1,151        +660.3 ps +10.1 ps   pass
+pgp_buf   func  38,869    1,133        +21.0 ps  +4.5 ps    pass
+pgp_buf   shift 38,869    1,133        +2509 ps  +4.5 ps    pass
+pgp_dim   func  5,807     285          +88.4 ps  +14.5 ps   pass
+pgp_dim   shift 5,807     285          +2695 ps  +14.5 ps   pass
 ========= ===== ========= ============ ========= ========== =========
+
+These are the timer's figures on the hand-off views, with parasitics
+extracted again in the hand-off sessions; sign-off's own figures are in
+"Positano-GP slice: runs".
 
 Every endpoint is checked. The ports left untimed are those held constant
 (scan_en, and both resets in shift) and the ten register-port inputs that
@@ -227,8 +231,10 @@ Partitions
 Every partition port is registered on both sides of its boundary. Inputs
 take 375 ps and outputs 290 ps from the mean clock arrival, and every port
 takes 2000 ps in scan shift. The derivation is in "Positano-GP slice:
-partition port budgets". Drive, load and minimum delays are those of the
-top.
+partition port budgets". Drive and load are those of the top. Every input
+has a minimum delay of 20 ps, the least clock-to-output of a top register
+at FF, and every output one of 0 ps; the top times each partition input
+against the partition's fast view and pads there what its own skew takes.
 
 Clocks
 ======
@@ -249,8 +255,8 @@ on-chip variation on cells and nets. Jitter and skew of the chip's clock at
 the pins must stay within that uncertainty.
 
 The insertion delay and skew at the registers are given in the table below,
-from the clock reports of the revision-A build of commit 7b0892b (release
-1.3). The top's core_clk counts the registers of every partition, as the
+from the clock reports of release 1.3's revision-A build (commit d8c3de3,
+the build of runs W46 to W48). The top's core_clk counts the registers of every partition, as the
 arrival at the partition's clock pin plus the partition's own arrivals.
 
 ========== ======== ======== ========= ========= ========= ========== =========
@@ -383,7 +389,7 @@ Level       Base    Used  Left  Flops left
 =========== ======= ===== ===== ======================================
 pgp_dim     208     0     208   26, in each of the four instances
 pgp_buf     1,248   0     1,248 156
-pgp_top     384     47    337   40, 5 within 20 um of the tuple
+pgp_top     384     47    337   40, 4 within 20 um of the tuple
                                 input's control registers and 13
                                 of the register block
 =========== ======= ===== ===== ======================================
@@ -425,9 +431,9 @@ the table below.
 ========= ======= ============================== ========== ====
 Level     Share   Drop, worst net                Power      Run
 ========= ======= ============================== ========== ====
-pgp_top   2%      1.60%                          107.5 mW   W20
-pgp_buf   1%      0.36%                          78.2 mW    W19
-pgp_dim   1%      0.44%                          4.26 mW    W18
+pgp_top   2%      1.60%                          106.9 mW   W48
+pgp_buf   1%      0.46%                          78.2 mW    W47
+pgp_dim   1%      0.55%                          4.26 mW    W46
 ========= ======= ============================== ========== ====
 
 Power is that of the sign-off workload at TT. The top's figure includes its
@@ -449,18 +455,25 @@ behaviour.
 Open items
 ==========
 
-Release 1.1 was judged in one clean checkout (runs W18 to W22 in
-"Positano-GP slice: runs"). Revision A gives SIGNOFF PASS at every level and
-passes every own check, clock skew and chain balance included. Revision B gives SIGNOFF PASS at ``pgp_buf-eco1`` and ``pgp_top-revb``, with ``pgp_dim`` of revision A, and passes every own check.
-The open items are listed in the table below.
+Release 1.3 was judged in one clean checkout (runs W46 to W51 in
+"Positano-GP slice: runs"), and every configuration passed the release
+bars after it (W52 to W57). Revision A gives SIGNOFF PASS at every level and
+passes every own check, clock skew and chain balance included. Revision A1
+gives SIGNOFF PASS at ``pgp_top-reva1``, and revision B at ``pgp_buf-eco1``
+and ``pgp_top-revb``, each with the partitions of revision A that it keeps,
+and both pass every own check. The open items are listed in the table
+below.
 
 ================================= ==========================================================
 Item                              State
 ================================= ==========================================================
-Hold margin of ``pgp_buf``        +4.3 ps at sign-off beside the 8 ps hold uncertainty
-Skew at FF                        no target; 28.1 ps in ``pgp_buf`` and 30.4 ps over the
+Hold margin of ``pgp_buf``        +4.5 ps at sign-off beside the 8 ps hold uncertainty
+                                  (+4.0 ps with ECO 1)
+Skew at FF                        no target; 25.6 ps in ``pgp_buf`` and 29.2 ps over the
                                   hierarchy
-Hold buffers                      3,384 at the top, most on the ``tin_*`` inputs
+Hold cells                        1,350 at the top, 1,282 of them on the ``tin_*`` inputs,
+                                  whose budgets count from a reference register without
+                                  common-path credit
 Revision B testbench              the S4 bound on lane 3's losing run is taken from the
                                   testbench's own replay of the grant rule
 SRAM timing                       typical-only model, every figure through it is an estimate

@@ -86,19 +86,94 @@ faults check saw the non-sticky STALL bit caught. Revision B (W45) takes
 that top with ECO 1, whose layout came out equal byte for byte to the one
 that W42 judged, and its own checks (K6) pass.
 
+Release run
+===========
+
+Release 1.3 was then judged in one clean clone of commit d8c3de3, laid
+beside the specification's lock, with an empty build folder, by ``make
+signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``, started at 07:07
+on 2026-12-25. It ended with exit 0 after 145 minutes. The layouts ran at 8
+threads and the sign-off runs at 12 cores, and no other sign-off run shared
+the machine. Every DEF equals the one that W38 to W45 judged byte for byte
+(MD5 ``c48ac0fa`` for ``pgp_dim``, ``affbe4b5`` for ``pgp_buf``,
+``c88fcb5f`` for the top and ``cf40948f`` for ECO 1), and the recorded
+figures (``runs/signoff.csv``) and the own checks' reports came out the
+same as those of W38 to W45. The verdicts are given in the table below.
+
+======  ================  ============  ===========  =========  =========  ================
+Run     Configuration     Setup SS, ps  Hold FF, ps  Power, mW  Area, um2  Verdict
+======  ================  ============  ===========  =========  =========  ================
+W46     pgp_dim           +95.0         +14.1        4.26       1,959.7    SIGNOFF PASS
+W47     pgp_buf           +30.2         +4.5         78.23      11,417.5   SIGNOFF PASS
+W48     pgp_top           +71.4         +10.7        106.88     2,684.1    SIGNOFF PASS
+W49     pgp_top-reva1     +68.9         +10.7        106.88     2,684.1    SIGNOFF PASS
+W50     pgp_buf-eco1      +34.9         +4.0         78.12      11,439.3   SIGNOFF PASS
+W51     pgp_top-revb      +68.9         +10.7        106.73     2,684.1    SIGNOFF PASS
+======  ================  ============  ===========  =========  =========  ================
+
+Sign-off's record check reads n/a in each of these runs, since a run with
+``--record`` writes the record. The faults check of W49 and W51 saw the
+non-sticky STALL bit caught, and that of W50 the three allocator faults.
+ECO 1 added 245 cells (154 from the patch, 91 of its repair) and revision
+A1 rewired 47 spares with no cell added, moved or resized, each within 26.2
+um of its fan-in and fan-out, and left 337 of the top's 384 spares (40
+flops), as the spare map of these layouts gives ("Positano-GP slice: spare
+cell map", written again from them). The own checks of revisions A and A1 (K7) and of revision
+B (K8) pass: scan shift through every chain, X after reset in RTL and
+netlist, flat timing in both modes (revisions A and A1 +19.5 ps of setup at
+SS and +7.4 ps of hold at FF in the functional mode, revision B +21.0 and
++4.5 ps), the targets (skew at SS 11.9, 20.5 and 21.4 ps, 21.5 ps over the
+hierarchy of revisions A1 and B; 15 core chains of 2,281 flops, 2,281 to
+2,283 in revision B; SLVT at most 5.8%), the floorplan, equivalence of the
+ECO netlists, the power grid of each ECO and the base layers of revision
+A1.
+
+Release bars
+============
+
+The ``--release`` runs followed, on the same layouts, one at a time, in the
+same clone after it took the committed record (commit 6654df8), at 12
+cores. Their verdicts are given in the table below.
+
+======  ================  ===========================================  =======
+Run     Configuration     Verdict                                      Minutes
+======  ================  ===========================================  =======
+W52     pgp_dim           SIGNOFF PASS, 28 checks passed, record in    6
+W53     pgp_buf           SIGNOFF PASS, 29 checks passed, record in    33
+W54     pgp_top           SIGNOFF PASS, 30 checks passed, record in    19
+W55     pgp_top-reva1     SIGNOFF PASS, 32 checks passed, record in    25
+W56     pgp_buf-eco1      SIGNOFF PASS, 31 checks passed, record in    41
+W57     pgp_top-revb      SIGNOFF PASS, 32 checks passed, record in    28
+======  ================  ===========================================  =======
+
+"Record in" means that sign-off's record check, which compares each figure
+with ``runs/signoff.csv``, was among the checks that passed. The faults
+checks of W55 to W57 saw every declared fault caught again.
+
+Hand-off
+========
+
+``make handoff`` ran in the same clone at 2 threads beside the release bars
+(run H4). Its 18 stand-alone SDC files (three levels, two modes, three
+revisions) read back with the same endpoints, timed ports and slack as the
+project's constraints, and it took 7 minutes. Its figures are in
+"Positano-GP slice: integration notes", section "Constraints", and the pin
+tables written from these layouts equal those committed.
+
 Release targets
 ===============
 
 The figures of release 1.3 against release 1.2 are given in the table below.
 Release 1.2's come from runs W26 to W28 (commit cba10c9) and its own checks,
-release 1.3's from W38 to W40 (commit 34ad81f), their own checks (K4) and
-the build R15.
+release 1.3's from W46 to W48 (commit d8c3de3), their own checks (K7) and
+the cell counts of the same build (``scripts/cell_growth.py``), whose hold
+cells are those of the build R15.
 
 ================================  ===============================  ===============================  ======
 Figure                            Release 1.2                      Release 1.3                      State
 ================================  ===============================  ===============================  ======
 Hold cells, whole design          10,937                           3,519 (4 x 99, 1,773, 1,350)     met
-Placed logic cells, spares in     129,308                          121,770                          lower
+Placed logic cells, spares in     129,308                          121,771                          lower
 Cell area, sum of sign-off's      22,627 um2                       21,940 um2                       lower
 Power of the slice at TT          108.6 mW                         106.9 mW                         lower
 Setup WNS at SS, ps               +63.3, +27.9, +61.3, flat +18.6  +95.0, +30.2, +71.4, flat +19.5  met
@@ -140,7 +215,9 @@ parasitics explain.
 Not run
 =======
 
-Every configuration passed a whole run with ``--record``, but in two steps
-of one clone, not in one ``make signoff`` from an empty build folder. That
-run, the ``--release`` runs and ``make handoff`` have not been made on
-release 1.3, and release 1.2 stays the released design until they pass.
+The faulty testbench cases of ``make eco-tb-cases`` were not run again in
+the release clone; sign-off's faults check of W49 to W51 planted each of
+them and saw it caught. CI runs neither. No excerpt was written from the
+``--release`` runs: ``runs/signoff/`` holds those of W46 to W51, and the
+reports of W52 to W57 stay in the release clone's
+``build/signoff-release/``.

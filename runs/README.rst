@@ -387,6 +387,41 @@ K4   2026-12-25  all     own checks of the same     PASS on revisions A and A1: 
 G10  2026-12-25  pgp_top electrical and slack on    PASS: 13 of 13 and 39 of 39 items, setup
                          the top with cfg_rst_n     +71.4 ps, hold +10.7 ps
                          buffered again
+W46  2026-12-25  pgp_dim whole sign-off, clean      PASS: setup +95.0 ps, hold +14.1 ps, 4.26 mW,
+                         clone of d8c3de3, make     figures equal to W38
+                         signoff with --record
+W47  2026-12-25  pgp_buf whole sign-off, the same   PASS: setup +30.2 ps, hold +4.5 ps, 78.23 mW,
+                         make signoff               figures equal to W39
+W48  2026-12-25  pgp_top whole sign-off, the same   PASS: setup +71.4 ps, hold +10.7 ps, 106.88
+                         make signoff               mW, figures equal to W43
+K7   2026-12-25  all     own checks of revisions A  PASS, as K4 and K5
+                         and A1, the same make
+                         signoff
+W49  2026-12-25  pgp_top whole sign-off of          PASS: setup +68.9 ps, hold +10.7 ps, 0
+                         revision A1, the same      cells, faults 1 of 1 caught
+                         make signoff
+W50  2026-12-25  pgp_buf whole sign-off of ECO 1,   PASS: setup +34.9 ps, hold +4.0 ps, 78.12 mW,
+                         the same make signoff      245 cells, faults 3 of 3 caught
+W51  2026-12-25  pgp_top whole sign-off of          PASS: setup +68.9 ps, hold +10.7 ps, 106.73
+                         revision B, the same make  mW, faults 1 of 1 caught
+                         signoff
+K8   2026-12-25  all     own checks of revision B,  PASS, as K6: flat +21.0/+4.5 ps
+                         the same make signoff
+W52  2026-12-25  pgp_dim --release run on the       SIGNOFF PASS, 28 checks passed, record
+                         release 1.3 layouts        included
+W53  2026-12-25  pgp_buf --release run, the same    SIGNOFF PASS, 29 checks passed, record
+                         layouts                    included
+W54  2026-12-25  pgp_top --release run, the same    SIGNOFF PASS, 30 checks passed, record
+                         layouts                    included
+W55  2026-12-25  pgp_top --release run of           SIGNOFF PASS, 32 checks passed, record
+                         revision A1                included
+W56  2026-12-25  pgp_buf --release run of ECO 1     SIGNOFF PASS, 31 checks passed, record
+                                                    included
+W57  2026-12-25  pgp_top --release run of           SIGNOFF PASS, 32 checks passed, record
+                         revision B                 included
+H4   2026-12-25  all     hand-off views of          every stand-alone SDC read back with the same
+                         revisions A, A1 and B,     endpoints, timed ports and slack (18 of 18)
+                         release 1.3 clone
 ==== =========== ======= ========================== =============================================
 
 The equivalence runs take 6 s for ``pgp_dim``, 17 s for ``pgp_buf`` (35 s
@@ -455,6 +490,8 @@ G9, Q10    a sign-off folder outside the checkout, ``build/eco/pgp_top-reva1/log
 K3, V7     ``build/eco/*/reports/check_*.txt``; the log of ``make eco-tb-cases``                          ``tests/cases/bad_revb/README.rst``
 W26 to W31 the release 1.2 checkout's ``build/``, ``build/signoff/NAME/report.json``, ``build/handoff/``   2026-12-24-release-1.2.rst
 W38 to W45 the release 1.3 checkout's ``build/``, ``build/signoff/NAME/report.json``                      2026-12-25-release-1.3.rst
+W46 to H4  the clean release 1.3 clone's ``build/signoff/NAME/``,                                         2026-12-25-release-1.3.rst
+           ``build/signoff-release/NAME/`` and ``build/handoff/``
 G10        a scratch checkout's ``build/``, its sign-off folder outside the checkout                      2026-12-25-release-1.3.rst
 T2 to T17  a scratch checkout's ``build/LEVEL/reports/6_final.txt``, ``clock_slow.txt``, flat timing      2026-12-25-hold-recovery.rst
 ========== ============================================================================================== ===================================

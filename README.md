@@ -18,84 +18,78 @@ index), the runs and their records are in `runs/`.
 
 ## Status
 
-**Release 1.2 is the released design.** It was judged in one clean clone of
-commit cba10c9, laid beside the specification's lock with an empty build
+**Release 1.3 is the released design.** It was judged in one clean clone of
+commit d8c3de3, laid beside the specification's lock with an empty build
 folder, by one `make signoff THREADS=8 SIGNOFF_JOBS=12
-SIGNOFF_FLAGS=--record` (runs W26 to W31, run record "Release 1.2" in
-`runs/`). Figures below come from that run unless
-a row says otherwise; its excerpts and recorded figures are in commit
-35407f6. `runs/signoff/` (the key lines of each whole run, with its three
-worst setup paths at SS and hold paths at FF in each mode), `runs/checks/`
-(the own checks' reports) and `runs/signoff.csv` (the recorded figures)
-now hold release 1.3's runs W38, W39 and W42 to W45. `signoff/pending` is
-empty.
-The sign-off command's release bars (`--release`) were then run on every
-configuration from the same layouts, one whole run at a time, in the same
-clone after it took the committed record (runs W32 to W37): SIGNOFF PASS at
-`pgp_dim` (W32), `pgp_buf` (W33), `pgp_top` (W34), `pgp_top-reva1` (W35),
-`pgp_buf-eco1` (W36) and `pgp_top-revb` (W37), so every configuration
-passes the release bars, the comparison with the record included.
+SIGNOFF_FLAGS=--record`, which ended with exit 0 after 145 minutes (runs
+W46 to W51 and the own checks K7 and K8, run record "Release 1.3" in
+`runs/`). Figures below come from that run unless a row says otherwise; its
+excerpts, own check reports and recorded figures are in commit 6654df8:
+`runs/signoff/` (the key lines of each whole run, with its three worst
+setup paths at SS and hold paths at FF in each mode), `runs/checks/` and
+`runs/signoff.csv`. `signoff/pending` is empty. The sign-off command's
+release bars (`--release`) were then run on every configuration from the
+same layouts, one whole run at a time, in the same clone after it took the
+committed record (runs W52 to W57): SIGNOFF PASS at `pgp_dim` (W52), `pgp_buf` (W53), `pgp_top` (W54),
+`pgp_top-reva1` (W55), `pgp_buf-eco1` (W56) and `pgp_top-revb` (W57), so
+every configuration passes the release bars, the comparison with the record
+included. `make handoff` then wrote the
+hand-off views of revisions A, A1 and B in the same clone (run H4), and
+each of the 18 stand-alone SDC files read back with the same endpoints,
+timed ports and slack.
 
-Release 1.1 (commit 823d4d1, the flow of commit 1056107) was the released
-design before it and stays rebuildable: check out that commit in a clean
+Release 1.3 changes the implementation alone, at the causes of release
+1.2's hold buffers (run records "hold buffers of release 1.2", "hold repair
+recovered" and "hold cells of release 1.3"). Hold is repaired once, on
+global routes, on estimates from the kit's extraction rules, to its margin
+alone and with the kit's HB3 and HB4 hold cells. The partitions' inputs
+have a 20 ps minimum delay, a top register's least clock-to-output, and the
+clock trim keeps every swap that holds its floors. The hierarchy holds
+3,519 hold cells against 10,937, and 121,771 placed logic cells against
+129,308. The RTL, the testbench, the locked limits, the uncertainties, the
+top's port budgets and the skew bound stand. The figures of release 1.3
+beside release 1.2 are under "Targets of release 1.3" below. A first
+`make signoff` of commit 34ad81f had failed the top and revision A1 on one
+item of sign-off's electrical group (a gate straight on the port
+`cfg_rst_n` after the top's setup repair, W40 and W41); commit a5a6212
+buffers such a port again after the repairs, and left the partitions' and
+ECO 1's layouts byte for byte the same.
+
+Earlier releases stay rebuildable: check out the commit named in a clean
 clone with an empty build folder and run `make signoff THREADS=8`. Release
-1.2 is rebuilt the same way from commit 35407f6, whose flow gives the
-layouts of commit cba10c9 byte for byte.
+1.2 (the layouts of commit cba10c9, judged in runs W26 to W37) is rebuilt
+from commit 35407f6, whose flow gives those layouts byte for byte, and
+release 1.1 (commit 823d4d1) from the flow of commit 1056107.
 
-**Release 1.3 is in progress.** It changes the implementation alone, at the
-causes of its hold buffers (run records "hold buffers of release 1.2",
-"hold repair recovered" and "hold cells of release 1.3"). Hold is repaired
-once, on global routes, on estimates from the kit's extraction rules, to its
-margin alone and with the kit's HB3 and HB4 hold cells. The partitions'
-inputs have a 20 ps minimum delay, a top register's least clock-to-output,
-and the clock trim keeps every swap that holds its floors. The hierarchy
-holds 3,519 hold cells against 10,937, and 121,770 placed logic cells
-against 129,308. The RTL, the testbench, the locked limits, the
-uncertainties, the top's port budgets and the skew bound stand. Its first
-`make signoff`, in a clean clone of commit 34ad81f (run record "Release
-1.3"), gave SIGNOFF PASS at `pgp_dim` (W38), `pgp_buf` (W39) and ECO 1 on
-the new `pgp_buf` (`pgp_buf-eco1`, W42, 245 cells, its three faults
-caught), and every own check passed. `pgp_top` (W40) and `pgp_top-reva1` (W41) failed one item
-of sign-off's electrical group: the top's setup repair had left a gate
-straight on the port `cfg_rst_n`. Commit a5a6212 buffers such a port again;
-the partitions' layouts are unchanged by it, and the corrected top gives
-SIGNOFF PASS (W43, in the same clone at commit 9540f39), as do revision A1
-made again on it (W44, 47 spares rewired, no cell added) and revision B
-(W45), with every own check passing on revisions A, A1 and B. Every
-configuration of release 1.3 has thus passed a whole sign-off run with
-`--record`, but in two steps of one clone. One `make signoff` of the final
-commit from an empty build folder, the `--release` runs and `make handoff`
-are still to be made before release 1.3 replaces release 1.2. The figures of release 1.3 beside release 1.2 are
-under "Targets of release 1.3" below.
-
-Release 1.2 adds spare cells to the base of every level
+Release 1.2 added spare cells to the base of every level
 (`flow/stages/spares.tcl`; "Positano-GP slice: floorplan", section "Spare
 cells", and "Positano-GP slice: spare cell map"): 13, 78 and 24 groups of
-16 cells, 2.0% of each level's cells. It makes the stall status a metal-only
-change on the top's
-spares as revision A1, and builds revision B on the new base.
+16 cells, 2.0% of each level's cells. It made the stall status a metal-only
+change on the top's spares as revision A1, and built revision B on the new
+base; release 1.3 makes all three again on its recovered base.
 
-**Revision A** gives **SIGNOFF PASS** at `pgp_dim` (W26), `pgp_buf` (W27)
-and `pgp_top` (W28), and every own check passes, the target check included:
-clock skew at SS is 10.3, 21.4 and 21.4 ps against 30 ps (the last over the
-whole hierarchy), and the 15 core scan chains hold 2,281 flops each.
+**Revision A** gives **SIGNOFF PASS** at `pgp_dim` (W46), `pgp_buf` (W47)
+and `pgp_top` (W48), and every own check passes (K7), the target check
+included: clock skew at SS is 11.9, 20.5 and 21.4 ps against 30 ps (the
+last over the whole hierarchy), and the 15 core scan chains hold 2,281
+flops each.
 
 **Revision A1** (revision A with the stall status, wired in metal alone on
 47 of the top's 384 spare cells) gives **SIGNOFF PASS** at `pgp_top-reva1`
-(W29), with the partitions of revision A. No cell is added, moved, resized
+(W49), with the partitions of revision A. No cell is added, moved, resized
 or removed, fill and taps included (sign-off's frozen check with
 `base_layers`, and `eco/metal/base_check.py`), the power grid and the M8
 and M9 layers are unchanged, and the netlist is proved equivalent to the A1
-RTL. Every own check on revision A1 passes. Stages and figures are in
+RTL. Every own check on revision A1 passes (K7). Stages and figures are in
 "Positano-GP slice: revision B RTL", section "Revision A1: the stall status
 in metal", and in the run record "Revision A1, the stall status in metal".
 
 **Revision B** (both late changes) gives **SIGNOFF PASS** at `pgp_buf-eco1`
-(W30) and `pgp_top-revb` (W31), with `pgp_dim` of revision A. ECO 1 adds
-263 cells to the new `pgp_buf` (155 from the patch and 108 buffers of its
-timing repair, against 164 in release 1.1), and the top of revision B is
+(W50) and `pgp_top-revb` (W51), with `pgp_dim` of revision A. ECO 1 adds
+245 cells to the new `pgp_buf` (154 from the patch and 91 buffers of its
+timing repair, against 263 in release 1.2), and the top of revision B is
 the layout of revision A1. Both ECO netlists are proved equivalent to the
-patched RTL, and every own check on revision B passes.
+patched RTL, and every own check on revision B passes (K8).
 
 **RTL freeze.** The RTL is frozen at commit d7364c4. The outlines derived
 from its synthesis are frozen with it (`pgp_dim` core 59.832 x 59.94 um,
@@ -116,25 +110,26 @@ Closed:
   placement in every row region, denser near control logic, fixed,
   dont-touch, spare flops on ungated `core_clk` leaves and in the chains
   (run record "Spare cells in revision A").
-- Revision A signed off in full (W26 to W28 and the own checks). Mutants
-  reach 28 of 30 (19 of 20 in control logic) at `pgp_dim`, 29 of 30 (20 of
-  20) at `pgp_buf` and 29 of 30 (18 of 20) at the top.
+- Revision A signed off in full (W46 to W48 and the own checks K7).
+  Mutants reach 28 of 30 (19 of 20 in control logic) at `pgp_dim`, 29 of
+  30 (20 of 20) at `pgp_buf` and 29 of 30 (18 of 20) at the top.
 - Revision A1 as a metal-only ECO stage (`make eco`, `eco/metal.mk`): the
   patch logic is mapped onto the spare kinds alone and proved, each cell is
   assigned to the nearest free spare of its kind, the four new loads on
   nets under 200 ps of setup slack (`tin_valid` among them) are taken
   through spare buffers at the tap, and only the touched nets are routed
-  again, with every cell locked. Revision A1 gives SIGNOFF PASS (W29) with
+  again, with every cell locked. Revision A1 gives SIGNOFF PASS (W49) with
   mutants of the A1 RTL at 29 of 30 (18 of 20) and its coverage at 99.5% of
   lines, and every own check passes on it; its record is the run record
-  "Revision A1, the stall status in metal".
-- Revision B on the new base: ECO 1 redone all-layer on the spare base (263
-  cells, equivalent to the patched RTL), the top of revision B taken from
-  revision A1, both configurations SIGNOFF PASS (W30, W31) with mutants of
+  "Revision A1, the stall status in metal", and release 1.3 made it again
+  by the same stages on its own top (47 spares, no cell added).
+- Revision B on the release 1.3 base: ECO 1 redone all-layer (245 cells,
+  equivalent to the patched RTL), the top of revision B taken from
+  revision A1, both configurations SIGNOFF PASS (W50, W51) with mutants of
   the patched RTL at 29 of 30 (20 of 20 and 18 of 20) and coverage of 100%
-  and 99.5% of lines, and every own check passing on revision B (skew 21.4
-  ps in `pgp_buf` and over the hierarchy, chains 0.09% apart, flat +12.5 /
-  +5.7 ps).
+  and 99.5% of lines, and every own check passing on revision B (K8: skew
+  20.5 ps in `pgp_buf` and 21.5 ps over the hierarchy, chains 0.09% apart,
+  flat +21.0 / +4.5 ps).
 - Power grid unchanged in every ECO (`eco/layout/check_grid.py`, a step of
   each ECO stage, bad case in `tests/cases/bad_grid/`), and the top's M8
   and M9 held by the frozen tables of revisions A1 and B.
@@ -149,31 +144,27 @@ Closed:
   SLVT share, utilization, channels, notch, latency, skew, chain balance,
   the floorplan and scan structure, the power grid of an ECO, the base
   layers of a metal-only ECO, and the worst paths of the sign-off excerpts.
-- Hand-off views of revisions A, A1 and B (`make handoff`, run H3 in the
+- Hand-off views of revisions A, A1 and B (`make handoff`, run H4 in the
   release clone after its `make signoff`), all 18 stand-alone SDC files
   read back with the same endpoints, timed ports and slack; pin order
-  tables in `doc/pins/`, regenerated from the release's layouts (unchanged,
-  since the spares moved no pin); the register map of each revision and the
-  spare pool left for later changes in "Positano-GP slice: integration
-  notes".
+  tables in `doc/pins/` (no pin has moved since release 1.1); the register
+  map of each revision and the spare pool left for later changes in
+  "Positano-GP slice: integration notes".
 
 - Release 1.3's hold work, on every level: the causes of release 1.2's
   10,937 hold buffers measured on its layouts (`scripts/hold_causes.py`),
   the repair moved to global routes with estimates from the extraction
   rules and the kit's hold cells, partition input budgets at 20 ps, and
   3,519 hold cells in the result, with the power share of hold cells and
-  repair buffers per level (`scripts/power_share.py`).
+  repair buffers per level (`scripts/power_share.py`); every target of the
+  release is met (see "Targets of release 1.3").
 - The faulty-RTL cases of revisions A1 and B declared as sign-off faults
   of the configurations whose benches must catch them, each seen caught
   by a faults run; excerpts name every uncommitted file.
 
 Open:
 
-- Release 1.3 passed every configuration in two steps of one clone (W38,
-  W39, W42 on commit 34ad81f; W43 to W45 after the port fix). One `make
-  signoff` of the final commit from an empty build folder, the `--release`
-  runs and `make handoff` remain (see the status above).
-- Hold margin in `pgp_buf` is +4.5 ps at sign-off in release 1.3 (W39;
+- Hold margin in `pgp_buf` is +4.5 ps at sign-off in release 1.3 (W47;
   +4.7 ps in release 1.2), beside the 8 ps hold uncertainty that it adds
   to. On the extracted layout 165 of its endpoints lie under the repair's
   14 ps margin, the worst at 7.4 ps, since the estimate there proved up to
@@ -199,58 +190,57 @@ Open:
 ## Targets and results
 
 The table below holds the targets of the statement of work against the
-measured figures of release 1.2 (runs W26 to W31 and the own checks of the
-same `make signoff`, commit cba10c9). Slack is sign-off's, with extracted
-parasitics, 5% OCV and the uncertainties of the specification, at SS 0.63 V
-100 C for setup and at SS and FF for hold. Flat figures are the project's
-check over the whole hierarchy. Every figure that depends on an SRAM rests
-on its typical-only view and is an estimate. Utilization by the project's
-check (`scripts/check_targets.py`) is the area of the logic cells and SRAMs
-over the core, with fill, tap and decap cells left out, while sign-off's
-`utilisation_pct` counts the tap cells as well.
+measured figures of release 1.3 (runs W46 to W51 and the own checks K7 and
+K8 of the same `make signoff`, commit d8c3de3). Slack is sign-off's, with
+extracted parasitics, 5% OCV and the uncertainties of the specification, at
+SS 0.63 V 100 C for setup and at SS and FF for hold. Flat figures are the
+project's check over the whole hierarchy. Every figure that depends on an
+SRAM rests on its typical-only view and is an estimate. Utilization by the
+project's check (`scripts/check_targets.py`) is the area of the logic cells
+and SRAMs over the core, with fill, tap and decap cells left out, while
+sign-off's `utilisation_pct` counts the tap cells as well.
 
 | Target | Required | Revision A | Revision A1 | Revision B | State |
 |---|---|---|---|---|---|
-| Core clock 1.125 GHz, setup at SS | WNS >= 0 | pgp_dim +63.3 ps, pgp_buf +27.9 ps, top +61.3 ps; flat +18.6 ps | top +56.7 ps; flat +18.6 ps | pgp_buf +24.2 ps, top +56.7 ps; flat +12.5 ps | met |
-| Hold at SS and FF | WNS >= 0 | pgp_dim +14.2 ps, pgp_buf +4.7 ps, top +11.0 ps; flat +4.2 ps at FF | top +11.0 ps; flat +5.6 ps at FF | pgp_buf +4.7 ps, top +11.0 ps; flat +5.7 ps at FF | met |
+| Core clock 1.125 GHz, setup at SS | WNS >= 0 | pgp_dim +95.0 ps, pgp_buf +30.2 ps, top +71.4 ps; flat +19.5 ps | top +68.9 ps; flat +19.5 ps | pgp_buf +34.9 ps, top +68.9 ps; flat +21.0 ps | met |
+| Hold at SS and FF | WNS >= 0 | pgp_dim +14.1 ps, pgp_buf +4.5 ps, top +10.7 ps; flat +7.4 ps at FF | top +10.7 ps; flat +7.4 ps at FF | pgp_buf +4.0 ps, top +10.7 ps; flat +4.5 ps at FF | met |
 | Configuration clock 250 MHz, scan shift 200 MHz | constrained, met | both clocks in the functional mode, all clocks at 5 ns in shift mode | the same | the same | met |
 | Throughput on uniform keys | >= 2.5 tuples a cycle | 2.77 (sign-off bench figure); 2.81 (cycle model) | 2.77 | 2.74 (sign-off bench figure) | met |
 | Key in to index out | <= 9 cycles | 9 (DIM_LATENCY, counted in the final netlist) | 9 | 9 | met |
-| Starting utilization | 50% / 46% | 49.89% / 45.95% at the floorplan; routed 55.06% / 49.30% (own check), 55.60% / 49.68% (sign-off's `utilisation_pct`) | the floorplan of revision A | the floorplan of revision A | met |
+| Starting utilization | 50% / 46% | 49.89% / 45.95% at the floorplan; routed 54.64% / 48.71% (own check), 55.19% / 49.09% (sign-off's `utilisation_pct`) | the floorplan of revision A | the floorplan of revision A | met |
 | Outline | frozen at RTL freeze | die 4,122.4 / 48,412.3 / 109,608.9 um2 (goals of the limits) | the same | the same | met |
 | Channels between partitions | <= 12 um | 11.964 um | the same | the same | met |
 | Notch | about a quarter of the box | 24.99% | the same | the same | met |
-| SLVT share | <= 28% at each level | pgp_dim 2.1%, pgp_buf 4.9%, top 4.0%, 3.8% flat | the same cells as revision A (top 4.0%, 3.8% flat) | pgp_buf 5.1%, top 4.0%, 3.9% flat | met |
-| Static IR drop | <= 3% per rail (2% top, 1% each partition) | pgp_dim 0.50%, pgp_buf 0.49%, top 1.62% | top 1.62% | pgp_buf 0.49%, top 1.61% | met |
-| Placed cells | about 117,000 | 129,308 logic cells (4 x 10,857 + 64,332 + 21,548), spares included | the same | 129,522 (4 x 10,857 + 64,546 + 21,548) | sizes corrected in the specification |
-| ECO size | <= 300 cells added, moved or resized | n/a | 0 (47 spares rewired) | ECO 1 263; the top that of A1 | met |
+| SLVT share | <= 28% at each level | pgp_dim 4.1%, pgp_buf 5.6%, top 2.7%, 4.7% flat | the same cells as revision A | pgp_buf 5.8%, top 2.7%, 4.7% flat | met |
+| Static IR drop | <= 3% per rail (2% top, 1% each partition) | pgp_dim 0.55%, pgp_buf 0.46%, top 1.60% | top 1.60% | pgp_buf 0.46%, top 1.60% | met |
+| Placed cells | about 117,000 | 121,771 logic cells (4 x 10,662 + 61,195 + 17,928), spares included | the same | 121,971 (4 x 10,662 + 61,395 + 17,928) | sizes corrected in the specification |
+| ECO size | <= 300 cells added, moved or resized | n/a | 0 (47 spares rewired) | ECO 1 245; the top that of A1 | met |
 | Scan chains | 15 core_clk chains equal within 1%, one cfg_clk chain | 2,281 core_clk flops each, 78 cfg_clk | the same | 2,281 to 2,283 (0.09% apart), 78 cfg_clk | met |
-| Clock skew at the registers | 30 ps at SS in every level and over the hierarchy | pgp_dim 10.3 ps, pgp_buf 21.4 ps, hierarchy 21.4 ps | hierarchy 21.4 ps | pgp_buf 21.4 ps, hierarchy 21.4 ps | met |
-| Power | no target | pgp_dim 4.28 mW, pgp_buf 78.8 mW, top 108.6 mW with the partitions (sign-off workload at TT) | top 108.6 mW | pgp_buf 78.7 mW, top 108.4 mW | reported |
-| Sign-off | SIGNOFF PASS at every level | PASS at pgp_dim, pgp_buf, pgp_top (W26 to W28) | PASS at pgp_top-reva1 (W29), with pgp_dim and pgp_buf of W26 and W27 | PASS at pgp_buf-eco1 and pgp_top-revb (W30, W31), with pgp_dim of W26 | met |
+| Clock skew at the registers | 30 ps at SS in every level and over the hierarchy | pgp_dim 11.9 ps, pgp_buf 20.5 ps, hierarchy 21.4 ps | hierarchy 21.5 ps | pgp_buf 20.5 ps, hierarchy 21.5 ps | met |
+| Power | no target | pgp_dim 4.26 mW, pgp_buf 78.2 mW, top 106.9 mW with the partitions (sign-off workload at TT) | top 106.9 mW | pgp_buf 78.1 mW, top 106.7 mW | reported |
+| Sign-off | SIGNOFF PASS at every level | PASS at pgp_dim, pgp_buf, pgp_top (W46 to W48) | PASS at pgp_top-reva1 (W49), with pgp_dim and pgp_buf of W46 and W47 | PASS at pgp_buf-eco1 and pgp_top-revb (W50, W51), with pgp_dim of W46 | met |
 
 ## Targets of release 1.3
 
 The table below gives the figures of release 1.3 beside those of release
 1.2. Release 1.2's come from runs W26 to W28 of commit cba10c9 and their
-own checks; release 1.3's from runs W38 and W39 of commit 34ad81f, W43 of
-the corrected top (commit 9540f39, the same figures as W40 but for the port
-buffer), the own checks of W40's layouts (K4), and the build R15 for the
-hold cells. Slack is given for `pgp_dim`,
-`pgp_buf`, the top and flat timing over the hierarchy; skew for `pgp_dim`,
-`pgp_buf` and the hierarchy.
+own checks; release 1.3's from runs W46 to W48 of commit d8c3de3, their own
+checks (K7) and the cell counts of the same build (`scripts/cell_growth.py`
+on its layouts). Slack is given for `pgp_dim`, `pgp_buf`, the top and flat
+timing over the hierarchy; skew for `pgp_dim`, `pgp_buf` and the hierarchy.
+The top's utilization is the flow's own figure of the final layout.
 
 | Figure | Release 1.2 | Release 1.3 | Target | State |
 |---|---|---|---|---|
 | Hold cells, whole design | 10,937 | 3,519 (4 x 99, 1,773, 1,350) | at most 5,470 | met |
-| Placed logic cells, spares included | 129,308 | 121,770 | fewer | met |
+| Placed logic cells, spares included | 129,308 | 121,771 | fewer | met |
 | Cell area, sum of sign-off's `cell_area_um2` | 22,627 um2 | 21,940 um2 | lower | met |
 | Power of the slice at TT (`pgp_top` figure) | 108.6 mW | 106.9 mW; hold cells 0.4%, 0.2% and 1.5% of each level's power (1.5%, 1.0% and 8.4% before) | lower, shares given | met |
 | Setup WNS at SS | +63.3, +27.9, +61.3, flat +18.6 ps | +95.0, +30.2, +71.4, flat +19.5 ps | none lower by over 5 ps | met |
 | Hold WNS at FF | +14.2, +4.7, +11.0, flat +4.2 ps | +14.1, +4.5, +10.7, flat +7.4 ps | at least +4 ps | met |
 | Skew at SS / FF | 10.3, 21.4, 21.4 / 13.0, 28.7, 31.0 ps | 11.9, 20.5, 21.4 / 13.6, 25.6, 29.2 ps | at most 30 ps at SS | met |
-| Top utilization, own check | 85.6% | 85.15% | lower | met |
-| Sign-off | PASS at every configuration | PASS at `pgp_dim`, `pgp_buf`, `pgp_buf-eco1` (W38, W39, W42) the corrected top (W43), revisions A1 (W44) and B (W45); one clean run and the release bars to come | PASS at every configuration | met, in two steps |
+| Top utilization, own figure | 85.6% | 85.15% | lower | met |
+| Sign-off | PASS at every configuration | PASS at every configuration (W46 to W51), and the release bars (W52 to W57) | PASS at every configuration | met |
 
 The power shares come from `scripts/power_share.py` with sign-off's
 workload (run record "Release 1.3"); those of release 1.2 rest on the same
