@@ -59,6 +59,40 @@ check-xreset-case:
 .PHONY: check-xreset-rtl check-xreset-netlist check-xreset-case
 
 # ----------------------------------------------------------------------------
+# Reset edges at the register handshake
+# ----------------------------------------------------------------------------
+
+# The bench's reset runs with the edge checkers bound; the simulator's exit
+# status fails the check only on a crash or a stop, and the judge reads the
+# logs
+RESET_EDGES_SIM = timeout $(CHECK_SIM_SECONDS) $(SIM_RUN) -f files.f --top pgp_tb
+
+reset_edges_runs = cd $(1) && for test in $$(cat tests.txt); do \
+	    $(RESET_EDGES_SIM) +test=$$test > $$test.log 2>&1 || { tail -5 $$test.log; exit 1; }; \
+	done
+
+check-reset-edges:
+	@$(PY) scripts/check_reset_edges.py prepare --work $(CHECK_WORK)/reset_edges
+	@$(call reset_edges_runs,$(CHECK_WORK)/reset_edges)
+	@$(PY) scripts/check_reset_edges.py judge --work $(CHECK_WORK)/reset_edges \
+	    --report $(BUILD)/pgp_top/reports/check_reset_edges.txt
+
+check-reset-edges-case:
+	@$(PY) scripts/check_reset_edges.py prepare --work $(CHECK_WORK)/bad_reset_edges \
+	    --replace rtl/pgp_top.sv=$(BAD_RESET_EDGES_TOP)
+	@$(call reset_edges_runs,$(CHECK_WORK)/bad_reset_edges)
+	@if $(PY) scripts/check_reset_edges.py judge --work $(CHECK_WORK)/bad_reset_edges \
+	        --report $(CHECK_WORK)/bad_reset_edges/check_reset_edges.txt > $(BUILD)/bad_reset_edges.log 2>&1; then \
+	    cat $(BUILD)/bad_reset_edges.log; echo "check-reset-edges: the bad top case passed"; exit 1; \
+	fi
+	@grep -q "between edges" $(BUILD)/bad_reset_edges.log \
+	    || { cat $(BUILD)/bad_reset_edges.log; echo "check-reset-edges: the bad top case failed for another reason"; exit 1; }
+	@head -n 8 $(BUILD)/bad_reset_edges.log
+	@echo "check-reset-edges: the bad top case failed, as it must"
+
+.PHONY: check-reset-edges check-reset-edges-case
+
+# ----------------------------------------------------------------------------
 # Bank grant losses at the allocator (revision B)
 # ----------------------------------------------------------------------------
 
