@@ -15,6 +15,8 @@ BAD_FLAT_SPEF    = tests/cases/bad_flat_timing/pgp_dim_cut.spef
 BAD_RESET_BOUND_PS = 200
 BAD_TARGETS      = tests/cases/bad_targets
 BAD_GRID         = tests/cases/bad_grid
+BAD_RESET_REACH  = tests/cases/bad_reset_reach/pgp_top.v
+BAD_RESET_EDGES_TOP = tests/cases/bad_reset_edges/pgp_top.sv
 
 # ----------------------------------------------------------------------------
 # Scan chains in the netlist
@@ -34,6 +36,30 @@ check-scan-chains-case:
 	@echo "check-scan-chains: the bad chain case failed, as it must"
 
 .PHONY: $(addprefix check-scan-chains-,$(LEVELS)) check-scan-chains-case
+
+# ----------------------------------------------------------------------------
+# Reset synchronizer outputs in the synthesized top
+# ----------------------------------------------------------------------------
+
+# Each output of a reset synchronizer with asynchronous assertion may reach,
+# through logic, only a plain register stage of its own clock
+RESET_REACH = $(PY) scripts/check_reset_reach.py --liberty $(SS_LIBS) $(SRAM_LIB)
+
+check-reset-reach: $(BUILD)/pgp_top/1_synth.v
+	@$(RESET_REACH) --netlist $(BUILD)/pgp_top/1_synth.v --report $(BUILD)/pgp_top/reports/check_reset_reach.txt
+
+check-reset-reach-case:
+	@mkdir -p $(BUILD)/scratch/checks
+	@if $(RESET_REACH) --netlist $(BAD_RESET_REACH) --report $(BUILD)/scratch/checks/bad_reset_reach.txt \
+	        > $(BUILD)/bad_reset_reach.log 2>&1; then \
+	    cat $(BUILD)/bad_reset_reach.log; echo "check-reset-reach: the bad netlist case passed"; exit 1; \
+	fi
+	@grep -q "FAIL .*through logic" $(BUILD)/bad_reset_reach.log \
+	    || { cat $(BUILD)/bad_reset_reach.log; echo "check-reset-reach: the bad netlist case failed for another reason"; exit 1; }
+	@cat $(BUILD)/bad_reset_reach.log
+	@echo "check-reset-reach: the bad netlist case failed, as it must"
+
+.PHONY: check-reset-reach check-reset-reach-case
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -96,12 +122,14 @@ excerpt-case:
 CHECKS = $(addprefix check-scan-chains-,$(LEVELS)) \
          $(addprefix check-scan-shift-,$(LEVELS)) \
          check-xreset-rtl check-xreset-netlist \
+         check-reset-reach check-reset-edges \
          check-flat-timing-func check-flat-timing-shift \
          check-targets
 
 CHECK_CASES = check-scan-chains-case check-scan-shift-case check-xreset-case \
               check-flat-timing-case check-flat-timing-reset-case check-targets-case \
-              check-grid-case handoff-sdc-case excerpt-case
+              check-grid-case handoff-sdc-case excerpt-case \
+              check-reset-reach-case check-reset-edges-case
 
 checks:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(CHECKS)

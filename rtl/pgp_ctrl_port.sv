@@ -41,18 +41,27 @@ module pgp_ctrl_port (
   // Handshake
   // ==========================================================================
 
-  // core_running falls at once with the core reset pin. A core reset seen
-  // before the host has lowered reg_req withdraws the request, so reg_ack
-  // can only answer an access carried out after the last core reset.
+  // core_running comes from a cfg_clk register: at each edge it tells
+  // whether the core ran at the edge before, when the host sampled reg_ack
+  // as it stood in ack_before. The host has seen reg_ack once it was high at
+  // an edge with the core running (ack_seen). A core reset withdraws a
+  // request whose reg_ack the host has not seen, and raises it again after
+  // the reset. Once the host has seen reg_ack, a core reset ends the access:
+  // reg_ack stays low until the host lowers reg_req, and the request is not
+  // raised again. reg_ack can therefore rise only for an access carried out
+  // after the last core reset, and rises once for each request.
   typedef enum logic [2:0] {
     PORT_IDLE,
     PORT_REQUEST,
     PORT_ACKNOWLEDGE,
     PORT_RELEASE,
-    PORT_WITHDRAW
+    PORT_WITHDRAW,
+    PORT_COMPLETE
   } port_state_t;
 
   port_state_t state;
+  logic        ack_before;
+  logic        ack_seen;
 
   always_ff @(posedge cfg_clk) begin
     if (!reset_n) begin
@@ -63,7 +72,13 @@ module pgp_ctrl_port (
       request_wdata   <= '0;
       reg_ack         <= 1'b0;
       reg_rdata       <= '0;
+      ack_before      <= 1'b0;
+      ack_seen        <= 1'b0;
     end else begin
+      ack_before <= reg_ack;
+      if (ack_before && core_running) begin
+        ack_seen <= 1'b1;
+      end
       case (state)
         PORT_IDLE: begin
           if (reg_req && core_running && !acknowledge_seen) begin
@@ -72,6 +87,7 @@ module pgp_ctrl_port (
             request_write   <= reg_write;
             request_address <= reg_addr;
             request_wdata   <= reg_wdata;
+            ack_seen        <= 1'b0;
           end
         end
         PORT_REQUEST: begin
@@ -89,7 +105,7 @@ module pgp_ctrl_port (
         end
         PORT_ACKNOWLEDGE: begin
           if (!core_running) begin
-            state   <= PORT_WITHDRAW;
+            state   <= ack_seen ? PORT_COMPLETE : PORT_WITHDRAW;
             request <= 1'b0;
             reg_ack <= 1'b0;
           end else if (!reg_req) begin
@@ -108,6 +124,11 @@ module pgp_ctrl_port (
         end
         PORT_WITHDRAW: begin
           if (core_running && !acknowledge_seen) begin
+            state <= PORT_IDLE;
+          end
+        end
+        PORT_COMPLETE: begin
+          if (!reg_req) begin
             state <= PORT_IDLE;
           end
         end

@@ -55,6 +55,9 @@ module pgp_top
   logic             port_reset_n;
   logic             port_core_running;
   logic             handshake_reset_n;
+  logic             port_reset_sync_n;
+  logic             port_core_sync_n;
+  logic             handshake_sync_n;
 
   pgp_reset_tree #(
     .UNITS (UNITS)
@@ -69,7 +72,7 @@ module pgp_top
   pgp_reset_sync u_port_reset_sync (
     .clk         (cfg_clk),
     .rst_async_n (cfg_rst_n),
-    .rst_sync_n  (port_reset_n)
+    .rst_sync_n  (port_reset_sync_n)
   );
 
   // The port side sees every core reset, however short, because assertion
@@ -77,14 +80,29 @@ module pgp_top
   pgp_reset_sync u_port_core_reset_sync (
     .clk         (cfg_clk),
     .rst_async_n (core_rst_n),
-    .rst_sync_n  (port_core_running)
+    .rst_sync_n  (port_core_sync_n)
   );
 
   pgp_reset_sync u_handshake_reset_sync (
     .clk         (core_clk),
     .rst_async_n (cfg_rst_n),
-    .rst_sync_n  (handshake_reset_n)
+    .rst_sync_n  (handshake_sync_n)
   );
+
+  // A synchronizer's output falls at once with its pin. The handshake's
+  // flops keep state across the resets that they read, so each of these
+  // reaches them through one register of their own clock, and every flop
+  // sees one value of it at each edge. The port side's reset also comes a
+  // cfg_clk edge after cfg_rst_n falls, so the core side is in reset before
+  // the request fields clear.
+  always_ff @(posedge cfg_clk) begin
+    port_reset_n      <= port_reset_sync_n;
+    port_core_running <= port_core_sync_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    handshake_reset_n <= handshake_sync_n;
+  end
 
   // ==========================================================================
   // Tuple input

@@ -1874,6 +1874,46 @@ module pgp_tb;
     end
   endtask
 
+  // The host holds reg_req for some cfg_clk cycles after it has seen reg_ack,
+  // and a core reset falls in that time. The reset clears the write, and the
+  // request is neither carried out nor acknowledged again.
+  task automatic held_request_trial(int hold);
+    program_widths(16'h1133);
+    @(posedge cfg_clk);
+    #(CFG_PERIOD * 0.1);
+    reg_write = 1'b1;
+    reg_addr  = ADDR_WIDTHS;
+    reg_wdata = 32'h0000_0233;
+    reg_req   = 1'b1;
+    do
+      @(posedge cfg_clk);
+    while (sample_reg_ack !== 1'b1);
+    host_ack_time = $realtime;
+    model_write(ADDR_WIDTHS, 32'h0000_0233);
+    fork
+      begin
+        #(0.25);
+        core_rst_n = 1'b0;
+        #(RESET_MIN);
+        core_rst_n = 1'b1;
+      end
+      begin
+        for (int cycle = 0; cycle < hold; cycle++) begin
+          @(posedge cfg_clk);
+          if (sample_reg_ack === 1'b1)
+            fail($sformatf("request held %0d cycles after reg_ack: reg_ack rose again after the core reset", hold));
+        end
+        #(CFG_PERIOD * 0.1);
+        reg_req = 1'b0;
+      end
+    join
+    do
+      @(posedge cfg_clk);
+    while (sample_reg_ack !== 1'b0);
+    host_idle_time = $realtime;
+    expect_read(ADDR_WIDTHS, WIDTHS_RESET, $sformatf("request held %0d cycles after reg_ack, WIDTHS after the core reset", hold));
+  endtask
+
   task automatic test_reset_sweep();
     logic [31:0] data;
     logic [31:0] expected;
@@ -1922,6 +1962,10 @@ module pgp_tb;
       else if (data !== expected)
         fail($sformatf("reset %0d cycles after release: WIDTHS read gave 0x%h, expected 0x%h", cycles, data, expected));
     end
+
+    // acknowledged write, request held through a core reset
+    for (int hold = 1; hold <= 16; hold++)
+      held_request_trial(hold);
 
     // traffic still whole afterwards
     set_traffic(KEYS_UNIFORM, KEEP_RANDOM, 90, 90, 1);
