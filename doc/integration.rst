@@ -304,14 +304,16 @@ tin_ready high after core_rst_n rises            within 8 core cycles
 The minimum low time covers what each reset needs to reach every register
 behind it, as the table below shows. It is one figure for both pins, so
 that they can be driven alike. It is four cfg_clk cycles and eighteen
-core_clk cycles.
+core_clk cycles. cfg_clk may run at any period of 4.0 ns or more. A register
+port reset then lasts at least four cfg_clk cycles.
 
 =========== =========================================== ============== ========
 Reset       Path                                        Cycles         Time
 =========== =========================================== ============== ========
 core_rst_n  synchronizer 2, tree 3, one cycle           6 core         5.3 ns
-cfg_rst_n   port synchronizer 2, one cycle              3 cfg          12.0 ns
-cfg_rst_n   handshake synchronizer 2, one cycle         3 core         2.7 ns
+cfg_rst_n   port synchronizer 2, register 1, one cycle  4 cfg          16.0 ns
+cfg_rst_n   handshake synchronizer 2, register 1, one   4 core         3.6 ns
+            cycle
 =========== =========================================== ============== ========
 
 tin_ready and lout_valid fall as soon as core_rst_n falls, and reg_ack as

@@ -49,7 +49,10 @@ resets and the scan ports is synchronous to the clock given.
 Port              Dir   Clock    Function
 ================= ===== ======== ==========================================================
 core_clk          in             core clock, 0.888 ns
-cfg_clk           in             register port clock, 4.0 ns, asynchronous to core_clk
+cfg_clk           in             register port clock, 4.0 ns, asynchronous to core_clk.
+                                 cfg_clk may run at any period of 4.0 ns or more. A
+                                 register port reset then lasts at least four cfg_clk
+                                 cycles.
 core_rst_n        in             core reset, active low, asynchronous assertion
 cfg_rst_n         in             register port reset, active low, asynchronous assertion
 tin_valid         in    core_clk beat offered
@@ -84,15 +87,16 @@ Tuple input stream
 A beat is transferred at a rising edge of core_clk when tin_valid and tin_ready
 are both high. tin_ready does not depend on tin_valid in the same cycle. Tuple
 t of a beat enters lane t. A beat with tin_keep equal to 0 is accepted and
-discarded. While tin_valid is high and tin_ready is low, the source must hold
-the beat unchanged.
+discarded. While tin_valid is high and tin_ready is low, the source must keep
+tin_valid high and hold the beat unchanged.
 
 tin_ready is high when every lane has at least one free FIFO entry, counting
 the tuples still on their way, no drain is in progress, and the core is out of
 reset. Each lane has LANE_CREDITS entries. A lane entry is taken when a beat is
 accepted with the lane's keep bit set, and is returned when the tuple has been
 written into its bank. The longest time from acceptance to the return of the
-entry, without conflicts, is 17 cycles.
+entry, without conflicts, is 17 cycles. An entry taken by a beat accepted at
+edge e can be taken again by a beat accepted at edge e + 18.
 
 Cell number
 ===========
@@ -152,7 +156,8 @@ The register port uses a four-phase handshake on cfg_clk:
 1. The host sets reg_write, reg_addr and reg_wdata and raises reg_req.
 2. The slice carries out the access and raises reg_ack. After a read,
    reg_rdata is valid from the cycle in which reg_ack rises.
-3. The host lowers reg_req.
+3. The host lowers reg_req. The host may keep reg_req high for any time after
+   it has seen reg_ack.
 4. The slice lowers reg_ack. The host may raise the next request in the cycle
    after it sees reg_ack low.
 
@@ -165,8 +170,10 @@ Register map
 
 Registers are 32 bits wide, at byte addresses. A bit that is not listed reads
 0 and ignores writes. An address that is not listed reads 0, ignores writes
-and is acknowledged like any other. The registers are listed in the table
-below.
+and is acknowledged like any other. A read returns the register as it stood
+at one core_clk edge between the request and the acknowledge. STATUS bits and
+the counters follow the ports by up to three core cycles. The registers are
+listed in the table below.
 
 ======= ========== ====== ==========================================================
 Address Name       Access Function
@@ -282,8 +289,10 @@ Same cell in consecutive cycles           Every tuple is stored, none is lost or
                                           sees the count left by the first.
 Same bank from several lanes in one cycle One lane is written per bank and cycle, in the order lane 0, 1, 2,
                                           3. The others wait in their FIFOs, which counts in CONFLICTS.
-Flush reads against writes                A bank cycle that no lane claims goes to a flush read. A flush read
-                                          that has waited 8 cycles takes the bank ahead of the lanes.
+Flush reads against writes                A flush reads its line as four words, one in each bank cycle that
+                                          it takes. A bank cycle that no lane claims goes to a word read. A
+                                          word read that has waited 8 cycles takes the bank ahead of the
+                                          lanes, so a line loses at most 32 cycles to lane writes.
 A cell with both halves full              A tuple for that cell waits, and the flush read of the cell takes
                                           the bank ahead of the lanes. The tuple is written after the flush.
 Order of tuples in a cell                 Tuples of one cell that entered on the same lane leave in their
@@ -291,8 +300,9 @@ Order of tuples in a cell                 Tuples of one cell that entered on the
 Order of lines                            Lines of one cell leave in the order in which their halves filled.
                                           The order of lines of different cells is free.
 Register writes while tuples flow         A tuple in flight when WIDTHS or a splitter is written may use the
-                                          old or the new value at each step of its search and join. The host
-                                          drains the slice before it changes them.
+                                          old or the new value at each step of its search and join, so its
+                                          cell may be that of neither configuration. The host drains the
+                                          slice before it changes them.
 Drain during traffic                      tin_ready falls. Every tuple accepted before the drain started
                                           leaves before the drain ends.
 Drain written during a drain              Ignored.

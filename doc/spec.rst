@@ -214,9 +214,10 @@ The head writable flag of each lane is registered a cycle ahead, with
 forwarding of the cell just written, so the grant needs no lookup of all 256
 cells. The fill state of each cell is a 3-bit slot pointer, a full flag for
 each half and a redundant writable bit. A flush read goes round robin over
-the 32 rows of its bank, is chosen a cycle ahead, and takes the bank ahead of
-the lanes after 8 lost cycles or when a lane head is stalled on a cell with
-both halves full. The older half of a cell is flushed first.
+the 32 rows of its bank, is chosen a cycle ahead, and reads its line as four
+128-bit words; each of its word reads takes the bank ahead of the lanes after
+8 lost cycles, or at once when a lane head is stalled on a cell with both
+halves full. The older half of a cell is flushed first.
 
 Partition ports
 ===============
@@ -369,6 +370,18 @@ by the core reset. The core reset is also synchronized into cfg_clk with
 asynchronous assertion, so that the port side sees every core reset, however
 short.
 
+A synchronizer's output falls at once with its pin, asynchronously to its
+clock. The two halves of the handshake keep state across the resets that they
+read, so each of these three synchronizer outputs reaches them through one
+more register of their own clock: the port side's reset and its view of the
+core reset (``core_running``) through a cfg_clk register, the core side's
+reset through a core_clk register. Every flop of the handshake therefore sees
+one value of each reset at each edge of its clock. The port side's reset
+takes effect at the second cfg_clk edge after cfg_rst_n falls, at least 4 ns
+later, and the core side's at the second core_clk edge, at most 1.8 ns later,
+so the core side is in reset before the request fields clear, and an access
+that the core side issues is carried out whole or not at all.
+
 What each reset clears
 ----------------------
 
@@ -396,15 +409,16 @@ need of each reset is derived in the table below.
 Reset       Path                                        Cycles         Time
 =========== =========================================== ============== ========
 core_rst_n  synchronizer 2, tree 3, one cycle           6 core         5.3 ns
-cfg_rst_n   port synchronizer 2, one cycle              3 cfg          12.0 ns
-cfg_rst_n   handshake synchronizer 2, one cycle         3 core         2.7 ns
+cfg_rst_n   port synchronizer 2, register 1, one cycle  4 cfg          16.0 ns
+cfg_rst_n   handshake synchronizer 2, register 1, one   4 core         3.6 ns
+            cycle
 =========== =========================================== ============== ========
 
 The minimum low time of both reset pins is 16 ns. It is one figure for both
 pins, so that they can be driven alike and tested together. It is four
-cfg_clk cycles, one more than the port side needs, and eighteen core_clk
-cycles, three times what the core needs. The testbench applies both resets
-at exactly this length, alone, together and overlapping.
+cfg_clk cycles, what the port side needs, and eighteen core_clk cycles, three
+times what the core needs. The testbench applies both resets at exactly this
+length, alone, together and overlapping.
 
 Register handshake
 ==================
@@ -417,14 +431,34 @@ reg_ack. When the host lowers reg_req, the port side lowers the internal
 request, the core side lowers its acknowledge, and the port side lowers reg_ack
 once that acknowledge is low.
 
+The host samples reg_ack at rising edges of cfg_clk, so reg_ack has been seen
+once it was high at one such edge. reg_ack is forced low while core_rst_n is
+low, so the port side counts it as seen once its reg_ack register was high at
+an edge at which its registered view of the core reset (``core_running``)
+shows the core running; that view tells at each edge what held at the edge
+before, and the port side keeps its reg_ack of that edge beside it.
+
 When the port side sees a core reset while a request is raised and reg_ack has
 not yet been seen by the host, it withdraws the internal request, waits until
 the core side acknowledge is low and the core reset has ended, and raises the
+request again. When it sees a core reset after the host has seen reg_ack, the
+access is complete: the port side lowers the internal request and reg_ack,
+keeps reg_ack low and waits for reg_req to fall, and does not raise the
 request again. reg_ack can therefore rise only for an access carried out
-after the last core reset. reg_ack rises only from a cfg_clk register, so the
-host never samples it changing.
+after the last core reset, and rises once for each request. reg_ack rises
+only from a cfg_clk register, so the host never samples it changing.
 
-The port side's states are IDLE, REQUEST, ACKNOWLEDGE, RELEASE and WITHDRAW.
+A core reset that falls within the capture window of the cfg_clk edge at
+which the host samples reg_ack is taken as before or after that edge by the
+port side's register, and the host's own register takes it independently.
+Where the port side takes it as after the edge (reg_ack seen) and the host as
+before it (reg_ack not seen), the host waits for reg_ack with reg_req high
+while the port side waits for reg_req to fall, until a register port reset.
+A host that drives core_rst_n from its cfg_clk, away from the edge at which
+it samples reg_ack, never meets this case.
+
+The port side's states are IDLE, REQUEST, ACKNOWLEDGE, RELEASE, WITHDRAW and
+COMPLETE.
 The core side's states are IDLE, ACCESS, ACKNOWLEDGE and ABANDON.
 
 Clock gating and scan
@@ -521,9 +555,9 @@ The allocator of revision B promotes a lane whose head has lost bank
 arbitration in two consecutive cycles. A promoted lane wins its bank in the
 next cycle ahead of the fixed lane order. When several promoted lanes want the
 same bank, the lane with the most consecutive losses wins, and ties go in lane
-order. A flush read that takes the bank ahead of the lanes (one that has waited
-8 cycles, or one for a cell whose two halves are full) keeps that precedence
-over a promoted lane.
+order. A flush read that takes the bank ahead of the lanes (a word read that
+has waited 8 cycles, or one for a cell whose two halves are full) keeps that
+precedence over a promoted lane.
 
 The cycle model shows why the rule is needed, with all four lanes sending to
 bank 0. The longest run of lost cycles of each lane is given in the table

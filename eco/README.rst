@@ -48,9 +48,9 @@ with both halves full, or whose FIFO is empty, keeps its count.
 A lane with a count of 2 or more is promoted. Among the ready heads of one
 bank the grant goes to:
 
-1. no lane, when a flush read holds priority in that bank (it has waited 8
-   cycles, or a lane head waits on a cell of the bank whose two halves are
-   full),
+1. no lane, when a flush read holds priority in that bank (a word read that
+   has waited 8 cycles, or a lane head waits on a cell of the bank whose two
+   halves are full),
 2. the promoted lane with the highest count, the lowest lane on a tie,
 3. the lowest lane, when none is promoted.
 
