@@ -115,13 +115,16 @@ $(addprefix early-,$(LEVELS)): early-%:
 # CI
 # ----------------------------------------------------------------------------
 
-# Synthesis of every level, the buffer partition through global placement
-# with its checks, equivalence of that netlist, early sign-off of every level
-# and the floorplan check. Keep-outs are judged on the legal placement, since
+# Synthesis of every level, the reset reach and reset edge checks of the
+# top, the buffer partition through global placement with its checks,
+# equivalence of that netlist, early sign-off of every level and the
+# floorplan check. Keep-outs are judged on the legal placement, since
 # global placement still lets cells overlap the SRAM halos. Steps run in
 # this order, so that the first failure stops the run.
 ci-flow:
 	@$(MAKE) --no-print-directory synth
+	@$(MAKE) --no-print-directory check-reset-reach
+	@$(MAKE) --no-print-directory check-reset-edges
 	@$(MAKE) --no-print-directory $(BUILD)/pgp_buf/4_place_global.def
 	@$(MAKE) --no-print-directory check-placed-pgp_buf
 	@$(MAKE) --no-print-directory eq-placed-pgp_buf
@@ -136,19 +139,29 @@ ci-flow:
 # ----------------------------------------------------------------------------
 
 # The checks that CI runs on every landing: the reference model, the
-# function checks of sign-off on every level, and the flow through global
-# placement of the buffer partition
+# function checks of sign-off on every level (lock, design, bench, coverage
+# and mutants), and the flow through global placement of the buffer
+# partition
 FUNCTION_CHECKS_pgp_top = lock,design,bench,coverage,mutants
-FUNCTION_CHECKS_pgp_dim = lock,design,bench
-FUNCTION_CHECKS_pgp_buf = lock,design,bench
+FUNCTION_CHECKS_pgp_dim = lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_pgp_buf = lock,design,bench,coverage,mutants
 
-test: test-model $(addprefix function-,$(LEVELS)) ci-flow
+# The three levels' function checks run side by side, each on a share of
+# the cores (FUNCTION_JOBS), and a failed level does not stop the others.
+FUNCTION_JOBS ?= 5
+
+test: test-model
+	@$(MAKE) --no-print-directory -k -j 3 $(addprefix function-,$(LEVELS))
+	@$(MAKE) --no-print-directory ci-flow
 
 test-model:
 	$(PY) -m pytest -q tests/cases
 
 $(addprefix function-,$(LEVELS)): function-%:
-	signoff run $(SIGNOFF_CONFIGS)/$*.toml -j $(THREADS) --only $(FUNCTION_CHECKS_$*) --out $(BUILD)/$*/signoff_function
+	@mkdir -p $(BUILD)
+	signoff run $(SIGNOFF_CONFIGS)/$*.toml -j $(FUNCTION_JOBS) --only $(FUNCTION_CHECKS_$*) --out $(BUILD)/$*/signoff_function \
+	    > $(BUILD)/function-$*.log 2>&1 || { cat $(BUILD)/function-$*.log; exit 1; }
+	@cat $(BUILD)/function-$*.log
 
 .PHONY: test test-model $(addprefix function-,$(LEVELS))
 
