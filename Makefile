@@ -201,6 +201,7 @@ signoff:
 OWN_REPORTS = pgp_top/reports/check_targets.txt pgp_top/reports/check_flat_timing_func.txt \
               pgp_top/reports/check_flat_timing_shift.txt pgp_top/reports/check_xreset_rtl.txt \
               pgp_top/reports/check_xreset_netlist.txt \
+              pgp_top/reports/check_reset_reach.txt pgp_top/reports/check_reset_edges.txt \
               $(foreach level,$(LEVELS),$(level)/reports/check_scan_chains.txt $(level)/reports/check_scan_shift.txt)
 OWN_REPORTS_REVA1 = $(addprefix pgp_top-reva1/reports/,check_targets.txt check_flat_timing_func.txt \
                       check_flat_timing_shift.txt check_xreset_rtl.txt check_xreset_netlist.txt \

@@ -439,7 +439,7 @@ within the plan's 1%, and the longest takes 11.3 us to load at the shift
 period of 5.0 ns. The spare flops of the present base (section "Spare
 cells") lengthen the dimension partition chains to 1,756 and 1,054 flops
 and the buffer partition chains to 2,068 or 2,069, and the top's own flops
-then fill all 15 core chains to 2,281 flops each.
+then fill the 15 core chains to 2,268 to 2,282 flops (0.61% apart).
 
 With eight buffer partition chains of 2,308 flops, no order of the top's
 chains could meet the balance (4.7% apart in release 1.0). The ninth chain
@@ -882,17 +882,49 @@ Sign-off reads a hold slack of 14.1, 4.5 and 10.7 ps and a setup slack of
 95.0, 30.2 and 71.4 ps at ``pgp_dim``, ``pgp_buf`` and the top in release
 1.3 (runs W46 to W48).
 
-The routed layouts of release 1.3, as the flow's picture step draws them
-from the final databases of the same build, are shown below.
+Release 1.4 (commit 77323df, the clean checkout of runs W58 to W63) mends
+the register handshake in the top alone. The partitions' layouts and ECO 1
+are those of release 1.3 byte for byte, and the top changed as given in the
+table below.
+
+================================== ========== ========== ==========
+Figure                             pgp_dim    pgp_buf    pgp_top
+================================== ========== ========== ==========
+Cells, taps and fill excluded      10,662     61,195     19,623
+Spare cells among them             208        1,248      384
+Utilization                        54.64%     48.71%     85.29%
+SLVT share of the cells            4.1%       5.6%       3.8%
+Hold cells                         99         1,773      1,712
+Setup WNS at SS, ps                88.4       19.5       73.1
+Hold WNS at FF, ps                 14.5       7.4        13.1
+Insertion delay at SS, mean, ps    177.2      284.1      398.7
+Skew at SS, ps                     11.9       20.5       20.5
+Insertion delay at FF, mean, ps    111.3      188.4      267.3
+Skew at FF, ps                     13.6       25.6       37.1
+================================== ========== ========== ==========
+
+The top grew by 1,695 cells. Synthesis maps the line output's 1,024 skid
+and output register bits with three cells each where it took one before
+(run record "Release 1.4"), and the top holds 1,712 hold cells against
+1,350, 1,532 of them on its input ports. The clock of the tuple input's
+registers now arrives at up to 292.3 ps at FF (277.9 ps in release 1.3),
+which sets the skew at FF over the hierarchy; it has no target.
+Sign-off reads a hold slack of 14.1, 4.5 and 11.2 ps and a setup slack of
+95.0, 30.2 and 71.4 ps at ``pgp_dim``, ``pgp_buf`` and the top in release
+1.4 (runs W58 to W60).
+
+The routed layouts of release 1.4, as the flow's picture step draws them
+from the final databases of the same build, are shown below; those of the
+partitions are the layouts of release 1.3.
 
 .. image:: img/pgp_dim_final.png
-   :alt: routed pgp_dim of release 1.3
+   :alt: routed pgp_dim of releases 1.3 and 1.4
 
 .. image:: img/pgp_buf_final.png
-   :alt: routed pgp_buf of release 1.3
+   :alt: routed pgp_buf of releases 1.3 and 1.4
 
 .. image:: img/pgp_top_final.png
-   :alt: routed pgp_top of release 1.3
+   :alt: routed pgp_top of release 1.4
 
 The build of commit 6e4ca20 (release 1.0) had eight buffer partition chains,
 none of the channel straps and no trim. Its figures were 61,555 and 20,255

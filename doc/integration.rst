@@ -109,8 +109,8 @@ given in the table below.
 ========= ======== ==========================================================
 Level     Clock    Reference pin
 ========= ======== ==========================================================
-pgp_top   core_clk ``u_cell_join.lane_tuple[2]$_DFF_P_/CLK``
-pgp_top   cfg_clk  ``u_ctrl_port.reg_rdata[2]$_DFFE_PP_/CLK``
+pgp_top   core_clk ``u_rowid_delay.rowid_q[1][49]$_DFF_P_/CLK``
+pgp_top   cfg_clk  ``u_ctrl_port.ack_before$_DFF_P_/CLK``
 pgp_buf   core_clk ``g_lane[3].u_fifo.g_entry[10].entry_q[41]$_SDFF_PP0_/CLK``
 pgp_dim   core_clk ``g_lane[1].u_lane.key_q[211]$_SDFF_PP0_/CLK``
 ========= ======== ==========================================================
@@ -121,16 +121,16 @@ stops the run, and compares it with the project's SDC read with the helper.
 The check fails on an unconstrained endpoint, on a count of checked
 endpoints or of timed ports that differs, or on a worst slack that differs
 by more than 0.5 ps. Its reports are ``build/handoff/REV/reports/``. The
-figures of revision A, from ``make handoff`` on the layouts of release 1.3
-(run H4, in the clean clone of commit d8c3de3 after its ``make signoff``),
-are given in the table below. Each figure was the same under both
+figures of revision A, from ``make handoff`` on the layouts of release 1.4
+(run H5, in the working checkout of commit 77323df, whose layouts equal
+those of the release clone byte for byte), are given in the table below. Each figure was the same under both
 constraints, and all 18 files of the three revisions passed.
 
 ========= ===== ========= ============ ========= ========== =========
 Level     Mode  Endpoints Timed ports  Setup SS  Hold FF    Result
 ========= ===== ========= ============ ========= ========== =========
-pgp_top   func  10,513    1,153        +68.6 ps  +10.1 ps   pass
-pgp_top   shift 10,505    1,151        +660.4 ps +10.1 ps   pass
+pgp_top   func  10,523    1,153        +73.1 ps  +13.1 ps   pass
+pgp_top   shift 10,515    1,151        +557.3 ps +13.1 ps   pass
 pgp_buf   func  38,845    1,133        +19.5 ps  +7.4 ps    pass
 pgp_buf   shift 38,845    1,133        +2508 ps  +7.4 ps    pass
 pgp_dim   func  5,807     285          +88.4 ps  +14.5 ps   pass
@@ -144,8 +144,8 @@ and revision A1 keeps the partitions of revision A.
 ========= ===== ========= ============ ========= ========== =========
 Level     Mode  Endpoints Timed ports  Setup SS  Hold FF    Result
 ========= ===== ========= ============ ========= ========== =========
-pgp_top   func  10,521    1,153        +65.7 ps  +10.1 ps   pass
-pgp_top   shift 10,513    1,151        +660.3 ps +10.1 ps   pass
+pgp_top   func  10,531    1,153        +72.6 ps  +13.1 ps   pass
+pgp_top   shift 10,523    1,151        +557.3 ps +13.1 ps   pass
 pgp_buf   func  38,869    1,133        +21.0 ps  +4.5 ps    pass
 pgp_buf   shift 38,869    1,133        +2509 ps  +4.5 ps    pass
 pgp_dim   func  5,807     285          +88.4 ps  +14.5 ps   pass
@@ -255,17 +255,17 @@ on-chip variation on cells and nets. Jitter and skew of the chip's clock at
 the pins must stay within that uncertainty.
 
 The insertion delay and skew at the registers are given in the table below,
-from the clock reports of release 1.3's revision-A build (commit d8c3de3,
-the build of runs W46 to W48). The top's core_clk counts the registers of every partition, as the
+from the clock reports of release 1.4's revision-A build (commit 77323df,
+the build of runs W58 to W60). The top's core_clk counts the registers of every partition, as the
 arrival at the partition's clock pin plus the partition's own arrivals.
 
 ========== ======== ======== ========= ========= ========= ========== =========
 Clock      Level    Corner   Registers Min, ps   Mean, ps  Max, ps    Skew, ps
 ========== ======== ======== ========= ========= ========= ========== =========
-core_clk   pgp_top  SS       34,219    390.1     397.2     411.5      21.4
-core_clk   pgp_top  FF       34,219    248.7     261.8     277.9      29.2
-cfg_clk    pgp_top  SS       82        84.1      84.6      85.0       0.9
-cfg_clk    pgp_top  FF       82        53.4      54.1      54.9       1.5
+core_clk   pgp_top  SS       34,220    391.9     398.7     412.4      20.5
+core_clk   pgp_top  FF       34,220    255.2     267.3     292.3      37.1
+cfg_clk    pgp_top  SS       86        80.6      81.7      82.8       2.2
+cfg_clk    pgp_top  FF       86        47.0      47.8      48.7       1.8
 core_clk   pgp_buf  SS       18,614    279.1     284.1     299.6      20.5
 core_clk   pgp_buf  FF       18,614    178.3     188.4     203.9      25.6
 core_clk   pgp_dim  SS       2,810     173.2     177.2     185.1      11.9
@@ -278,11 +278,11 @@ the table below, from the same reports.
 ========== ========== ==========
 Instance   SS, ps     FF, ps
 ========== ========== ==========
-u_buf      111.9      74.1
-u_dim0     225.2      152.9
-u_dim1     219.3      146.8
-u_dim2     220.8      145.3
-u_dim3     226.4      155.5
+u_buf      112.8      77.9
+u_dim0     223.0      151.9
+u_dim1     224.8      153.6
+u_dim2     227.2      159.1
+u_dim3     222.1      154.2
 ========== ========== ==========
 
 Resets
@@ -367,8 +367,8 @@ must be held high. The chains are listed in the table below.
 ========= ========= ====================================================
 Chains    Clock     Flops
 ========= ========= ====================================================
-0 to 14   core_clk  2,281 each, spare flops included
-15        cfg_clk   78, the register port
+0 to 14   core_clk  2,268 to 2,282, spare flops included
+15        cfg_clk   82, the register port
 ========= ========= ====================================================
 
 Every register is on a chain except the flops of the reset synchronizers.
@@ -433,9 +433,9 @@ the table below.
 ========= ======= ============================== ========== ====
 Level     Share   Drop, worst net                Power      Run
 ========= ======= ============================== ========== ====
-pgp_top   2%      1.60%                          106.9 mW   W48
-pgp_buf   1%      0.46%                          78.2 mW    W47
-pgp_dim   1%      0.55%                          4.26 mW    W46
+pgp_top   2%      1.60%                          107.3 mW   W60
+pgp_buf   1%      0.46%                          78.2 mW    W59
+pgp_dim   1%      0.55%                          4.26 mW    W58
 ========= ======= ============================== ========== ====
 
 Power is that of the sign-off workload at TT. The top's figure includes its
@@ -457,9 +457,8 @@ behaviour.
 Open items
 ==========
 
-Release 1.3 was judged in one clean checkout (runs W46 to W51 in
-"Positano-GP slice: runs"), and every configuration passed the release
-bars after it (W52 to W57). Revision A gives SIGNOFF PASS at every level and
+Release 1.4 was judged in one clean checkout (runs W58 to W63 in
+"Positano-GP slice: runs"). Revision A gives SIGNOFF PASS at every level and
 passes every own check, clock skew and chain balance included. Revision A1
 gives SIGNOFF PASS at ``pgp_top-reva1``, and revision B at ``pgp_buf-eco1``
 and ``pgp_top-revb``, each with the partitions of revision A that it keeps,
@@ -471,11 +470,16 @@ Item                              State
 ================================= ==========================================================
 Hold margin of ``pgp_buf``        +4.5 ps at sign-off beside the 8 ps hold uncertainty
                                   (+4.0 ps with ECO 1)
-Skew at FF                        no target; 25.6 ps in ``pgp_buf`` and 29.2 ps over the
+Skew at FF                        no target; 25.6 ps in ``pgp_buf`` and 37.1 ps over the
                                   hierarchy
-Hold cells                        1,350 at the top, 1,282 of them on the ``tin_*`` inputs,
-                                  whose budgets count from a reference register without
-                                  common-path credit
+Hold cells                        1,712 at the top, 1,532 of them on its input ports, the
+                                  ``tin_*`` inputs' budgets counting from a reference
+                                  register without common-path credit
+Core reset at the host's sampling if core_rst_n falls inside the capture window of the
+edge                              cfg_clk edge at which the host samples reg_ack, the port
+                                  side and the host may take it on different sides of the
+                                  edge, and the port then hangs until a register port reset
+                                  (design specification, "Register handshake")
 Revision B testbench              the S4 bound on lane 3's losing run is taken from the
                                   testbench's own replay of the grant rule
 SRAM timing                       typical-only model, every figure through it is an estimate

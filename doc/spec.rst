@@ -485,10 +485,10 @@ The chains of each level are listed in the table below.
 =========== ======== ======== =================================================
 Level       Chains   Flops    Chain lengths
 =========== ======== ======== =================================================
-pgp_dim     2        2,784    1,740 and 1,044
-pgp_buf     9        18,458   2,050 or 2,051
-pgp_top     16       33,985   chain 15 for the 78 cfg_clk flops, 15 core chains
-                              of 2,253 to 2,261
+pgp_dim     2        2,810    1,756 and 1,054
+pgp_buf     9        18,614   2,068 or 2,069
+pgp_top     16       34,298   chain 15 for the 82 cfg_clk flops, 15 core chains
+                              of 2,268 to 2,282
 =========== ======== ======== =================================================
 
 The top's count holds every scanned flop of the slice, because the top joins
@@ -497,7 +497,7 @@ equal length within 1% and one ``cfg_clk`` chain. The interface fixes 16
 scan ports (``scan_in[15:0]``). With eight chains in ``pgp_buf``, each of
 them already held about 2,300 flops before the top added any, more than the
 15-chain mean, so ``pgp_buf`` has nine (``BUF_CHAINS``), and two dimension
-partitions' short chains share a top chain. The longest chain takes 11.3 us
+partitions' short chains share a top chain. The longest chain takes 11.4 us
 to load at the shift period of 5.0 ns.
 
 SRAM

@@ -135,6 +135,10 @@ R15  2026-12-25  all     route and final,        +88.4    0.0        +14.5  none
                          61,195 cells, top
                          +68.7/+10.1 with
                          17,927)
+S8   2026-12-25  pgp_top synthesis, handshake    -17.0    -17.0      n/a    n/a      n/a  1,845.1    12,573
+                         mend
+R16  2026-12-25  pgp_top route and final,        +73.1    0.0        +13.1  none     0    2,793.0    19,623
+                         release 1.4
 ==== =========== ======= ======================= ======== ========== ====== ======== ==== ========== =======
 
 Area is the cell area without taps, with the eight SRAMs (11,235.8 um2) in
@@ -422,6 +426,44 @@ W57  2026-12-25  pgp_top --release run of           SIGNOFF PASS, 32 checks pass
 H4   2026-12-25  all     hand-off views of          every stand-alone SDC read back with the same
                          revisions A, A1 and B,     endpoints, timed ports and slack (18 of 18)
                          release 1.3 clone
+V8   2026-12-25  pgp_top the specification's bench  before the mend: reset_sweep FAIL (400 errors,
+                         with the held-request      holds of 8 cycles on), eleven runs pass; after:
+                         trial, simulator           12 of 12 pass, on revisions A and B
+V9   2026-12-25  pgp_top reset reach check on the   before the mend: FAIL, 231 flops reached through
+                         synthesized top            logic; after: PASS, one stage a synchronizer
+V10  2026-12-25  pgp_top reset edge check, four     before the mend: FAIL in 4 of 4 runs; after:
+                         reset runs                 PASS in 4 of 4
+F1   2026-12-25  pgp_top function checks on the     PASS: bench 16 of 16, coverage, mutants 29 of 30
+                         mended RTL                 (18 of 20)
+G11  2026-12-25  pgp_top sign-off groups on R16     PASS: structure, equiv, crossings, rtl,
+                                                    electrical, slack, clocks; setup +71.4 ps,
+                                                    hold +11.2 ps
+K9   2026-12-25  all     own checks on R16 and its  PASS, the reset reach and reset edge checks
+                         ECOs                       included
+C4   2026-12-25  all     .ci/run in a clean clone   passed in 965 s; mutants 28/30, 29/30, 29/30
+                         of 77323df
+W58  2026-12-25  pgp_dim whole sign-off, release    PASS: setup +95.0 ps, hold +14.1 ps, 4.26 mW
+                         1.4 clean clone of 77323df
+W59  2026-12-25  pgp_buf whole sign-off, the same   PASS: setup +30.2 ps, hold +4.5 ps, 78.23 mW
+                         make signoff
+W60  2026-12-25  pgp_top whole sign-off, the same   PASS: setup +71.4 ps, hold +11.2 ps, 107.31 mW
+                         make signoff
+K10  2026-12-25  all     own checks of revisions A  PASS: flat +19.5/+7.4 ps (A1 +19.5/+6.7), skew
+                         and A1, the same make      11.9/20.5/20.5 ps, chains 0.61% apart, reset
+                         signoff                    reach and reset edges pass
+W61  2026-12-25  pgp_top whole sign-off of          PASS: setup +73.1 ps, hold +11.2 ps, 0
+                         revision A1, the same      cells, 44 spares, faults 1 of 1 caught
+                         make signoff
+W62  2026-12-25  pgp_buf whole sign-off of ECO 1,   PASS: setup +34.9 ps, hold +4.0 ps, 78.12 mW,
+                         the same make signoff      245 cells, faults 3 of 3 caught
+W63  2026-12-25  pgp_top whole sign-off of          PASS: setup +73.1 ps, hold +11.2 ps, 107.17
+                         revision B, the same make  mW, faults 1 of 1 caught
+                         signoff
+K11  2026-12-25  all     own checks of revision B,  PASS: flat +21.0/+4.5 ps, chains 0.70% apart
+                         the same make signoff
+H5   2026-12-25  all     hand-off views of          every stand-alone SDC read back with the same
+                         revisions A, A1 and B,     endpoints, timed ports and slack (18 of 18)
+                         release 1.4 layouts
 ==== =========== ======= ========================== =============================================
 
 The equivalence runs take 6 s for ``pgp_dim``, 17 s for ``pgp_buf`` (35 s
@@ -494,4 +536,8 @@ W46 to H4  the clean release 1.3 clone's ``build/signoff/NAME/``,               
            ``build/signoff-release/NAME/`` and ``build/handoff/``
 G10        a scratch checkout's ``build/``, its sign-off folder outside the checkout                      2026-12-25-release-1.3.rst
 T2 to T17  a scratch checkout's ``build/LEVEL/reports/6_final.txt``, ``clock_slow.txt``, flat timing      2026-12-25-hold-recovery.rst
+S8 to K9   the working checkout's ``build/`` and a scratch simulator folder outside it                    2026-12-25-release-1.4.rst
+C4         a clean clone's ``build/`` and the log of its ``.ci/run``                                      2026-12-25-release-1.4.rst
+W58 to K11 the clean release 1.4 clone's ``build/signoff/NAME/`` and ``build/eco/``                       2026-12-25-release-1.4.rst
+H5         the working checkout's ``build/handoff/``                                                      2026-12-25-release-1.4.rst
 ========== ============================================================================================== ===================================

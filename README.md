@@ -18,46 +18,38 @@ index), the runs and their records are in `runs/`.
 
 ## Status
 
-**Release 1.3 is the released design.** It was judged in one clean clone of
-commit d8c3de3, laid beside the specification's lock with an empty build
-folder, by one `make signoff THREADS=8 SIGNOFF_JOBS=12
-SIGNOFF_FLAGS=--record`, which ended with exit 0 after 145 minutes (runs
-W46 to W51 and the own checks K7 and K8, run record "Release 1.3" in
-`runs/`). Figures below come from that run unless a row says otherwise; its
-excerpts, own check reports and recorded figures are in commit 6654df8:
-`runs/signoff/` (the key lines of each whole run, with its three worst
-setup paths at SS and hold paths at FF in each mode), `runs/checks/` and
-`runs/signoff.csv`. `signoff/pending` is empty. The sign-off command's
-release bars (`--release`) were then run on every configuration from the
-same layouts, one whole run at a time, in the same clone after it took the
-committed record (runs W52 to W57): SIGNOFF PASS at `pgp_dim` (W52), `pgp_buf` (W53), `pgp_top` (W54),
-`pgp_top-reva1` (W55), `pgp_buf-eco1` (W56) and `pgp_top-revb` (W57), so
-every configuration passes the release bars, the comparison with the record
-included. `make handoff` then wrote the
-hand-off views of revisions A, A1 and B in the same clone (run H4), and
-each of the 18 stand-alone SDC files read back with the same endpoints,
-timed ports and slack.
+**Release 1.4 is the released design.** It mends three defects of the
+register handshake in the top, in the RTL shared by revisions A, A1 and B:
+a write that the host had completed was carried out again after a core
+reset when the host held reg_req 8 cfg_clk cycles or more after reg_ack,
+and the outputs of two reset synchronizers, which fall at once with their
+pins, reached the handshake's flops without a register of their clock, so
+one edge could split them. The mend, its tests and the runs are in the run
+record "Release 1.4"; the design specification's sections "Resets" and
+"Register handshake" describe the result.
 
-Release 1.3 changes the implementation alone, at the causes of release
-1.2's hold buffers (run records "hold buffers of release 1.2", "hold repair
-recovered" and "hold cells of release 1.3"). Hold is repaired once, on
-global routes, on estimates from the kit's extraction rules, to its margin
-alone and with the kit's HB3 and HB4 hold cells. The partitions' inputs
-have a 20 ps minimum delay, a top register's least clock-to-output, and the
-clock trim keeps every swap that holds its floors. The hierarchy holds
-3,519 hold cells against 10,937, and 121,771 placed logic cells against
-129,308. The RTL, the testbench, the locked limits, the uncertainties, the
-top's port budgets and the skew bound stand. The figures of release 1.3
-beside release 1.2 are under "Targets of release 1.3" below. A first
-`make signoff` of commit 34ad81f had failed the top and revision A1 on one
-item of sign-off's electrical group (a gate straight on the port
-`cfg_rst_n` after the top's setup repair, W40 and W41); commit a5a6212
-buffers such a port again after the repairs, and left the partitions' and
-ECO 1's layouts byte for byte the same.
+Release 1.4 was judged in one clean clone of commit 77323df, laid beside
+the specification's lock with an empty build folder, by one `make signoff
+THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`, which ended with
+exit 0 after 162 minutes (runs W58 to W63 and the own checks K10 and K11). Figures
+below come from that run unless a row says otherwise; its excerpts, own
+check reports and recorded figures are in `runs/signoff/` (the key lines of
+each whole run, with its three worst setup paths at SS and hold paths at FF
+in each mode), `runs/checks/` and `runs/signoff.csv`, committed in
+commit d43b91b. `signoff/pending` is empty. The layouts of `pgp_dim`,
+`pgp_buf` and ECO 1 equal those of release 1.3 byte for byte; the top and
+revision A1's metal change were laid out again from the mended RTL by the
+same flow and ECO scripts. No ECO script or patch became unneeded.
+`make handoff` wrote the hand-off views of revisions A, A1 and
+B from the same layouts (run H5, in the working checkout, whose layouts
+equal the clone's byte for byte), and each of the 18 stand-alone SDC files
+read back with the same endpoints, timed ports and slack.
 
 Earlier releases stay rebuildable: check out the commit named in a clean
 clone with an empty build folder and run `make signoff THREADS=8`. Release
-1.2 (the layouts of commit cba10c9, judged in runs W26 to W37) is rebuilt
+1.3 (commit d8c3de3, judged in runs W46 to W57) recovered release 1.2's
+hold buffers (run records "hold repair recovered" and "hold cells of
+release 1.3"). Release 1.2 (the layouts of commit cba10c9, judged in runs W26 to W37) is rebuilt
 from commit 35407f6, whose flow gives those layouts byte for byte, and
 release 1.1 (commit 823d4d1) from the flow of commit 1056107.
 
@@ -66,32 +58,33 @@ Release 1.2 added spare cells to the base of every level
 cells", and "Positano-GP slice: spare cell map"): 13, 78 and 24 groups of
 16 cells, 2.0% of each level's cells. It made the stall status a metal-only
 change on the top's spares as revision A1, and built revision B on the new
-base; release 1.3 makes all three again on its recovered base.
+base; releases 1.3 and 1.4 make all three again on their own base.
 
-**Revision A** gives **SIGNOFF PASS** at `pgp_dim` (W46), `pgp_buf` (W47)
-and `pgp_top` (W48), and every own check passes (K7), the target check
-included: clock skew at SS is 11.9, 20.5 and 21.4 ps against 30 ps (the
-last over the whole hierarchy), and the 15 core scan chains hold 2,281
-flops each.
+**Revision A** gives **SIGNOFF PASS** at `pgp_dim` (W58), `pgp_buf` (W59)
+and `pgp_top` (W60), and every own check passes (K10), the target check
+included: clock skew at SS is 11.9, 20.5 and 20.5 ps against 30 ps (the
+last over the whole hierarchy), and the 15 core scan chains hold 2,268 to
+2,282 flops (0.61% apart).
 
 **Revision A1** (revision A with the stall status, wired in metal alone on
-47 of the top's 384 spare cells) gives **SIGNOFF PASS** at `pgp_top-reva1`
-(W49), with the partitions of revision A. No cell is added, moved, resized
+44 of the top's 384 spare cells) gives **SIGNOFF PASS** at `pgp_top-reva1`
+(W61), with the partitions of revision A. No cell is added, moved, resized
 or removed, fill and taps included (sign-off's frozen check with
 `base_layers`, and `eco/metal/base_check.py`), the power grid and the M8
 and M9 layers are unchanged, and the netlist is proved equivalent to the A1
-RTL. Every own check on revision A1 passes (K7). Stages and figures are in
+RTL. Every own check on revision A1 passes (K10). Stages and figures are in
 "Positano-GP slice: revision B RTL", section "Revision A1: the stall status
 in metal", and in the run record "Revision A1, the stall status in metal".
 
 **Revision B** (both late changes) gives **SIGNOFF PASS** at `pgp_buf-eco1`
-(W50) and `pgp_top-revb` (W51), with `pgp_dim` of revision A. ECO 1 adds
-245 cells to the new `pgp_buf` (154 from the patch and 91 buffers of its
-timing repair, against 263 in release 1.2), and the top of revision B is
-the layout of revision A1. Both ECO netlists are proved equivalent to the
-patched RTL, and every own check on revision B passes (K8).
+(W62) and `pgp_top-revb` (W63), with `pgp_dim` of revision A. ECO 1 adds
+245 cells to `pgp_buf` (154 from the patch and 91 buffers of its timing
+repair), and the top of revision B is the layout of revision A1. Both ECO
+netlists are proved equivalent to the patched RTL. Every own check on revision B passes (K11).
 
-**RTL freeze.** The RTL is frozen at commit d7364c4. The outlines derived
+**RTL freeze.** The RTL was frozen at commit d7364c4, and has changed
+since only by the handshake mend of release 1.4 (commit 132c504, in
+`pgp_top` and `pgp_ctrl_port`). The outlines derived
 from its synthesis are frozen with it (`pgp_dim` core 59.832 x 59.94 um,
 `pgp_buf` core 251.1 x 185.22 um, the top an L in a 354.24 x 309.42 um
 box), are goals of the specification's limits, and the floorplan check
@@ -110,7 +103,7 @@ Closed:
   placement in every row region, denser near control logic, fixed,
   dont-touch, spare flops on ungated `core_clk` leaves and in the chains
   (run record "Spare cells in revision A").
-- Revision A signed off in full (W46 to W48 and the own checks K7).
+- Revision A signed off in full (W58 to W60 and the own checks K10).
   Mutants reach 28 of 30 (19 of 20 in control logic) at `pgp_dim`, 29 of
   30 (20 of 20) at `pgp_buf` and 29 of 30 (18 of 20) at the top.
 - Revision A1 as a metal-only ECO stage (`make eco`, `eco/metal.mk`): the
@@ -118,17 +111,16 @@ Closed:
   assigned to the nearest free spare of its kind, the four new loads on
   nets under 200 ps of setup slack (`tin_valid` among them) are taken
   through spare buffers at the tap, and only the touched nets are routed
-  again, with every cell locked. Revision A1 gives SIGNOFF PASS (W49) with
-  mutants of the A1 RTL at 29 of 30 (18 of 20) and its coverage at 99.5% of
-  lines, and every own check passes on it; its record is the run record
-  "Revision A1, the stall status in metal", and release 1.3 made it again
-  by the same stages on its own top (47 spares, no cell added).
-- Revision B on the release 1.3 base: ECO 1 redone all-layer (245 cells,
-  equivalent to the patched RTL), the top of revision B taken from
-  revision A1, both configurations SIGNOFF PASS (W50, W51) with mutants of
+  again, with every cell locked. Revision A1 gives SIGNOFF PASS (W61) with
+  mutants of the A1 RTL at 29 of 30 (18 of 20) and its coverage at 99.8% of lines, and every own check passes on it; its record is the run
+  record "Revision A1, the stall status in metal", and release 1.4 made it
+  again by the same stages on its own top (44 spares, no cell added).
+- Revision B on the release 1.4 base: ECO 1 on `pgp_buf` (245 cells,
+  equivalent to the patched RTL, its layout that of release 1.3 byte for
+  byte), the top of revision B taken from revision A1, both configurations SIGNOFF PASS (W62, W63) with mutants of
   the patched RTL at 29 of 30 (20 of 20 and 18 of 20) and coverage of 100%
-  and 99.5% of lines, and every own check passing on revision B (K8: skew
-  20.5 ps in `pgp_buf` and 21.5 ps over the hierarchy, chains 0.09% apart,
+  and 99.8% of lines, and every own check passing on revision B (K11: skew
+  20.5 ps in `pgp_buf` and 20.5 ps over the hierarchy, chains 0.70% apart,
   flat +21.0 / +4.5 ps).
 - Power grid unchanged in every ECO (`eco/layout/check_grid.py`, a step of
   each ECO stage, bad case in `tests/cases/bad_grid/`), and the top's M8
@@ -139,13 +131,16 @@ Closed:
   allocator `shared_clear`, which fails). Case R11 (spares near the tuple
   input) is covered by the spare map and revision A1.
 - Own checks, each seen to fail on its case in `tests/cases/`: scan shift
-  through every chain, X after reset in RTL and netlist, flat timing across
+  through every chain, X after reset in RTL and netlist, reset synchronizer
+  outputs reaching only a register stage of their clock in the synthesized
+  top, resets changing only at clock edges at the register handshake in
+  the bench's reset runs, flat timing across
   the hierarchy at SS and FF in both modes, the reset gate of `reg_ack`,
   SLVT share, utilization, channels, notch, latency, skew, chain balance,
   the floorplan and scan structure, the power grid of an ECO, the base
   layers of a metal-only ECO, and the worst paths of the sign-off excerpts.
-- Hand-off views of revisions A, A1 and B (`make handoff`, run H4 in the
-  release clone after its `make signoff`), all 18 stand-alone SDC files
+- Hand-off views of revisions A, A1 and B (`make handoff`, run H5 on the
+  release 1.4 layouts), all 18 stand-alone SDC files
   read back with the same endpoints, timed ports and slack; pin order
   tables in `doc/pins/` (no pin has moved since release 1.1); the register
   map of each revision and the spare pool left for later changes in
@@ -161,22 +156,51 @@ Closed:
 - The faulty-RTL cases of revisions A1 and B declared as sign-off faults
   of the configurations whose benches must catch them, each seen caught
   by a faults run; excerpts name every uncommitted file.
+- Release 1.4's handshake mend in the RTL of every revision: an access
+  whose reg_ack the host has seen ends at a core reset (state COMPLETE)
+  and is neither carried out nor acknowledged again; the outputs of the
+  reset synchronizers reach the handshake through one register of the
+  reading clock. The specification's bench with its held-request trial
+  (reg_req held 1 to 16 cycles after reg_ack into a core reset) fails on
+  the RTL before the mend for holds of 8 and more and passes after it, on
+  revisions A and B; the reset reach and reset edge checks fail on the RTL
+  before the mend (231 flops reached through logic; changes between edges
+  in all four reset runs) and pass after it.
+- CI runs sign-off's function checks with coverage and mutants on all
+  three levels, side by side on five cores each; `.ci/run` in a clean
+  clone of commit 77323df passed in 965 s (run C4).
 
 Open:
 
-- Hold margin in `pgp_buf` is +4.5 ps at sign-off in release 1.3 (W47;
-  +4.7 ps in release 1.2), beside the 8 ps hold uncertainty that it adds
-  to. On the extracted layout 165 of its endpoints lie under the repair's
+- A core reset that falls inside the capture window of the very cfg_clk
+  edge at which the host samples reg_ack is taken by the port side's
+  register and by the host's own register independently. If the port side
+  takes it as after the edge (reg_ack seen) and the host as before it, the
+  host waits for reg_ack with reg_req high while the port side waits for
+  reg_req to fall, until a register port reset. No design can tie the two
+  registers' choice; a host that drives core_rst_n from its cfg_clk away
+  from its sampling edge never meets the case (design specification,
+  "Register handshake").
+- Synthesis of the mended top maps the line output's 1,024 skid and output
+  register bits with three cells each where it took one before, so the
+  top's routed logic grew from 17,928 to 19,623 cells and its cell area
+  from 2,684 to 2,793 um2 for a change of five flops. No setting was
+  changed to win the old mapping back.
+- Hold margin in `pgp_buf` is +4.5 ps at sign-off (W59, the layout of
+  release 1.3; +4.7 ps in release 1.2), beside the 8 ps hold uncertainty
+  that it adds to. On the extracted layout 165 of its endpoints lie under the repair's
   14 ps margin, the worst at 7.4 ps, since the estimate there proved up to
   8.3 ps optimistic (run record "hold cells of release 1.3").
-- Skew at FF has no target and stands at 25.6 ps in `pgp_buf` and 29.2 ps
-  over the hierarchy in release 1.3 (28.7 and 31.0 ps in release 1.2); the
-  clock trims are made at SS.
-- The tuple inputs still hold 1,282 of the top's 1,350 hold cells, about
-  2.5 an input, because their budgets count from a reference register
-  without common-path credit, which the budgets keep.
+- Skew at FF has no target and stands at 25.6 ps in `pgp_buf` and 37.1 ps
+  over the hierarchy in release 1.4 (29.2 ps in release 1.3): the tuple
+  input's registers now get the clock at up to 292.3 ps at FF. The clock
+  trims are made at SS, where the hierarchy reads 20.5 ps.
+- The top's input ports hold 1,532 of its 1,712 hold cells (1,350 in
+  release 1.3), because the tuple inputs' budgets count from a reference
+  register without common-path credit, which the budgets keep, and their
+  registers' clock arrives later at FF than in release 1.3.
 - ECO 1 on the release 1.2 base took 263 of its 300 cells; on the release
-  1.3 base it takes 245 (154 from the patch and 91 of its repair).
+  1.3 and 1.4 base it takes 245 (154 from the patch and 91 of its repair).
 - The patch search chooses its cuts by the endpoints that agree over random
   states; the proofs and eqcheck decide, but the search does not prove its
   cuts complete.
@@ -190,8 +214,8 @@ Open:
 ## Targets and results
 
 The table below holds the targets of the statement of work against the
-measured figures of release 1.3 (runs W46 to W51 and the own checks K7 and
-K8 of the same `make signoff`, commit d8c3de3). Slack is sign-off's, with
+measured figures of release 1.4 (runs W58 to W63 and the own checks K10 and
+K11 of the same `make signoff`, commit 77323df). Slack is sign-off's, with
 extracted parasitics, 5% OCV and the uncertainties of the specification, at
 SS 0.63 V 100 C for setup and at SS and FF for hold. Flat figures are the
 project's check over the whole hierarchy. Every figure that depends on an
@@ -202,8 +226,8 @@ sign-off's `utilisation_pct` counts the tap cells as well.
 
 | Target | Required | Revision A | Revision A1 | Revision B | State |
 |---|---|---|---|---|---|
-| Core clock 1.125 GHz, setup at SS | WNS >= 0 | pgp_dim +95.0 ps, pgp_buf +30.2 ps, top +71.4 ps; flat +19.5 ps | top +68.9 ps; flat +19.5 ps | pgp_buf +34.9 ps, top +68.9 ps; flat +21.0 ps | met |
-| Hold at SS and FF | WNS >= 0 | pgp_dim +14.1 ps, pgp_buf +4.5 ps, top +10.7 ps; flat +7.4 ps at FF | top +10.7 ps; flat +7.4 ps at FF | pgp_buf +4.0 ps, top +10.7 ps; flat +4.5 ps at FF | met |
+| Core clock 1.125 GHz, setup at SS | WNS >= 0 | pgp_dim +95.0 ps, pgp_buf +30.2 ps, top +71.4 ps; flat +19.5 ps | top +73.1 ps; flat +19.5 ps | pgp_buf +34.9 ps, top +73.1 ps; flat +21.0 ps | met |
+| Hold at SS and FF | WNS >= 0 | pgp_dim +14.1 ps, pgp_buf +4.5 ps, top +11.2 ps; flat +7.4 ps at FF | top +11.2 ps; flat +6.7 ps at FF | pgp_buf +4.0 ps, top +11.2 ps; flat +4.5 ps at FF | met |
 | Configuration clock 250 MHz, scan shift 200 MHz | constrained, met | both clocks in the functional mode, all clocks at 5 ns in shift mode | the same | the same | met |
 | Throughput on uniform keys | >= 2.5 tuples a cycle | 2.77 (sign-off bench figure); 2.81 (cycle model) | 2.77 | 2.74 (sign-off bench figure) | met |
 | Key in to index out | <= 9 cycles | 9 (DIM_LATENCY, counted in the final netlist) | 9 | 9 | met |
@@ -211,14 +235,14 @@ sign-off's `utilisation_pct` counts the tap cells as well.
 | Outline | frozen at RTL freeze | die 4,122.4 / 48,412.3 / 109,608.9 um2 (goals of the limits) | the same | the same | met |
 | Channels between partitions | <= 12 um | 11.964 um | the same | the same | met |
 | Notch | about a quarter of the box | 24.99% | the same | the same | met |
-| SLVT share | <= 28% at each level | pgp_dim 4.1%, pgp_buf 5.6%, top 2.7%, 4.7% flat | the same cells as revision A | pgp_buf 5.8%, top 2.7%, 4.7% flat | met |
+| SLVT share | <= 28% at each level | pgp_dim 4.1%, pgp_buf 5.6%, top 3.8%, 4.8% flat | the same cells as revision A | pgp_buf 5.8%, top 3.8%, 4.9% flat | met |
 | Static IR drop | <= 3% per rail (2% top, 1% each partition) | pgp_dim 0.55%, pgp_buf 0.46%, top 1.60% | top 1.60% | pgp_buf 0.46%, top 1.60% | met |
-| Placed cells | about 117,000 | 121,771 logic cells (4 x 10,662 + 61,195 + 17,928), spares included | the same | 121,971 (4 x 10,662 + 61,395 + 17,928) | sizes corrected in the specification |
-| ECO size | <= 300 cells added, moved or resized | n/a | 0 (47 spares rewired) | ECO 1 245; the top that of A1 | met |
-| Scan chains | 15 core_clk chains equal within 1%, one cfg_clk chain | 2,281 core_clk flops each, 78 cfg_clk | the same | 2,281 to 2,283 (0.09% apart), 78 cfg_clk | met |
-| Clock skew at the registers | 30 ps at SS in every level and over the hierarchy | pgp_dim 11.9 ps, pgp_buf 20.5 ps, hierarchy 21.4 ps | hierarchy 21.5 ps | pgp_buf 20.5 ps, hierarchy 21.5 ps | met |
-| Power | no target | pgp_dim 4.26 mW, pgp_buf 78.2 mW, top 106.9 mW with the partitions (sign-off workload at TT) | top 106.9 mW | pgp_buf 78.1 mW, top 106.7 mW | reported |
-| Sign-off | SIGNOFF PASS at every level | PASS at pgp_dim, pgp_buf, pgp_top (W46 to W48) | PASS at pgp_top-reva1 (W49), with pgp_dim and pgp_buf of W46 and W47 | PASS at pgp_buf-eco1 and pgp_top-revb (W50, W51), with pgp_dim of W46 | met |
+| Placed cells | about 117,000 | 123,466 logic cells (4 x 10,662 + 61,195 + 19,623), spares included | the same | 123,666 (4 x 10,662 + 61,395 + 19,623) | sizes corrected in the specification |
+| ECO size | <= 300 cells added, moved or resized | n/a | 0 (44 spares rewired) | ECO 1 245; the top that of A1 | met |
+| Scan chains | 15 core_clk chains equal within 1%, one cfg_clk chain | 2,268 to 2,282 core_clk flops (0.61% apart), 82 cfg_clk | the same | 2,268 to 2,284 (0.70% apart), 82 cfg_clk | met |
+| Clock skew at the registers | 30 ps at SS in every level and over the hierarchy | pgp_dim 11.9 ps, pgp_buf 20.5 ps, hierarchy 20.5 ps | hierarchy 20.5 ps | pgp_buf 20.5 ps, hierarchy 20.5 ps | met |
+| Power | no target | pgp_dim 4.26 mW, pgp_buf 78.2 mW, top 107.3 mW with the partitions (sign-off workload at TT) | top 107.3 mW | pgp_buf 78.1 mW, top 107.2 mW | reported |
+| Sign-off | SIGNOFF PASS at every level | PASS at pgp_dim, pgp_buf, pgp_top (W58 to W60) | PASS at pgp_top-reva1 (W61), with pgp_dim and pgp_buf of W58 and W59 | PASS at pgp_buf-eco1 and pgp_top-revb (W62, W63), with pgp_dim of W58 | met |
 
 ## Targets of release 1.3
 
@@ -230,17 +254,17 @@ on its layouts). Slack is given for `pgp_dim`, `pgp_buf`, the top and flat
 timing over the hierarchy; skew for `pgp_dim`, `pgp_buf` and the hierarchy.
 The top's utilization is the flow's own figure of the final layout.
 
-| Figure | Release 1.2 | Release 1.3 | Target | State |
-|---|---|---|---|---|
-| Hold cells, whole design | 10,937 | 3,519 (4 x 99, 1,773, 1,350) | at most 5,470 | met |
-| Placed logic cells, spares included | 129,308 | 121,771 | fewer | met |
-| Cell area, sum of sign-off's `cell_area_um2` | 22,627 um2 | 21,940 um2 | lower | met |
-| Power of the slice at TT (`pgp_top` figure) | 108.6 mW | 106.9 mW; hold cells 0.4%, 0.2% and 1.5% of each level's power (1.5%, 1.0% and 8.4% before) | lower, shares given | met |
-| Setup WNS at SS | +63.3, +27.9, +61.3, flat +18.6 ps | +95.0, +30.2, +71.4, flat +19.5 ps | none lower by over 5 ps | met |
-| Hold WNS at FF | +14.2, +4.7, +11.0, flat +4.2 ps | +14.1, +4.5, +10.7, flat +7.4 ps | at least +4 ps | met |
-| Skew at SS / FF | 10.3, 21.4, 21.4 / 13.0, 28.7, 31.0 ps | 11.9, 20.5, 21.4 / 13.6, 25.6, 29.2 ps | at most 30 ps at SS | met |
-| Top utilization, own figure | 85.6% | 85.15% | lower | met |
-| Sign-off | PASS at every configuration | PASS at every configuration (W46 to W51), and the release bars (W52 to W57) | PASS at every configuration | met |
+| Figure | Release 1.2 | Release 1.3 | Release 1.4 | Target | State |
+|---|---|---|---|---|---|
+| Hold cells, whole design | 10,937 | 3,519 (4 x 99, 1,773, 1,350) | 3,881 (4 x 99, 1,773, 1,712) | at most 5,470 | met |
+| Placed logic cells, spares included | 129,308 | 121,771 | 123,466 | fewer | met |
+| Cell area, sum of sign-off's `cell_area_um2` | 22,627 um2 | 21,940 um2 | 22,049 um2 | lower | met |
+| Power of the slice at TT (`pgp_top` figure) | 108.6 mW | 106.9 mW; hold cells 0.4%, 0.2% and 1.5% of each level's power (1.5%, 1.0% and 8.4% before) | 107.3 mW; shares not measured again | lower, shares given | met |
+| Setup WNS at SS | +63.3, +27.9, +61.3, flat +18.6 ps | +95.0, +30.2, +71.4, flat +19.5 ps | +95.0, +30.2, +71.4, flat +19.5 ps | none lower by over 5 ps | met |
+| Hold WNS at FF | +14.2, +4.7, +11.0, flat +4.2 ps | +14.1, +4.5, +10.7, flat +7.4 ps | +14.1, +4.5, +11.2, flat +7.4 ps | at least +4 ps | met |
+| Skew at SS / FF | 10.3, 21.4, 21.4 / 13.0, 28.7, 31.0 ps | 11.9, 20.5, 21.4 / 13.6, 25.6, 29.2 ps | 11.9, 20.5, 20.5 / 13.6, 25.6, 37.1 ps | at most 30 ps at SS | met |
+| Top utilization, own figure | 85.6% | 85.15% | 85.29% | lower | met |
+| Sign-off | PASS at every configuration | PASS at every configuration (W46 to W51), and the release bars (W52 to W57) | PASS at every configuration (W58 to W63) | PASS at every configuration | met |
 
 The power shares come from `scripts/power_share.py` with sign-off's
 workload (run record "Release 1.3"); those of release 1.2 rest on the same
@@ -257,7 +281,7 @@ every level. Only its verdict `SIGNOFF PASS` counts as signed off.
 
 | Command | Result |
 |---|---|
-| `make test` | what CI runs: model tests, function checks of every level, the flow through global placement of `pgp_buf`, equivalence, early sign-off and the floorplan check |
+| `make test` | what CI runs: model tests, sign-off's function checks (lock, design, bench, coverage, mutants) of every level side by side, the reset reach and reset edge checks, the flow through global placement of `pgp_buf`, equivalence, early sign-off and the floorplan check; 965 s in a clean clone (C4) |
 | `make synth` | synthesized netlists, `build/LEVEL/1_synth.v` |
 | `make place-LEVEL` | floorplan, power grid, scan, placement |
 | `make final-LEVEL` | clock tree, routing, fill, GDS and views of a level |
