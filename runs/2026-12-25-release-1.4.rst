@@ -176,6 +176,13 @@ timed ports and slack. The top's reference pins are now
 committed, and the spare map and the top's pictures were written again
 from them.
 
+``make check-cases`` on the working build (K12) first failed: the bad
+case of the reset gate of reg_ack, a bound of 200 ps that the flat timing
+check must fail, passed with +7.6 ps, since that path takes 192.4 ps at SS
+on the release 1.4 top. The case's bound is now 150 ps, where the check
+fails with -42.4 ps, and all 11 bad cases then failed as they must, the
+two new ones included.
+
 Release bars
 ============
 
