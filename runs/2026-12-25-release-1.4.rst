@@ -186,8 +186,22 @@ two new ones included.
 Release bars
 ============
 
-The release bars (``--release``) were not run on release 1.4 at the time of
-this record.
+The ``--release`` runs of the three top configurations followed, on the
+same layouts, one at a time, in the same clone after it took the committed
+record (commit d43b91b), at 12 cores. Their verdicts are given in the table
+below.
+
+======  ================  ===========================================  =======
+Run     Configuration     Verdict                                      Minutes
+======  ================  ===========================================  =======
+W64     pgp_top           SIGNOFF PASS, 30 checks passed, record in    18
+W65     pgp_top-reva1     SIGNOFF PASS, 32 checks passed, record in    21
+W66     pgp_top-revb      SIGNOFF PASS, 32 checks passed, record in    22
+======  ================  ===========================================  =======
+
+"Record in" means that sign-off's record check, which compares each figure
+with ``runs/signoff.csv``, was among the checks that passed. The faults
+checks of W65 and W66 saw the non-sticky STALL bit caught again.
 
 Not run
 =======

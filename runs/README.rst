@@ -464,6 +464,12 @@ K11  2026-12-25  all     own checks of revision B,  PASS: flat +21.0/+4.5 ps, ch
 H5   2026-12-25  all     hand-off views of          every stand-alone SDC read back with the same
                          revisions A, A1 and B,     endpoints, timed ports and slack (18 of 18)
                          release 1.4 layouts
+W64  2026-12-25  pgp_top --release run on the       SIGNOFF PASS, 30 checks passed, record
+                         release 1.4 layouts        included
+W65  2026-12-25  pgp_top --release run of           SIGNOFF PASS, 32 checks passed, record
+                         revision A1                included
+W66  2026-12-25  pgp_top --release run of           SIGNOFF PASS, 32 checks passed, record
+                         revision B                 included
 K12  2026-12-25  all     bad cases of the own       first FAIL: the 200 ps reset gate case passed
                          checks on R16              (+7.6 ps); at 150 ps all 11 cases fail as they
                                                     must
@@ -541,6 +547,6 @@ G10        a scratch checkout's ``build/``, its sign-off folder outside the chec
 T2 to T17  a scratch checkout's ``build/LEVEL/reports/6_final.txt``, ``clock_slow.txt``, flat timing      2026-12-25-hold-recovery.rst
 S8 to K9   the working checkout's ``build/`` and a scratch simulator folder outside it                    2026-12-25-release-1.4.rst
 C4         a clean clone's ``build/`` and the log of its ``.ci/run``                                      2026-12-25-release-1.4.rst
-W58 to K11 the clean release 1.4 clone's ``build/signoff/NAME/`` and ``build/eco/``                       2026-12-25-release-1.4.rst
+W58 to W66 the clean release 1.4 clone's ``build/signoff/NAME/``, ``signoff-release/``, ``eco/``          2026-12-25-release-1.4.rst
 H5, K12    the working checkout's ``build/handoff/`` and the logs of ``make check-cases``                 2026-12-25-release-1.4.rst
 ========== ============================================================================================== ===================================

@@ -40,7 +40,13 @@ commit d43b91b. `signoff/pending` is empty. The layouts of `pgp_dim`,
 `pgp_buf` and ECO 1 equal those of release 1.3 byte for byte; the top and
 revision A1's metal change were laid out again from the mended RTL by the
 same flow and ECO scripts. No ECO script or patch became unneeded.
-`make handoff` wrote the hand-off views of revisions A, A1 and
+The sign-off command's release bars (`--release`) were then run on the
+three top configurations in the same clone after it took the committed
+record, one whole run at a time: SIGNOFF PASS at `pgp_top` (W64),
+`pgp_top-reva1` (W65) and `pgp_top-revb` (W66), the comparison with the
+record included. Those of `pgp_dim`, `pgp_buf` and `pgp_buf-eco1` were not
+run on release 1.4; their layouts are release 1.3's, whose bars passed
+(W52, W53, W56). `make handoff` wrote the hand-off views of revisions A, A1 and
 B from the same layouts (run H5, in the working checkout, whose layouts
 equal the clone's byte for byte), and each of the 18 stand-alone SDC files
 read back with the same endpoints, timed ports and slack.
@@ -181,6 +187,12 @@ Open:
   registers' choice; a host that drives core_rst_n from its cfg_clk away
   from its sampling edge never meets the case (design specification,
   "Register handshake").
+- Not run on release 1.4: the release bars of `pgp_dim`, `pgp_buf` and
+  `pgp_buf-eco1` (their layouts are release 1.3's, the bench changed),
+  `make eco-tb-cases` (sign-off's faults checks caught each fault in W61
+  to W63), and the power shares of hold cells. The reset edge check's make
+  target and CI run revision A's RTL; revisions A1 and B were run by hand
+  (V11).
 - Synthesis of the mended top maps the line output's 1,024 skid and output
   register bits with three cells each where it took one before, so the
   top's routed logic grew from 17,928 to 19,623 cells and its cell area
@@ -264,7 +276,7 @@ The top's utilization is the flow's own figure of the final layout.
 | Hold WNS at FF | +14.2, +4.7, +11.0, flat +4.2 ps | +14.1, +4.5, +10.7, flat +7.4 ps | +14.1, +4.5, +11.2, flat +7.4 ps | at least +4 ps | met |
 | Skew at SS / FF | 10.3, 21.4, 21.4 / 13.0, 28.7, 31.0 ps | 11.9, 20.5, 21.4 / 13.6, 25.6, 29.2 ps | 11.9, 20.5, 20.5 / 13.6, 25.6, 37.1 ps | at most 30 ps at SS | met |
 | Top utilization, own figure | 85.6% | 85.15% | 85.29% | lower | met |
-| Sign-off | PASS at every configuration | PASS at every configuration (W46 to W51), and the release bars (W52 to W57) | PASS at every configuration (W58 to W63) | PASS at every configuration | met |
+| Sign-off | PASS at every configuration | PASS at every configuration (W46 to W51), and the release bars (W52 to W57) | PASS at every configuration (W58 to W63), and the release bars of the three top configurations (W64 to W66) | PASS at every configuration | met |
 
 The power shares come from `scripts/power_share.py` with sign-off's
 workload (run record "Release 1.3"); those of release 1.2 rest on the same
