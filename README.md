@@ -36,7 +36,9 @@ below come from that run unless a row says otherwise; its excerpts, own
 check reports and recorded figures are in `runs/signoff/` (the key lines of
 each whole run, with its three worst setup paths at SS and hold paths at FF
 in each mode), `runs/checks/` and `runs/signoff.csv`, committed in
-commit d43b91b. `signoff/pending` is empty. The layouts of `pgp_dim`,
+d43b91b. The commits after 77323df change documents, the list of reports
+that `make excerpts` copies and the bound of one bad check case, and no
+input of a layout or of a sign-off run. `signoff/pending` is empty. The layouts of `pgp_dim`,
 `pgp_buf` and ECO 1 equal those of release 1.3 byte for byte; the top and
 revision A1's metal change were laid out again from the mended RTL by the
 same flow and ECO scripts. No ECO script or patch became unneeded.
