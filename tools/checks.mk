@@ -93,6 +93,39 @@ check-reset-edges-case:
 .PHONY: check-reset-edges check-reset-edges-case
 
 # ----------------------------------------------------------------------------
+# Register handshake against core resets
+# ----------------------------------------------------------------------------
+
+# The handshake bench at each cfg_clk period of runs.txt; the simulator's exit
+# status fails the check only on a crash or a stop, and the judge reads the
+# logs
+HANDSHAKE_SIM = timeout $(CHECK_SIM_SECONDS) $(SIM_RUN) -f files.f --top pgp_handshake_tb
+
+handshake_runs = cd $(1) && while read -r name args; do \
+	    $(HANDSHAKE_SIM) $$args > $$name.log 2>&1 || { tail -5 $$name.log; exit 1; }; \
+	done < runs.txt
+
+check-handshake:
+	@$(PY) scripts/check_handshake.py prepare --work $(CHECK_WORK)/handshake
+	@$(call handshake_runs,$(CHECK_WORK)/handshake)
+	@$(PY) scripts/check_handshake.py judge --work $(CHECK_WORK)/handshake \
+	    --report $(BUILD)/pgp_top/reports/check_handshake.txt
+
+check-handshake-case:
+	@$(PY) scripts/check_handshake.py prepare --work $(CHECK_WORK)/bad_handshake $(BAD_HANDSHAKE_REPLACE)
+	@$(call handshake_runs,$(CHECK_WORK)/bad_handshake)
+	@if $(PY) scripts/check_handshake.py judge --work $(CHECK_WORK)/bad_handshake \
+	        --report $(CHECK_WORK)/bad_handshake/check_handshake.txt > $(BUILD)/bad_handshake.log 2>&1; then \
+	    cat $(BUILD)/bad_handshake.log; echo "check-handshake: the bad handshake case passed"; exit 1; \
+	fi
+	@grep -q "^FAIL " $(BUILD)/bad_handshake.log \
+	    || { cat $(BUILD)/bad_handshake.log; echo "check-handshake: the bad handshake case failed for another reason"; exit 1; }
+	@grep -e "^FAIL " -e "request never acknowledged" -e "second reg_ack" $(BUILD)/bad_handshake.log
+	@echo "check-handshake: the bad handshake case failed, as it must"
+
+.PHONY: check-handshake check-handshake-case
+
+# ----------------------------------------------------------------------------
 # Bank grant losses at the allocator (revision B)
 # ----------------------------------------------------------------------------
 
