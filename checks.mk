@@ -19,6 +19,8 @@ BAD_TARGETS      = tests/cases/bad_targets
 BAD_GRID         = tests/cases/bad_grid
 BAD_RESET_REACH  = tests/cases/bad_reset_reach/pgp_top.v
 BAD_RESET_EDGES_TOP = tests/cases/bad_reset_edges/pgp_top.sv
+BAD_HANDSHAKE_REPLACE = --replace rtl/pgp_top.sv=tests/cases/bad_handshake/pgp_top.sv \
+                                  rtl/pgp_ctrl_port.sv=tests/cases/bad_handshake/pgp_ctrl_port.sv
 
 # ----------------------------------------------------------------------------
 # Scan chains in the netlist
@@ -124,14 +126,14 @@ excerpt-case:
 CHECKS = $(addprefix check-scan-chains-,$(LEVELS)) \
          $(addprefix check-scan-shift-,$(LEVELS)) \
          check-xreset-rtl check-xreset-netlist \
-         check-reset-reach check-reset-edges \
+         check-reset-reach check-reset-edges check-handshake \
          check-flat-timing-func check-flat-timing-shift \
          check-targets
 
 CHECK_CASES = check-scan-chains-case check-scan-shift-case check-xreset-case \
               check-flat-timing-case check-flat-timing-reset-case check-targets-case \
               check-grid-case handoff-sdc-case excerpt-case \
-              check-reset-reach-case check-reset-edges-case
+              check-reset-reach-case check-reset-edges-case check-handshake-case
 
 checks:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(CHECKS)

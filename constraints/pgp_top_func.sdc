@@ -94,7 +94,8 @@ set_max_delay 888 -ignore_clock_latency -from $resets -to [all_registers -async_
 set_max_delay 888 -ignore_clock_latency -from $resets -to [get_ports {tin_ready lout_valid}]
 set_false_path -hold -from $resets
 
-# Both resets also force reg_ack low. Its 1.8 ns output budget leaves no room
+# The register port reset also forces reg_ack low; a core reset lowers it only
+# at a cfg_clk edge, from registers. Its 1.8 ns output budget leaves no room
 # under a one-period bound at the port, so that gate is bounded at the port's
 # driver by the flat timing check, where the bound may cut other paths.
 

@@ -55,7 +55,8 @@ eco-levels-reva1: $(ECO_OUT)/pgp_top-reva1/reports/clock_slow.txt
 
 # The same checks as revision A's, on the netlists, parasitics and RTL of a
 # revision. A failed check does not stop the others.
-ECO_OWN_CHECKS = eco-xreset-rtl eco-xreset-netlist eco-flat-timing-func eco-flat-timing-shift eco-targets
+ECO_OWN_CHECKS = eco-xreset-rtl eco-xreset-netlist eco-flat-timing-func eco-flat-timing-shift eco-targets \
+                 eco-handshake
 
 eco-checks: eco-levels
 	@$(ECO_MAKE) -k eco-check $(ECO_OWN_CHECKS) ECO_REV=revb
@@ -68,6 +69,12 @@ eco-xreset-rtl: $(ECO_LISTS)
 	@cd $(ECO_CHECK_WORK)/xreset_rtl && $(XRESET_SIM_rtl) > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
 	@$(PY) scripts/check_xreset.py judge rtl --work $(ECO_CHECK_WORK)/xreset_rtl \
 	    --report $(ECO_REPORTS)/check_xreset_rtl.txt
+
+eco-handshake: $(ECO_LISTS)
+	@$(PY) scripts/check_handshake.py prepare --rtl $(ECO_RTL_$(ECO_REV))/files.f --work $(ECO_CHECK_WORK)/handshake
+	@$(call handshake_runs,$(ECO_CHECK_WORK)/handshake)
+	@$(PY) scripts/check_handshake.py judge --work $(ECO_CHECK_WORK)/handshake \
+	    --report $(ECO_REPORTS)/check_handshake.txt
 
 eco-xreset-netlist:
 	@$(PY) scripts/check_xreset.py prepare netlist --build $(ECO_LEVELS_DIR) --work $(ECO_CHECK_WORK)/xreset_netlist
@@ -88,7 +95,7 @@ eco-targets:
 	    --report $(ECO_REPORTS)/check_targets.txt
 
 .PHONY: eco-checks eco-checks-reva1 eco-xreset-rtl eco-xreset-netlist eco-flat-timing-func \
-        eco-flat-timing-shift eco-targets
+        eco-flat-timing-shift eco-targets eco-handshake
 
 # ----------------------------------------------------------------------------
 # Sign-off

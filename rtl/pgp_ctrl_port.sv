@@ -41,15 +41,18 @@ module pgp_ctrl_port (
   // Handshake
   // ==========================================================================
 
-  // core_running comes from a cfg_clk register: at each edge it tells
-  // whether the core ran at the edge before, when the host sampled reg_ack
-  // as it stood in ack_before. The host has seen reg_ack once it was high at
-  // an edge with the core running (ack_seen). A core reset withdraws a
-  // request whose reg_ack the host has not seen, and raises it again after
-  // the reset. Once the host has seen reg_ack, a core reset ends the access:
-  // reg_ack stays low until the host lowers reg_req, and the request is not
-  // raised again. reg_ack can therefore rise only for an access carried out
-  // after the last core reset, and rises once for each request.
+  // core_running comes from a cfg_clk register of the synchronized core
+  // reset, and reg_ack leaves this module only through it: the pin is the
+  // AND of cfg_clk registers, so it changes only at cfg_clk edges, and what
+  // the host's register takes at an edge is what these registers held in the
+  // cycle before it. A core reset thus lowers reg_ack at the cfg_clk edge at
+  // which core_running falls, and this side knows at each edge whether the
+  // host has taken reg_ack high (ack_seen). One edge later the handshake
+  // follows the host's view: a request whose reg_ack the host has not taken
+  // is withdrawn and raised again after the reset; one whose reg_ack it has
+  // taken is complete and is not raised again. reg_ack then stays low until
+  // the register behind the pin has been cleared, and rises once for each
+  // request.
   typedef enum logic [2:0] {
     PORT_IDLE,
     PORT_REQUEST,
@@ -60,8 +63,10 @@ module pgp_ctrl_port (
   } port_state_t;
 
   port_state_t state;
-  logic        ack_before;
+  logic        ack_q;
   logic        ack_seen;
+
+  assign reg_ack = ack_q && core_running && reset_n;
 
   always_ff @(posedge cfg_clk) begin
     if (!reset_n) begin
@@ -70,13 +75,12 @@ module pgp_ctrl_port (
       request_write   <= 1'b0;
       request_address <= '0;
       request_wdata   <= '0;
-      reg_ack         <= 1'b0;
+      ack_q           <= 1'b0;
       reg_rdata       <= '0;
-      ack_before      <= 1'b0;
       ack_seen        <= 1'b0;
     end else begin
-      ack_before <= reg_ack;
-      if (ack_before && core_running) begin
+      // the host's register takes reg_ack as it stands before this edge
+      if (ack_q && core_running) begin
         ack_seen <= 1'b1;
       end
       case (state)
@@ -99,15 +103,21 @@ module pgp_ctrl_port (
             request   <= 1'b0;
           end else if (acknowledge_seen) begin
             state     <= PORT_ACKNOWLEDGE;
-            reg_ack   <= 1'b1;
+            ack_q     <= 1'b1;
             reg_rdata <= acknowledge_rdata;
           end
         end
         PORT_ACKNOWLEDGE: begin
+          // reg_ack has been low since the edge before this one, and the
+          // host took it low there, so ack_seen is complete. A host that has
+          // seen reg_ack and already lowered reg_req may raise its next
+          // request at once, so COMPLETE is entered only while reg_req is
+          // still high, and sees it low at a later edge.
           if (!core_running) begin
-            state   <= ack_seen ? PORT_COMPLETE : PORT_WITHDRAW;
+            state   <= !ack_seen ? PORT_WITHDRAW :
+                       reg_req   ? PORT_COMPLETE : PORT_IDLE;
             request <= 1'b0;
-            reg_ack <= 1'b0;
+            ack_q   <= 1'b0;
           end else if (!reg_req) begin
             state   <= PORT_RELEASE;
             request <= 1'b0;
@@ -116,10 +126,10 @@ module pgp_ctrl_port (
         PORT_RELEASE: begin
           if (!core_running) begin
             state   <= PORT_WITHDRAW;
-            reg_ack <= 1'b0;
+            ack_q   <= 1'b0;
           end else if (!acknowledge_seen) begin
             state   <= PORT_IDLE;
-            reg_ack <= 1'b0;
+            ack_q   <= 1'b0;
           end
         end
         PORT_WITHDRAW: begin

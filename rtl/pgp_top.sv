@@ -377,8 +377,11 @@ module pgp_top
     .acknowledge_rdata (acknowledge_rdata)
   );
 
-  // Timed as an asynchronous path from both reset pins.
-  assign reg_ack = port_ack && cfg_rst_n && core_rst_n;
+  // A port reset forces reg_ack low at once, timed as an asynchronous path
+  // from cfg_rst_n. A core reset lowers it only at a cfg_clk edge, through
+  // port_core_running inside the port side, so that the host's register
+  // takes from the pin only values that the port side's registers hold.
+  assign reg_ack = port_ack && cfg_rst_n;
 
   pgp_ctrl_core u_ctrl_core (
     .core_clk          (core_clk),

@@ -12,8 +12,10 @@ is the project's own run: the sign-off bench stays at the ports.
 
 prepare writes files.f (cell models, RTL, SRAM model, checkers, bench); with
 --replace, a file of the RTL list is replaced by another, for the bad case.
-judge reads one log for each test and fails unless every run ends with
-BENCH PASS and no checker fired.
+judge reads one log for each test and fails unless every run ends with the
+bench's verdict line and no checker fired. Each firing prints a line of its
+own, since the bench shows only its first errors. The bench's verdict is
+reported; its own checks are judged by sign-off's bench item.
 """
 
 import argparse
@@ -29,7 +31,7 @@ BENCH = ROOT / "tb/pgp_tb.sv"
 CHECKERS = ROOT / "tb/pgp_reset_edges.sv"
 SRAM_MODEL = ROOT / "tb/models/fakeram_256x128.sv"
 TESTS = ("core_reset", "port_reset", "min_resets", "reset_sweep")
-FIRED = "changed between edges of its clock"
+FIRED = "RESET EDGE at "
 
 
 def prepare(work, rtl, replace):
@@ -60,12 +62,13 @@ def judge(work, report):
         if not log.is_file():
             raise CheckError(f"missing input {log}")
         text = log.read_text().splitlines()
-        fired = [line for line in text if FIRED in line]
+        fired = [line for line in text if line.startswith(FIRED)]
         last = text[-1] if text else ""
-        ok = last.startswith("BENCH PASS") and not fired
+        ended = last.startswith("BENCH PASS") or last.startswith("BENCH FAIL")
+        ok = ended and not fired
         failed += not ok
         lines.append(f"{'pass' if ok else 'FAIL'}  {test:12s} {len(fired):4d} changes between edges, "
-                     f"last line: {last[:70]}")
+                     f"{'bench verdict' if ended else 'no bench verdict, last line'}: {last[:70]}")
         lines.extend(f"        {line.strip()[:150]}" for line in fired[:5])
     verdict = "PASS" if failed == 0 else "FAIL"
     text = [f"check_reset_edges: {verdict}, {len(TESTS) - failed} of {len(TESTS)} reset runs pass "

@@ -31,7 +31,6 @@ module pgp_tb;
   // ==========================================================================
   // Timing and limits
   // ==========================================================================
-  localparam real         CFG_PERIOD       = 4.0;
   localparam real         CFG_OFFSET       = 1.37;
   localparam real         RESET_MIN        = 16.0;
   localparam real         POWER_UP_RESET   = 40.0;
@@ -152,10 +151,14 @@ module pgp_tb;
     $finish;
   endfunction
 
+  real          cfg_period = 4.0;
+
   function automatic void read_period();
     real value;
     if ($value$plusargs("period_ns=%f", value))
       core_period = value;
+    if ($value$plusargs("cfg_period=%f", value))
+      cfg_period = value;
   endfunction
 
   // ==========================================================================
@@ -364,6 +367,8 @@ module pgp_tb;
   // Core clock with pre-edge samples
   // ==========================================================================
   logic         sample_core_rst_n;
+  logic         core_rst_n_before;
+  bit           core_rst_fell_at_edge = 1'b0;
   logic         sample_tin_valid;
   logic         sample_tin_ready;
   logic [3:0]   sample_tin_keep;
@@ -382,8 +387,11 @@ module pgp_tb;
     read_period();
     core_clk = 1'b0;
     forever begin
-      #(core_period / 2.0);
+      #(core_period / 2.0 - 0.001);
+      core_rst_n_before = core_rst_n;
+      #0.001;
       sample_core_rst_n = core_rst_n;
+      core_rst_fell_at_edge = core_rst_n_before === 1'b1 && core_rst_n === 1'b0;
       sample_tin_valid  = tin_valid;
       sample_tin_ready  = tin_ready;
       sample_tin_keep   = tin_keep;
@@ -409,15 +417,16 @@ module pgp_tb;
   realtime      cfg_edge_time = 0.0;
 
   initial begin : cfg_clock
+    read_period();
     cfg_clk = 1'b0;
     #(CFG_OFFSET);
     forever begin
-      #(CFG_PERIOD / 2.0);
+      #(cfg_period / 2.0);
       sample_reg_ack   = reg_ack;
       sample_reg_rdata = reg_rdata;
       cfg_edge_time    = $realtime;
       cfg_clk = 1'b1;
-      #(CFG_PERIOD / 2.0);
+      #(cfg_period / 2.0);
       cfg_clk = 1'b0;
     end
   end
@@ -606,10 +615,12 @@ module pgp_tb;
   endfunction
 
   function automatic void check_core_edge();
+    // A fall in the time step of the sample may not have reached the gated
+    // outputs yet, so that edge is left to the monitor of the fall.
     if (!sample_core_rst_n) begin
-      if (sample_tin_ready !== 1'b0)
+      if (sample_tin_ready !== 1'b0 && !core_rst_fell_at_edge)
         fail("tin_ready not low during core reset");
-      if (sample_lout_valid !== 1'b0)
+      if (sample_lout_valid !== 1'b0 && !core_rst_fell_at_edge)
         fail("lout_valid not low during core reset");
       last_ready_low = core_cycle;
       line_stalled   = 1'b0;
@@ -785,7 +796,7 @@ module pgp_tb;
     if (!at_once) begin
       if ($realtime != host_idle_time)
         @(posedge cfg_clk);
-      #(CFG_PERIOD * 0.1);
+      #(cfg_period * 0.1);
     end
     reg_write      = write;
     reg_addr       = address;
@@ -814,7 +825,7 @@ module pgp_tb;
     host_ack_time = $realtime;
     if (write)
       model_write(address, data);
-    #(CFG_PERIOD * 0.1);
+    #(cfg_period * 0.1);
     reg_req = 1'b0;
     if (leave_ack)
       return;
@@ -1707,7 +1718,7 @@ module pgp_tb;
         cfg_rst_n = 1'b0;
         #(RESET_MIN - 0.6);
         @(posedge cfg_clk);
-        #(CFG_PERIOD * 0.1);
+        #(cfg_period * 0.1);
         cfg_rst_n = 1'b1;
       end
     join
@@ -1844,7 +1855,7 @@ module pgp_tb;
     if (!write)
       program_widths(value);
     @(posedge cfg_clk);
-    #(CFG_PERIOD * 0.1);
+    #(cfg_period * 0.1);
     fork
       begin
         #(8.0);
@@ -1880,7 +1891,7 @@ module pgp_tb;
   task automatic held_request_trial(int hold);
     program_widths(16'h1133);
     @(posedge cfg_clk);
-    #(CFG_PERIOD * 0.1);
+    #(cfg_period * 0.1);
     reg_write = 1'b1;
     reg_addr  = ADDR_WIDTHS;
     reg_wdata = 32'h0000_0233;
@@ -1903,7 +1914,7 @@ module pgp_tb;
           if (sample_reg_ack === 1'b1)
             fail($sformatf("request held %0d cycles after reg_ack: reg_ack rose again after the core reset", hold));
         end
-        #(CFG_PERIOD * 0.1);
+        #(cfg_period * 0.1);
         reg_req = 1'b0;
       end
     join
@@ -1912,6 +1923,101 @@ module pgp_tb;
     while (sample_reg_ack !== 1'b0);
     host_idle_time = $realtime;
     expect_read(ADDR_WIDTHS, WIDTHS_RESET, $sformatf("request held %0d cycles after reg_ack, WIDTHS after the core reset", hold));
+  endtask
+
+  // The host's register sees reg_ack through the board, within the 1.8 ns that
+  // the port timing gives reg_* outside the block, so at an edge it takes
+  // reg_ack as it stood up to that long before. A core reset that falls in
+  // that time after reg_ack rose meets a host that has seen the acknowledge.
+  // The reset clears the write, and the request is neither carried out nor
+  // acknowledged again while the host holds reg_req.
+  task automatic board_delay_trial(real delay, real lead);
+    bit seen;
+    bit again = 1'b0;
+    program_widths(16'h1133);
+    @(posedge cfg_clk);
+    #(cfg_period * 0.1);
+    reg_write = 1'b1;
+    reg_addr  = ADDR_WIDTHS;
+    reg_wdata = 32'h0000_0233;
+    reg_req   = 1'b1;
+    @(posedge reg_ack);
+    fork
+      begin
+        #(cfg_period - lead);
+        core_rst_n = 1'b0;
+        #(RESET_MIN);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(cfg_period - delay);
+        seen = reg_ack;
+        if (seen)
+          model_write(ADDR_WIDTHS, 32'h0000_0233);
+        @(posedge cfg_clk);
+        host_ack_time = $realtime;
+        for (int cycle = 0; cycle < 16; cycle++) begin
+          @(posedge cfg_clk);
+          if (sample_reg_ack === 1'b1 && !again) begin
+            again = 1'b1;
+            fail($sformatf("board delay %0.2f ns, reset %0.2f ns before the host's edge: reg_ack rose again while the host held reg_req",
+                           delay, lead));
+          end
+        end
+        #(cfg_period * 0.1);
+        reg_req = 1'b0;
+      end
+    join
+    if (!seen)
+      fail("board delay trial: the host did not see reg_ack");
+    do
+      @(posedge cfg_clk);
+    while (sample_reg_ack !== 1'b0);
+    host_idle_time = $realtime;
+    expect_read(ADDR_WIDTHS, WIDTHS_RESET,
+                $sformatf("board delay %0.2f ns, reset %0.2f ns before the host's edge, WIDTHS after the core reset", delay, lead));
+  endtask
+
+  // The host holds reg_req for some cfg_clk cycles after it has seen reg_ack,
+  // a core reset falls in that time, and the host raises its next request in
+  // the cycle after it sees reg_ack low. That request is held through the
+  // reset, then carried out and acknowledged.
+  task automatic next_request_trial(int hold, real offset);
+    logic [31:0] data;
+    program_widths(16'h1133);
+    @(posedge cfg_clk);
+    #(cfg_period * 0.1);
+    reg_write = 1'b1;
+    reg_addr  = ADDR_WIDTHS;
+    reg_wdata = 32'h0000_0233;
+    reg_req   = 1'b1;
+    do
+      @(posedge cfg_clk);
+    while (sample_reg_ack !== 1'b1);
+    host_ack_time = $realtime;
+    model_write(ADDR_WIDTHS, 32'h0000_0233);
+    fork
+      begin
+        #(offset);
+        core_rst_n = 1'b0;
+        #(RESET_MIN);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (hold)
+          @(posedge cfg_clk);
+        #(cfg_period * 0.1);
+        reg_req = 1'b0;
+        do
+          @(posedge cfg_clk);
+        while (sample_reg_ack !== 1'b0);
+        host_idle_time = $realtime;
+        reg_read_word(ADDR_WIDTHS, data);
+        if (data !== WIDTHS_RESET)
+          fail($sformatf("request held %0d cycles after reg_ack, reset %0.2f ns after it: next read of WIDTHS gave 0x%h, expected 0x%h",
+                         hold, offset, data, WIDTHS_RESET));
+      end
+    join
   endtask
 
   task automatic test_reset_sweep();
@@ -1966,6 +2072,17 @@ module pgp_tb;
     // acknowledged write, request held through a core reset
     for (int hold = 1; hold <= 16; hold++)
       held_request_trial(hold);
+
+    // acknowledge seen through the board as the core reset falls
+    for (int trial = 0; trial < 6; trial++) begin
+      real delay = trial < 2 ? 0.6 : trial < 4 ? 1.2 : 1.7;
+      board_delay_trial(delay, delay * (trial % 2 + 1) / 3.0);
+    end
+
+    // next request at once after a core reset met the held request
+    for (int hold = 1; hold <= 3; hold++)
+      for (int quarter = 0; quarter < 4 * hold + 4; quarter++)
+        next_request_trial(hold, quarter * cfg_period / 4.0 + 0.15);
 
     // traffic still whole afterwards
     set_traffic(KEYS_UNIFORM, KEEP_RANDOM, 90, 90, 1);

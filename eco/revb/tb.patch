@@ -707,7 +707,7 @@
      finish_bench();
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -1,12 +1,12 @@
+@@ -1,13 +1,13 @@
 -+test=workload
 -+test=skewed
 -+test=stalls
@@ -720,6 +720,7 @@
 -+test=random +seed=1
 -+test=random +seed=2
 -+test=drain +seed=2
+-+test=reset_sweep +cfg_period=10.582 +verilator+rand+reset+2 +verilator+seed+3
 ++test=workload +revision=B
 ++test=skewed +revision=B
 ++test=stalls +revision=B
@@ -732,6 +733,7 @@
 ++test=random +seed=1 +revision=B
 ++test=random +seed=2 +revision=B
 ++test=drain +seed=2 +revision=B
+++test=reset_sweep +cfg_period=10.582 +verilator+rand+reset+2 +verilator+seed+3 +revision=B
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -45,7 +45,9 @@
