@@ -115,8 +115,8 @@ $(addprefix early-,$(LEVELS)): early-%:
 # CI
 # ----------------------------------------------------------------------------
 
-# Synthesis of every level, the reset reach and reset edge checks of the
-# top, the buffer partition through global placement with its checks,
+# Synthesis of every level, the reset reach, reset edge and register
+# handshake checks of the top, the buffer partition through global placement with its checks,
 # equivalence of that netlist, early sign-off of every level and the
 # floorplan check. Keep-outs are judged on the legal placement, since
 # global placement still lets cells overlap the SRAM halos. Steps run in
@@ -125,6 +125,7 @@ ci-flow:
 	@$(MAKE) --no-print-directory synth
 	@$(MAKE) --no-print-directory check-reset-reach
 	@$(MAKE) --no-print-directory check-reset-edges
+	@$(MAKE) --no-print-directory check-handshake
 	@$(MAKE) --no-print-directory $(BUILD)/pgp_buf/4_place_global.def
 	@$(MAKE) --no-print-directory check-placed-pgp_buf
 	@$(MAKE) --no-print-directory eq-placed-pgp_buf
@@ -139,12 +140,23 @@ ci-flow:
 # ----------------------------------------------------------------------------
 
 # The checks that CI runs on every landing: the reference model, the
-# function checks of sign-off on every level (lock, design, bench, coverage
-# and mutants), and the flow through global placement of the buffer
-# partition
-FUNCTION_CHECKS_pgp_top = lock,design,bench,coverage,mutants
-FUNCTION_CHECKS_pgp_dim = lock,design,bench,coverage,mutants
-FUNCTION_CHECKS_pgp_buf = lock,design,bench,coverage,mutants
+# function checks of sign-off on every level (lock, design and bench, then
+# coverage and mutants on the stand-in configuration below), and the flow
+# through global placement of the buffer partition
+FUNCTION_CHECKS_pgp_top = lock,design,bench
+FUNCTION_CHECKS_pgp_dim = lock,design,bench
+FUNCTION_CHECKS_pgp_buf = lock,design,bench
+STANDIN_CHECKS          = coverage,mutants
+
+# While bench runs stand on the pending list (signoff/pending), sign-off's
+# coverage and mutants checks cannot be judged, since both need every run to
+# pass. Sign-off then judges them on a copy of each configuration whose
+# bench leaves those runs out (scripts/standin_config.py), in build/standin/.
+STANDIN_LEAVE_OUT = +test=reset_sweep
+STANDIN_DIR       = $(BUILD)/standin
+STANDIN_CONFIGS   = pgp_dim pgp_buf pgp_top pgp_top-reva1 pgp_buf-eco1 pgp_top-revb
+standin_config    = $(PY) scripts/standin_config.py $(SIGNOFF_CONFIGS)/$(1).toml --out $(STANDIN_DIR) \
+                        --leave-out $(STANDIN_LEAVE_OUT)
 
 # The three levels' function checks run side by side, each on a share of
 # the cores (FUNCTION_JOBS), and a failed level does not stop the others.
@@ -162,6 +174,10 @@ $(addprefix function-,$(LEVELS)): function-%:
 	signoff run $(SIGNOFF_CONFIGS)/$*.toml -j $(FUNCTION_JOBS) --only $(FUNCTION_CHECKS_$*) --out $(BUILD)/$*/signoff_function \
 	    > $(BUILD)/function-$*.log 2>&1 || { cat $(BUILD)/function-$*.log; exit 1; }
 	@cat $(BUILD)/function-$*.log
+	@$(call standin_config,$*) > $(BUILD)/function-standin-$*.log 2>&1 || { cat $(BUILD)/function-standin-$*.log; exit 1; }
+	signoff run $(STANDIN_DIR)/$*.toml -j $(FUNCTION_JOBS) --only $(STANDIN_CHECKS) --out $(BUILD)/$*/signoff_standin \
+	    >> $(BUILD)/function-standin-$*.log 2>&1 || { cat $(BUILD)/function-standin-$*.log; exit 1; }
+	@cat $(BUILD)/function-standin-$*.log
 
 .PHONY: test test-model $(addprefix function-,$(LEVELS))
 
@@ -194,6 +210,21 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory signoff-reva1 || status=1; \
 	$(MAKE) --no-print-directory signoff-revb || status=1; \
+	$(MAKE) --no-print-directory signoff-standin || status=1; \
+	exit $$status
+
+# Coverage and mutants of every configuration on its stand-in copy, one run
+# at a time, with an excerpt of each beside those of the whole runs
+signoff-standin:
+	@$(MAKE) --no-print-directory eco-rtl eco-tb
+	@status=0; \
+	for config in $(STANDIN_CONFIGS); do \
+	    $(call standin_config,$$config) || status=1; \
+	    signoff run $(STANDIN_DIR)/$$config.toml -j $(SIGNOFF_JOBS) --only $(STANDIN_CHECKS) \
+	        --out $(BUILD)/signoff-standin/$$config || status=1; \
+	    $(PY) scripts/signoff_excerpt.py --no-paths $(BUILD)/signoff-standin/$$config/report.json \
+	        runs/signoff/$$config-standin.txt || status=1; \
+	done; \
 	exit $$status
 
 # Key lines of the last whole run of each level, for runs/signoff/, and
@@ -202,12 +233,14 @@ OWN_REPORTS = pgp_top/reports/check_targets.txt pgp_top/reports/check_flat_timin
               pgp_top/reports/check_flat_timing_shift.txt pgp_top/reports/check_xreset_rtl.txt \
               pgp_top/reports/check_xreset_netlist.txt \
               pgp_top/reports/check_reset_reach.txt pgp_top/reports/check_reset_edges.txt \
+              pgp_top/reports/check_handshake.txt \
               $(foreach level,$(LEVELS),$(level)/reports/check_scan_chains.txt $(level)/reports/check_scan_shift.txt)
 OWN_REPORTS_REVA1 = $(addprefix pgp_top-reva1/reports/,check_targets.txt check_flat_timing_func.txt \
                       check_flat_timing_shift.txt check_xreset_rtl.txt check_xreset_netlist.txt \
-                      check_scan_chains.txt check_scan_shift.txt eco_cells.txt base_check.txt grid_check.txt spares.txt)
+                      check_scan_chains.txt check_scan_shift.txt eco_cells.txt base_check.txt grid_check.txt spares.txt \
+                      check_handshake.txt)
 OWN_REPORTS_REVB = $(addprefix pgp_top-revb/reports/,check_targets.txt check_flat_timing_func.txt \
-                     check_flat_timing_shift.txt check_xreset_rtl.txt check_xreset_netlist.txt) \
+                     check_flat_timing_shift.txt check_xreset_rtl.txt check_xreset_netlist.txt check_handshake.txt) \
                    $(foreach name,pgp_buf-eco1 pgp_top-revb,$(addprefix $(name)/reports/, \
                      check_scan_chains.txt check_scan_shift.txt eco_cells.txt))
 
@@ -225,8 +258,12 @@ excerpts:
 	@for report in $(OWN_REPORTS_REVA1) $(OWN_REPORTS_REVB); do \
 	    cp $(BUILD)/eco/$$report runs/checks/$$(echo $$report | sed 's|/reports/|-|') || exit 1; \
 	done
+	@for config in $(STANDIN_CONFIGS); do \
+	    $(PY) scripts/signoff_excerpt.py --no-paths $(BUILD)/signoff-standin/$$config/report.json \
+	        runs/signoff/$$config-standin.txt || exit 1; \
+	done
 
-.PHONY: signoff excerpts
+.PHONY: signoff signoff-standin excerpts
 
 # ----------------------------------------------------------------------------
 # Help
@@ -249,6 +286,7 @@ help:
 	@echo "make signoff                  revisions A, A1 and B: layouts, whole sign-off runs, own checks"
 	@echo "make signoff-reva1            revision A1 alone: the metal-only ECO, its sign-off run and own checks"
 	@echo "make signoff-revb             revision B alone: both ECOs, their sign-off runs and own checks"
+	@echo "make signoff-standin          coverage and mutants of each configuration on its stand-in copy"
 	@echo "make excerpts                 runs/signoff/NAME.txt and runs/checks/ from the last whole runs"
 	@echo "make eco-rtl                  revision B and A1 RTL, the frozen RTL with eco/revb/ patches applied"
 	@echo "make eco | eco-checks         revision A1 and B layouts by ECO, and the own checks of revision B"

@@ -176,6 +176,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the key lines of a sign-off report.")
     parser.add_argument("report", type=Path, help="report.json of a sign-off run")
     parser.add_argument("excerpt", type=Path)
+    parser.add_argument("--no-paths", action="store_true",
+                        help="a run of the function checks alone, which times no path")
     args = parser.parse_args()
 
     try:
@@ -213,11 +215,14 @@ def main():
             else:
                 text = f"{value:,}" if isinstance(value, int) else str(value)
             lines.append(f"{label:<36} {text:>12} {unit}".rstrip())
-    try:
-        lines += worst_paths(args.report.parent, figures)
-    except ReportError as error:
-        print(f"signoff_excerpt: {error}")
-        return 1
+    if args.no_paths:
+        lines += ["", "no worst paths: a run of the function checks alone"]
+    else:
+        try:
+            lines += worst_paths(args.report.parent, figures)
+        except ReportError as error:
+            print(f"signoff_excerpt: {error}")
+            return 1
     lines += ["", "inputs"]
     for path, digest in report.get("inputs", {}).items():
         if path.endswith((".gds", ".def", "1_synth.v")):
