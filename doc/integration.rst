@@ -219,10 +219,11 @@ scan_out[15]
 The reset pins have no budget. In the functional mode they are bounded to
 one core period (888 ps, clock latency ignored) to the block's reset
 synchronizers and to tin_ready and lout_valid, and they have no hold check.
-In scan shift both are held high. The gate by which both resets force
+In scan shift both are held high. The gate by which cfg_rst_n forces
 reg_ack low is bounded to one core period by the project's flat timing
 check, because the 1.8 ns budget of reg_ack leaves no room for that bound at
-the port. The paths between core_clk and cfg_clk are bounded to one core
+the port. A core reset lowers reg_ack at a cfg_clk edge, from registers, so
+its path to reg_ack is timed within the port's 1.8 ns budget. The paths between core_clk and cfg_clk are bounded to one core
 period in both modes, with no hold check.
 
 Partitions
@@ -316,10 +317,17 @@ cfg_rst_n   handshake synchronizer 2, register 1, one   4 core         3.6 ns
             cycle
 =========== =========================================== ============== ========
 
-tin_ready and lout_valid fall as soon as core_rst_n falls, and reg_ack as
-soon as either reset falls, without a clock edge. A core reset alone leaves
-the register port working, and a register request raised during it is
-carried out after it ends. A register port reset alone leaves the tuple
+tin_ready and lout_valid fall as soon as core_rst_n falls, without a clock
+edge, and reg_ack as soon as cfg_rst_n falls. A core reset lowers reg_ack at
+the first cfg_clk edge after core_rst_n falls (the second when the fall lies
+in the capture window of the block's register of it), at any cfg_clk period,
+so that the host's register takes from reg_ack only values that the block's
+registers hold. An access whose reg_ack the host has taken high is complete
+and is not carried out again; a request whose reg_ack it has not taken, or
+one raised during the reset, is carried out after the reset ends and then
+acknowledged (interface specification, "Core reset"). The host needs no
+knowledge of core resets: it keeps to the four-phase handshake. A core reset
+alone leaves the register port working. A register port reset alone leaves the tuple
 streams and every core register untouched.
 
 Registers
@@ -475,11 +483,6 @@ Skew at FF                        no target; 25.6 ps in ``pgp_buf`` and 37.1 ps 
 Hold cells                        1,712 at the top, 1,532 of them on its input ports, the
                                   ``tin_*`` inputs' budgets counting from a reference
                                   register without common-path credit
-Core reset at the host's sampling if core_rst_n falls inside the capture window of the
-edge                              cfg_clk edge at which the host samples reg_ack, the port
-                                  side and the host may take it on different sides of the
-                                  edge, and the port then hangs until a register port reset
-                                  (design specification, "Register handshake")
 Revision B testbench              the S4 bound on lane 3's losing run is taken from the
                                   testbench's own replay of the grant rule
 SRAM timing                       typical-only model, every figure through it is an estimate

@@ -52,7 +52,8 @@ core_clk          in             core clock, 0.888 ns
 cfg_clk           in             register port clock, 4.0 ns, asynchronous to core_clk.
                                  cfg_clk may run at any period of 4.0 ns or more. A
                                  register port reset then lasts at least four cfg_clk
-                                 cycles.
+                                 cycles. A core reset of the minimum length acts on
+                                 the register port at any cfg_clk period.
 core_rst_n        in             core reset, active low, asynchronous assertion
 cfg_rst_n         in             register port reset, active low, asynchronous assertion
 tin_valid         in    core_clk beat offered
@@ -162,8 +163,9 @@ The register port uses a four-phase handshake on cfg_clk:
    after it sees reg_ack low.
 
 The host must hold reg_write, reg_addr and reg_wdata unchanged while reg_req is
-high. reg_ack rises only at a rising edge of cfg_clk. It falls at once,
-without a clock edge, when either reset pin falls.
+high. reg_ack changes only at rising edges of cfg_clk, except that it falls at
+once, without a clock edge, when cfg_rst_n falls. A core reset lowers it at a
+rising edge of cfg_clk (section "Core reset").
 
 Register map
 ============
@@ -244,7 +246,10 @@ Core reset
 While core_rst_n is low:
 
 - tin_ready and lout_valid are low from the moment the pin falls.
-- reg_ack is low from the moment the pin falls.
+- reg_ack is low from the first rising edge of cfg_clk after the pin falls, or
+  from the second when the fall comes within the setup time of the slice's
+  cfg_clk register of the core reset before the first, until after the reset
+  has ended.
 - Every core register returns to its reset value within 5 core cycles: the
   splitters, WIDTHS (0x2222), STATUS, the counters, and all tuples held in
   the slice, which are dropped.
@@ -254,13 +259,26 @@ the first cycle after the reset ends is held by the source until tin_ready
 rises, and is then accepted. lout_valid stays low until a line has been
 formed from tuples accepted after the reset.
 
-A register request is not carried out while the core is in reset. A request
-that is raised during a core reset, or is raised but not yet acknowledged when
-a core reset begins, is carried out after the core reset ends, and is then
-acknowledged. A write acknowledged before a core reset begins is cleared by
-that reset. Whether a request in flight when a core reset begins takes effect
-before the reset is free, but it is always carried out again after the reset.
-Its acknowledge therefore reports the state after the reset.
+A register request is not carried out while the core is in reset. An access
+is complete for the host once its register has taken reg_ack high at a rising
+edge of cfg_clk. Since reg_ack falls for a core reset only at a cfg_clk edge,
+it may still be taken high at the first edge after core_rst_n falls, and it may
+rise at that edge when the fall comes within the setup time named above; the
+access that it acknowledges was carried out before the reset.
+
+- An access whose reg_ack the host has taken high is not carried out again. A
+  write acknowledged in this way, before or as the core reset begins, is
+  cleared by that reset, and a read reports the state before it.
+- A request that is raised during a core reset, or whose reg_ack the host has
+  not taken high when reg_ack falls for the core reset, is carried out after
+  the core reset ends, and is then acknowledged. Whether it took effect before
+  the reset is free. Its acknowledge reports the state after the reset.
+
+The host keeps to the four-phase handshake throughout: it holds reg_req high
+until it takes reg_ack high, may keep it high for any time after that, and may
+raise its next request in the cycle after it takes reg_ack low. Its register
+may take reg_ack through the board, up to the output delay that the port
+timing gives reg_* outside the block.
 
 Register port reset
 -------------------
@@ -306,6 +324,8 @@ Register writes while tuples flow         A tuple in flight when WIDTHS or a spl
 Drain during traffic                      tin_ready falls. Every tuple accepted before the drain started
                                           leaves before the drain ends.
 Drain written during a drain              Ignored.
-Register access during a core reset       Held until the reset ends, then carried out and acknowledged.
+Register access during a core reset       Held until the reset ends, then carried out and acknowledged. An
+                                          access whose reg_ack the host took high as the reset began is
+                                          complete and is not carried out again.
 Register access during a port reset       Dropped. Whether it took effect is free.
 ========================================= ===================================================================

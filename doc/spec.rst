@@ -360,8 +360,9 @@ Its first active edge is the sixth after core_rst_n rises, and tin_ready rises
 at the sixth or seventh.
 
 tin_ready and lout_valid are ANDed with the core_rst_n pin, and reg_ack with
-both reset pins, so that they fall at once. These gates are timed as
-asynchronous paths.
+the cfg_rst_n pin, so that they fall at once. These gates are timed as
+asynchronous paths. A core reset lowers reg_ack at a cfg_clk edge instead,
+through the port side's registered view of it (section "Register handshake").
 
 The cfg_clk domain holds only ``pgp_ctrl_port``. It is reset by cfg_rst_n
 through its own ``pgp_reset_sync``. The core half of the handshake,
@@ -388,13 +389,14 @@ What each reset clears
 The effect of each reset is given in the table below.
 
 =========== ================================== ========================================
-Reset       Clears                             Forced low at once
+Reset       Clears                             Forced low
 =========== ================================== ========================================
-core_rst_n  every core register: splitters,    tin_ready, lout_valid, reg_ack
-            WIDTHS, STATUS, counters, every
-            held tuple and line. The port side
-            withdraws a request in flight.
-cfg_rst_n   pgp_ctrl_port, and pgp_ctrl_core   reg_ack
+core_rst_n  every core register: splitters,    tin_ready and lout_valid at once; reg_ack
+            WIDTHS, STATUS, counters, every    at the first cfg_clk edge after the fall
+            held tuple and line. The port side (the second within the capture window
+            withdraws a request whose reg_ack  of the port side's register)
+            the host has not taken.
+cfg_rst_n   pgp_ctrl_port, and pgp_ctrl_core   reg_ack, at once
             through its core_clk synchronizer
 =========== ================================== ========================================
 
@@ -431,31 +433,46 @@ reg_ack. When the host lowers reg_req, the port side lowers the internal
 request, the core side lowers its acknowledge, and the port side lowers reg_ack
 once that acknowledge is low.
 
-The host samples reg_ack at rising edges of cfg_clk, so reg_ack has been seen
-once it was high at one such edge. reg_ack is forced low while core_rst_n is
-low, so the port side counts it as seen once its reg_ack register was high at
-an edge at which its registered view of the core reset (``core_running``)
-shows the core running; that view tells at each edge what held at the edge
-before, and the port side keeps its reg_ack of that edge beside it.
+The host's register takes reg_ack at rising edges of cfg_clk, through up to
+1.8 ns of board (integration notes, "Port timing"), so at each edge it takes
+reg_ack as driven in the cycle before. reg_ack leaves the slice from cfg_clk
+registers alone: the port side's reg_ack register, ANDed inside
+``pgp_ctrl_port`` with its registered view of the core reset
+(``core_running``) and with its registered reset, and then in the top with the
+cfg_rst_n pin. A core reset therefore lowers reg_ack at a cfg_clk edge: the
+first after core_rst_n falls, at which ``core_running`` takes the fall, or the
+second when the fall lies in the capture window of that register at the first.
+At each edge the port side holds in its own registers what the host's
+register takes there, and keeps in ``ack_seen`` whether the host has taken
+reg_ack high since the request was raised.
 
-When the port side sees a core reset while a request is raised and reg_ack has
-not yet been seen by the host, it withdraws the internal request, waits until
-the core side acknowledge is low and the core reset has ended, and raises the
-request again. When it sees a core reset after the host has seen reg_ack, the
-access is complete: the port side lowers the internal request and reg_ack,
-keeps reg_ack low and waits for reg_req to fall, and does not raise the
-request again. reg_ack can therefore rise only for an access carried out
-after the last core reset, and rises once for each request. reg_ack rises
-only from a cfg_clk register, so the host never samples it changing.
+The port side acts on a core reset at the edge after ``core_running`` falls,
+and follows the host's view. If the host has not taken reg_ack high, the port
+side withdraws the internal request, waits until the core side acknowledge is
+low and the core reset has ended, and raises the request again, so that the
+access is carried out after the reset and acknowledged with the state after
+it. If the host has taken reg_ack high, the access is complete: the port side
+lowers the internal request and its reg_ack register and does not raise the
+request again. It then waits for reg_req to fall (COMPLETE) when reg_req is
+still high at that edge, and returns to IDLE at once when reg_req is already
+low, since a host that has taken reg_ack low may raise its next request in the
+next cycle. No state waits for a level of reg_req that may already have come
+and gone: COMPLETE is entered only while reg_req is high, and the host lowers
+reg_req for at least one edge before its next request.
 
-A core reset that falls within the capture window of the cfg_clk edge at
-which the host samples reg_ack is taken as before or after that edge by the
-port side's register, and the host's own register takes it independently.
-Where the port side takes it as after the edge (reg_ack seen) and the host as
-before it (reg_ack not seen), the host waits for reg_ack with reg_req high
-while the port side waits for reg_req to fall, until a register port reset.
-A host that drives core_rst_n from its cfg_clk, away from the edge at which
-it samples reg_ack, never meets this case.
+The gate on ``core_running`` opens again only at an edge at which
+``core_running`` rises, at least one edge after the port side has cleared its
+reg_ack register, because the synchronizer releases two edges after
+core_rst_n rises; the gate on the registered port reset does the same after a
+port reset. The old value of the register therefore never reaches the pin
+after a reset, at any cfg_clk period.
+
+reg_ack rises only at a cfg_clk edge, for an access that the core side carried
+out while the core ran, and once for each request. It can rise at the edge in
+whose capture window core_rst_n fell, where ``core_running`` takes the core as
+still running; the access that it acknowledges was carried out before the
+reset, and the host that takes it treats the access as complete, as the port
+side does. The own check ``check-handshake`` forces that capture.
 
 The port side's states are IDLE, REQUEST, ACKNOWLEDGE, RELEASE, WITHDRAW and
 COMPLETE.
@@ -487,7 +504,7 @@ Level       Chains   Flops    Chain lengths
 =========== ======== ======== =================================================
 pgp_dim     2        2,810    1,756 and 1,054
 pgp_buf     9        18,614   2,068 or 2,069
-pgp_top     16       34,298   chain 15 for the 82 cfg_clk flops, 15 core chains
+pgp_top     16       34,297   chain 15 for the 81 cfg_clk flops, 15 core chains
                               of 2,268 to 2,282
 =========== ======== ======== =================================================
 
