@@ -40,46 +40,46 @@ pgp_dim,synth_cells,9392
 pgp_dim,timed_endpoints,11614
 pgp_dim,wire_length_um,83043
 pgp_top,bench_tuples_per_cycle,2.77
-pgp_top,cell_area_um2,2793.03
+pgp_top,cell_area_um2,2691.86
 pgp_top,core_area_um2,106761
 pgp_top,die_area_um2,109609
 pgp_top,excepted_endpoints,312
 pgp_top,exceptions,15
-pgp_top,hold_slack_ns,0.011239
+pgp_top,hold_slack_ns,0.011694
 pgp_top,max_delays_ns,0.888
 pgp_top,period_ns,0.888
-pgp_top,power_mw,107.313
-pgp_top,setup_slack_ns,0.071447
-pgp_top,synth_cells,12573
-pgp_top,timed_endpoints,21038
-pgp_top,wire_length_um,144030
+pgp_top,power_mw,106.835
+pgp_top,setup_slack_ns,0.038641
+pgp_top,synth_cells,11093
+pgp_top,timed_endpoints,21034
+pgp_top,wire_length_um,144479
 pgp_top-reva1,bench_tuples_per_cycle,2.77
-pgp_top-reva1,cell_area_um2,2793.03
+pgp_top-reva1,cell_area_um2,2691.86
 pgp_top-reva1,core_area_um2,106761
 pgp_top-reva1,die_area_um2,109609
 pgp_top-reva1,eco_cells,0
 pgp_top-reva1,excepted_endpoints,312
 pgp_top-reva1,exceptions,15
-pgp_top-reva1,hold_slack_ns,0.011186
+pgp_top-reva1,hold_slack_ns,0.011694
 pgp_top-reva1,max_delays_ns,0.888
 pgp_top-reva1,period_ns,0.888
-pgp_top-reva1,power_mw,107.319
-pgp_top-reva1,setup_slack_ns,0.073067
-pgp_top-reva1,synth_cells,11121
-pgp_top-reva1,timed_endpoints,21054
-pgp_top-reva1,wire_length_um,144825
+pgp_top-reva1,power_mw,106.842
+pgp_top-reva1,setup_slack_ns,0.033243
+pgp_top-reva1,synth_cells,11118
+pgp_top-reva1,timed_endpoints,21050
+pgp_top-reva1,wire_length_um,145161
 pgp_top-revb,bench_tuples_per_cycle,2.74
-pgp_top-revb,cell_area_um2,2793.03
+pgp_top-revb,cell_area_um2,2691.86
 pgp_top-revb,core_area_um2,106761
 pgp_top-revb,die_area_um2,109609
 pgp_top-revb,eco_cells,0
 pgp_top-revb,excepted_endpoints,312
 pgp_top-revb,exceptions,15
-pgp_top-revb,hold_slack_ns,0.011186
+pgp_top-revb,hold_slack_ns,0.011694
 pgp_top-revb,max_delays_ns,0.888
 pgp_top-revb,period_ns,0.888
-pgp_top-revb,power_mw,107.167
-pgp_top-revb,setup_slack_ns,0.073067
-pgp_top-revb,synth_cells,11121
-pgp_top-revb,timed_endpoints,21054
-pgp_top-revb,wire_length_um,144825
+pgp_top-revb,power_mw,106.693
+pgp_top-revb,setup_slack_ns,0.033243
+pgp_top-revb,synth_cells,11118
+pgp_top-revb,timed_endpoints,21050
+pgp_top-revb,wire_length_um,145161
