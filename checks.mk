@@ -12,8 +12,8 @@ BAD_SCAN_INPUTS  = --netlist tests/cases/bad_scan_chain/pgp_dim.v \
                    --chains tests/cases/bad_scan_chain/scan_chains.json
 BAD_XRESET_FILES = tests/cases/bad_xreset/files.f
 BAD_FLAT_SPEF    = tests/cases/bad_flat_timing/pgp_dim_cut.spef
-# The reset gate of reg_ack takes 192 ps at SS on the release 1.4 top, so
-# a bound of 150 ps must fail
+# The reset gate of reg_ack (cfg_rst_n alone since release 1.5) takes 250 ps
+# at SS on the release 1.5 top, so a bound of 150 ps must fail
 BAD_RESET_BOUND_PS = 150
 BAD_TARGETS      = tests/cases/bad_targets
 BAD_GRID         = tests/cases/bad_grid

@@ -913,18 +913,47 @@ Sign-off reads a hold slack of 14.1, 4.5 and 11.2 ps and a setup slack of
 95.0, 30.2 and 71.4 ps at ``pgp_dim``, ``pgp_buf`` and the top in release
 1.4 (runs W58 to W60).
 
-The routed layouts of release 1.4, as the flow's picture step draws them
+Release 1.5 mends the register handshake again, in the top alone. The
+partitions' layouts and ECO 1 are again those of release 1.3 byte for byte,
+and the top's figures, from the working build whose layouts equal those of
+the release clone byte for byte, are given in the table below beside those
+of release 1.4.
+
+================================== ========== ==========
+Figure of pgp_top                  1.4        1.5
+================================== ========== ==========
+Cells, taps and fill excluded      19,623     18,064
+Spare cells among them             384        384
+Utilization                        85.29%     85.16%
+SLVT share of the cells            3.8%       3.4%
+Hold cells                         1,712      1,487
+Setup WNS at SS, ps                73.1       41.1
+Hold WNS at FF, ps                 13.1       12.7
+Insertion delay at SS, mean, ps    398.7      395.6
+Skew at SS, ps                     20.5       21.1
+Insertion delay at FF, mean, ps    267.3      260.1
+Skew at FF, ps                     37.1       26.9
+================================== ========== ==========
+
+Synthesis maps the line output's register bits with one cell each again,
+as in release 1.3, so the top lost 1,559 cells. Its worst setup path is
+again tin_valid into a lane_valid register of the tuple input, which now
+carries two hold cells (105 ps) of the input ports' hold repair, so the
+flow's setup slack at SS fell by 32 ps. The skew at FF over the hierarchy
+is back under 30 ps.
+
+The routed layouts of release 1.5, as the flow's picture step draws them
 from the final databases of the same build, are shown below; those of the
 partitions are the layouts of release 1.3.
 
 .. image:: img/pgp_dim_final.png
-   :alt: routed pgp_dim of releases 1.3 and 1.4
+   :alt: routed pgp_dim of releases 1.3 to 1.5
 
 .. image:: img/pgp_buf_final.png
-   :alt: routed pgp_buf of releases 1.3 and 1.4
+   :alt: routed pgp_buf of releases 1.3 to 1.5
 
 .. image:: img/pgp_top_final.png
-   :alt: routed pgp_top of release 1.4
+   :alt: routed pgp_top of release 1.5
 
 The build of commit 6e4ca20 (release 1.0) had eight buffer partition chains,
 none of the channel straps and no trim. Its figures were 61,555 and 20,255

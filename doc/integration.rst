@@ -109,8 +109,8 @@ given in the table below.
 ========= ======== ==========================================================
 Level     Clock    Reference pin
 ========= ======== ==========================================================
-pgp_top   core_clk ``u_rowid_delay.rowid_q[1][49]$_DFF_P_/CLK``
-pgp_top   cfg_clk  ``u_ctrl_port.ack_before$_DFF_P_/CLK``
+pgp_top   core_clk ``u_cell_join.field_q[0][2][2]$_DFF_P_/CLK``
+pgp_top   cfg_clk  ``u_ctrl_port.ack_q$_DFFE_PP_/CLK``
 pgp_buf   core_clk ``g_lane[3].u_fifo.g_entry[10].entry_q[41]$_SDFF_PP0_/CLK``
 pgp_dim   core_clk ``g_lane[1].u_lane.key_q[211]$_SDFF_PP0_/CLK``
 ========= ======== ==========================================================
@@ -121,16 +121,16 @@ stops the run, and compares it with the project's SDC read with the helper.
 The check fails on an unconstrained endpoint, on a count of checked
 endpoints or of timed ports that differs, or on a worst slack that differs
 by more than 0.5 ps. Its reports are ``build/handoff/REV/reports/``. The
-figures of revision A, from ``make handoff`` on the layouts of release 1.4
-(run H5, in the working checkout of commit 77323df, whose layouts equal
-those of the release clone byte for byte), are given in the table below. Each figure was the same under both
+figures of revision A, from ``make handoff`` on the layouts of release 1.5
+(run H6, in the working checkout, whose layouts equal those of the release
+clone byte for byte), are given in the table below. Each figure was the same under both
 constraints, and all 18 files of the three revisions passed.
 
 ========= ===== ========= ============ ========= ========== =========
 Level     Mode  Endpoints Timed ports  Setup SS  Hold FF    Result
 ========= ===== ========= ============ ========= ========== =========
-pgp_top   func  10,523    1,153        +73.1 ps  +13.1 ps   pass
-pgp_top   shift 10,515    1,151        +557.3 ps +13.1 ps   pass
+pgp_top   func  10,521    1,153        +41.1 ps  +12.7 ps   pass
+pgp_top   shift 10,513    1,151        +633.3 ps +12.7 ps   pass
 pgp_buf   func  38,845    1,133        +19.5 ps  +7.4 ps    pass
 pgp_buf   shift 38,845    1,133        +2508 ps  +7.4 ps    pass
 pgp_dim   func  5,807     285          +88.4 ps  +14.5 ps   pass
@@ -144,8 +144,8 @@ and revision A1 keeps the partitions of revision A.
 ========= ===== ========= ============ ========= ========== =========
 Level     Mode  Endpoints Timed ports  Setup SS  Hold FF    Result
 ========= ===== ========= ============ ========= ========== =========
-pgp_top   func  10,531    1,153        +72.6 ps  +13.1 ps   pass
-pgp_top   shift 10,523    1,151        +557.3 ps +13.1 ps   pass
+pgp_top   func  10,529    1,153        +36.6 ps  +12.7 ps   pass
+pgp_top   shift 10,521    1,151        +633.3 ps +12.7 ps   pass
 pgp_buf   func  38,869    1,133        +21.0 ps  +4.5 ps    pass
 pgp_buf   shift 38,869    1,133        +2509 ps  +4.5 ps    pass
 pgp_dim   func  5,807     285          +88.4 ps  +14.5 ps   pass
@@ -256,17 +256,17 @@ on-chip variation on cells and nets. Jitter and skew of the chip's clock at
 the pins must stay within that uncertainty.
 
 The insertion delay and skew at the registers are given in the table below,
-from the clock reports of release 1.4's revision-A build (commit 77323df,
-the build of runs W58 to W60). The top's core_clk counts the registers of every partition, as the
+from the clock reports of release 1.5's revision-A build (the working
+build, whose layouts equal those of runs W67 to W69 byte for byte). The top's core_clk counts the registers of every partition, as the
 arrival at the partition's clock pin plus the partition's own arrivals.
 
 ========== ======== ======== ========= ========= ========= ========== =========
 Clock      Level    Corner   Registers Min, ps   Mean, ps  Max, ps    Skew, ps
 ========== ======== ======== ========= ========= ========= ========== =========
-core_clk   pgp_top  SS       34,220    391.9     398.7     412.4      20.5
-core_clk   pgp_top  FF       34,220    255.2     267.3     292.3      37.1
-cfg_clk    pgp_top  SS       86        80.6      81.7      82.8       2.2
-cfg_clk    pgp_top  FF       86        47.0      47.8      48.7       1.8
+core_clk   pgp_top  SS       34,220    388.1     395.6     409.2      21.1
+core_clk   pgp_top  FF       34,220    249.1     260.1     276.0      26.9
+cfg_clk    pgp_top  SS       85        85.3      85.9      86.6       1.3
+cfg_clk    pgp_top  FF       85        55.1      55.9      56.9       1.8
 core_clk   pgp_buf  SS       18,614    279.1     284.1     299.6      20.5
 core_clk   pgp_buf  FF       18,614    178.3     188.4     203.9      25.6
 core_clk   pgp_dim  SS       2,810     173.2     177.2     185.1      11.9
@@ -279,11 +279,11 @@ the table below, from the same reports.
 ========== ========== ==========
 Instance   SS, ps     FF, ps
 ========== ========== ==========
-u_buf      112.8      77.9
-u_dim0     223.0      151.9
-u_dim1     224.8      153.6
-u_dim2     227.2      159.1
-u_dim3     222.1      154.2
+u_buf      109.6      72.1
+u_dim0     223.6      150.4
+u_dim1     224.2      150.9
+u_dim2     219.5      145.8
+u_dim3     222.0      148.2
 ========== ========== ==========
 
 Resets
@@ -376,7 +376,7 @@ must be held high. The chains are listed in the table below.
 Chains    Clock     Flops
 ========= ========= ====================================================
 0 to 14   core_clk  2,268 to 2,282, spare flops included
-15        cfg_clk   82, the register port
+15        cfg_clk   81, the register port
 ========= ========= ====================================================
 
 Every register is on a chain except the flops of the reset synchronizers.
@@ -441,9 +441,9 @@ the table below.
 ========= ======= ============================== ========== ====
 Level     Share   Drop, worst net                Power      Run
 ========= ======= ============================== ========== ====
-pgp_top   2%      1.60%                          107.3 mW   W60
-pgp_buf   1%      0.46%                          78.2 mW    W59
-pgp_dim   1%      0.55%                          4.26 mW    W58
+pgp_top   2%      1.60%                          106.8 mW   W69
+pgp_buf   1%      0.46%                          78.2 mW    W68
+pgp_dim   1%      0.55%                          4.26 mW    W67
 ========= ======= ============================== ========== ====
 
 Power is that of the sign-off workload at TT. The top's figure includes its
@@ -465,24 +465,31 @@ behaviour.
 Open items
 ==========
 
-Release 1.4 was judged in one clean checkout (runs W58 to W63 in
-"Positano-GP slice: runs"). Revision A gives SIGNOFF PASS at every level and
-passes every own check, clock skew and chain balance included. Revision A1
-gives SIGNOFF PASS at ``pgp_top-reva1``, and revision B at ``pgp_buf-eco1``
-and ``pgp_top-revb``, each with the partitions of revision A that it keeps,
-and both pass every own check. The open items are listed in the table
-below.
+Release 1.5 was judged in one clean checkout (runs W67 to W72 in
+"Positano-GP slice: runs"). Every configuration is SIGNOFF OPEN, with
+nothing failed outside the rows of the project's pending list: the
+specification's testbench still checks the core reset rule that release 1.5
+changed, and it has one run more than sign-off takes. Revisions A, A1 and B
+pass every own check, clock skew, chain balance and the register handshake
+check included. Release 1.4 was the last release with SIGNOFF PASS at every
+configuration. The open items are listed in the table below.
 
 ================================= ==========================================================
 Item                              State
 ================================= ==========================================================
 Hold margin of ``pgp_buf``        +4.5 ps at sign-off beside the 8 ps hold uncertainty
                                   (+4.0 ps with ECO 1)
-Skew at FF                        no target; 25.6 ps in ``pgp_buf`` and 37.1 ps over the
+Skew at FF                        no target; 25.6 ps in ``pgp_buf`` and 26.9 ps over the
                                   hierarchy
-Hold cells                        1,712 at the top, 1,532 of them on its input ports, the
+Hold cells                        1,487 at the top, 1,430 of them on its input ports, the
                                   ``tin_*`` inputs' budgets counting from a reference
                                   register without common-path credit
+Setup at the top                  +38.6 ps at sign-off (+71.4 ps in release 1.4); the
+                                  tin_valid path carries 105 ps of hold cells
+Port reset with reg_req held      a host that keeps reg_req high through a port reset
+                                  after it took reg_ack gets the access carried out and
+                                  acknowledged again; the host lowers reg_req while
+                                  cfg_rst_n is low
 Revision B testbench              the S4 bound on lane 3's losing run is taken from the
                                   testbench's own replay of the grant rule
 SRAM timing                       typical-only model, every figure through it is an estimate

@@ -139,6 +139,10 @@ S8   2026-12-25  pgp_top synthesis, handshake    -17.0    -17.0      n/a    n/a 
                          mend
 R16  2026-12-25  pgp_top route and final,        +73.1    0.0        +13.1  none     0    2,793.0    19,623
                          release 1.4
+S9   2026-12-26  pgp_top synthesis, reg_ack at   -13.8    -20.1      n/a    n/a      n/a  1,751.1    11,093
+                         cfg_clk edges
+R17  2026-12-26  pgp_top route and final,        +41.1    0.0        +12.7  none     0    2,691.9    18,064
+                         release 1.5
 ==== =========== ======= ======================= ======== ========== ====== ======== ==== ========== =======
 
 Area is the cell area without taps, with the eight SRAMs (11,235.8 um2) in
@@ -473,6 +477,46 @@ W66  2026-12-25  pgp_top --release run of           SIGNOFF PASS, 32 checks pass
 K12  2026-12-25  all     bad cases of the own       first FAIL: the 200 ps reset gate case passed
                          checks on R16              (+7.6 ps); at 150 ps all 11 cases fail as they
                                                     must
+V12  2026-12-26  pgp_top the specification's bench  release 1.4: reset_sweep FAIL (36 and 136
+                         of thirteen runs           errors), eleven pass; mended: reset_sweep FAIL
+                                                    (140 and 100) on the old rule's checks alone
+V13  2026-12-26  pgp_top register handshake check   release 1.4: FAIL (396 and 1,181 errors);
+                         (``check-handshake``)      mended: PASS, 768 trials at 4.0 and 10.582 ns
+V14  2026-12-26  pgp_top independent review bench,  release 1.4: FAIL; mended: PASS in 51 runs,
+                         outside the project        one finding on port resets
+F2   2026-12-26  pgp_top stand-in coverage and      PASS: lines 98.36%, branches 95.47%, mutants
+                         mutants on R17             29 of 30 (18 of 20)
+K13  2026-12-26  all     own checks on R17 and its  PASS; bad cases 12 of 12 fail as they must
+                         ECOs, and their bad cases
+H6   2026-12-26  all     hand-off views of          every stand-alone SDC read back with the same
+                         revisions A, A1 and B,     endpoints, timed ports and slack (18 of 18)
+                         release 1.5 layouts
+C5   2026-12-26  all     .ci/run in a clean clone   passed in 1,486 s on five cores; stand-in
+                         of 5081d25                 mutants 28/30, 29/30, 29/30
+W67  2026-12-26  pgp_dim whole sign-off, release    OPEN on pending rows alone: setup +95.0 ps,
+                         1.5 clean clone of 5081d25 hold +14.1 ps, 4.26 mW
+W68  2026-12-26  pgp_buf whole sign-off, the same   OPEN on pending rows alone: setup +30.2 ps,
+                         make signoff               hold +4.5 ps, 78.23 mW
+W69  2026-12-26  pgp_top whole sign-off, the same   OPEN on pending rows and levels: setup +38.6
+                         make signoff               ps, hold +11.7 ps, 106.83 mW
+K14  2026-12-26  all     own checks of revisions A  PASS: flat +19.5/+7.4 ps (A1 the same), skew
+                         and A1, the same make      11.9/20.5/21.1 ps, chains 0.61% apart,
+                         signoff                    handshake check on A and A1
+W70  2026-12-26  pgp_top whole sign-off of          OPEN on pending rows and levels: setup +33.2
+                         revision A1, the same      ps, hold +11.7 ps, 0 cells, 47 spares, faults
+                         make signoff               1 of 1 caught
+W71  2026-12-26  pgp_buf whole sign-off of ECO 1,   OPEN on pending rows alone: setup +34.9 ps,
+                         the same make signoff      hold +4.0 ps, 78.12 mW, 245 cells, faults 3
+                                                    of 3 caught
+W72  2026-12-26  pgp_top whole sign-off of          OPEN on pending rows and levels: setup +33.2
+                         revision B, the same make  ps, hold +11.7 ps, 106.69 mW, faults 1 of 1
+                         signoff                    caught
+K15  2026-12-26  all     own checks of revision B,  PASS: flat +21.0/+4.5 ps, skew 20.5/21.1 ps,
+                         the same make signoff      chains 0.70% apart, handshake check
+W73  2026-12-26  all     stand-in coverage and      PARTIAL, coverage and mutants PASS: mutants
+to                       mutants of the six         28/30, 29/30, 29/30, 29/30, 29/30, 29/30;
+W78                      configurations, the same   lines 100% at the partitions, 98.4% at the
+                         make signoff               tops
 ==== =========== ======= ========================== =============================================
 
 The equivalence runs take 6 s for ``pgp_dim``, 17 s for ``pgp_buf`` (35 s
@@ -549,4 +593,9 @@ S8 to K9   the working checkout's ``build/`` and a scratch simulator folder outs
 C4         a clean clone's ``build/`` and the log of its ``.ci/run``                                      2026-12-25-release-1.4.rst
 W58 to W66 the clean release 1.4 clone's ``build/signoff/NAME/``, ``signoff-release/``, ``eco/``          2026-12-25-release-1.4.rst
 H5, K12    the working checkout's ``build/handoff/`` and the logs of ``make check-cases``                 2026-12-25-release-1.4.rst
+S9 to K13  the working checkout's ``build/``, a scratch simulator folder, ``build/scratch/``              2026-12-26-release-1.5.rst
+V14        a review folder outside the checkout (its own bench and logs), not committed                   2026-12-26-release-1.5.rst
+H6         the working checkout's ``build/handoff/``                                                      2026-12-26-release-1.5.rst
+C5         a clean clone's ``build/`` and the log of its ``.ci/run``                                      2026-12-26-release-1.5.rst
+W67 to W78 the clean release 1.5 clone's ``build/signoff/NAME/``, ``signoff-standin/``, ``eco/``          2026-12-26-release-1.5.rst
 ========== ============================================================================================== ===================================
