@@ -140,23 +140,12 @@ ci-flow:
 # ----------------------------------------------------------------------------
 
 # The checks that CI runs on every landing: the reference model, the
-# function checks of sign-off on every level (lock, design and bench, then
-# coverage and mutants on the stand-in configuration below), and the flow
-# through global placement of the buffer partition
-FUNCTION_CHECKS_pgp_top = lock,design,bench
-FUNCTION_CHECKS_pgp_dim = lock,design,bench
-FUNCTION_CHECKS_pgp_buf = lock,design,bench
-STANDIN_CHECKS          = coverage,mutants
-
-# While bench runs stand on the pending list (signoff/pending), sign-off's
-# coverage and mutants checks cannot be judged, since both need every run to
-# pass. Sign-off then judges them on a copy of each configuration whose
-# bench leaves those runs out (scripts/standin_config.py), in build/standin/.
-STANDIN_LEAVE_OUT = +test=reset_sweep
-STANDIN_DIR       = $(BUILD)/standin
-STANDIN_CONFIGS   = pgp_dim pgp_buf pgp_top pgp_top-reva1 pgp_buf-eco1 pgp_top-revb
-standin_config    = $(PY) scripts/standin_config.py $(SIGNOFF_CONFIGS)/$(1).toml --out $(STANDIN_DIR) \
-                        --leave-out $(STANDIN_LEAVE_OUT)
+# function checks of sign-off on every level (lock, design, bench, coverage
+# and mutants), and the flow through global placement of the buffer
+# partition
+FUNCTION_CHECKS_pgp_top = lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_pgp_dim = lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_pgp_buf = lock,design,bench,coverage,mutants
 
 # The three levels' function checks run side by side, each on a share of
 # the cores (FUNCTION_JOBS), and a failed level does not stop the others.
@@ -174,10 +163,6 @@ $(addprefix function-,$(LEVELS)): function-%:
 	signoff run $(SIGNOFF_CONFIGS)/$*.toml -j $(FUNCTION_JOBS) --only $(FUNCTION_CHECKS_$*) --out $(BUILD)/$*/signoff_function \
 	    > $(BUILD)/function-$*.log 2>&1 || { cat $(BUILD)/function-$*.log; exit 1; }
 	@cat $(BUILD)/function-$*.log
-	@$(call standin_config,$*) > $(BUILD)/function-standin-$*.log 2>&1 || { cat $(BUILD)/function-standin-$*.log; exit 1; }
-	signoff run $(STANDIN_DIR)/$*.toml -j $(FUNCTION_JOBS) --only $(STANDIN_CHECKS) --out $(BUILD)/$*/signoff_standin \
-	    >> $(BUILD)/function-standin-$*.log 2>&1 || { cat $(BUILD)/function-standin-$*.log; exit 1; }
-	@cat $(BUILD)/function-standin-$*.log
 
 .PHONY: test test-model $(addprefix function-,$(LEVELS))
 
@@ -210,21 +195,6 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory signoff-reva1 || status=1; \
 	$(MAKE) --no-print-directory signoff-revb || status=1; \
-	$(MAKE) --no-print-directory signoff-standin || status=1; \
-	exit $$status
-
-# Coverage and mutants of every configuration on its stand-in copy, one run
-# at a time, with an excerpt of each beside those of the whole runs
-signoff-standin:
-	@$(MAKE) --no-print-directory eco-rtl eco-tb
-	@status=0; \
-	for config in $(STANDIN_CONFIGS); do \
-	    $(call standin_config,$$config) || status=1; \
-	    signoff run $(STANDIN_DIR)/$$config.toml -j $(SIGNOFF_JOBS) --only $(STANDIN_CHECKS) \
-	        --out $(BUILD)/signoff-standin/$$config || status=1; \
-	    $(PY) scripts/signoff_excerpt.py --no-paths $(BUILD)/signoff-standin/$$config/report.json \
-	        runs/signoff/$$config-standin.txt || status=1; \
-	done; \
 	exit $$status
 
 # Key lines of the last whole run of each level, for runs/signoff/, and
@@ -258,12 +228,8 @@ excerpts:
 	@for report in $(OWN_REPORTS_REVA1) $(OWN_REPORTS_REVB); do \
 	    cp $(BUILD)/eco/$$report runs/checks/$$(echo $$report | sed 's|/reports/|-|') || exit 1; \
 	done
-	@for config in $(STANDIN_CONFIGS); do \
-	    $(PY) scripts/signoff_excerpt.py --no-paths $(BUILD)/signoff-standin/$$config/report.json \
-	        runs/signoff/$$config-standin.txt || exit 1; \
-	done
 
-.PHONY: signoff signoff-standin excerpts
+.PHONY: signoff excerpts
 
 # ----------------------------------------------------------------------------
 # Help
@@ -286,7 +252,6 @@ help:
 	@echo "make signoff                  revisions A, A1 and B: layouts, whole sign-off runs, own checks"
 	@echo "make signoff-reva1            revision A1 alone: the metal-only ECO, its sign-off run and own checks"
 	@echo "make signoff-revb             revision B alone: both ECOs, their sign-off runs and own checks"
-	@echo "make signoff-standin          coverage and mutants of each configuration on its stand-in copy"
 	@echo "make excerpts                 runs/signoff/NAME.txt and runs/checks/ from the last whole runs"
 	@echo "make eco-rtl                  revision B and A1 RTL, the frozen RTL with eco/revb/ patches applied"
 	@echo "make eco | eco-checks         revision A1 and B layouts by ECO, and the own checks of revision B"

@@ -57,8 +57,7 @@
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+2 +revision=B",
       "+test=random +seed=1 +revision=B",
       "+test=random +seed=2 +revision=B",
-      "+test=drain +seed=2 +revision=B",
-      "+test=reset_sweep +cfg_period=10.582 +verilator+rand+reset+2 +verilator+seed+3 +revision=B"
+      "+test=drain +seed=2 +revision=B"
     ],
     "instance": "dut.u_buf"
   },

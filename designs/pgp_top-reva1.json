@@ -62,8 +62,7 @@
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+2 +revision=A1",
       "+test=random +seed=1 +revision=A1",
       "+test=random +seed=2 +revision=A1",
-      "+test=drain +seed=2 +revision=A1",
-      "+test=reset_sweep +cfg_period=10.582 +verilator+rand+reset+2 +verilator+seed+3 +revision=A1"
+      "+test=drain +seed=2 +revision=A1"
     ]
   },
   "spec": "doc/spec.rst",

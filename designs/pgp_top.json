@@ -62,8 +62,7 @@
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+2",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=drain +seed=2",
-      "+test=reset_sweep +cfg_period=10.582 +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=drain +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

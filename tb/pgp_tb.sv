@@ -32,6 +32,7 @@ module pgp_tb;
   // Timing and limits
   // ==========================================================================
   localparam real         CFG_OFFSET       = 1.37;
+  localparam real         SLOW_CFG_PERIOD  = 10.582;
   localparam real         RESET_MIN        = 16.0;
   localparam real         POWER_UP_RESET   = 40.0;
   localparam int          READY_EDGE_FIRST = 6;
@@ -415,6 +416,7 @@ module pgp_tb;
   logic         sample_reg_ack;
   logic [31:0]  sample_reg_rdata;
   realtime      cfg_edge_time = 0.0;
+  realtime      cfg_prev_edge_time = 0.0;
 
   initial begin : cfg_clock
     read_period();
@@ -424,6 +426,7 @@ module pgp_tb;
       #(cfg_period / 2.0);
       sample_reg_ack   = reg_ack;
       sample_reg_rdata = reg_rdata;
+      cfg_prev_edge_time = cfg_edge_time;
       cfg_edge_time    = $realtime;
       cfg_clk = 1'b1;
       #(cfg_period / 2.0);
@@ -728,15 +731,28 @@ module pgp_tb;
   // Reset monitors
   // ==========================================================================
   int           cfg_reset_count = 0;
+  realtime      core_fall_time  = -1.0e9;
 
   always @(negedge core_rst_n) begin
+    core_fall_time = $realtime;
     if (checks_on) begin
       core_reset_count++;
       clear_scoreboard();
       reset_model();
       #0.005;
-      if (tin_ready !== 1'b0 || lout_valid !== 1'b0 || reg_ack !== 1'b0)
-        fail("tin_ready, lout_valid or reg_ack not low at once when core_rst_n fell");
+      if (tin_ready !== 1'b0 || lout_valid !== 1'b0)
+        fail("tin_ready or lout_valid not low at once when core_rst_n fell");
+    end
+  end
+
+  // A core reset lowers reg_ack at the first cfg_clk edge after core_rst_n
+  // falls, or at the second when the fall comes in the time step of the first,
+  // and reg_ack stays low while the reset lasts.
+  always @(posedge cfg_clk) begin
+    if (checks_on && !core_rst_n && $realtime - core_fall_time > 0.0005) begin
+      #0.005;
+      if (reg_ack !== 1'b0 && !core_rst_n)
+        fail("reg_ack high after the first cfg_clk edge after core_rst_n fell");
     end
   end
 
@@ -763,7 +779,7 @@ module pgp_tb;
     if (checks_on) begin
       if ($realtime - cfg_edge_time > 0.001)
         fail("reg_ack rose between cfg_clk edges");
-      if (!core_rst_n || !cfg_rst_n)
+      if (!cfg_rst_n || (!core_rst_n && $realtime - core_fall_time > 0.0005))
         fail("reg_ack rose during a reset");
       if (!reg_req)
         fail("reg_ack rose with no request raised");
@@ -782,6 +798,17 @@ module pgp_tb;
     @(posedge cfg_clk or negedge cfg_rst_n);
     aborted = !cfg_rst_n || resets != cfg_reset_count;
   endtask
+
+  // reg_ack changes only at cfg_clk edges, so the host takes at an edge the
+  // value driven since the edge before. An access whose reg_ack it takes high
+  // was carried out before a core reset that fell after that earlier edge (or
+  // in its time step): a write is cleared by the reset, and a read reports
+  // the state before it.
+  realtime      host_ack_prior_edge = -1.0;
+
+  function automatic bit acknowledged_before(realtime fall_time);
+    return fall_time >= host_ack_prior_edge - 0.0005;
+  endfunction
 
   // Four-phase transfer. With at_once the request is raised in the current
   // time step, which is how the first access after a reset is placed.
@@ -821,9 +848,10 @@ module pgp_tb;
         return;
       end
     end
-    rdata         = sample_reg_rdata;
-    host_ack_time = $realtime;
-    if (write)
+    rdata               = sample_reg_rdata;
+    host_ack_time       = $realtime;
+    host_ack_prior_edge = cfg_prev_edge_time;
+    if (write && !acknowledged_before(core_fall_time))
       model_write(address, data);
     #(cfg_period * 0.1);
     reg_req = 1'b0;
@@ -1643,7 +1671,7 @@ module pgp_tb;
               core_reset_pulse(RESET_MIN + 4.0);
             end
           join
-          if (host_ack_time > fall_time)
+          if (!acknowledged_before(fall_time))
             expected = WIDTHS_RESET;
           if (data !== expected)
             fail($sformatf("read in flight at a core reset gave 0x%h, expected 0x%h", data, expected));
@@ -1846,7 +1874,8 @@ module pgp_tb;
   int           sweep_before = 0;
   int           sweep_after  = 0;
 
-  // The outcome follows from whether the host saw reg_ack before the pin fell.
+  // The outcome follows from whether the host took reg_ack high for an access
+  // carried out before the reset.
   task automatic sweep_trial(bit write, real offset, logic [15:0] value, string what);
     logic [31:0] data;
     logic [31:0] expected;
@@ -1869,7 +1898,7 @@ module pgp_tb;
         core_rst_n = 1'b1;
       end
     join
-    before_reset = host_ack_time < fall_time;
+    before_reset = acknowledged_before(fall_time);
     if (before_reset)
       sweep_before++;
     else
@@ -1887,7 +1916,8 @@ module pgp_tb;
 
   // The host holds reg_req for some cfg_clk cycles after it has seen reg_ack,
   // and a core reset falls in that time. The reset clears the write, and the
-  // request is neither carried out nor acknowledged again.
+  // request is neither carried out nor acknowledged again: reg_ack may still
+  // be high at the first edge after the fall, but never rises again.
   task automatic held_request_trial(int hold);
     program_widths(16'h1133);
     @(posedge cfg_clk);
@@ -1909,10 +1939,16 @@ module pgp_tb;
         core_rst_n = 1'b1;
       end
       begin
+        bit low_seen = 1'b0;
+        bit again    = 1'b0;
         for (int cycle = 0; cycle < hold; cycle++) begin
           @(posedge cfg_clk);
-          if (sample_reg_ack === 1'b1)
+          if (sample_reg_ack !== 1'b1)
+            low_seen = 1'b1;
+          else if (low_seen && !again) begin
+            again = 1'b1;
             fail($sformatf("request held %0d cycles after reg_ack: reg_ack rose again after the core reset", hold));
+          end
         end
         #(cfg_period * 0.1);
         reg_req = 1'b0;
@@ -1933,7 +1969,8 @@ module pgp_tb;
   // acknowledged again while the host holds reg_req.
   task automatic board_delay_trial(real delay, real lead);
     bit seen;
-    bit again = 1'b0;
+    bit low_seen = 1'b0;
+    bit again    = 1'b0;
     program_widths(16'h1133);
     @(posedge cfg_clk);
     #(cfg_period * 0.1);
@@ -1958,7 +1995,9 @@ module pgp_tb;
         host_ack_time = $realtime;
         for (int cycle = 0; cycle < 16; cycle++) begin
           @(posedge cfg_clk);
-          if (sample_reg_ack === 1'b1 && !again) begin
+          if (sample_reg_ack !== 1'b1)
+            low_seen = 1'b1;
+          else if (low_seen && !again) begin
             again = 1'b1;
             fail($sformatf("board delay %0.2f ns, reset %0.2f ns before the host's edge: reg_ack rose again while the host held reg_req",
                            delay, lead));
@@ -2020,11 +2059,13 @@ module pgp_tb;
     join
   endtask
 
-  task automatic test_reset_sweep();
+  task automatic reset_sweep_trials();
     logic [31:0] data;
     logic [31:0] expected;
     realtime     fall_time;
     logic [15:0] values [4] = '{16'h1133, 16'h0233, 16'h0062, 16'h1115};
+    sweep_before = 0;
+    sweep_after  = 0;
 
     // reset start swept over every core cycle of a transfer
     for (int step = 0; step < 52; step++) begin
@@ -2037,8 +2078,8 @@ module pgp_tb;
     for (int cycles = 1; cycles <= 4; cycles++)
       sweep_trial(1'b1, cycles * core_period + 0.05, 16'h0152, $sformatf("write, reset %0d cycles after request", cycles));
 
-    $display("reset sweep: %0d transfers acknowledged before the reset, %0d carried out after it",
-             sweep_before, sweep_after);
+    $display("reset sweep, cfg_clk %0.3f ns: %0d transfers acknowledged before the reset, %0d carried out after it",
+             cfg_period, sweep_before, sweep_after);
 
     // old acknowledge against the next request
     for (int cycles = 0; cycles < 8; cycles++) begin
@@ -2062,7 +2103,7 @@ module pgp_tb;
           reg_read_word(ADDR_WIDTHS, data);
         end
       join
-      expected = host_ack_time < fall_time ? 32'h1133 : WIDTHS_RESET;
+      expected = acknowledged_before(fall_time) ? 32'h1133 : WIDTHS_RESET;
       if (data === ID_VALUE)
         fail($sformatf("reset %0d cycles after release: old ID acknowledge answered the WIDTHS read", cycles));
       else if (data !== expected)
@@ -2083,6 +2124,25 @@ module pgp_tb;
     for (int hold = 1; hold <= 3; hold++)
       for (int quarter = 0; quarter < 4 * hold + 4; quarter++)
         next_request_trial(hold, quarter * cfg_period / 4.0 + 0.15);
+  endtask
+
+  // The trials run at the cfg_clk period given, then at SLOW_CFG_PERIOD, at
+  // which a 16 ns core reset is shorter than two cfg_clk cycles and no reset
+  // of the sweep falls in the time step of a core_clk sample. The period
+  // changes during a register port reset of four cycles of the new period.
+  task automatic test_reset_sweep();
+    reset_sweep_trials();
+
+    @(posedge cfg_clk);
+    #(cfg_period * 0.1);
+    cfg_rst_n = 1'b0;
+    cfg_period = SLOW_CFG_PERIOD;
+    #(RESET_MIN);
+    repeat (4)
+      @(posedge cfg_clk);
+    #(cfg_period * 0.1);
+    cfg_rst_n = 1'b1;
+    reset_sweep_trials();
 
     // traffic still whole afterwards
     set_traffic(KEYS_UNIFORM, KEEP_RANDOM, 90, 90, 1);

@@ -10,4 +10,3 @@
 +test=random +seed=1 +revision=B
 +test=random +seed=2 +revision=B
 +test=drain +seed=2 +revision=B
-+test=reset_sweep +cfg_period=10.582 +verilator+rand+reset+2 +verilator+seed+3 +revision=B

@@ -54,7 +54,7 @@
    logic [63:0]  random_state = 64'h9E37_79B9_7F4A_7C15;
  
    function automatic logic [31:0] random_word();
-@@ -171,6 +187,15 @@
+@@ -175,6 +191,15 @@
    longint       lines_since_reset;
    longint       lane_tuples [4];
  
@@ -70,7 +70,7 @@
    // value of a stored splitter after reset, in an even 63-splitter tree
    function automatic logic [23:0] default_splitter(int n);
      int level    = $clog2(n + 2) - 1;
-@@ -192,6 +217,11 @@
+@@ -196,6 +221,11 @@
      tuples_since_reset    = 0;
      lines_since_reset     = 0;
      lane_tuples           = '{0, 0, 0, 0};
@@ -82,7 +82,7 @@
    endfunction
  
    function automatic bit splitter_stored(int n);
-@@ -255,6 +285,13 @@
+@@ -259,6 +289,13 @@
          model_drain_done = 1'b0;
        if (data[BIT_WIDTH_ERROR])
          model_width_error = 1'b0;
@@ -96,7 +96,7 @@
      end
      else if (is_splitter_address(word)) begin
        if (splitter_stored(int'(word[7:2])))
-@@ -299,6 +336,23 @@
+@@ -303,6 +340,23 @@
    longint       cell_accept_cycle [256];
    longint       cell_line_cycle [256];
    bit           drain_window    = 1'b0;
@@ -120,7 +120,7 @@
  
    function automatic void clear_scoreboard();
      held.delete();
-@@ -321,6 +375,8 @@
+@@ -325,6 +379,8 @@
      tuples_since_reset++;
      lane_tuples[lane]++;
      cell_accept_cycle[entry.cell_number] = core_cycle;
@@ -129,7 +129,7 @@
    endfunction
  
    function automatic void remove_tuple(int position, logic [7:0] line_cell, logic [127:0] tuple);
-@@ -462,6 +518,7 @@
+@@ -474,6 +530,7 @@
    int           beat_gap         = 0;
    longint       last_offer_cycle = 0;
    bit           probe_ready      = 1'b0;
@@ -137,7 +137,7 @@
    logic [35:0]  plan [$];
    logic [95:0]  listed_keys [4][$];
  
-@@ -572,7 +629,7 @@
+@@ -584,7 +641,7 @@
        beat_pending     = 1'b1;
        last_offer_cycle = core_cycle;
      end
@@ -146,7 +146,7 @@
      if (beat_pending) begin
        tin_data = beat_data;
        tin_keep = beat_keep;
-@@ -668,6 +725,38 @@
+@@ -682,6 +739,38 @@
        fail("tin_ready or lout_valid unknown after reset");
    endfunction
  
@@ -185,7 +185,7 @@
    function automatic void take_beat();
      if (!(sample_tin_valid && sample_tin_ready === 1'b1 && sample_core_rst_n))
        return;
-@@ -697,12 +786,16 @@
+@@ -711,12 +800,16 @@
          fail($sformatf("partial line of cell %0d (lout_keep %b) outside a drain", sample_lout_cell, keep));
      end
      for (int k = 0; k < LANES; k++)
@@ -203,7 +203,7 @@
        check_core_edge();
        take_beat();
        take_line();
-@@ -762,10 +855,6 @@
+@@ -789,10 +882,6 @@
    // ==========================================================================
    // Register host
    // ==========================================================================
@@ -214,7 +214,7 @@
  
    task automatic wait_cfg_edge(int resets, output bit aborted);
      @(posedge cfg_clk or negedge cfg_rst_n);
-@@ -861,8 +950,34 @@
+@@ -900,8 +989,34 @@
      expect_read(address, expected, what, at_once);
    endtask
  
@@ -250,7 +250,7 @@
        fail($sformatf("%s: STATUS reserved bits set (0x%h)", what, value));
      if (value[BIT_WIDTH_ERROR] !== model_width_error)
        fail($sformatf("%s: STATUS.WIDTH_ERROR %b, expected %b", what, value[BIT_WIDTH_ERROR], model_width_error));
-@@ -1122,6 +1237,36 @@
+@@ -1161,6 +1276,36 @@
    endtask
  
    // ==========================================================================
@@ -287,7 +287,7 @@
    // Flush read ageing
    // ==========================================================================
  
-@@ -1129,6 +1274,8 @@
+@@ -1168,6 +1313,8 @@
    // then ahead of a full credit's worth of beats from every lane to other
    // cells of the bank. That backlog claims the bank for the whole flush, so
    // each of the four reads loses FLUSH_AGE cycles before it takes the bank.
@@ -296,7 +296,7 @@
    task automatic flush_ageing(int bank);
      logic [7:0] target = 8'(bank + BANKS * ((5 * bank + 3) % ROWS));
      logic [7:0] others [$];
-@@ -1137,6 +1284,9 @@
+@@ -1176,6 +1323,9 @@
      longint     line;
      longint     alone;
      longint     claimed;
@@ -306,7 +306,7 @@
      for (int row = 0; row < ROWS; row++)
        if (8'(bank + BANKS * row) != target)
          others.push_back(8'(bank + BANKS * row));
-@@ -1144,9 +1294,12 @@
+@@ -1183,9 +1333,12 @@
      // bank idle
      for (int beat = 0; beat < 4; beat++)
        plan_beat(4'h1, target, target, target, target);
@@ -319,7 +319,7 @@
  
      // At most two tuples reach each other cell, so no other line forms.
      for (int beat = 0; beat < LANE_CREDITS; beat++) begin
-@@ -1158,15 +1311,25 @@
+@@ -1197,15 +1350,25 @@
          beat_cells[0] = target;
        plan_beat(4'hF, beat_cells[0], beat_cells[1], beat_cells[2], beat_cells[3]);
      end
@@ -349,7 +349,7 @@
    endtask
  
    // ==========================================================================
-@@ -1959,16 +2122,328 @@
+@@ -2180,16 +2343,328 @@
    endtask
  
    // ==========================================================================
@@ -679,7 +679,7 @@
  
      core_rst_n  = 1'b0;
      cfg_rst_n   = 1'b0;
-@@ -2001,15 +2476,23 @@
+@@ -2222,15 +2697,23 @@
  
      case (test_name)
        "workload":   test_workload();
@@ -707,7 +707,7 @@
      finish_bench();
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -1,13 +1,13 @@
+@@ -1,12 +1,12 @@
 -+test=workload
 -+test=skewed
 -+test=stalls
@@ -720,7 +720,6 @@
 -+test=random +seed=1
 -+test=random +seed=2
 -+test=drain +seed=2
--+test=reset_sweep +cfg_period=10.582 +verilator+rand+reset+2 +verilator+seed+3
 ++test=workload +revision=B
 ++test=skewed +revision=B
 ++test=stalls +revision=B
@@ -733,10 +732,9 @@
 ++test=random +seed=1 +revision=B
 ++test=random +seed=2 +revision=B
 ++test=drain +seed=2 +revision=B
-++test=reset_sweep +cfg_period=10.582 +verilator+rand+reset+2 +verilator+seed+3 +revision=B
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -45,7 +45,9 @@
+@@ -49,7 +49,9 @@
        tb/pgp_tb.sv -o pgp_tb
      obj_dir/pgp_tb +test=workload +period_ns=0.888
  
@@ -747,7 +745,7 @@
  passes when its last line is ``BENCH PASS``. Every failed check prints a line
  starting with ``ERROR`` with the time and the core cycle, and the run ends with
  ``BENCH FAIL``. The same file list and plusargs run in the four-state
-@@ -59,6 +61,7 @@
+@@ -64,6 +66,7 @@
  test         workload   sequence to run (see the runs table)
  seed         1          seed of the bench's own random generator
  period_ns    0.888      core_clk period in ns
@@ -755,7 +753,7 @@
  ============ ========== ===================================================
  
  Checks
-@@ -79,6 +82,7 @@
+@@ -87,6 +90,7 @@
  Recovery                 tin_ready rises at the sixth or seventh core edge after core_rst_n rises
  Acknowledge              reg_ack rises only at a cfg_clk edge, with reg_req high, out of reset
  Registers                read data against the model, STATUS bits against the drain state
@@ -763,7 +761,7 @@
  End of run               drain, STATUS.EMPTY and DRAIN_DONE, TUPLES and LINES against the count
  ======================== ==========================================================
  
-@@ -135,6 +139,12 @@
+@@ -151,6 +155,12 @@
  test=random, seed 1 and 2            random widths and splitters, traffic and drains, a splitter
                                       sweep under the unsorted splitters
  test=drain, seed 2                   the drain run with other keys and timing
@@ -776,7 +774,7 @@
  ==================================== ==============================================================
  
  The outcome of a transfer cut by a core reset follows from whether the host saw
-@@ -214,17 +224,162 @@
+@@ -237,17 +247,162 @@
  ``+verilator+seed+N``. In the four-state simulator the design is given a random
  two-state start instead. The bench initialises all of its own state.
  
