@@ -257,7 +257,7 @@ the pins must stay within that uncertainty.
 
 The insertion delay and skew at the registers are given in the table below,
 from the clock reports of release 1.5's revision-A build (the working
-build, whose layouts equal those of runs W67 to W69 byte for byte). The top's core_clk counts the registers of every partition, as the
+build, whose layouts equal those of runs W79 to W81 byte for byte). The top's core_clk counts the registers of every partition, as the
 arrival at the partition's clock pin plus the partition's own arrivals.
 
 ========== ======== ======== ========= ========= ========= ========== =========
@@ -441,9 +441,9 @@ the table below.
 ========= ======= ============================== ========== ====
 Level     Share   Drop, worst net                Power      Run
 ========= ======= ============================== ========== ====
-pgp_top   2%      1.60%                          106.8 mW   W69
-pgp_buf   1%      0.46%                          78.2 mW    W68
-pgp_dim   1%      0.55%                          4.26 mW    W67
+pgp_top   2%      1.60%                          106.8 mW   W81
+pgp_buf   1%      0.46%                          78.2 mW    W80
+pgp_dim   1%      0.55%                          4.26 mW    W79
 ========= ======= ============================== ========== ====
 
 Power is that of the sign-off workload at TT. The top's figure includes its
@@ -465,14 +465,11 @@ behaviour.
 Open items
 ==========
 
-Release 1.5 was judged in one clean checkout (runs W67 to W72 in
-"Positano-GP slice: runs"). Every configuration is SIGNOFF OPEN, with
-nothing failed outside the rows of the project's pending list: the
-specification's testbench still checks the core reset rule that release 1.5
-changed, and it has one run more than sign-off takes. Revisions A, A1 and B
-pass every own check, clock skew, chain balance and the register handshake
-check included. Release 1.4 was the last release with SIGNOFF PASS at every
-configuration. The open items are listed in the table below.
+Release 1.5 is signed off: SIGNOFF PASS at every configuration in one
+clean checkout (runs W79 to W84 in "Positano-GP slice: runs"), and at the
+release bars of the three top configurations (W85 to W87). Revisions A, A1
+and B pass every own check, clock skew, chain balance and the register
+handshake check included. The open items are listed in the table below.
 
 ================================= ==========================================================
 Item                              State

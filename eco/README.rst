@@ -162,9 +162,7 @@ the rise of CONFLICTS checked against the grant rule, then the flush read
 ageing sequence in bank 3). Sign-off takes twelve runs at most, so both run
 inside existing runs, ``stall`` after ``registers`` and ``promotion`` after
 ``skewed``, and ``eco/revb/runs.txt`` lists the runs of revision A with
-``+revision=B``. These are thirteen since the reset sweep at a cfg_clk period
-of 10.582 ns joined the run list, one more than sign-off takes (README,
-section "Pending items"). The target ``eco-tb`` of ``eco/eco.mk`` copies ``tb/``
+``+revision=B``, twelve runs. The target ``eco-tb`` of ``eco/eco.mk`` copies ``tb/``
 to ``build/eco/revb/tb/`` and applies the patch there with the rule of
 ``eco-rtl``. The frozen bench in ``tb/`` is not changed.
 
@@ -172,7 +170,7 @@ The same patch adds ``+revision=A1`` for revision A1, which is revision A
 with the stall status alone. STALL is then checked as in revision B, while
 the grant replay, the grant patterns and the flush read ageing figure are
 those of revision A (fixed lane order, 32 cycles). ``designs/pgp_top-reva1.json``
-names the A1 RTL in ``build/eco/reva1/rtl/`` and gives each of the thirteen
+names the A1 RTL in ``build/eco/reva1/rtl/`` and gives each of the twelve
 runs ``+revision=A1``.
 
 Two directed cases cover the promotion rule. In the sixth pattern all four

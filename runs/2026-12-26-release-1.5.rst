@@ -8,6 +8,11 @@ Positano-GP slice: run record, release 1.5 (reg_ack at cfg_clk edges)
 
 .. sectnum::
 
+This record gives release 1.5's first judgement, made while the
+specification's testbench still checked the old core reset rule. The run
+record "Release 1.5 sign-off" gives the judgement with the testbench of the
+new rule, at which release 1.5 was signed off.
+
 Defects
 =======
 

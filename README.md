@@ -18,58 +18,39 @@ index), the runs and their records are in `runs/`.
 
 ## Status
 
-**Release 1.5 is the present design, and it is not signed off: every
-configuration ends SIGNOFF OPEN, with nothing failed outside the pending
-rows of `signoff/pending`.** It mends four defects of release 1.4's
-register handshake in the top, in the RTL shared by revisions A, A1 and B.
-A next request raised at once after a core reset hung the port, a short
-core reset with a slow cfg_clk let an old reg_ack out, and because reg_ack
-fell at once with core_rst_n, asynchronously to cfg_clk, the port side
-could not know what the host's register had taken near the fall: an
-acknowledged write was carried out again, or the port hung. reg_ack now
-leaves the port side from cfg_clk registers alone, so a core reset lowers
-it at a cfg_clk edge and the port side follows what the host took. The
-mend, its tests and the runs are in the run record "Release 1.5"; the
-interface specification's sections "Register port" and "Core reset" and
-the design specification's "Resets" and "Register handshake" describe the
-result.
+**Release 1.5 is the present design, and it is signed off: SIGNOFF PASS
+at all six configurations, and at the release bars (`--release`) of the
+three top configurations.** It mends four defects of release 1.4's
+register handshake in the top, in the RTL shared by revisions A, A1 and B:
+reg_ack leaves the port side from cfg_clk registers alone, so a core reset
+lowers it at a cfg_clk edge, and the port side follows what the host's
+register took. reg_ack is low from the first cfg_clk edge after core_rst_n
+falls (the second within the capture window) until the reset ends, and an
+access is complete once the host has taken reg_ack high. The interface
+specification's sections "Register port" and "Core reset" and the design
+specification's "Resets" and "Register handshake" describe the rule, the
+specification's testbench checks it, and the run records "Release 1.5"
+and "Release 1.5 sign-off" give the mend, its tests and the runs.
 
-The mend changes a rule that the specification's testbench checks. reg_ack
-was low from the moment core_rst_n falls, and is now low from the first
-cfg_clk edge after it (the second within the capture window), and an
-access is complete once the host has taken reg_ack high. The bench's two
-reset_sweep runs therefore fail on the checks of the old rule, and with
-them sign-off's coverage and mutants (which need every run to pass) and
-gatesim on those runs; they stand in `signoff/pending` until the bench
-follows the specification. The project's own check `check-handshake`
-judges the new rule, and coverage and mutants are judged on a stand-in
-configuration whose bench leaves the two runs out (`make
-signoff-standin`). The bench also has thirteen runs, where sign-off's
-design check takes twelve at most; that item stands as a `tool:` row.
-Release 1.4 (commit 10e27c3) is the last release with SIGNOFF PASS at every
-configuration, and it carries the four defects.
-
-Release 1.5 was judged in one clean clone of commit 5081d25, laid beside
+Release 1.5 was judged in one clean clone of commit 018b4cc, laid beside
 the specification's lock with an empty build folder, by one `make signoff
 THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`, which ended with exit 0
-after 230 minutes
-(runs W67 to W72, the stand-in runs W73 to W78 and the own checks K14 and
-K15). Figures below come from that run unless a row says otherwise; its
-excerpts, own check reports and recorded figures are in `runs/signoff/`
-(the key lines of each whole run, with its three worst setup paths at SS
-and hold paths at FF in each mode, and `NAME-standin.txt` for the
-stand-ins), `runs/checks/` and `runs/signoff.csv`, committed in 673563f.
-The commits after 5081d25 add the excerpts and records of that run and
-change documents, pictures and the comment of one bad check case, and no
-input of a layout or of a sign-off run. The layouts of
-`pgp_dim`, `pgp_buf` and ECO 1 equal those of releases 1.3 and 1.4 byte
-for byte; the top and revision A1's metal change were laid out again from
-the mended RTL by the same flow and ECO scripts. No ECO script or patch
-became unneeded. The release bars (`--release`) were not run: with pending
-rows they cannot pass. `make handoff` wrote the hand-off views of
-revisions A, A1 and B (run H6, in the working checkout, whose layouts equal
-the clone's byte for byte), and each of the 18 stand-alone SDC files read
-back with the same endpoints, timed ports and slack.
+after 174 minutes (runs W79 to W84 and the own checks K16 and K17), and
+then by the release bars of `pgp_top`, `pgp_top-reva1` and `pgp_top-revb`
+in the same clone (W85 to W87). Figures below come from those runs unless a
+row says otherwise; their excerpts, own check reports and recorded figures
+are in `runs/signoff/` (the key lines of each whole run, with its three
+worst setup paths at SS and hold paths at FF in each mode),
+`runs/checks/` and `runs/signoff.csv`, committed in a1d825f. The commits
+after 018b4cc add the excerpts and records of those runs and change
+documents alone. The layouts of every level equal those of the release 1.5
+runs of commit 5081d25 (W67 to W72) byte for byte, since no RTL,
+constraint or flow input changed; those of `pgp_dim`, `pgp_buf` and ECO 1
+equal releases 1.3 and 1.4 as well. `make handoff` wrote the hand-off views
+of revisions A, A1 and B from the same layouts (run H6, in the working
+checkout, whose layouts equal these byte for byte), and each of the 18
+stand-alone SDC files read back with the same endpoints, timed ports and
+slack.
 
 Earlier releases stay rebuildable: check out the commit named in a clean
 clone with an empty build folder and run `make signoff THREADS=8`. Release
@@ -88,31 +69,29 @@ cells", and "Positano-GP slice: spare cell map"): 13, 78 and 24 groups of
 change on the top's spares as revision A1, and built revision B on the new
 base; releases 1.3 to 1.5 make all three again on their own base.
 
-**Revision A** gives **SIGNOFF OPEN** at `pgp_dim` (W67), `pgp_buf` (W68)
-and `pgp_top` (W69), on the pending rows alone (the top's check of its
-levels reads the partitions' OPEN), and every own check passes (K14), the
-target check included: clock skew at SS is 11.9, 20.5 and 21.1 ps against
-30 ps (the last over the whole hierarchy), and the 15 core scan chains
-hold 2,268 to 2,282 flops (0.61% apart).
+**Revision A** gives **SIGNOFF PASS** at `pgp_dim` (W79), `pgp_buf` (W80)
+and `pgp_top` (W81), and at the top's release bars (W85), and every own
+check passes (K16), the target check included: clock skew at SS is 11.9,
+20.5 and 21.1 ps against 30 ps (the last over the whole hierarchy), and the
+15 core scan chains hold 2,268 to 2,282 flops (0.61% apart).
 
 **Revision A1** (revision A with the stall status, wired in metal alone on
-47 of the top's 384 spare cells) gives **SIGNOFF OPEN** at `pgp_top-reva1`
-(W70), with the partitions of revision A, on the pending rows alone and
-the levels check that follows from them. No cell is added, moved, resized
-or removed, fill and taps included (sign-off's frozen check with
-`base_layers`, and `eco/metal/base_check.py`), the power grid and the M8
-and M9 layers are unchanged, and the netlist is proved equivalent to the A1
-RTL. Every own check on revision A1 passes (K14). Stages and figures are in
+47 of the top's 384 spare cells) gives **SIGNOFF PASS** at `pgp_top-reva1`
+(W82), with the partitions of revision A, and at its release bars (W86).
+No cell is added, moved, resized or removed, fill and taps included
+(sign-off's frozen check with `base_layers`, and
+`eco/metal/base_check.py`), the power grid and the M8 and M9 layers are
+unchanged, and the netlist is proved equivalent to the A1 RTL. Every own
+check on revision A1 passes (K16). Stages and figures are in
 "Positano-GP slice: revision B RTL", section "Revision A1: the stall status
 in metal", and in the run record "Revision A1, the stall status in metal".
 
-**Revision B** (both late changes) gives **SIGNOFF OPEN** at `pgp_buf-eco1`
-(W71) and `pgp_top-revb` (W72), with `pgp_dim` of revision A, on the
-pending rows alone and, at the top, the levels check that follows from
-them. ECO 1 adds 245 cells to `pgp_buf` (154 from the patch
-and 91 buffers of its timing repair), and the top of revision B is the
-layout of revision A1. Both ECO netlists are proved equivalent to the
-patched RTL. Every own check on revision B passes (K15).
+**Revision B** (both late changes) gives **SIGNOFF PASS** at
+`pgp_buf-eco1` (W83) and `pgp_top-revb` (W84), with `pgp_dim` of revision
+A, and at the top's release bars (W87). ECO 1 adds 245 cells to `pgp_buf`
+(154 from the patch and 91 buffers of its timing repair), and the top of
+revision B is the layout of revision A1. Both ECO netlists are proved
+equivalent to the patched RTL. Every own check on revision B passes (K17).
 
 **RTL freeze.** The RTL was frozen at commit d7364c4, and has changed
 since only by the handshake mends of release 1.4 (commit 132c504) and
@@ -127,7 +106,7 @@ Closed:
 
 - Specification, interface, design review, reference and cycle model, RTL
   of every unit at full size (SPLITTERS = 63) and a top-level testbench
-  written from the specification (thirteen runs in release 1.5).
+  written from the specification (twelve runs).
 - Every level placed, clock-tree built, routed, filled and streamed to GDS,
   with scan chains stitched by location and the partitions merged at the
   top (run records "Clock structure" and "Clock trim").
@@ -135,33 +114,29 @@ Closed:
   placement in every row region, denser near control logic, fixed,
   dont-touch, spare flops on ungated `core_clk` leaves and in the chains
   (run record "Spare cells in revision A").
-- Revision A signed off in full in release 1.4 (W58 to W60 and the own
-  checks K10); release 1.5 is open on its pending rows alone (W67 to W69,
-  K14). On the stand-in configurations of release 1.5 (W73 to W75)
-  mutants reach 28 of 30 (19 of 20 in control logic) at `pgp_dim`, 29 of
-  30 (20 of 20) at `pgp_buf` and 29 of 30 (18 of 20) at the top, and
-  coverage 100% of lines and branches at both partitions and 98.36% of
-  lines and 95.47% of branches at the top, whose handshake reset paths
-  only the left-out runs reach.
+- Revision A signed off in full in release 1.5 (W79 to W81, W85 and the
+  own checks K16), with mutants at 28 of 30 (19 of 20 in control logic) at
+  `pgp_dim`, 29 of 30 (20 of 20) at `pgp_buf` and 29 of 30 (18 of 20) at
+  the top, and coverage 100% of lines and branches at both partitions and 99.78% of
+  lines and 99.62% of branches at the top.
 - Revision A1 as a metal-only ECO stage (`make eco`, `eco/metal.mk`): the
   patch logic is mapped onto the spare kinds alone and proved, each cell is
   assigned to the nearest free spare of its kind, the four new loads on
   nets under 200 ps of setup slack (`tin_valid` among them) are taken
   through spare buffers at the tap, and only the touched nets are routed
-  again, with every cell locked. Revision A1 gave SIGNOFF PASS in release
-  1.4 (W61), and every own check passes on it; its record is the run
-  record "Revision A1, the stall status in metal". Release 1.5 made it
-  again by the same stages on its own top (47 spares, no cell added), open
-  on the pending rows and its levels check alone (W70), with mutants of the A1 RTL at 29 of 30 (18 of
-  20) on its stand-in (W76).
+  again, with every cell locked. Its record is the run record "Revision A1,
+  the stall status in metal". Release 1.5 made it again by the same stages
+  on its own top (47 spares, no cell added), signed off in W82 and W86, with
+  mutants of the A1 RTL at 29 of 30 (18 of 20 in control logic) and coverage at 99.79% of
+  lines, and every own check passes on it (K16).
 - Revision B on the release 1.5 base: ECO 1 on `pgp_buf` (245 cells,
   equivalent to the patched RTL, its layout that of release 1.3 byte for
   byte), the top of revision B taken from revision A1, both configurations
-  open on the pending rows alone (W71, W72; SIGNOFF PASS in release 1.4,
-  W62 and W63), with mutants of the patched RTL at 29 of 30
-  (20 of 20) and 29 of 30 (18 of 20) on the stand-ins (W77, W78), and every own check passing on revision B (K15:
-  flat +21.0 / +4.5 ps, skew 20.5 ps in `pgp_buf` and 21.1 ps over the
-  hierarchy, chains 0.70% apart, the register handshake check).
+  signed off (W83, W84, W87), with mutants of the patched RTL at 29 of 30 (20 of 20) at ECO 1 and 29 of
+  30 (18 of 20) at the top, and
+  every own check passing on revision B (K17: flat +21.0 / +4.5 ps, skew
+  20.5 ps in `pgp_buf` and 21.1 ps over the hierarchy, chains 0.70% apart,
+  the register handshake check).
 - Power grid unchanged in every ECO (`eco/layout/check_grid.py`, a step of
   each ECO stage, bad case in `tests/cases/bad_grid/`), and the top's M8
   and M9 held by the frozen tables of revisions A1 and B.
@@ -214,27 +189,27 @@ Closed:
   took: a request whose reg_ack the host has not taken is carried out after
   the reset, one whose reg_ack it has taken is complete, and COMPLETE is
   entered only while reg_req is high. On release 1.4's RTL the
-  specification's bench fails in both reset_sweep runs (36 and 136 errors)
+  specification's bench fails its reset_sweep run (172 errors: hangs,
+  reg_ack rising again or between edges, wrong WIDTHS after a reset; V15)
   and `check-handshake` fails with hangs, second acknowledges and wrong
-  data (396 and 1,181 errors); on the mended RTL `check-handshake` passes
-  768 trials at cfg_clk 4.0 and 10.582 ns, and the bench fails only on the
-  checks of the old rule (section "Pending items"). An independent review
-  bench outside the project (V14, 51 random runs at cfg_clk 4.0 to 40 ns)
-  found no break of the new rule.
-- CI runs sign-off's lock, design and bench checks on all three levels,
-  and coverage and mutants on their stand-in configurations, side by side
-  on five cores each, and the register handshake check after the reset
-  checks. `.ci/run` in a clean clone of commit 5081d25 with an empty HOME,
-  pinned to five cores beside the release run, passed in 1,486 s (run
-  C5); on the whole machine it was not timed.
+  data (396 and 1,181 errors); on the mended RTL both pass, the bench's
+  twelve runs at every configuration and `check-handshake` 768 trials at
+  cfg_clk 4.0 and 10.582 ns. An independent review bench outside the
+  project (V14, 51 random runs at cfg_clk 4.0 to 40 ns) found no break of
+  the new rule.
+- CI runs sign-off's lock, design, bench, coverage and mutants checks on
+  all three levels, side by side on five cores each, and the register
+  handshake check after the reset checks. `.ci/run` in a clean clone of
+  commit 018b4cc with an empty HOME, pinned to five cores beside the
+  release run, passed in 1,477 s (run C6); on the whole machine it was not
+  timed.
+- The revision B and A1 testbench on faulty copies of the patched RTL
+  (`make eco-tb-cases`, V16, in the working checkout): the patched and A1
+  RTL pass every run, and each of the seven faulty cases fails the run
+  that must catch it.
 
 Open:
 
-- Release 1.5 is not signed off: every configuration is SIGNOFF OPEN on
-  the rows of section "Pending items", until the specification's bench
-  follows the new core reset rule and the run list fits sign-off's twelve
-  runs. Its release bars were not run, since nothing may be open at a
-  release.
 - Found by an independent review (V14), and left as it is, since the
   change of release 1.5 was held to the defects it mends: a port reset
   drops a raised request only when the host lowers reg_req while cfg_rst_n
@@ -250,18 +225,21 @@ Open:
   picoseconds after the edge, long before the host's next edge, so the
   host's register never takes it, but reg_ack is not free of hazards at
   that edge.
-- The top's setup slack at SS is +38.6 ps at sign-off (W69), against +71.4
+- The top's setup slack at SS is +38.6 ps at sign-off (W81), against +71.4
   ps in release 1.4 and the bar of release 1.3's targets (no level lower
   than release 1.2 by over 5 ps, +56.3 ps for the top), which it misses.
   The worst path, tin_valid into a lane_valid register of the tuple input,
   now carries 105 ps of hold cells from the input ports' hold repair; the
   statement of work's bar (WNS at least 0) is met. No attempt was made to
-  win the figure back in this change.
-- Not run on release 1.5: the release bars, `make eco-tb-cases` (sign-off's
-  faults checks caught each fault in W70 to W72), and the power shares of
-  hold cells. The reset edge check's make target and CI run revision A's
-  RTL; `check-handshake` runs on revisions A1 and B among their own checks.
-- Hold margin in `pgp_buf` is +4.5 ps at sign-off (W68, the layout of
+  win the figure back in release 1.5, which was held to the defects it
+  mends.
+- Not run on release 1.5: the release bars of `pgp_dim`, `pgp_buf` and
+  `pgp_buf-eco1` on their own (the tops' levels checks read their whole
+  runs W79, W80 and W83), the power shares of hold cells, and the reset
+  edge check on revisions A1 and B (its make target and CI run revision A's
+  RTL; `check-handshake` runs on revisions A1 and B among their own
+  checks).
+- Hold margin in `pgp_buf` is +4.5 ps at sign-off (W80, the layout of
   release 1.3; +4.7 ps in release 1.2), beside the 8 ps hold uncertainty
   that it adds to. On the extracted layout 165 of its endpoints lie under the repair's
   14 ps margin, the worst at 7.4 ps, since the estimate there proved up to
@@ -286,24 +264,14 @@ Open:
 
 ## Pending items
 
-The rows of `signoff/pending`, each still run and printed by sign-off, are
-listed in the table below.
-
-| Key | Reason |
-|---|---|
-| `pgp_*:bench:run/test=reset_sweep*` | the bench checks the core reset rule before release 1.5: reg_ack low at once when core_rst_n falls, an access judged by the pin's fall, and reg_ack still high at the first edge after a reset counted as a second acknowledge; `check-handshake` judges the new rule |
-| `pgp_*:design:bench/runs` | `tool:` sign-off takes twelve bench runs at most, and the specification's run list holds thirteen; the bench check runs all thirteen |
-| `pgp_*:coverage`, `pgp_*:mutants` | both need every run to pass; the stand-in runs W73 to W78 judge them on the other eleven runs |
-| `pgp_*:gatesim:*/test=reset_sweep*` | the same two runs fail on the netlists as on the RTL |
-
-The top's check of its levels is open, not failed, because the partitions'
-runs are OPEN. Nothing else failed in any configuration.
+`signoff/pending` is empty: no sign-off item of any configuration stands
+open.
 
 ## Targets and results
 
 The table below holds the targets of the statement of work against the
-measured figures of release 1.5 (runs W67 to W72 and the own checks K14 and
-K15 of the same `make signoff`, commit 5081d25). Slack is sign-off's, with
+measured figures of release 1.5 (runs W79 to W84 and the own checks K16 and
+K17 of the same `make signoff`, commit 018b4cc). Slack is sign-off's, with
 extracted parasitics, 5% OCV and the uncertainties of the specification, at
 SS 0.63 V 100 C for setup and at SS and FF for hold. Flat figures are the
 project's check over the whole hierarchy. Every figure that depends on an
@@ -330,7 +298,7 @@ sign-off's `utilisation_pct` counts the tap cells as well.
 | Scan chains | 15 core_clk chains equal within 1%, one cfg_clk chain | 2,268 to 2,282 core_clk flops (0.61% apart), 81 cfg_clk | the same | 2,268 to 2,284 (0.70% apart), 81 cfg_clk | met |
 | Clock skew at the registers | 30 ps at SS in every level and over the hierarchy | pgp_dim 11.9 ps, pgp_buf 20.5 ps, hierarchy 21.1 ps | hierarchy 21.1 ps | pgp_buf 20.5 ps, hierarchy 21.1 ps | met |
 | Power | no target | pgp_dim 4.26 mW, pgp_buf 78.2 mW, top 106.8 mW with the partitions (sign-off workload at TT) | top 106.8 mW | pgp_buf 78.1 mW, top 106.7 mW | reported |
-| Sign-off | SIGNOFF PASS at every level | OPEN at pgp_dim, pgp_buf, pgp_top (W67 to W69), on the pending rows alone | OPEN at pgp_top-reva1 (W70) | OPEN at pgp_buf-eco1 and pgp_top-revb (W71, W72) | not met: pending rows (release 1.4 met it in W58 to W66) |
+| Sign-off | SIGNOFF PASS at every level | PASS at pgp_dim, pgp_buf, pgp_top (W79 to W81); release bars of the top (W85) | PASS at pgp_top-reva1 (W82); release bars (W86) | PASS at pgp_buf-eco1 and pgp_top-revb (W83, W84); release bars of the top (W87) | met |
 
 ## Targets of release 1.3
 
@@ -339,7 +307,7 @@ The table below gives the figures of release 1.3 beside those of release
 of commit cba10c9 and their own checks; release 1.3's from runs W46 to W48
 of commit d8c3de3, their own checks (K7) and the cell counts of the same
 build (`scripts/cell_growth.py` on its layouts); release 1.4's from W58 to
-W60 and K10, and release 1.5's from W67 to W69 and K14 with the cell counts
+W60 and K10, and release 1.5's from W79 to W81 and K16 with the cell counts
 of its build. Slack is given for `pgp_dim`, `pgp_buf`, the top and flat
 timing over the hierarchy; skew for `pgp_dim`, `pgp_buf` and the hierarchy.
 The top's utilization is the flow's own figure of the final layout.
@@ -354,7 +322,7 @@ The top's utilization is the flow's own figure of the final layout.
 | Hold WNS at FF | +14.2, +4.7, +11.0, flat +4.2 ps | +14.1, +4.5, +10.7, flat +7.4 ps | +14.1, +4.5, +11.2, flat +7.4 ps | +14.1, +4.5, +11.7, flat +7.4 ps | at least +4 ps | met |
 | Skew at SS / FF | 10.3, 21.4, 21.4 / 13.0, 28.7, 31.0 ps | 11.9, 20.5, 21.4 / 13.6, 25.6, 29.2 ps | 11.9, 20.5, 20.5 / 13.6, 25.6, 37.1 ps | 11.9, 20.5, 21.1 / 13.6, 25.6, 26.9 ps | at most 30 ps at SS | met |
 | Top utilization, own figure | 85.6% | 85.15% | 85.29% | 85.16% | lower | met |
-| Sign-off | PASS at every configuration | PASS at every configuration (W46 to W51), and the release bars (W52 to W57) | PASS at every configuration (W58 to W63), and the release bars of the three top configurations (W64 to W66) | OPEN at every configuration on the pending rows (W67 to W72) | PASS at every configuration | met up to release 1.4; not met by release 1.5 |
+| Sign-off | PASS at every configuration | PASS at every configuration (W46 to W51), and the release bars (W52 to W57) | PASS at every configuration (W58 to W63), and the release bars of the three top configurations (W64 to W66) | PASS at every configuration (W79 to W84), and the release bars of the three top configurations (W85 to W87) | PASS at every configuration | met |
 
 The power shares come from `scripts/power_share.py` with sign-off's
 workload (run record "Release 1.3"); those of release 1.2 rest on the same
@@ -371,14 +339,13 @@ every level. Only its verdict `SIGNOFF PASS` counts as signed off.
 
 | Command | Result |
 |---|---|
-| `make test` | what CI runs: model tests, sign-off's function checks of every level side by side (lock, design and bench, then coverage and mutants on the stand-in configurations), the reset reach, reset edge and register handshake checks, the flow through global placement of `pgp_buf`, equivalence, early sign-off and the floorplan check; 1,486 s on five cores in a clean clone (C5) |
+| `make test` | what CI runs: model tests, sign-off's function checks of every level side by side (lock, design, bench, coverage and mutants), the reset reach, reset edge and register handshake checks, the flow through global placement of `pgp_buf`, equivalence, early sign-off and the floorplan check; 1,477 s on five cores in a clean clone (C6) |
 | `make synth` | synthesized netlists, `build/LEVEL/1_synth.v` |
 | `make place-LEVEL` | floorplan, power grid, scan, placement |
 | `make final-LEVEL` | clock tree, routing, fill, GDS and views of a level |
 | `make checks` | the project's own checks on the built levels (`make check-cases` for their bad cases) |
-| `make signoff` | every revision from a clean checkout: every level to GDS, a whole sign-off run of each level, the own checks and the floorplan check; then revision A1 and revision B, their whole sign-off runs and own checks, and the stand-in runs (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_JOBS` sets the sign-off's cores) |
+| `make signoff` | every revision from a clean checkout: every level to GDS, a whole sign-off run of each level, the own checks and the floorplan check; then revision A1 and revision B, their whole sign-off runs and own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_JOBS` sets the sign-off's cores) |
 | `make signoff-reva1`, `make signoff-revb` | revision A1 or B alone, from the built revision A |
-| `make signoff-standin` | coverage and mutants of every configuration on its stand-in copy, whose bench leaves out the runs on the pending list (the last step of `make signoff`) |
 | `make excerpts` | `runs/signoff/NAME.txt` and `runs/checks/`, from the last whole runs and checks |
 | `make eco` | revisions A1 and B from the routed revision A: patched RTL, its synthesis, ECO 1, the metal-only ECO of revision A1 and the top of revision B (`make eco-checks` and `make eco-checks-reva1` run the own checks on them) |
 | `make eco-tb-cases` | the revision B and A1 testbench on faulty copies of the patched RTL, with the S4 measure at the allocator |
