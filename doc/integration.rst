@@ -467,7 +467,7 @@ Open items
 
 Release 1.5 is signed off: SIGNOFF PASS at every configuration in one
 clean checkout (runs W79 to W84 in "Positano-GP slice: runs"), and at the
-release bars of the three top configurations (W85 to W87). Revisions A, A1
+release bars of all six configurations (W85 to W90). Revisions A, A1
 and B pass every own check, clock skew, chain balance and the register
 handshake check included. The open items are listed in the table below.
 

@@ -142,8 +142,8 @@ with BENCH PASS.
 Release bars
 ============
 
-The ``--release`` runs of the three top configurations followed, on the
-same layouts, one at a time, in the same clone right after ``make
+The ``--release`` runs of the six configurations followed, the three tops
+first, on the same layouts, one at a time, in the same clone right after ``make
 signoff``, at 12 cores. The clone's ``runs/signoff.csv`` was then the one
 that the release run had just written, with the same values as the
 committed file. Their verdicts are given in the table below.
@@ -154,12 +154,16 @@ Run     Configuration     Verdict                                      Minutes
 W85     pgp_top           SIGNOFF PASS, 30 checks passed, record in    21
 W86     pgp_top-reva1     SIGNOFF PASS, 32 checks passed, record in    27
 W87     pgp_top-revb      SIGNOFF PASS, 32 checks passed, record in    28
+W88     pgp_dim           SIGNOFF PASS, 28 checks passed, record in    7
+W89     pgp_buf           SIGNOFF PASS, 29 checks passed, record in    33
+W90     pgp_buf-eco1      SIGNOFF PASS, 31 checks passed, record in    39
 ======  ================  ===========================================  =======
 
 "Record in" means that sign-off's record check, which compares each figure
 with ``runs/signoff.csv``, was among the checks that passed (16 of 16
-items at the top, 17 of 17 at revisions A1 and B). The faults checks of W86 and W87 saw the non-sticky STALL bit
-caught again.
+items at the top, 17 of 17 at revisions A1 and B, 15 of 15 at both
+partitions, 16 of 16 at ECO 1). The faults checks of W86 and W87 saw the non-sticky STALL bit
+caught again, and that of W90 the three allocator faults.
 
 CI
 ==
@@ -186,7 +190,5 @@ Open
 - The top's setup slack at SS is +38.6 ps (+33.2 ps in revisions A1 and
   B), under release 1.3's target of +56.3 ps; the statement of work's bar
   is met.
-- Not run: the release bars of ``pgp_dim``, ``pgp_buf`` and
-  ``pgp_buf-eco1`` on their own (the tops' levels checks read their whole
-  runs, W79, W80 and W83), the power shares of hold cells, and the reset
+- Not run: the power shares of hold cells, and the reset
   edge check on revisions A1 and B.

@@ -19,8 +19,8 @@ index), the runs and their records are in `runs/`.
 ## Status
 
 **Release 1.5 is the present design, and it is signed off: SIGNOFF PASS
-at all six configurations, and at the release bars (`--release`) of the
-three top configurations.** It mends four defects of release 1.4's
+at all six configurations, and at the release bars (`--release`) of all
+six.** It mends four defects of release 1.4's
 register handshake in the top, in the RTL shared by revisions A, A1 and B:
 reg_ack leaves the port side from cfg_clk registers alone, so a core reset
 lowers it at a cfg_clk edge, and the port side follows what the host's
@@ -36,8 +36,8 @@ Release 1.5 was judged in one clean clone of commit 018b4cc, laid beside
 the specification's lock with an empty build folder, by one `make signoff
 THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`, which ended with exit 0
 after 174 minutes (runs W79 to W84 and the own checks K16 and K17), and
-then by the release bars of `pgp_top`, `pgp_top-reva1` and `pgp_top-revb`
-in the same clone (W85 to W87). Figures below come from those runs unless a
+then by the release bars of all six configurations in the same clone (W85
+to W90). Figures below come from those runs unless a
 row says otherwise; their excerpts, own check reports and recorded figures
 are in `runs/signoff/` (the key lines of each whole run, with its three
 worst setup paths at SS and hold paths at FF in each mode),
@@ -70,7 +70,7 @@ change on the top's spares as revision A1, and built revision B on the new
 base; releases 1.3 to 1.5 make all three again on their own base.
 
 **Revision A** gives **SIGNOFF PASS** at `pgp_dim` (W79), `pgp_buf` (W80)
-and `pgp_top` (W81), and at the top's release bars (W85), and every own
+and `pgp_top` (W81), and at the release bars (W88, W89, W85), and every own
 check passes (K16), the target check included: clock skew at SS is 11.9,
 20.5 and 21.1 ps against 30 ps (the last over the whole hierarchy), and the
 15 core scan chains hold 2,268 to 2,282 flops (0.61% apart).
@@ -88,7 +88,7 @@ in metal", and in the run record "Revision A1, the stall status in metal".
 
 **Revision B** (both late changes) gives **SIGNOFF PASS** at
 `pgp_buf-eco1` (W83) and `pgp_top-revb` (W84), with `pgp_dim` of revision
-A, and at the top's release bars (W87). ECO 1 adds 245 cells to `pgp_buf`
+A, and at the release bars (W90, W87). ECO 1 adds 245 cells to `pgp_buf`
 (154 from the patch and 91 buffers of its timing repair), and the top of
 revision B is the layout of revision A1. Both ECO netlists are proved
 equivalent to the patched RTL. Every own check on revision B passes (K17).
@@ -114,8 +114,8 @@ Closed:
   placement in every row region, denser near control logic, fixed,
   dont-touch, spare flops on ungated `core_clk` leaves and in the chains
   (run record "Spare cells in revision A").
-- Revision A signed off in full in release 1.5 (W79 to W81, W85 and the
-  own checks K16), with mutants at 28 of 30 (19 of 20 in control logic) at
+- Revision A signed off in full in release 1.5 (W79 to W81, the release
+  bars W85, W88 and W89, and the own checks K16), with mutants at 28 of 30 (19 of 20 in control logic) at
   `pgp_dim`, 29 of 30 (20 of 20) at `pgp_buf` and 29 of 30 (18 of 20) at
   the top, and coverage 100% of lines and branches at both partitions and 99.78% of
   lines and 99.62% of branches at the top.
@@ -132,7 +132,7 @@ Closed:
 - Revision B on the release 1.5 base: ECO 1 on `pgp_buf` (245 cells,
   equivalent to the patched RTL, its layout that of release 1.3 byte for
   byte), the top of revision B taken from revision A1, both configurations
-  signed off (W83, W84, W87), with mutants of the patched RTL at 29 of 30 (20 of 20) at ECO 1 and 29 of
+  signed off (W83, W84, W87, W90), with mutants of the patched RTL at 29 of 30 (20 of 20) at ECO 1 and 29 of
   30 (18 of 20) at the top, and
   every own check passing on revision B (K17: flat +21.0 / +4.5 ps, skew
   20.5 ps in `pgp_buf` and 21.1 ps over the hierarchy, chains 0.70% apart,
@@ -233,9 +233,7 @@ Open:
   statement of work's bar (WNS at least 0) is met. No attempt was made to
   win the figure back in release 1.5, which was held to the defects it
   mends.
-- Not run on release 1.5: the release bars of `pgp_dim`, `pgp_buf` and
-  `pgp_buf-eco1` on their own (the tops' levels checks read their whole
-  runs W79, W80 and W83), the power shares of hold cells, and the reset
+- Not run on release 1.5: the power shares of hold cells, and the reset
   edge check on revisions A1 and B (its make target and CI run revision A's
   RTL; `check-handshake` runs on revisions A1 and B among their own
   checks).
@@ -298,7 +296,7 @@ sign-off's `utilisation_pct` counts the tap cells as well.
 | Scan chains | 15 core_clk chains equal within 1%, one cfg_clk chain | 2,268 to 2,282 core_clk flops (0.61% apart), 81 cfg_clk | the same | 2,268 to 2,284 (0.70% apart), 81 cfg_clk | met |
 | Clock skew at the registers | 30 ps at SS in every level and over the hierarchy | pgp_dim 11.9 ps, pgp_buf 20.5 ps, hierarchy 21.1 ps | hierarchy 21.1 ps | pgp_buf 20.5 ps, hierarchy 21.1 ps | met |
 | Power | no target | pgp_dim 4.26 mW, pgp_buf 78.2 mW, top 106.8 mW with the partitions (sign-off workload at TT) | top 106.8 mW | pgp_buf 78.1 mW, top 106.7 mW | reported |
-| Sign-off | SIGNOFF PASS at every level | PASS at pgp_dim, pgp_buf, pgp_top (W79 to W81); release bars of the top (W85) | PASS at pgp_top-reva1 (W82); release bars (W86) | PASS at pgp_buf-eco1 and pgp_top-revb (W83, W84); release bars of the top (W87) | met |
+| Sign-off | SIGNOFF PASS at every level | PASS at pgp_dim, pgp_buf, pgp_top (W79 to W81); release bars (W88, W89, W85) | PASS at pgp_top-reva1 (W82); release bars (W86) | PASS at pgp_buf-eco1 and pgp_top-revb (W83, W84); release bars (W90, W87) | met |
 
 ## Targets of release 1.3
 
@@ -322,7 +320,7 @@ The top's utilization is the flow's own figure of the final layout.
 | Hold WNS at FF | +14.2, +4.7, +11.0, flat +4.2 ps | +14.1, +4.5, +10.7, flat +7.4 ps | +14.1, +4.5, +11.2, flat +7.4 ps | +14.1, +4.5, +11.7, flat +7.4 ps | at least +4 ps | met |
 | Skew at SS / FF | 10.3, 21.4, 21.4 / 13.0, 28.7, 31.0 ps | 11.9, 20.5, 21.4 / 13.6, 25.6, 29.2 ps | 11.9, 20.5, 20.5 / 13.6, 25.6, 37.1 ps | 11.9, 20.5, 21.1 / 13.6, 25.6, 26.9 ps | at most 30 ps at SS | met |
 | Top utilization, own figure | 85.6% | 85.15% | 85.29% | 85.16% | lower | met |
-| Sign-off | PASS at every configuration | PASS at every configuration (W46 to W51), and the release bars (W52 to W57) | PASS at every configuration (W58 to W63), and the release bars of the three top configurations (W64 to W66) | PASS at every configuration (W79 to W84), and the release bars of the three top configurations (W85 to W87) | PASS at every configuration | met |
+| Sign-off | PASS at every configuration | PASS at every configuration (W46 to W51), and the release bars (W52 to W57) | PASS at every configuration (W58 to W63), and the release bars of the three top configurations (W64 to W66) | PASS at every configuration (W79 to W84), and the release bars of all six (W85 to W90) | PASS at every configuration | met |
 
 The power shares come from `scripts/power_share.py` with sign-off's
 workload (run record "Release 1.3"); those of release 1.2 rest on the same
